@@ -1,0 +1,24 @@
+# Gometra-VDEC lane partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 50000                   # 25,000 estimated, ceiling at twice that
+
+# Clocks: each entry names its mode, since the first match binds
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.941               # core, 1.0625 GHz
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["scan_shift"]
+period_ns = 10.0                # scan shift, 100 MHz
+uncertainty_ns = [0.008, 0.028]
+
+[limits]
+ir_drop_pct = 0.4               # the lane's share of the 2.4% at full load
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
