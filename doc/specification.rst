@@ -35,12 +35,12 @@ and how they were derived, the clocking, the floorplan and the targets.
 The design has two levels, listed below. The lane is hardened once and placed
 four times, and the top instantiates it without a parameter override.
 
-==============  ================  ===============  =======  =================================================  ========
-Level           Module            Instances        Cells    SRAM macros                                        Layers
-==============  ================  ===============  =======  =================================================  ========
-Lane            ``vdec_lane``     ``u_lane0..3``   25,000   2 x ``fakeregfile_64x64``, 4 x ``fakeram_256x64``  M2 to M6
-Top             ``vdec_cluster``  top              14,000   1 x ``fakeregfile_128x64``, 8 x ``fakeram_256x128``  M2 to M7
-==============  ================  ===============  =======  =================================================  ========
+=====  ================  ===============  =======  ===================================================  ========
+Level  Module            Instances        Cells    SRAM macros                                          Layers
+=====  ================  ===============  =======  ===================================================  ========
+Lane   ``vdec_lane``     ``u_lane0..3``   25,000   2 x ``fakeregfile_64x64``, 4 x ``fakeram_256x64``    M2 to M6
+Top    ``vdec_cluster``  top              14,000   1 x ``fakeregfile_128x64``, 8 x ``fakeram_256x128``  M2 to M7
+=====  ================  ===============  =======  ===================================================  ========
 
 The cell counts are the planning estimates. Measured counts are kept in the
 run records. M8 and M9 carry power only.
