@@ -73,7 +73,7 @@ List sequencer        descriptor at segment start, byte count, field kind       
 Boundary finder       terminator mask and prefix count, carry of up to 9 bytes    1
 Compaction network    gathers up to ``VALUES_PER_CYCLE`` varints of 10 bytes      2
 Varint and zigzag     joins 7-bit groups into 64 bits, undoes zigzag              1
-Delta unit            prefix sum, then the running base loop                     2
+Delta unit            prefix sum, then the running base loop                      2
 Bank writer           eight-value FIFO, four ``fakeram_256x64`` as a ring         1
 ====================  ==========================================================  ======
 
