@@ -1,0 +1,126 @@
+// ============================================================================
+// vdec_config_copy.sv : core side of the configuration copy
+// ============================================================================
+
+module vdec_config_copy (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             ring_running,
+  input  logic             copy_acknowledge,
+  input  logic             apply_pending,
+  input  logic [4:0]       copy_config,
+  output logic             copy_request,
+  output logic [207:0]     copy_status,
+
+  input  logic [3:0][15:0] lane_values,
+  input  logic [3:0][15:0] lane_errors,
+  input  logic [3:0][15:0] lane_drops,
+
+  output logic             config_landed,
+  output logic             config_enable,
+  output logic [3:0]       config_limit
+);
+
+  // ------------------------------------------------------------------------
+  // Crossings from the ring
+  // ------------------------------------------------------------------------
+  logic       running_seen;
+  logic       acknowledge_seen;
+  logic       pending_seen;
+  logic [4:0] config_seen;
+
+  vdec_sync #(.WIDTH(3)) u_control_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in ({ring_running, copy_acknowledge, apply_pending}),
+    .sync_out ({running_seen, acknowledge_seen, pending_seen})
+  );
+
+  vdec_sync #(.WIDTH(5)) u_config_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (copy_config),
+    .sync_out (config_seen)
+  );
+
+  // ------------------------------------------------------------------------
+  // Handshake
+  // ------------------------------------------------------------------------
+  // The configuration is taken at the acknowledge and used only once the
+  // acknowledge falls. A ring reset seen before then abandons the copy,
+  // and the ring's reset reaches this side ahead of its acknowledge.
+  typedef enum logic [1:0] {
+    COPY_IDLE,
+    COPY_LEAD,
+    COPY_REQUEST,
+    COPY_RELEASE
+  } copy_state_t;
+
+  copy_state_t copy_state;
+  logic        after_reset;
+  logic [4:0]  staged_config;
+  logic [15:0] copies;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_state    <= COPY_IDLE;
+      copy_request  <= 1'b0;
+      after_reset   <= 1'b1;
+      config_landed <= 1'b0;
+      config_enable <= 1'b0;
+      config_limit  <= 4'hA;
+      copies        <= 16'd0;
+    end else begin
+      case (copy_state)
+        COPY_IDLE: begin
+          if (running_seen && !acknowledge_seen && (after_reset || pending_seen)) begin
+            copy_state <= COPY_LEAD;
+          end
+        end
+        COPY_LEAD: begin
+          copy_state   <= COPY_REQUEST;
+          copy_request <= 1'b1;
+        end
+        COPY_REQUEST: begin
+          if (!running_seen) begin
+            copy_state   <= COPY_IDLE;
+            copy_request <= 1'b0;
+          end else if (acknowledge_seen) begin
+            copy_state   <= COPY_RELEASE;
+            copy_request <= 1'b0;
+          end
+        end
+        COPY_RELEASE: begin
+          if (!running_seen) begin
+            copy_state <= COPY_IDLE;
+          end else if (!acknowledge_seen) begin
+            copy_state    <= COPY_IDLE;
+            after_reset   <= 1'b0;
+            config_landed <= 1'b1;
+            config_enable <= staged_config[0];
+            config_limit  <= staged_config[4:1];
+            copies        <= copies + 16'd1;
+          end
+        end
+        default: begin
+          copy_state <= COPY_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_state == COPY_REQUEST && running_seen && acknowledge_seen) begin
+      staged_config <= config_seen;
+    end
+  end
+
+  // The snapshot counts the copy it travels with.
+  always_ff @(posedge clk) begin
+    if (copy_state == COPY_IDLE && running_seen && !acknowledge_seen && (after_reset || pending_seen)) begin
+      copy_status <= {copies + 16'd1, lane_drops, lane_errors, lane_values};
+    end
+  end
+
+endmodule

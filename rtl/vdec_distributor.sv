@@ -1,0 +1,204 @@
+// ============================================================================
+// vdec_distributor.sv : input register, skid, dispatch to the lanes
+// ============================================================================
+
+module vdec_distributor
+  import vdec_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic [511:0]        s_axis_tdata,
+  input  logic [63:0]         s_axis_tkeep,
+  input  logic [1:0]          s_axis_tdest,
+  input  logic [64:0]         s_axis_tuser,
+  input  logic                s_axis_tlast,
+  input  logic                s_axis_tvalid,
+  output logic                s_axis_tready,
+
+  input  logic                input_enable,
+
+  output logic                desc_write_valid,
+  output logic [1:0]          desc_write_lane,
+  output logic [63:0]         desc_write_data,
+  input  logic [3:0]          desc_full,
+
+  output logic [3:0]          lane_clk_en,
+  output logic [3:0]          seg_valid,
+  output logic [3:0][127:0]   seg_data,
+  output logic [3:0][4:0]     seg_bytes,
+  output logic [3:0]          seg_first,
+  output logic [3:0]          seg_last,
+  output logic [3:0][63:0]    seg_desc,
+  input  logic [3:0][7:0]     seg_freed,
+
+  output logic [3:0][15:0]    drop_count
+);
+
+  // ------------------------------------------------------------------------
+  // Input register and skid
+  // ------------------------------------------------------------------------
+  logic         ready;
+  logic         accept;
+  logic         head_valid;
+  logic         head_take;
+  logic [511:0] head_data;
+  logic [63:0]  head_keep;
+  logic [1:0]   head_dest;
+  logic [64:0]  head_user;
+  logic         head_last;
+  logic         skid_valid;
+  logic [511:0] skid_data;
+  logic [63:0]  skid_keep;
+  logic [1:0]   skid_dest;
+  logic [64:0]  skid_user;
+  logic         skid_last;
+  logic         head_free;
+  logic         skid_valid_next;
+
+  assign s_axis_tready = ready;
+  assign accept        = s_axis_tvalid && ready;
+  assign head_free     = !head_valid || head_take;
+
+  always_comb begin
+    if (head_free) begin
+      skid_valid_next = skid_valid && accept;
+    end else begin
+      skid_valid_next = skid_valid || accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready      <= 1'b0;
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      ready      <= input_enable && !skid_valid_next;
+      skid_valid <= skid_valid_next;
+      if (head_free) begin
+        head_valid <= skid_valid || accept;
+      end
+    end
+  end
+
+  // A beat waits in the skid only while the head is held.
+  always_ff @(posedge clk) begin
+    if (head_free && skid_valid) begin
+      head_data <= skid_data;
+      head_keep <= skid_keep;
+      head_dest <= skid_dest;
+      head_user <= skid_user;
+      head_last <= skid_last;
+    end else if (head_free && accept) begin
+      head_data <= s_axis_tdata;
+      head_keep <= s_axis_tkeep;
+      head_dest <= s_axis_tdest;
+      head_user <= s_axis_tuser;
+      head_last <= s_axis_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && (skid_valid || !head_free)) begin
+      skid_data <= s_axis_tdata;
+      skid_keep <= s_axis_tkeep;
+      skid_dest <= s_axis_tdest;
+      skid_user <= s_axis_tuser;
+      skid_last <= s_axis_tlast;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Lane beat count of the head
+  // ------------------------------------------------------------------------
+  logic [1:0]  last_piece;
+  logic [15:0] last_group;
+  logic [4:0]  last_bytes;
+
+  always_comb begin
+    if (head_keep[48]) begin
+      last_piece = 2'd3;
+    end else if (head_keep[32]) begin
+      last_piece = 2'd2;
+    end else if (head_keep[16]) begin
+      last_piece = 2'd1;
+    end else begin
+      last_piece = 2'd0;
+    end
+  end
+
+  assign last_group = head_keep[last_piece*16 +: 16];
+
+  always_comb begin
+    last_bytes = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      last_bytes = last_bytes + {4'd0, last_group[i]};
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Dispatch
+  // ------------------------------------------------------------------------
+  logic       head_has_desc;
+  logic       head_restart;
+  logic [3:0] drop_mode;
+  logic       head_drop;
+  logic [3:0] gearbox_accept;
+  logic       queue_ok;
+  logic [3:0] gearbox_load;
+
+  assign head_has_desc = head_user[64];
+  assign head_restart  = head_has_desc && head_user[DESC_RESTART];
+  assign head_drop     = drop_mode[head_dest] && !head_restart;
+  assign queue_ok      = !head_has_desc || !desc_full[head_dest];
+  assign head_take     = head_valid && (head_drop || (gearbox_accept[head_dest] && queue_ok));
+
+  assign desc_write_valid = head_valid && !head_drop && head_has_desc && gearbox_accept[head_dest] && !desc_full[head_dest];
+  assign desc_write_lane  = head_dest;
+  assign desc_write_data  = head_user[63:0];
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    assign gearbox_load[k] = head_valid && !head_drop && (head_dest == k) && gearbox_accept[k] && queue_ok;
+
+    // Every lane drops beats after a reset until a list starts again.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        drop_mode[k]  <= 1'b1;
+        drop_count[k] <= 16'd0;
+      end else if (head_valid && head_dest == k) begin
+        if (head_drop) begin
+          if (drop_count[k] != 16'hFFFF) begin
+            drop_count[k] <= drop_count[k] + 16'd1;
+          end
+        end else if (head_restart && head_take) begin
+          drop_mode[k] <= 1'b0;
+        end
+      end
+    end
+
+    vdec_gearbox u_gearbox (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .scan_en         (scan_en),
+      .load            (gearbox_load[k]),
+      .load_data       (head_data),
+      .load_last_piece (last_piece),
+      .load_last_bytes (last_bytes),
+      .load_first      (head_has_desc),
+      .load_last       (head_last),
+      .load_desc       (head_user[63:0]),
+      .accept          (gearbox_accept[k]),
+      .lane_clk_en     (lane_clk_en[k]),
+      .seg_valid       (seg_valid[k]),
+      .seg_data        (seg_data[k]),
+      .seg_bytes       (seg_bytes[k]),
+      .seg_first       (seg_first[k]),
+      .seg_last        (seg_last[k]),
+      .seg_desc        (seg_desc[k]),
+      .seg_freed       (seg_freed[k])
+    );
+  end
+
+endmodule

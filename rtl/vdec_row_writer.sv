@@ -1,0 +1,75 @@
+// ============================================================================
+// vdec_row_writer.sv : picks complete rows from the drain engines
+// ============================================================================
+
+module vdec_row_writer
+  import vdec_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic [3:0]          row_ready,
+  input  logic [3:0][511:0]   row_data,
+  input  logic [3:0][36:0]    row_meta,
+  output logic [3:0]          row_taken,
+
+  output logic                write_valid,
+  output logic [511:0]        write_data,
+  output logic [36:0]         write_meta,
+  input  logic                write_fire
+);
+
+  // ------------------------------------------------------------------------
+  // Round-robin pick
+  // ------------------------------------------------------------------------
+  logic [1:0] turn;
+  logic       pick_any;
+  logic [1:0] pick_lane;
+  logic       load;
+
+  always_comb begin
+    pick_any  = 1'b0;
+    pick_lane = turn;
+    for (int i = 3; i >= 0; i--) begin
+      if (row_ready[2'(turn + 2'(i))]) begin
+        pick_any  = 1'b1;
+        pick_lane = 2'(turn + 2'(i));
+      end
+    end
+  end
+
+  assign load = pick_any && (!write_valid || write_fire);
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      row_taken[k] = load && (pick_lane == 2'(k));
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Write register
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn        <= 2'd0;
+      write_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        turn <= pick_lane + 2'd1;
+      end
+      if (load) begin
+        write_valid <= 1'b1;
+      end else if (write_fire) begin
+        write_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      write_data <= row_data[pick_lane];
+      write_meta <= row_meta[pick_lane];
+    end
+  end
+
+endmodule
