@@ -248,19 +248,30 @@ module vdec_bank_writer
   logic [63:0] bank_data    [4];
   logic [63:0] bank_out     [4];
 
+  // Data and address follow the first entry that maps to a bank, which is
+  // the one written if any is, so only the enables wait for the pop chain.
+  logic [7:0]  candidate_address [4];
+  logic [63:0] candidate_data    [4];
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_write[b]   = 1'b0;
-      bank_address[b] = read_slot[SLOT_BITS-2:2];
-      bank_data[b]    = '0;
-      for (int j = 0; j < 4; j++) begin
-        if (write_take[j] && write_slot[j][1:0] == 2'(b)) begin
-          bank_write[b]   = 1'b1;
-          bank_address[b] = write_slot[j][SLOT_BITS-2:2];
-          bank_data[b]    = fifo_value[write_index[j]];
+      bank_write[b]        = 1'b0;
+      candidate_address[b] = '0;
+      candidate_data[b]    = '0;
+      for (int j = 3; j >= 0; j--) begin
+        if (write_slot[j][1:0] == 2'(b)) begin
+          candidate_address[b] = write_slot[j][SLOT_BITS-2:2];
+          candidate_data[b]    = fifo_value[write_index[j]];
         end
       end
-      bank_read[b] = drain_go && (read_slot[1] == b[1]);
+      for (int j = 0; j < 4; j++) begin
+        if (write_take[j] && write_slot[j][1:0] == 2'(b)) begin
+          bank_write[b] = 1'b1;
+        end
+      end
+      bank_read[b]    = drain_go && (read_slot[1] == b[1]);
+      bank_address[b] = bank_read[b] ? read_slot[SLOT_BITS-2:2] : candidate_address[b];
+      bank_data[b]    = candidate_data[b];
     end
   end
 

@@ -51,7 +51,7 @@ module vdec_delta_unit
   logic [63:0]           sums [VPC];
   logic [COUNT_BITS-1:0] sum_count;
   logic                  sum_delta;
-  logic                  sum_restart;
+  logic                  sum_keep_base;
   logic                  sum_segment_end;
 
   always_ff @(posedge clk) begin
@@ -66,12 +66,12 @@ module vdec_delta_unit
     if (rst) begin
       sum_count       <= '0;
       sum_delta       <= 1'b0;
-      sum_restart     <= 1'b0;
+      sum_keep_base   <= 1'b0;
       sum_segment_end <= 1'b0;
     end else if (flow && values_valid) begin
       sum_count       <= values_count;
       sum_delta       <= values_kind == KIND_DELTA;
-      sum_restart     <= values_restart;
+      sum_keep_base   <= values_kind == KIND_DELTA && !values_restart;
       sum_segment_end <= values_segment_end;
     end
   end
@@ -88,10 +88,11 @@ module vdec_delta_unit
   // Stage 2: running base
   // ---------------------------------------------------------------------------
 
+  // Other kinds add a zero base, so the outputs need no select after the adds
   logic [63:0] base;
   logic [63:0] base_used;
 
-  assign base_used = sum_restart ? 64'd0 : base;
+  assign base_used = sum_keep_base ? base : 64'd0;
 
   // Base loop: one select and one add ahead of the register
   always_ff @(posedge clk) begin
@@ -123,7 +124,7 @@ module vdec_delta_unit
   always_ff @(posedge clk) begin
     if (flow && sum_valid) begin
       for (int k = 0; k < VPC; k++) begin
-        out_values[k] <= sum_delta ? base_used + sums[k] : sums[k];
+        out_values[k] <= base_used + sums[k];
       end
     end
   end
