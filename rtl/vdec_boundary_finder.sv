@@ -127,8 +127,11 @@ module vdec_boundary_finder
 
   // The nine bytes that end the beat, whatever the carry length
   always_comb begin
-    for (int i = 0; i < 9; i++) begin
-      carry_next[8*i +: 8] = window_next[8*(32'(beat_bytes) + i) +: 8];
+    carry_next = window_next[71:0];
+    for (int shift = 1; shift <= 16; shift++) begin
+      if (beat_bytes == 5'(shift)) begin
+        carry_next = window_next[8*shift +: 72];
+      end
     end
   end
 

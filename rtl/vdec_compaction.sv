@@ -47,6 +47,9 @@ module vdec_compaction
   logic [VPC-1:0] malformed;
   logic [103:0] coarse [VPC];
   logic [3:0]   malformed_count;
+  logic [327:0] window_padded;
+
+  assign window_padded = {128'd0, window};
 
   assign limit = (max_bytes == 4'd0 || max_bytes > 4'(MAX_VARINT_BYTES)) ? 4'(MAX_VARINT_BYTES) : max_bytes;
 
@@ -57,11 +60,10 @@ module vdec_compaction
       malformed[k] = slot_valid[k] && (slots_kind != KIND_FIXED)
                   && ((k == 0 && slot_overlong) || length[k] > {1'b0, limit});
       malformed_count = malformed_count + {3'd0, malformed[k]};
-      for (int j = 0; j < 13; j++) begin
-        if (4 * slot_start[k][4:2] + j < 25) begin
-          coarse[k][8*j +: 8] = window[8*(4*slot_start[k][4:2] + j) +: 8];
-        end else begin
-          coarse[k][8*j +: 8] = 8'd0;
+      coarse[k] = window_padded[103:0];
+      for (int step = 1; step < 8; step++) begin
+        if (slot_start[k][4:2] == 3'(step)) begin
+          coarse[k] = window_padded[32*step +: 104];
         end
       end
     end
