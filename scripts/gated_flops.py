@@ -38,14 +38,21 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
-                    cells[macro] = {"class": "", "outputs": set(), "inputs": set()}
+                    cells[macro] = {"class": "", "outputs": set(), "inputs": set(), "size": (0.0, 0.0),
+                                    "pin_rects": []}
                 elif macro and words[0] == "CLASS" and not cells[macro]["class"]:
                     cells[macro]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif macro and words[0] == "SIZE" and not pin:
+                    cells[macro]["size"] = (float(words[1]), float(words[3]))
                 elif macro and words[0] == "PIN":
-                    pin = words[1]
+                    pin, signal = words[1], True
+                elif macro and pin and words[0] == "USE":
+                    signal = words[1].rstrip(";") in ("SIGNAL", "CLOCK")
                 elif macro and pin and words[0] == "DIRECTION":
                     kind = "outputs" if words[1].startswith("OUTPUT") else "inputs"
                     cells[macro][kind].add(pin)
+                elif macro and pin and signal and words[0] == "RECT":
+                    cells[macro]["pin_rects"].append(tuple(float(word) for word in words[1:5]))
                 elif macro and words[0] == "END" and len(words) > 1:
                     if words[1] == pin:
                         pin = None

@@ -1,0 +1,101 @@
+# ============================================================================
+# structure.mk : structural, floorplan, scan and reset checks
+# ============================================================================
+
+STRUCTURE       := build/structure
+STRUCTURE_CASES := tests/cases/structure
+comma           := ,
+
+# Final views of each level; the placed lane and the synthesized top stand
+# in until the routed netlists exist
+STRUCTURE_LANE_DEF      ?= build/lane/vdec_lane.placed.def
+STRUCTURE_LANE_NETLIST  ?= build/lane/vdec_lane.placed.v
+STRUCTURE_TOP_NETLIST   ?= build/synth/vdec_cluster/vdec_cluster.v
+STRUCTURE_LANE_SETTINGS ?= flow/lane/config.mk flow/lane/floorplan.tcl
+
+.PHONY: structure structure-cases gated-flops slvt-share check-lane-floorplan
+.PHONY: scan-shift-lane scan-shift-top reset-x-rtl reset-x-gates
+
+structure: structure-cases gated-flops slvt-share check-lane-floorplan scan-shift-lane reset-x-rtl
+
+# ----------------------------------------------------------------------------
+# Netlist figures
+# ----------------------------------------------------------------------------
+gated-flops:
+	python3 scripts/gated_flops.py --lane $(STRUCTURE_LANE_NETLIST) --top $(STRUCTURE_TOP_NETLIST)
+
+slvt-share:
+	python3 scripts/slvt_share.py --lane $(STRUCTURE_LANE_NETLIST) --top $(STRUCTURE_TOP_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Placed lane
+# ----------------------------------------------------------------------------
+check-lane-floorplan:
+	python3 scripts/check_lane_floorplan.py $(STRUCTURE_LANE_DEF) --settings $(STRUCTURE_LANE_SETTINGS)
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+scan-shift-lane:
+	python3 scripts/scan_shift_sim.py $(STRUCTURE_LANE_NETLIST) --top vdec_lane --chains 4 \
+	    --clocks clk --models $(wildcard macros/*.sv) --work $(STRUCTURE)/scan/lane
+
+# The top's netlist holds the lanes as instances, so the lane's is read too
+scan-shift-top:
+	python3 scripts/scan_shift_sim.py $(STRUCTURE_TOP_NETLIST) $(STRUCTURE_LANE_NETLIST) --top vdec_cluster \
+	    --chains 21 --clocks clk ring_clk --models $(wildcard macros/*.sv) --work $(STRUCTURE)/scan/top
+
+# ----------------------------------------------------------------------------
+# Reset from an all-X start
+# ----------------------------------------------------------------------------
+reset-x-rtl:
+	python3 scripts/reset_x_check.py --level lane --work $(STRUCTURE)/reset/lane_rtl
+	python3 scripts/reset_x_check.py --level top --work $(STRUCTURE)/reset/top_rtl
+
+reset-x-gates:
+	python3 scripts/reset_x_check.py --level lane --gates --work $(STRUCTURE)/reset/lane_gates \
+	    $(STRUCTURE_LANE_NETLIST)
+	python3 scripts/reset_x_check.py --level top --gates --work $(STRUCTURE)/reset/top_gates \
+	    $(STRUCTURE_TOP_NETLIST) $(STRUCTURE_LANE_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+# Each good case must pass and each bad one must fail with its own message,
+# so that a check which passes everything, or fails for another reason, is
+# caught.
+expect_pass = $(1) > $(STRUCTURE)/cases/$(2).log 2>&1 || { cat $(STRUCTURE)/cases/$(2).log; echo "case $(2) should pass"; exit 1; }
+expect_fail = if $(1) > $(STRUCTURE)/cases/$(2).log 2>&1; then cat $(STRUCTURE)/cases/$(2).log; echo "case $(2) should fail"; exit 1; fi; \
+    grep -q '$(3)' $(STRUCTURE)/cases/$(2).log || { cat $(STRUCTURE)/cases/$(2).log; echo "case $(2) failed without: $(3)"; exit 1; }
+
+STRUCTURE_NETLISTS  = --lane $(STRUCTURE_CASES)/$(1).v --top $(STRUCTURE_CASES)/$(2).v
+STRUCTURE_FLOORPLAN = python3 scripts/check_lane_floorplan.py $(STRUCTURE_CASES)/$(1).def \
+    --settings $(STRUCTURE_CASES)/$(2).mk --chains 1 --utilization 0 100
+STRUCTURE_SCAN      = python3 scripts/scan_shift_sim.py $(STRUCTURE_CASES)/$(1).v --top scan_case \
+    --chains 2 --clocks clk --work $(STRUCTURE)/cases/$(1)
+STRUCTURE_RESET     = python3 scripts/reset_x_check.py --level lane --top reset_case_lane --models \
+    --work $(STRUCTURE)/cases/$(1) $(STRUCTURE_CASES)/$(1).sv
+
+structure-cases:
+	mkdir -p $(STRUCTURE)/cases
+	$(call expect_pass,python3 scripts/gated_flops.py $(call STRUCTURE_NETLISTS,lane_small,top_small),gated_good)
+	$(call expect_fail,python3 scripts/gated_flops.py $(call STRUCTURE_NETLISTS,lane_small,top_ungated),gated_ungated,top .* 50.00%)
+	$(call expect_fail,python3 scripts/gated_flops.py $(call STRUCTURE_NETLISTS,lane_garbled,top_small),gated_garbled,cannot parse)
+	$(call expect_fail,python3 scripts/gated_flops.py $(call STRUCTURE_NETLISTS,lane_missing,top_small),gated_missing,no netlist)
+	$(call expect_pass,python3 scripts/slvt_share.py $(call STRUCTURE_NETLISTS,lane_small,top_small),slvt_good)
+	$(call expect_fail,python3 scripts/slvt_share.py $(call STRUCTURE_NETLISTS,lane_slvt,top_small),slvt_heavy,lane .* 83.33%)
+	$(call expect_fail,python3 scripts/slvt_share.py $(call STRUCTURE_NETLISTS,lane_garbled,top_small),slvt_garbled,cannot parse)
+	$(call expect_pass,$(call STRUCTURE_FLOORPLAN,lane_small,lane_small_settings),floorplan_good)
+	$(call expect_fail,$(call STRUCTURE_FLOORPLAN,lane_pin_side,lane_small_settings),floorplan_pin_side,seg_valid on the south edge)
+	$(call expect_fail,$(call STRUCTURE_FLOORPLAN,lane_orientation,lane_small_settings),floorplan_orientation,placed S$(comma) not R0 or MY)
+	$(call expect_fail,$(call STRUCTURE_FLOORPLAN,lane_keepout,lane_small_settings),floorplan_keepout,keep-out .* holds 1 cells)
+	$(call expect_fail,$(call STRUCTURE_FLOORPLAN,lane_chain,lane_small_settings),floorplan_chain,scan input of f1 is open)
+	$(call expect_fail,$(call STRUCTURE_FLOORPLAN,lane_layer,lane_small_settings),floorplan_layer,M7 used by pins)
+	$(call expect_fail,$(call STRUCTURE_FLOORPLAN,lane_small,lane_m7_settings),floorplan_settings,allowed up to M7)
+	$(call expect_fail,$(call STRUCTURE_FLOORPLAN,lane_missing,lane_small_settings),floorplan_missing,cannot read the inputs)
+	$(call expect_pass,$(call STRUCTURE_SCAN,scan_small),scan_good)
+	$(call expect_fail,$(call STRUCTURE_SCAN,scan_se_low),scan_se_low,chain 0 length 2 checked 64 errors [1-9])
+	$(call expect_fail,$(call STRUCTURE_SCAN,scan_orphan),scan_orphan,f4 is on 0 chains)
+	$(call expect_pass,$(call STRUCTURE_RESET,reset_lane_reset),reset_good)
+	$(call expect_fail,$(call STRUCTURE_RESET,reset_lane_unreset),reset_unreset,unknown: drain_valid)
+	@echo "structure cases: 20 passed, 0 failed"

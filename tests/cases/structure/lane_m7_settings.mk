@@ -1,0 +1,5 @@
+# Bad case: signal routing allowed on M7
+export CORE_AREA         = 1 1 59 79
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
