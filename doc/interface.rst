@@ -325,6 +325,11 @@ input beats become up to four lane beats of 16 bytes, without empty beats.
 ``seg_first`` and ``seg_desc`` go with the first lane beat of a segment and
 ``seg_last`` with its last.
 
+A lane holds the descriptors of at most ``DESC_PER_LANE`` segments. The top
+therefore starts a new segment in a lane only while the segments it has
+started there, less the end records it has received from that lane, number
+fewer than 32.
+
 7.2 Root clock gate
 -------------------
 
