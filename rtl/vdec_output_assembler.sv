@@ -40,16 +40,18 @@ module vdec_output_assembler (
   logic              depart;
   logic              main_free;
   logic              from_skid;
-  logic              from_read;
+  logic              load;
   logic              push;
   logic [511:0]      source_data;
   logic [36:0]       source_meta;
 
+  // The ready input only reaches the load enables and the counts. The
+  // source of the output register and the skid writes never wait for it.
   assign depart    = m_axis_tvalid && m_axis_tready;
   assign main_free = !m_axis_tvalid || depart;
-  assign from_skid = main_free && (skid_count != 2'd0);
-  assign from_read = main_free && (skid_count == 2'd0) && read_valid;
-  assign push      = read_valid && !from_read;
+  assign from_skid = skid_count != 2'd0;
+  assign load      = main_free && (from_skid || read_valid);
+  assign push      = read_valid && !(main_free && !from_skid);
 
   assign source_data = from_skid ? skid_data[skid_head] : read_data;
   assign source_meta = from_skid ? skid_meta[skid_head] : read_meta;
@@ -67,17 +69,18 @@ module vdec_output_assembler (
       m_axis_tvalid <= 1'b0;
     end else begin
       held       <= held_next;
-      skid_count <= skid_count + {1'b0, push} - {1'b0, from_skid};
-      skid_head  <= skid_head ^ from_skid;
+      skid_count <= skid_count + {1'b0, push} - {1'b0, load && from_skid};
+      skid_head  <= skid_head ^ (load && from_skid);
       skid_tail  <= skid_tail ^ push;
       if (main_free) begin
-        m_axis_tvalid <= from_skid || from_read;
+        m_axis_tvalid <= from_skid || read_valid;
       end
     end
   end
 
+  // The tail entry is free whenever a row arrives
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (read_valid) begin
       skid_data[skid_tail] <= read_data;
       skid_meta[skid_tail] <= read_meta;
     end
@@ -95,7 +98,7 @@ module vdec_output_assembler (
   end
 
   always_ff @(posedge clk) begin
-    if (from_skid || from_read) begin
+    if (load) begin
       m_axis_tdata <= source_data;
       m_axis_tkeep <= keep;
       m_axis_tuser <= source_meta[36:5];

@@ -140,8 +140,8 @@ module vdec_ring_node (
   );
 
   // The status words are stable while the request is high. Their
-  // synchronizer runs only during a copy, and they are taken two edges
-  // after it starts.
+  // synchronizer runs only during a copy and then holds the status
+  // registers. The acknowledge waits until it has taken them.
   assign status_enable = !ring_rst_n || request_seen || (copy_state != COPY_IDLE);
 
   vdec_clock_gate u_status_gate (
@@ -205,18 +205,9 @@ module vdec_ring_node (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (!ring_rst_n) begin
-      status_values <= '0;
-      status_errors <= '0;
-      status_drops  <= '0;
-      status_copies <= 16'd0;
-    end else if (copy_state == COPY_TAKE && take_wait == 2'd2) begin
-      status_values <= status_seen[63:0];
-      status_errors <= status_seen[127:64];
-      status_drops  <= status_seen[191:128];
-      status_copies <= status_seen[207:192];
-    end
-  end
+  assign status_values = status_seen[63:0];
+  assign status_errors = status_seen[127:64];
+  assign status_drops  = status_seen[191:128];
+  assign status_copies = status_seen[207:192];
 
 endmodule

@@ -22,10 +22,10 @@ module vdec_row_writer
   // ------------------------------------------------------------------------
   // Round-robin pick
   // ------------------------------------------------------------------------
+  // The picked row goes straight from the engine's slot to the banks.
   logic [1:0] turn;
   logic       pick_any;
   logic [1:0] pick_lane;
-  logic       load;
 
   always_comb begin
     pick_any  = 1'b0;
@@ -38,37 +38,21 @@ module vdec_row_writer
     end
   end
 
-  assign load = pick_any && (!write_valid || write_fire);
+  assign write_valid = pick_any;
+  assign write_data  = row_data[pick_lane];
+  assign write_meta  = row_meta[pick_lane];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      row_taken[k] = load && (pick_lane == 2'(k));
+      row_taken[k] = write_fire && (pick_lane == 2'(k));
     end
   end
 
-  // ------------------------------------------------------------------------
-  // Write register
-  // ------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      turn        <= 2'd0;
-      write_valid <= 1'b0;
-    end else begin
-      if (load) begin
-        turn <= pick_lane + 2'd1;
-      end
-      if (load) begin
-        write_valid <= 1'b1;
-      end else if (write_fire) begin
-        write_valid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      write_data <= row_data[pick_lane];
-      write_meta <= row_meta[pick_lane];
+      turn <= 2'd0;
+    end else if (write_fire) begin
+      turn <= pick_lane + 2'd1;
     end
   end
 

@@ -29,12 +29,15 @@ module vdec_tensor_banks (
   logic                  phase;
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
-  logic [INDEX_BITS-1:0] occupancy;
+  logic [INDEX_BITS-1:0] occupancy_next;
   logic                  read_fire;
+  logic                  has_room;
+  logic                  has_rows;
 
-  assign occupancy  = write_index - read_index;
-  assign write_fire = write_valid && (phase == write_index[0]) && (occupancy < INDEX_BITS'(ROWS));
-  assign read_fire  = read_room && (occupancy != '0) && (phase != read_index[0]);
+  // Room and rows are kept as flags, so that the fire terms stay short
+  assign write_fire     = write_valid && (phase == write_index[0]) && has_room;
+  assign read_fire      = read_room && has_rows && (phase != read_index[0]);
+  assign occupancy_next = (write_index + INDEX_BITS'(write_fire)) - (read_index + INDEX_BITS'(read_fire));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -42,7 +45,11 @@ module vdec_tensor_banks (
       write_index <= '0;
       read_index  <= '0;
       read_valid  <= 1'b0;
+      has_room    <= 1'b1;
+      has_rows    <= 1'b0;
     end else begin
+      has_room    <= occupancy_next < INDEX_BITS'(ROWS);
+      has_rows    <= occupancy_next != '0;
       phase       <= !phase;
       write_index <= write_index + INDEX_BITS'(write_fire);
       read_index  <= read_index + INDEX_BITS'(read_fire);
