@@ -1,0 +1,28 @@
+# ============================================================================
+# vdec_lane.common.sdc : lane uncertainty, derates, drive and load
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Uncertainty
+# ----------------------------------------------------------------------------
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical Liberty view only, so they take 10%
+set sram_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ----------------------------------------------------------------------------
+# Drive and load
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
