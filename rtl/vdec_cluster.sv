@@ -138,6 +138,12 @@ module vdec_cluster
   logic [3:0]          seg_last;
   logic [3:0][63:0]    seg_desc;
   logic [3:0][7:0]     seg_freed;
+  logic [3:0][3:0]     drain_grant;
+  logic [3:0]          drain_valid;
+  logic [3:0][127:0]   drain_data;
+  logic [3:0]          drain_pad;
+  logic [3:0][3:0]     drain_end_grant;
+  logic [3:0]          drain_end_valid;
 
   vdec_distributor u_distributor (
     .clk              (clk),
@@ -163,6 +169,7 @@ module vdec_cluster
     .seg_last         (seg_last),
     .seg_desc         (seg_desc),
     .seg_freed        (seg_freed),
+    .end_record       (drain_end_valid),
     .drop_count       (lane_drops)
   );
 
@@ -182,12 +189,6 @@ module vdec_cluster
   // ------------------------------------------------------------------------
   // Lanes and drain engines
   // ------------------------------------------------------------------------
-  logic [3:0][3:0]    drain_grant;
-  logic [3:0]         drain_valid;
-  logic [3:0][127:0]  drain_data;
-  logic [3:0]         drain_pad;
-  logic [3:0][3:0]    drain_end_grant;
-  logic [3:0]         drain_end_valid;
   logic [3:0]         row_ready;
   logic [3:0][511:0]  row_data;
   logic [3:0][36:0]   row_meta;

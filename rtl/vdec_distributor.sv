@@ -32,6 +32,7 @@ module vdec_distributor
   output logic [3:0]          seg_last,
   output logic [3:0][63:0]    seg_desc,
   input  logic [3:0][7:0]     seg_freed,
+  input  logic [3:0]          end_record,
 
   output logic [3:0][15:0]    drop_count
 );
@@ -148,14 +149,15 @@ module vdec_distributor
   logic [3:0] gearbox_accept;
   logic       queue_ok;
   logic [3:0] gearbox_load;
+  logic [3:0] lane_full;
 
   assign head_has_desc = head_user[64];
   assign head_restart  = head_has_desc && head_user[DESC_RESTART];
   assign head_drop     = drop_mode[head_dest] && !head_restart;
-  assign queue_ok      = !head_has_desc || !desc_full[head_dest];
+  assign queue_ok      = !head_has_desc || !lane_full[head_dest];
   assign head_take     = head_valid && (head_drop || (gearbox_accept[head_dest] && queue_ok));
 
-  assign desc_write_valid = head_valid && !head_drop && head_has_desc && gearbox_accept[head_dest] && !desc_full[head_dest];
+  assign desc_write_valid = head_valid && !head_drop && head_has_desc && gearbox_accept[head_dest] && !lane_full[head_dest];
   assign desc_write_lane  = head_dest;
   assign desc_write_data  = head_user[63:0];
 
@@ -175,6 +177,21 @@ module vdec_distributor
         end else if (head_restart && head_take) begin
           drop_mode[k] <= 1'b0;
         end
+      end
+    end
+
+    // A lane holds the descriptors of at most 32 open segments
+    logic [5:0] open_segments;
+    logic       segment_start;
+
+    assign segment_start = gearbox_load[k] && head_has_desc;
+    assign lane_full[k]  = desc_full[k] || (open_segments == 6'(DESC_PER_LANE));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        open_segments <= 6'd0;
+      end else begin
+        open_segments <= open_segments + {5'd0, segment_start} - {5'd0, end_record[k]};
       end
     end
 
