@@ -1,0 +1,124 @@
+# ============================================================================
+# checks.mk : power, SRAM-enable and flat-timing checks
+# ============================================================================
+
+CHECKS         := build/checks
+CHECKS_CASES   := tests/cases/checks
+CHECKS_THREADS ?= 4
+CHECKS_DESIGN  ?= designs/vdec_cluster.json
+CHECKS_RUNS    := workload idle one_lane
+
+export SIM_THREADS    := $(CHECKS_THREADS)
+export TIMING_THREADS := $(CHECKS_THREADS)
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+# Final netlists and extractions come from each level's sign-off run. With
+# CHECKS_STAGE=synth the synthesized netlists are checked instead, without
+# wires and with ideal clocks, which gives early figures only.
+ifeq ($(CHECKS_STAGE),synth)
+CHECKS_TOP_NETLIST  ?= build/synth/vdec_cluster/vdec_cluster.v
+CHECKS_LANE_NETLIST ?= build/synth/vdec_lane/vdec_lane.v
+CHECKS_WIRES        := --no-parasitics
+CHECKS_CLOCKS       := --ideal-clocks
+else
+CHECKS_TOP_NETLIST  ?= build/signoff/vdec_cluster/layout/final.v
+CHECKS_LANE_NETLIST ?= build/signoff/vdec_lane/layout/final.v
+CHECKS_TOP_SPEF     ?= build/signoff/vdec_cluster/parasitics
+CHECKS_LANE_SPEF    ?= build/signoff/vdec_lane/parasitics
+CHECKS_WIRES        := --top-parasitics $(CHECKS_TOP_SPEF) --lane-parasitics $(CHECKS_LANE_SPEF)
+CHECKS_CLOCKS       :=
+endif
+CHECKS_NETLISTS := --top-netlist $(CHECKS_TOP_NETLIST) --lane-netlist $(CHECKS_LANE_NETLIST)
+
+.PHONY: checks check-activity check-power check-sram-enables check-flat-timing check-cases
+
+checks: check-power check-sram-enables check-flat-timing
+
+# ----------------------------------------------------------------------------
+# Gate-level activity of the bench runs
+# ----------------------------------------------------------------------------
+# One run at a time, so that the simulator keeps to its thread count
+.NOTPARALLEL: check-activity
+
+check-activity: $(foreach run,$(CHECKS_RUNS),$(CHECKS)/activity/$(run).json)
+
+$(CHECKS)/activity/%.json: $(CHECKS_TOP_NETLIST) $(CHECKS_LANE_NETLIST) $(CHECKS_DESIGN) \
+        $(wildcard tb/*.sv) scripts/activity.py
+	python3 scripts/activity.py --run $* --design $(CHECKS_DESIGN) $(CHECKS_NETLISTS) --out $(CHECKS)/activity
+
+# ----------------------------------------------------------------------------
+# Power ratios and SRAM enables
+# ----------------------------------------------------------------------------
+check-power: check-activity
+	python3 scripts/power_ratios.py --activity $(CHECKS)/activity $(CHECKS_WIRES) --out $(CHECKS)/power
+
+check-sram-enables: $(CHECKS)/activity/idle.json $(CHECKS)/activity/one_lane.json
+	python3 scripts/sram_enables.py --activity $(CHECKS)/activity --out $(CHECKS)/sram_enables
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+check-flat-timing:
+	python3 scripts/flat_timing.py $(CHECKS_NETLISTS) $(CHECKS_WIRES) $(CHECKS_CLOCKS) --out $(CHECKS)/flat_timing
+
+# ----------------------------------------------------------------------------
+# Cases of the checks themselves
+# ----------------------------------------------------------------------------
+# Each check passes on the small cluster of tests/cases/checks and fails, with
+# its own message, on each bad input.
+CASES       := $(CHECKS)/cases
+CASE_LANE   := --top-netlist $(CHECKS_CASES)/top.v --lane-netlist $(CHECKS_CASES)/lane.v
+CASE_WINDOW := --window-ns 1000 9000 --period-ns 8.0
+CASE_SDC    := $(CHECKS_CASES)/sdc/vdec_cluster.func.sdc
+
+# $(call must_fail,name,command,message)
+define must_fail
+	@$(2) > $(CASES)/$(1).log 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q "$(3)" $(CASES)/$(1).log; then echo "case $(1): fails as it must"; \
+	    else echo "case $(1): exit $$status, expected 1 with '$(3)'"; cat $(CASES)/$(1).log; exit 1; fi
+endef
+
+check-cases:
+	rm -rf $(CASES) && mkdir -p $(CASES)
+	python3 $(CHECKS_CASES)/make_activity.py --out $(CASES)/nets
+
+	# Good inputs
+	for run in $(CHECKS_RUNS); do \
+	    python3 scripts/activity.py --run $$run --nets $(CASES)/nets/$$run.saif $(CASE_WINDOW) $(CASE_LANE) \
+	        --out $(CASES)/good || exit 1; \
+	    python3 scripts/activity.py --run $$run --nets $(CASES)/nets/$$run.saif $(CASE_WINDOW) $(CASE_LANE) \
+	        --out $(CASES)/stray || exit 1; \
+	done
+	python3 scripts/activity.py --run idle --nets $(CASES)/nets/idle_stray.saif $(CASE_WINDOW) $(CASE_LANE) \
+	    --out $(CASES)/stray
+	python3 scripts/power_ratios.py --activity $(CASES)/good --no-parasitics --sdc $(CASE_SDC) --out $(CASES)/power
+	python3 scripts/sram_enables.py --activity $(CASES)/good --out $(CASES)/sram_enables
+	python3 scripts/flat_timing.py $(CASE_LANE) --no-parasitics --ideal-clocks \
+	    --constraints $(CHECKS_CASES)/sdc --out $(CASES)/flat_timing
+
+	# Bad inputs
+	$(call must_fail,activity_garbled,python3 scripts/activity.py --run idle --nets $(CASES)/nets/idle.saif \
+	    $(CASE_WINDOW) --top-netlist $(CHECKS_CASES)/top.v --lane-netlist $(CHECKS_CASES)/lane_garbled.v \
+	    --out $(CASES)/garbled,FAIL .*lane_garbled.v: expected)
+	$(call must_fail,activity_empty,python3 scripts/activity.py --run idle --nets $(CHECKS_CASES)/empty.saif \
+	    $(CASE_WINDOW) $(CASE_LANE) --out $(CASES)/empty,FAIL .*is empty)
+	$(call must_fail,activity_missing,python3 scripts/activity.py --run idle --nets $(CASES)/nets/idle.saif \
+	    $(CASE_WINDOW) --top-netlist $(CASES)/none.v --lane-netlist $(CHECKS_CASES)/lane.v \
+	    --out $(CASES)/missing,FAIL .*not found)
+	$(call must_fail,power_stray,python3 scripts/power_ratios.py --activity $(CASES)/stray --no-parasitics \
+	    --sdc $(CASE_SDC) --out $(CASES)/power_stray,FAIL idle_cells_ratio over target)
+	$(call must_fail,power_unread,python3 scripts/power_ratios.py --activity $(CASES)/none --no-parasitics \
+	    --sdc $(CASE_SDC) --out $(CASES)/power_unread,FAIL activity of the workload run not found)
+	$(call must_fail,power_constraints,python3 scripts/power_ratios.py --activity $(CASES)/good --no-parasitics \
+	    --out $(CASES)/power_constraints,FAIL workload: .*not found)
+	$(call must_fail,sram_enables_stray,python3 scripts/sram_enables.py --activity $(CASES)/stray \
+	    --out $(CASES)/sram_enables_stray,FAIL 9 faults)
+	$(call must_fail,flat_unconstrained,python3 scripts/flat_timing.py $(CASE_LANE) --no-parasitics \
+	    --ideal-clocks --constraints $(CHECKS_CASES)/sdc_unconstrained \
+	    --out $(CASES)/flat_unconstrained,4 unconstrained endpoints)
+	$(call must_fail,flat_wires,python3 scripts/flat_timing.py $(CASE_LANE) --top-parasitics $(CASES)/none \
+	    --lane-parasitics $(CASES)/none --constraints $(CHECKS_CASES)/sdc \
+	    --out $(CASES)/flat_wires,FAIL expected one SS SPEF)
+	@echo "check-cases: every good input passes and every bad input fails"

@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flat_timing.py : flat timing of the cluster, both modes, SS and FF
+# ============================================================================
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from activity import ROOT, CheckError, kit_libraries, lane_instances, parasitics, parse_netlists, tcl_list  # noqa: E402
+
+MODES = ("func", "scan_shift")
+CORNERS = ("SS", "FF")
+
+
+def run(mode, corner, arguments, lanes, out):
+    stem = out / f"{mode}_{corner}"
+    sdc = Path(arguments.constraints) / f"{arguments.top}.{mode}.sdc"
+    if not sdc.is_file():
+        raise CheckError(f"{sdc} not found")
+    environment = dict(os.environ)
+    environment.update({
+        "FLAT_LIBS": tcl_list(kit_libraries(corner)),
+        "FLAT_NETLISTS": tcl_list([arguments.lane_netlist, arguments.top_netlist]),
+        "FLAT_TOP": arguments.top,
+        "FLAT_LANES": tcl_list(lanes),
+        "FLAT_SPEF_TOP": parasitics(arguments.top_parasitics, corner),
+        "FLAT_SPEF_LANE": parasitics(arguments.lane_parasitics, corner),
+        "FLAT_SDC": str(sdc),
+        "FLAT_PROPAGATED": "0" if arguments.ideal_clocks else "1",
+        "FLAT_OUT": str(stem),
+    })
+    log = Path(f"{stem}.log")
+    status = subprocess.run([str(ROOT / "tools/timing_shell.sh"), str(ROOT / "scripts/flat_timing.tcl"), str(log)],
+                            cwd=ROOT, env=environment).returncode
+    text = log.read_text() if log.is_file() else ""
+    if status != 0 or "FLAT DONE" not in text:
+        raise CheckError(f"{mode} {corner}: the timing script failed ({log})")
+    # A constraint that matches nothing, or a net that the parasitics miss, is a fault
+    errors = [line for line in text.splitlines() if re.match(r"\[?ERROR|Error:|\[WARNING STA-", line)]
+    if errors:
+        raise CheckError(f"{mode} {corner}: {errors[0]} ({log})")
+    values = {}
+    for name, value in re.findall(r"^FLAT (\w+) (\S+)$", text, re.M):
+        try:
+            values[name] = float(value)
+        except ValueError:
+            raise CheckError(f"{mode} {corner}: unreadable figure {name} '{value}'")
+    for name in ("cells", "wns", "tns", "whs", "ths"):
+        if name not in values:
+            raise CheckError(f"{mode} {corner}: no figure {name} in {log}")
+    checks = text[text.index("FLAT ths"):text.index("FLAT checked")]
+    values["unconstrained"] = sum(int(number) for number in
+                                  re.findall(r"There (?:are|is) (\d+) unconstrained endpoints?", checks))
+    values["unclocked"] = sum(int(number) for number in
+                              re.findall(r"There (?:are|is) (\d+) (?:register/latch pins|unclocked)", checks))
+    values["warnings"] = [line for line in checks.splitlines() if line.startswith("Warning")]
+    return values
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Flat timing of the cluster across its lanes")
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--lane-netlist", required=True)
+    parser.add_argument("--top-parasitics", help="folder of the top's SPEF, one per corner")
+    parser.add_argument("--lane-parasitics", help="folder of the lane's SPEF, one per corner")
+    parser.add_argument("--no-parasitics", action="store_true", help="time the netlists without wires")
+    parser.add_argument("--ideal-clocks", action="store_true", help="netlists without clock trees")
+    parser.add_argument("--top", default="vdec_cluster")
+    parser.add_argument("--constraints", default="constraints", help="folder of the top's SDC, one per mode")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    results = {}
+    try:
+        if arguments.no_parasitics:
+            arguments.top_parasitics = arguments.lane_parasitics = None
+        elif not (arguments.top_parasitics and arguments.lane_parasitics):
+            raise CheckError("the parasitics of both levels are needed")
+        for netlist in (arguments.top_netlist, arguments.lane_netlist):
+            if not Path(netlist).is_file():
+                raise CheckError(f"netlist {netlist} not found")
+        lanes = lane_instances(parse_netlists([arguments.lane_netlist, arguments.top_netlist]), arguments.top)
+        for mode in MODES:
+            for corner in CORNERS:
+                results[(mode, corner)] = run(mode, corner, arguments, lanes, out)
+    except CheckError as error:
+        print(f"flat_timing: FAIL {error}")
+        return 1
+
+    report = [
+        "Flat timing of the cluster (ps)",
+        f"Netlists    {arguments.top_netlist}, {arguments.lane_netlist} at {', '.join(lanes)}",
+        f"Parasitics  {'extracted' if arguments.top_parasitics else 'none'}"
+        f", clocks {'ideal' if arguments.ideal_clocks else 'propagated'}",
+        "",
+        f"{'Mode':<11} {'Corner':<6} {'Cells':>7} {'WNS':>9} {'TNS':>11} {'WHS':>9} {'THS':>11} "
+        f"{'Unconstrained':>13} {'Unclocked':>9}",
+    ]
+    figures = []
+    faults = []
+    for (mode, corner), values in results.items():
+        report.append(f"{mode:<11} {corner:<6} {values['cells']:>7.0f} {values['wns']:>9.1f} {values['tns']:>11.1f} "
+                      f"{values['whs']:>9.1f} {values['ths']:>11.1f} {values['unconstrained']:>13} "
+                      f"{values['unclocked']:>9}")
+        for name in ("wns", "tns", "whs"):
+            figures.append(f"FIGURE flat_{mode}_{corner.lower()}_{name}_ps {values[name]:.1f}")
+        figures.append(f"FIGURE flat_{mode}_{corner.lower()}_unconstrained {values['unconstrained']}")
+        if values["wns"] < 0 or values["whs"] < 0:
+            faults.append(f"{mode} {corner}: negative slack (WNS {values['wns']:.1f}, WHS {values['whs']:.1f})")
+        if values["unconstrained"] or values["unclocked"]:
+            faults.append(f"{mode} {corner}: {values['unconstrained']} unconstrained endpoints, "
+                          f"{values['unclocked']} unclocked register pins")
+        if values["warnings"] and not (values["unconstrained"] or values["unclocked"]):
+            faults.append(f"{mode} {corner}: {values['warnings'][0]}")
+    report += [""] + (faults or ["No negative slack and no unconstrained endpoint."])
+    (out / "flat_timing.rpt").write_text("\n".join(report) + "\n")
+    (out / "flat_timing.figures").write_text("\n".join(figures) + "\n")
+    print("\n".join(report))
+    print("\n".join(figures))
+    if faults:
+        print(f"flat_timing: FAIL {len(faults)} faults")
+        return 1
+    print("flat_timing: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
