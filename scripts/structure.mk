@@ -6,8 +6,9 @@ STRUCTURE       := build/structure
 STRUCTURE_CASES := tests/cases/structure
 comma           := ,
 
-# Final views of each level; the placed lane and the synthesized top stand
-# in until the routed netlists exist
+# Final views of each level. The placed lane and the synthesized top stand
+# in until the routed netlists exist. The lane's netlist is written with its
+# DEF, which is the prerequisite that the layout flow knows how to build.
 STRUCTURE_LANE_DEF      ?= build/lane/vdec_lane.placed.def
 STRUCTURE_LANE_NETLIST  ?= build/lane/vdec_lane.placed.v
 STRUCTURE_TOP_NETLIST   ?= build/synth/vdec_cluster/vdec_cluster.v
@@ -21,27 +22,27 @@ structure: structure-cases gated-flops slvt-share check-lane-floorplan scan-shif
 # ----------------------------------------------------------------------------
 # Netlist figures
 # ----------------------------------------------------------------------------
-gated-flops:
+gated-flops: $(STRUCTURE_LANE_DEF) $(STRUCTURE_TOP_NETLIST)
 	python3 scripts/gated_flops.py --lane $(STRUCTURE_LANE_NETLIST) --top $(STRUCTURE_TOP_NETLIST)
 
-slvt-share:
+slvt-share: $(STRUCTURE_LANE_DEF) $(STRUCTURE_TOP_NETLIST)
 	python3 scripts/slvt_share.py --lane $(STRUCTURE_LANE_NETLIST) --top $(STRUCTURE_TOP_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Placed lane
 # ----------------------------------------------------------------------------
-check-lane-floorplan:
+check-lane-floorplan: $(STRUCTURE_LANE_DEF)
 	python3 scripts/check_lane_floorplan.py $(STRUCTURE_LANE_DEF) --settings $(STRUCTURE_LANE_SETTINGS)
 
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
-scan-shift-lane:
+scan-shift-lane: $(STRUCTURE_LANE_DEF)
 	python3 scripts/scan_shift_sim.py $(STRUCTURE_LANE_NETLIST) --top vdec_lane --chains 4 \
 	    --clocks clk --models $(wildcard macros/*.sv) --work $(STRUCTURE)/scan/lane
 
 # The top's netlist holds the lanes as instances, so the lane's is read too
-scan-shift-top:
+scan-shift-top: $(STRUCTURE_LANE_DEF) $(STRUCTURE_TOP_NETLIST)
 	python3 scripts/scan_shift_sim.py $(STRUCTURE_TOP_NETLIST) $(STRUCTURE_LANE_NETLIST) --top vdec_cluster \
 	    --chains 21 --clocks clk ring_clk --models $(wildcard macros/*.sv) --work $(STRUCTURE)/scan/top
 
@@ -52,7 +53,7 @@ reset-x-rtl:
 	python3 scripts/reset_x_check.py --level lane --work $(STRUCTURE)/reset/lane_rtl
 	python3 scripts/reset_x_check.py --level top --work $(STRUCTURE)/reset/top_rtl
 
-reset-x-gates:
+reset-x-gates: $(STRUCTURE_LANE_DEF) $(STRUCTURE_TOP_NETLIST)
 	python3 scripts/reset_x_check.py --level lane --gates --work $(STRUCTURE)/reset/lane_gates \
 	    $(STRUCTURE_LANE_NETLIST)
 	python3 scripts/reset_x_check.py --level top --gates --work $(STRUCTURE)/reset/top_gates \
