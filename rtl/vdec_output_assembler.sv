@@ -102,6 +102,13 @@ module vdec_output_assembler (
       m_axis_tdata <= source_data;
       m_axis_tkeep <= keep;
       m_axis_tuser <= source_meta[36:5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+    end else if (load) begin
       m_axis_tlast <= source_meta[0];
     end
   end
