@@ -5,7 +5,7 @@
 package vdec_pkg;
 
   // Lane decode width
-  localparam int VALUES_PER_CYCLE = 4;
+  localparam int VALUES_PER_CYCLE = 6;
 
   // Buffer depths
   localparam int SKID_ENTRIES        = 64;
