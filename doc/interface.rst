@@ -20,7 +20,10 @@ register ring in its own clock domain.
 All data ports are sampled on the rising edge of ``clk``. The ring ports are
 sampled on the rising edge of ``ring_clk``. Every output of both levels comes
 straight from a register, and every input is registered before any logic uses
-it.
+it, with two exceptions. ``m_axis_tready`` drives only the load enables of the
+output register and its skid entries, because at full rate it cannot wait a
+cycle. The ring node decodes each frame on its way from ``ring_in_data`` into
+the ``ring_out`` registers, which gives the one cycle of latency of section 5.1.
 
 Sizes that verification needs are fixed in the package ``vdec_pkg`` and listed
 below.
@@ -93,13 +96,18 @@ segment is a run of beats to one lane. Its first beat carries the segment's
 descriptor on ``s_axis_tuser[63:0]`` with ``s_axis_tuser[64]`` set, and its
 last beat has ``s_axis_tlast`` set (a one-beat segment has both). Every beat
 but the last is full (``tkeep`` all ones). The last beat holds bytes 0 to
-n - 1 with n from 1 to 64.
+n - 1 with n from 1 to 64, so its ``tkeep`` is contiguous from byte 0. A beat
+with ``tkeep`` all zero is outside these rules.
 
 The beats of different lanes may be interleaved in any order, but each lane's
 beats arrive in order. A lane decodes one list at a time: a list begins with a
 segment whose restart flag is set and ends with a segment whose final flag is
 set, and every segment in between goes to the same lane with restart clear. One
-segment may carry both flags. Kind, fixed width and tensor must be the same in
+segment may carry both flags. A restart segment on a lane whose list has no
+final segment yet is outside these rules. The lane then drops any unfinished
+varint without counting an error, and the drain starts the new tensor and row
+numbers but fills the partly assembled row of the old list with the new
+list's values. Kind, fixed width and tensor must be the same in
 every segment of a list. The lane takes them from each segment's descriptor,
 and the drain takes the tensor from the restart segment.
 
@@ -212,20 +220,27 @@ copy is already pending or in progress is merged with it.
 The registers are 16 bits wide. Addresses not listed read as zero and ignore
 writes, and writes to status registers are ignored.
 
-=========  ============  =====  ========  =====================================
+=========  ============  =====  ========  ==========================================
 Address    Name          Type   Reset     Function
-=========  ============  =====  ========  =====================================
+=========  ============  =====  ========  ==========================================
 0x00       ``CTRL``      rw     0x0001    bit 0: input enabled
 0x01       ``LIMIT``     rw     0x000A    bits 3..0: longest varint, 1 to 10
 0x10+k     ``VALUES_k``  ro     0         values written by lane k, modulo 65,536
 0x14+k     ``ERRORS_k``  ro     0         errors of lane k, held at 65,535
-0x18+k     ``DROPS_k``   ro     0         beats of lane k dropped after a core reset
-0x1C       ``COPIES``    ro     0         copies completed since the core reset
-=========  ============  =====  ========  =====================================
+0x18+k     ``DROPS_k``   ro     0         beats of lane k dropped after a core reset,
+                                          held at 65,535
+0x1C       ``COPIES``    ro     0         copies since the core reset, this one included
+=========  ============  =====  ========  ==========================================
 
-A ``LIMIT`` of 0 or above 10 acts as 10. With ``CTRL`` bit 0 clear in the
-core's copy, ``s_axis_tready`` stays low. Status registers show the core's
-counts at the last completed copy.
+Only the bits named are stored, and the other bits read as zero. A write
+response returns the stored value. A ``LIMIT`` of 0 or above 10 acts as 10.
+With ``CTRL`` bit 0 clear in the core's copy, ``s_axis_tready`` stays low.
+Status registers show the core's counts in the snapshot of the last copy. The
+snapshot counts the copy that carries it, so the first ``COPIES`` read after
+the post-reset copy gives 1. A lane counts a value in ``VALUES_k`` when it
+enters the lane's writer FIFO and an error in ``ERRORS_k`` when the malformed
+varint is found, so both counts can run a few cycles ahead of the values that
+leave on ``m_axis``.
 
 5.3 Copy between the domains
 ----------------------------

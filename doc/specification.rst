@@ -142,8 +142,14 @@ stored in group q mod 2 at address (q / 2) mod 256, with value pair j in bank
 writer may write group A and the output assembler reads group B, and in odd
 cycles the reverse. No bank is written and read in one cycle. At full load a
 complete row is ready every cycle, consecutive rows alternate groups, and one
-row is written and one read per cycle. The banks hold 512 rows, so the output
-can stall for that long before the drains stop.
+row is written and one read per cycle. After a stall the writer and the reader
+lose at most one cycle each to return in step with the parity.
+
+A row's tensor, row number, value count and last flag do not fit in the
+128-bit words, which the values fill. They are kept in flops beside the banks,
+so the queue is 32 rows deep (address (q / 2) mod 16), and the output can
+stall for 32 rows before the drains stop. A deeper queue would cost 37 flops
+a row.
 
 4 Throughput
 ============
