@@ -83,9 +83,16 @@ def main():
                 if share > 0:
                     stray += 1
                     faults.append(f"idle: {path}/{name} asserted {share:.2%} of the window")
+        edges = 0
+        for macro in summaries["idle"]["macros"]:
+            for name in MACROS[macro["cell"]]["clocks"]:
+                values = macro["pins"].get(name)
+                edges += values[3] // 2 if isinstance(values, list) else 0
         figures.append(f"FIGURE sram_enables_idle_asserted {stray}")
+        figures.append(f"FIGURE sram_enables_idle_clock_edges {edges}")
         report.append(f"idle      {summaries['idle']['window_start_ns']:.1f} to "
-                      f"{summaries['idle']['window_end_ns']:.1f} ns, {stray} enables asserted")
+                      f"{summaries['idle']['window_end_ns']:.1f} ns, {stray} enables asserted, "
+                      f"{edges} SRAM clock edges (not judged)")
 
         # One lane: only the busy lane's and the top's
         stray = 0
