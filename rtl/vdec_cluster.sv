@@ -187,13 +187,8 @@ module vdec_cluster
   );
 
   // ------------------------------------------------------------------------
-  // Lanes and drain engines
+  // Lanes
   // ------------------------------------------------------------------------
-  logic [3:0]         row_ready;
-  logic [3:0][511:0]  row_data;
-  logic [3:0][36:0]   row_meta;
-  logic [3:0]         row_taken;
-
   // The top relies on arrival order, not on the lane's counts and levels.
   // verilator lint_off UNUSEDSIGNAL
   logic [3:0]         lane_busy;
@@ -202,39 +197,131 @@ module vdec_cluster
   logic [3:0][3:0]    lane_scan_out;
   // verilator lint_on UNUSEDSIGNAL
 
+  vdec_lane u_lane0 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .lane_clk_en     (lane_clk_en[0]),
+    .lane_busy       (lane_busy[0]),
+    .seg_valid       (seg_valid[0]),
+    .seg_data        (seg_data[0]),
+    .seg_bytes       (seg_bytes[0]),
+    .seg_first       (seg_first[0]),
+    .seg_last        (seg_last[0]),
+    .seg_desc        (seg_desc[0]),
+    .seg_freed       (seg_freed[0]),
+    .drain_grant     (drain_grant[0]),
+    .drain_valid     (drain_valid[0]),
+    .drain_data      (drain_data[0]),
+    .drain_pad       (drain_pad[0]),
+    .drain_level     (drain_level[0]),
+    .drain_end_grant (drain_end_grant[0]),
+    .drain_end_valid (drain_end_valid[0]),
+    .drain_end_count (drain_end_count[0]),
+    .cfg_max_bytes   (max_bytes),
+    .stat_values     (lane_values[0]),
+    .stat_errors     (lane_errors[0]),
+    .scan_en         (scan_en),
+    .scan_in         (4'd0),
+    .scan_out        (lane_scan_out[0])
+  );
+
+  vdec_lane u_lane1 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .lane_clk_en     (lane_clk_en[1]),
+    .lane_busy       (lane_busy[1]),
+    .seg_valid       (seg_valid[1]),
+    .seg_data        (seg_data[1]),
+    .seg_bytes       (seg_bytes[1]),
+    .seg_first       (seg_first[1]),
+    .seg_last        (seg_last[1]),
+    .seg_desc        (seg_desc[1]),
+    .seg_freed       (seg_freed[1]),
+    .drain_grant     (drain_grant[1]),
+    .drain_valid     (drain_valid[1]),
+    .drain_data      (drain_data[1]),
+    .drain_pad       (drain_pad[1]),
+    .drain_level     (drain_level[1]),
+    .drain_end_grant (drain_end_grant[1]),
+    .drain_end_valid (drain_end_valid[1]),
+    .drain_end_count (drain_end_count[1]),
+    .cfg_max_bytes   (max_bytes),
+    .stat_values     (lane_values[1]),
+    .stat_errors     (lane_errors[1]),
+    .scan_en         (scan_en),
+    .scan_in         (4'd0),
+    .scan_out        (lane_scan_out[1])
+  );
+
+  vdec_lane u_lane2 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .lane_clk_en     (lane_clk_en[2]),
+    .lane_busy       (lane_busy[2]),
+    .seg_valid       (seg_valid[2]),
+    .seg_data        (seg_data[2]),
+    .seg_bytes       (seg_bytes[2]),
+    .seg_first       (seg_first[2]),
+    .seg_last        (seg_last[2]),
+    .seg_desc        (seg_desc[2]),
+    .seg_freed       (seg_freed[2]),
+    .drain_grant     (drain_grant[2]),
+    .drain_valid     (drain_valid[2]),
+    .drain_data      (drain_data[2]),
+    .drain_pad       (drain_pad[2]),
+    .drain_level     (drain_level[2]),
+    .drain_end_grant (drain_end_grant[2]),
+    .drain_end_valid (drain_end_valid[2]),
+    .drain_end_count (drain_end_count[2]),
+    .cfg_max_bytes   (max_bytes),
+    .stat_values     (lane_values[2]),
+    .stat_errors     (lane_errors[2]),
+    .scan_en         (scan_en),
+    .scan_in         (4'd0),
+    .scan_out        (lane_scan_out[2])
+  );
+
+  vdec_lane u_lane3 (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .lane_clk_en     (lane_clk_en[3]),
+    .lane_busy       (lane_busy[3]),
+    .seg_valid       (seg_valid[3]),
+    .seg_data        (seg_data[3]),
+    .seg_bytes       (seg_bytes[3]),
+    .seg_first       (seg_first[3]),
+    .seg_last        (seg_last[3]),
+    .seg_desc        (seg_desc[3]),
+    .seg_freed       (seg_freed[3]),
+    .drain_grant     (drain_grant[3]),
+    .drain_valid     (drain_valid[3]),
+    .drain_data      (drain_data[3]),
+    .drain_pad       (drain_pad[3]),
+    .drain_level     (drain_level[3]),
+    .drain_end_grant (drain_end_grant[3]),
+    .drain_end_valid (drain_end_valid[3]),
+    .drain_end_count (drain_end_count[3]),
+    .cfg_max_bytes   (max_bytes),
+    .stat_values     (lane_values[3]),
+    .stat_errors     (lane_errors[3]),
+    .scan_en         (scan_en),
+    .scan_in         (4'd0),
+    .scan_out        (lane_scan_out[3])
+  );
+
+  // ------------------------------------------------------------------------
+  // Drain engines
+  // ------------------------------------------------------------------------
+  logic [3:0]         row_ready;
+  logic [3:0][511:0]  row_data;
+  logic [3:0][23:0]   row_meta;
+  logic [3:0]         row_taken;
+
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic [15:0] row_tensor;
-    logic [15:0] row_number;
     logic [3:0]  row_count;
+    logic        row_first;
     logic        row_last;
-
-    vdec_lane u_lane (
-      .clk             (clk),
-      .rst_n           (core_rst_n),
-      .lane_clk_en     (lane_clk_en[k]),
-      .lane_busy       (lane_busy[k]),
-      .seg_valid       (seg_valid[k]),
-      .seg_data        (seg_data[k]),
-      .seg_bytes       (seg_bytes[k]),
-      .seg_first       (seg_first[k]),
-      .seg_last        (seg_last[k]),
-      .seg_desc        (seg_desc[k]),
-      .seg_freed       (seg_freed[k]),
-      .drain_grant     (drain_grant[k]),
-      .drain_valid     (drain_valid[k]),
-      .drain_data      (drain_data[k]),
-      .drain_pad       (drain_pad[k]),
-      .drain_level     (drain_level[k]),
-      .drain_end_grant (drain_end_grant[k]),
-      .drain_end_valid (drain_end_valid[k]),
-      .drain_end_count (drain_end_count[k]),
-      .cfg_max_bytes   (max_bytes),
-      .stat_values     (lane_values[k]),
-      .stat_errors     (lane_errors[k]),
-      .scan_en         (scan_en),
-      .scan_in         (4'd0),
-      .scan_out        (lane_scan_out[k])
-    );
 
     vdec_drain_engine u_drain (
       .clk             (clk),
@@ -253,13 +340,13 @@ module vdec_cluster
       .row_ready       (row_ready[k]),
       .row_data        (row_data[k]),
       .row_tensor      (row_tensor),
-      .row_number      (row_number),
       .row_count       (row_count),
+      .row_first       (row_first),
       .row_last        (row_last),
       .row_taken       (row_taken[k])
     );
 
-    assign row_meta[k] = {row_tensor, row_number, row_count, row_last};
+    assign row_meta[k] = {row_tensor, 2'(k), row_count, row_first, row_last};
   end
 
   // ------------------------------------------------------------------------
@@ -267,12 +354,12 @@ module vdec_cluster
   // ------------------------------------------------------------------------
   logic         write_valid;
   logic [511:0] write_data;
-  logic [36:0]  write_meta;
+  logic [23:0]  write_meta;
   logic         write_fire;
-  logic         read_room;
-  logic         read_valid;
-  logic [511:0] read_data;
-  logic [36:0]  read_meta;
+  logic         bank_row_valid;
+  logic [511:0] bank_row_data;
+  logic [23:0]  bank_row_meta;
+  logic         bank_row_take;
 
   vdec_row_writer u_row_writer (
     .clk         (clk),
@@ -294,19 +381,19 @@ module vdec_cluster
     .write_data  (write_data),
     .write_meta  (write_meta),
     .write_fire  (write_fire),
-    .read_room   (read_room),
-    .read_valid  (read_valid),
-    .read_data   (read_data),
-    .read_meta   (read_meta)
+    .row_valid   (bank_row_valid),
+    .row_data    (bank_row_data),
+    .row_meta    (bank_row_meta),
+    .row_take    (bank_row_take)
   );
 
   vdec_output_assembler u_output (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .read_room     (read_room),
-    .read_valid    (read_valid),
-    .read_data     (read_data),
-    .read_meta     (read_meta),
+    .row_valid     (bank_row_valid),
+    .row_data      (bank_row_data),
+    .row_meta      (bank_row_meta),
+    .row_take      (bank_row_take),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tkeep  (m_axis_tkeep),
     .m_axis_tuser  (m_axis_tuser),

@@ -24,8 +24,8 @@ module vdec_drain_engine
   output logic         row_ready,
   output logic [511:0] row_data,
   output logic [15:0]  row_tensor,
-  output logic [15:0]  row_number,
   output logic [3:0]   row_count,
+  output logic         row_first,
   output logic         row_last,
   input  logic         row_taken
 );
@@ -111,8 +111,8 @@ module vdec_drain_engine
   logic        next_restart;
   logic [15:0] next_tensor;
   logic [15:0] list_tensor;
-  logic [15:0] list_row;
-  logic [15:0] middle_row;
+  logic        list_fresh;
+  logic        middle_fresh;
   logic        load_current;
   logic        load_restart;
   logic [15:0] load_tensor;
@@ -146,7 +146,7 @@ module vdec_drain_engine
       next_valid    <= 1'b0;
       desc_inflight <= 1'b0;
       list_tensor   <= 16'd0;
-      list_row      <= 16'd0;
+      list_fresh    <= 1'b1;
     end else begin
       desc_inflight <= desc_issue || (desc_inflight && !desc_valid);
       if (load_current) begin
@@ -162,9 +162,9 @@ module vdec_drain_engine
       end
       if (load_current && load_restart) begin
         list_tensor <= load_tensor;
-        list_row    <= 16'd0;
+        list_fresh  <= 1'b1;
       end else begin
-        list_row    <= middle_row;
+        list_fresh  <= middle_fresh;
       end
     end
   end
@@ -183,14 +183,15 @@ module vdec_drain_engine
   logic [1:0][7:0][63:0] slot_data;
   logic [1:0]            slot_ready;
   logic [1:0][15:0]      slot_tensor;
-  logic [1:0][15:0]      slot_row;
+  logic [1:0]            slot_first;
   logic [1:0][3:0]       slot_count;
   logic [1:0]            slot_last;
   logic                  fill_select;
   logic [2:0]            fill_count;
   logic                  out_select;
 
-  logic [127:0] head_data;
+  logic [127:0]    head_data;
+  logic [1:0][63:0] aligned;
   logic         head_pad;
   logic         head_current;
   logic         second_current;
@@ -203,6 +204,10 @@ module vdec_drain_engine
   assign head_pad       = fifo_pad[read_pointer];
   assign head_current   = (fifo_count != 4'd0) && (fifo_tag[read_pointer] == current_tag);
   assign second_current = (fifo_count > 4'd1) && (fifo_tag[3'(read_pointer + 3'd1)] == current_tag);
+
+  // Even positions take the lower value when the fill position is even, so
+  // one swap serves every position
+  assign aligned = fill_count[0] ? {head_data[63:0], head_data[127:64]} : head_data;
 
   assign total     = {1'b0, fill_count} + (head_pad ? 4'd1 : 4'd2);
   assign complete  = total >= 4'd8;
@@ -222,7 +227,7 @@ module vdec_drain_engine
     middle_ready  = slot_ready;
     middle_select = fill_select;
     middle_count  = fill_count;
-    middle_row    = list_row;
+    middle_fresh  = list_fresh;
     if (take_pair) begin
       if (slot_busy[other]) begin
         middle_ready[other] = 1'b1;
@@ -231,7 +236,7 @@ module vdec_drain_engine
         middle_busy[fill_select]  = 1'b1;
         middle_ready[fill_select] = overflow;
         middle_select             = other;
-        middle_row                = list_row + 16'd1;
+        middle_fresh              = 1'b0;
       end
       middle_count = 3'(total);
     end
@@ -256,7 +261,7 @@ module vdec_drain_engine
   logic             next_select;
   logic [2:0]       next_count;
   logic [1:0]       meta_load;
-  logic [1:0][15:0] meta_row;
+  logic [1:0]       meta_first;
   logic [1:0][3:0]  meta_count;
   logic [1:0]       meta_last;
   logic [1:0]       last_set;
@@ -267,7 +272,7 @@ module vdec_drain_engine
     next_select = middle_select;
     next_count  = middle_count;
     meta_load   = 2'b00;
-    meta_row    = {list_row, list_row};
+    meta_first  = {list_fresh, list_fresh};
     meta_count  = {4'd8, 4'd8};
     meta_last   = 2'b00;
     last_set    = 2'b00;
@@ -282,7 +287,7 @@ module vdec_drain_engine
         next_busy[middle_select]  = 1'b1;
         next_ready[middle_select] = 1'b1;
         meta_load[middle_select]  = 1'b1;
-        meta_row[middle_select]   = middle_row;
+        meta_first[middle_select] = middle_fresh;
         meta_count[middle_select] = {1'b0, middle_count};
         meta_last[middle_select]  = 1'b1;
         next_select               = !middle_select;
@@ -314,7 +319,7 @@ module vdec_drain_engine
     always_ff @(posedge gated_clk) begin
       if (meta_load[s]) begin
         slot_tensor[s] <= list_tensor;
-        slot_row[s]    <= meta_row[s];
+        slot_first[s]  <= meta_first[s];
         slot_count[s]  <= meta_count[s];
         slot_last[s]   <= meta_last[s] || last_set[s];
       end else if (last_set[s]) begin
@@ -333,10 +338,8 @@ module vdec_drain_engine
                         || ((fill_select != s) && (fill_count == 3'd7) && (p == 0)));
 
       always_ff @(posedge gated_clk) begin
-        if (lower_here) begin
-          slot_data[s][p] <= head_data[63:0];
-        end else if (upper_here) begin
-          slot_data[s][p] <= head_data[127:64];
+        if (lower_here || upper_here) begin
+          slot_data[s][p] <= aligned[p % 2];
         end
       end
     end
@@ -348,7 +351,7 @@ module vdec_drain_engine
   assign row_ready  = slot_busy[out_select] && slot_ready[out_select];
   assign row_data   = slot_data[out_select];
   assign row_tensor = slot_tensor[out_select];
-  assign row_number = slot_row[out_select];
+  assign row_first  = slot_first[out_select];
   assign row_count  = slot_count[out_select];
   assign row_last   = slot_last[out_select];
 

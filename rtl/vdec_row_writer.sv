@@ -10,12 +10,12 @@ module vdec_row_writer
 
   input  logic [3:0]          row_ready,
   input  logic [3:0][511:0]   row_data,
-  input  logic [3:0][36:0]    row_meta,
+  input  logic [3:0][23:0]    row_meta,
   output logic [3:0]          row_taken,
 
   output logic                write_valid,
   output logic [511:0]        write_data,
-  output logic [36:0]         write_meta,
+  output logic [23:0]         write_meta,
   input  logic                write_fire
 );
 

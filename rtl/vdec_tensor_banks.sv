@@ -8,18 +8,20 @@ module vdec_tensor_banks (
 
   input  logic         write_valid,
   input  logic [511:0] write_data,
-  input  logic [36:0]  write_meta,
+  input  logic [23:0]  write_meta,
   output logic         write_fire,
 
-  input  logic         read_room,
-  output logic         read_valid,
-  output logic [511:0] read_data,
-  output logic [36:0]  read_meta
+  output logic         row_valid,
+  output logic [511:0] row_data,
+  output logic [23:0]  row_meta,
+  input  logic         row_take
 );
 
-  // Row q lies in group q mod 2 at address q / 2, value pair j in bank
-  // 4 * group + j. The writer owns group phase and the reader the other.
-  // The metadata is held in flops, so the row queue is ROWS deep.
+  // Row q lies in group q mod 2 at address (q / 2) mod 16, value pair j in
+  // bank 4 * group + j. The writer owns group phase and the reader the other.
+  // A row read stays on the banks' read data until the output takes it,
+  // because a group is read again only after that and writes leave the read
+  // data alone.
   localparam int ROWS = 32;
   localparam int INDEX_BITS = $clog2(ROWS) + 1;
 
@@ -29,38 +31,54 @@ module vdec_tensor_banks (
   logic                  phase;
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
-  logic [INDEX_BITS-1:0] occupancy_next;
+  logic [INDEX_BITS-1:0] take_index;
+  logic [INDEX_BITS-1:0] write_index_next;
+  logic [INDEX_BITS-1:0] read_index_next;
+  logic [INDEX_BITS-1:0] take_index_next;
+  logic [1:0]            read_held;
   logic                  read_fire;
   logic                  has_room;
   logic                  has_rows;
 
-  // Room and rows are kept as flags, so that the fire terms stay short
-  assign write_fire     = write_valid && (phase == write_index[0]) && has_room;
-  assign read_fire      = read_room && has_rows && (phase != read_index[0]);
-  assign occupancy_next = (write_index + INDEX_BITS'(write_fire)) - (read_index + INDEX_BITS'(read_fire));
+  assign write_fire = write_valid && (phase == write_index[0]) && has_room;
+  assign read_fire  = has_rows && !read_held[read_index[0]] && (phase != read_index[0]);
+  assign row_valid  = read_held[take_index[0]];
 
+  assign write_index_next = write_index + INDEX_BITS'(write_fire);
+  assign read_index_next  = read_index + INDEX_BITS'(read_fire);
+  assign take_index_next  = take_index + INDEX_BITS'(row_take);
+
+  // A row's metadata entry and bank words stay in use until it is taken
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase       <= 1'b0;
       write_index <= '0;
       read_index  <= '0;
-      read_valid  <= 1'b0;
+      take_index  <= '0;
+      read_held   <= 2'b00;
       has_room    <= 1'b1;
       has_rows    <= 1'b0;
     end else begin
-      has_room    <= occupancy_next < INDEX_BITS'(ROWS);
-      has_rows    <= occupancy_next != '0;
       phase       <= !phase;
-      write_index <= write_index + INDEX_BITS'(write_fire);
-      read_index  <= read_index + INDEX_BITS'(read_fire);
-      read_valid  <= read_fire;
+      write_index <= write_index_next;
+      read_index  <= read_index_next;
+      take_index  <= take_index_next;
+      has_room    <= (write_index_next - take_index_next) < INDEX_BITS'(ROWS);
+      has_rows    <= write_index_next != read_index_next;
+      for (int g = 0; g < 2; g++) begin
+        if (read_fire && read_index[0] == g[0]) begin
+          read_held[g] <= 1'b1;
+        end else if (row_take && take_index[0] == g[0]) begin
+          read_held[g] <= 1'b0;
+        end
+      end
     end
   end
 
   // ------------------------------------------------------------------------
   // Row metadata
   // ------------------------------------------------------------------------
-  logic [ROWS-1:0][36:0] meta;
+  logic [ROWS-1:0][23:0] meta;
 
   always_ff @(posedge clk) begin
     if (write_fire) begin
@@ -68,28 +86,17 @@ module vdec_tensor_banks (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_fire) begin
-      read_meta <= meta[read_index[INDEX_BITS-2:0]];
-    end
-  end
+  assign row_meta = meta[take_index[INDEX_BITS-2:0]];
 
   // ------------------------------------------------------------------------
   // Banks
   // ------------------------------------------------------------------------
-  logic [7:0]             write_address;
-  logic [7:0]             read_address;
-  logic                   read_group;
-  logic [1:0][511:0]      group_data;
+  logic [7:0]        write_address;
+  logic [7:0]        read_address;
+  logic [1:0][511:0] group_data;
 
   assign write_address = 8'(write_index[INDEX_BITS-2:1]);
   assign read_address  = 8'(read_index[INDEX_BITS-2:1]);
-
-  always_ff @(posedge clk) begin
-    if (read_fire) begin
-      read_group <= read_index[0];
-    end
-  end
 
   for (genvar g = 0; g < 2; g++) begin : g_group
     logic group_write;
@@ -110,6 +117,6 @@ module vdec_tensor_banks (
     end
   end
 
-  assign read_data = group_data[read_group];
+  assign row_data = group_data[take_index[0]];
 
 endmodule
