@@ -52,7 +52,10 @@ set_output_delay {*}$outside -max $output_late $status_out
 set_output_delay {*}$outside -min 0            $status_out
 
 # Scan
-set scan_in_ports  [get_ports {scan_en scan_in[*]}]
+# scan_en has no budget. Both sign-off modes hold it by case analysis, and
+# the layout flow leaves it free, so that the shift paths get hold repair
+# and its buffer tree is sized by fanout and slew rather than by the period.
+set scan_in_ports  [get_ports {scan_in[*]}]
 set scan_out_ports [get_ports {scan_out[*]}]
 set_input_delay  {*}$outside -max $input_late  $scan_in_ports
 set_input_delay  {*}$outside -min 0            $scan_in_ports
