@@ -31,9 +31,9 @@ export LAYER_PARASITICS_FILE = $(LANE_FLOW)/parasitics.tcl
 # Floorplan
 # ----------------------------------------------------------------------------
 # 54% of the routed lane, derived from the synthesized area in the lane
-# size run record: 2178 sites by 436 rows
-export DIE_AREA      = 0 0 119.772 119.88
-export CORE_AREA     = 1.08 1.08 118.692 118.80
+# size run record: 2322 sites by 465 rows
+export DIE_AREA      = 0 0 127.548 127.71
+export CORE_AREA     = 1.08 1.08 126.468 126.63
 export FOOTPRINT_TCL = $(LANE_FLOW)/floorplan.tcl
 export TAPCELL_TCL   = $(LANE_FLOW)/tapcell.tcl
 export MACRO_ROWS_HALO_X = 2.0
