@@ -71,11 +71,16 @@ module vdec_drain_engine
 
   assign pair_tag = arrival_tag + {2'd0, drain_end_valid};
 
-  always_ff @(posedge gated_clk) begin
-    if (drain_valid) begin
-      fifo_data[write_pointer] <= drain_data;
-      fifo_pad[write_pointer]  <= drain_pad;
-      fifo_tag[write_pointer]  <= pair_tag;
+  // The free entry at the write pointer takes the port every cycle, valid or
+  // not, so that its enable comes from our own registers and not from the
+  // lane's outputs.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    always_ff @(posedge gated_clk) begin
+      if (write_pointer == 3'(i) && fifo_count != 4'(DEPTH)) begin
+        fifo_data[i] <= drain_data;
+        fifo_pad[i]  <= drain_pad;
+        fifo_tag[i]  <= pair_tag;
+      end
     end
   end
 

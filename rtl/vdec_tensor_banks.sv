@@ -48,7 +48,9 @@ module vdec_tensor_banks (
   assign read_index_next  = read_index + INDEX_BITS'(read_fire);
   assign take_index_next  = take_index + INDEX_BITS'(row_take);
 
-  // A row's metadata entry and bank words stay in use until it is taken
+  // A row's metadata entry and bank words stay in use until it is taken.
+  // The room flag counts the take one cycle late, so that the ready input
+  // stays off the write side.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase       <= 1'b0;
@@ -63,7 +65,7 @@ module vdec_tensor_banks (
       write_index <= write_index_next;
       read_index  <= read_index_next;
       take_index  <= take_index_next;
-      has_room    <= (write_index_next - take_index_next) < INDEX_BITS'(ROWS);
+      has_room    <= (write_index_next - take_index) < INDEX_BITS'(ROWS);
       has_rows    <= write_index_next != read_index_next;
       for (int g = 0; g < 2; g++) begin
         if (read_fire && read_index[0] == g[0]) begin
