@@ -123,12 +123,13 @@ module vdec_cluster
   // ------------------------------------------------------------------------
   logic                desc_write_valid;
   logic [1:0]          desc_write_lane;
-  logic [63:0]         desc_write_data;
+  logic [17:0]         desc_write_data;
   logic [3:0]          desc_full;
+  logic [3:0]          desc_near_full;
   logic [3:0]          desc_want;
   logic [3:0]          desc_issue;
   logic [3:0]          desc_valid;
-  logic [63:0]         desc_data;
+  logic [17:0]         desc_data;
 
   logic [3:0]          lane_clk_en;
   logic [3:0]          seg_valid;
@@ -161,6 +162,7 @@ module vdec_cluster
     .desc_write_lane  (desc_write_lane),
     .desc_write_data  (desc_write_data),
     .desc_full        (desc_full),
+    .desc_near_full   (desc_near_full),
     .lane_clk_en      (lane_clk_en),
     .seg_valid        (seg_valid),
     .seg_data         (seg_data),
@@ -180,6 +182,7 @@ module vdec_cluster
     .write_lane  (desc_write_lane),
     .write_data  (desc_write_data),
     .full        (desc_full),
+    .near_full   (desc_near_full),
     .want        (desc_want),
     .issue       (desc_issue),
     .read_valid  (desc_valid),

@@ -10,13 +10,14 @@ module vdec_desc_queue
 
   input  logic        write_valid,
   input  logic [1:0]  write_lane,
-  input  logic [63:0] write_data,
+  input  logic [17:0] write_data,
   output logic [3:0]  full,
+  output logic [3:0]  near_full,
 
   input  logic [3:0]  want,
   output logic [3:0]  issue,
   output logic [3:0]  read_valid,
-  output logic [63:0] read_data
+  output logic [17:0] read_data
 );
 
   // ------------------------------------------------------------------------
@@ -24,7 +25,7 @@ module vdec_desc_queue
   // ------------------------------------------------------------------------
   logic            stage_valid;
   logic [6:0]      stage_address;
-  logic [63:0]     stage_data;
+  logic [17:0]     stage_data;
   logic [1:0]      stage_lane;
   logic [3:0][4:0] write_pointer;
   logic [3:0][4:0] read_pointer;
@@ -114,14 +115,21 @@ module vdec_desc_queue
       end
     end
 
-    assign full[k] = fill[k] == 6'(DESC_PER_LANE);
+    assign full[k]      = fill[k] == 6'(DESC_PER_LANE);
+    assign near_full[k] = fill[k] >= 6'(DESC_PER_LANE - 1);
   end
 
   // ------------------------------------------------------------------------
   // Register file
   // ------------------------------------------------------------------------
+  // Each word holds the tensor, final and restart of one segment
   logic       read_pending;
   logic [1:0] read_lane;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [63:0] word;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign read_data = word[17:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,10 +153,10 @@ module vdec_desc_queue
     .clk           (clk),
     .write_enable  (stage_valid),
     .write_address (stage_address),
-    .write_data    (stage_data),
+    .write_data    ({46'd0, stage_data}),
     .read_enable   (grant_any),
     .read_address  ({grant_lane, read_pointer[grant_lane]}),
-    .read_data     (read_data)
+    .read_data     (word)
   );
 
 endmodule

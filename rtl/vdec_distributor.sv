@@ -1,5 +1,5 @@
 // ============================================================================
-// vdec_distributor.sv : input register, skid, dispatch to the lanes
+// vdec_distributor.sv : input register and dispatch to the lanes
 // ============================================================================
 
 module vdec_distributor
@@ -12,7 +12,10 @@ module vdec_distributor
   input  logic [511:0]        s_axis_tdata,
   input  logic [63:0]         s_axis_tkeep,
   input  logic [1:0]          s_axis_tdest,
+  // Reserved descriptor bits are ignored
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [64:0]         s_axis_tuser,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic                s_axis_tlast,
   input  logic                s_axis_tvalid,
   output logic                s_axis_tready,
@@ -21,8 +24,9 @@ module vdec_distributor
 
   output logic                desc_write_valid,
   output logic [1:0]          desc_write_lane,
-  output logic [63:0]         desc_write_data,
+  output logic [17:0]         desc_write_data,
   input  logic [3:0]          desc_full,
+  input  logic [3:0]          desc_near_full,
 
   output logic [3:0]          lane_clk_en,
   output logic [3:0]          seg_valid,
@@ -38,8 +42,13 @@ module vdec_distributor
 );
 
   // ------------------------------------------------------------------------
-  // Input register and skid
+  // Input register
   // ------------------------------------------------------------------------
+  // Ready is raised only for a cycle in which the head will be empty or
+  // taken, so a beat accepted under it always finds the head free and no
+  // skid is needed. The next head's lane comes from s_axis_tdest when a beat
+  // is accepted, and the take is judged from the gearboxes' next state and
+  // from room for one more segment in the lane's queue.
   logic         ready;
   logic         accept;
   logic         head_valid;
@@ -47,67 +56,40 @@ module vdec_distributor
   logic [511:0] head_data;
   logic [63:0]  head_keep;
   logic [1:0]   head_dest;
-  logic [64:0]  head_user;
+  logic [37:0]  head_user;
   logic         head_last;
-  logic         skid_valid;
-  logic [511:0] skid_data;
-  logic [63:0]  skid_keep;
-  logic [1:0]   skid_dest;
-  logic [64:0]  skid_user;
-  logic         skid_last;
-  logic         head_free;
-  logic         skid_valid_next;
+  logic [37:0]  input_user;
+  logic         head_valid_next;
+  logic [1:0]   head_dest_next;
+  logic [3:0]   gearbox_accept_next;
+  logic [3:0]   lane_room_next;
 
-  assign s_axis_tready = ready;
-  assign accept        = s_axis_tvalid && ready;
-  assign head_free     = !head_valid || head_take;
+  // Only the flag and the defined descriptor fields are kept
+  assign input_user = {s_axis_tuser[64], s_axis_tuser[DESC_TENSOR_MSB:DESC_TENSOR_LSB], s_axis_tuser[DESC_FIXED_WIDTH:0]};
 
-  always_comb begin
-    if (head_free) begin
-      skid_valid_next = skid_valid && accept;
-    end else begin
-      skid_valid_next = skid_valid || accept;
-    end
-  end
+  assign s_axis_tready   = ready;
+  assign accept          = s_axis_tvalid && ready;
+  assign head_valid_next = accept || (head_valid && !head_take);
+  assign head_dest_next  = accept ? s_axis_tdest : head_dest;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready      <= 1'b0;
       head_valid <= 1'b0;
-      skid_valid <= 1'b0;
     end else begin
-      ready      <= input_enable && !skid_valid_next;
-      skid_valid <= skid_valid_next;
-      if (head_free) begin
-        head_valid <= skid_valid || accept;
-      end
+      ready      <= input_enable && (!head_valid_next
+                    || (gearbox_accept_next[head_dest_next] && lane_room_next[head_dest_next]));
+      head_valid <= head_valid_next;
     end
   end
 
-  // A beat waits in the skid only while the head is held.
   always_ff @(posedge clk) begin
-    if (head_free && skid_valid) begin
-      head_data <= skid_data;
-      head_keep <= skid_keep;
-      head_dest <= skid_dest;
-      head_user <= skid_user;
-      head_last <= skid_last;
-    end else if (head_free && accept) begin
+    if (accept) begin
       head_data <= s_axis_tdata;
       head_keep <= s_axis_tkeep;
       head_dest <= s_axis_tdest;
-      head_user <= s_axis_tuser;
+      head_user <= input_user;
       head_last <= s_axis_tlast;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept && (skid_valid || !head_free)) begin
-      skid_data <= s_axis_tdata;
-      skid_keep <= s_axis_tkeep;
-      skid_dest <= s_axis_tdest;
-      skid_user <= s_axis_tuser;
-      skid_last <= s_axis_tlast;
     end
   end
 
@@ -151,7 +133,7 @@ module vdec_distributor
   logic [3:0] gearbox_load;
   logic [3:0] lane_full;
 
-  assign head_has_desc = head_user[64];
+  assign head_has_desc = head_user[37];
   assign head_restart  = head_has_desc && head_user[DESC_RESTART];
   assign head_drop     = drop_mode[head_dest] && !head_restart;
   assign queue_ok      = !head_has_desc || !lane_full[head_dest];
@@ -159,7 +141,7 @@ module vdec_distributor
 
   assign desc_write_valid = head_valid && !head_drop && head_has_desc && gearbox_accept[head_dest] && !lane_full[head_dest];
   assign desc_write_lane  = head_dest;
-  assign desc_write_data  = head_user[63:0];
+  assign desc_write_data  = {head_user[36:21], head_user[DESC_FINAL], head_user[DESC_RESTART]};
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     assign gearbox_load[k] = head_valid && !head_drop && (head_dest == k) && gearbox_accept[k] && queue_ok;
@@ -185,7 +167,8 @@ module vdec_distributor
     logic       segment_start;
 
     assign segment_start = gearbox_load[k] && head_has_desc;
-    assign lane_full[k]  = desc_full[k] || (open_segments == 6'(DESC_PER_LANE));
+    assign lane_full[k]      = desc_full[k] || (open_segments == 6'(DESC_PER_LANE));
+    assign lane_room_next[k] = !desc_near_full[k] && (open_segments < 6'(DESC_PER_LANE - 1));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -205,8 +188,9 @@ module vdec_distributor
       .load_last_bytes (last_bytes),
       .load_first      (head_has_desc),
       .load_last       (head_last),
-      .load_desc       (head_user[63:0]),
+      .load_desc       (head_user[36:0]),
       .accept          (gearbox_accept[k]),
+      .accept_next     (gearbox_accept_next[k]),
       .lane_clk_en     (lane_clk_en[k]),
       .seg_valid       (seg_valid[k]),
       .seg_data        (seg_data[k]),

@@ -19,7 +19,7 @@ module vdec_drain_engine
   output logic         desc_want,
   input  logic         desc_issue,
   input  logic         desc_valid,
-  input  logic [63:0]  desc_data,
+  input  logic [17:0]  desc_data,
 
   output logic         row_ready,
   output logic [511:0] row_data,
@@ -124,6 +124,7 @@ module vdec_drain_engine
   logic        load_final;
   logic        keep_current;
 
+  // Queue word: tensor on 17..2, final on 1, restart on 0
   assign desc_want    = ({1'b0, current_valid} + {1'b0, next_valid} + {1'b0, desc_inflight}) < 2'd2;
   assign keep_current = current_valid && !end_apply;
 
@@ -137,9 +138,9 @@ module vdec_drain_engine
         load_current = 1'b1;
       end else if (desc_valid) begin
         load_current = 1'b1;
-        load_restart = desc_data[DESC_RESTART];
-        load_tensor  = desc_data[DESC_TENSOR_MSB:DESC_TENSOR_LSB];
-        load_final   = desc_data[DESC_FINAL];
+        load_restart = desc_data[0];
+        load_tensor  = desc_data[17:2];
+        load_final   = desc_data[1];
       end
     end
   end
@@ -176,9 +177,9 @@ module vdec_drain_engine
 
   always_ff @(posedge gated_clk) begin
     if (desc_valid && (keep_current || next_valid)) begin
-      next_final   <= desc_data[DESC_FINAL];
-      next_restart <= desc_data[DESC_RESTART];
-      next_tensor  <= desc_data[DESC_TENSOR_MSB:DESC_TENSOR_LSB];
+      next_final   <= desc_data[1];
+      next_restart <= desc_data[0];
+      next_tensor  <= desc_data[17:2];
     end
   end
 

@@ -13,8 +13,9 @@ module vdec_gearbox (
   input  logic [4:0]   load_last_bytes,
   input  logic         load_first,
   input  logic         load_last,
-  input  logic [63:0]  load_desc,
+  input  logic [36:0]  load_desc,
   output logic         accept,
+  output logic         accept_next,
 
   output logic         lane_clk_en,
   output logic         seg_valid,
@@ -31,11 +32,11 @@ module vdec_gearbox (
   // ------------------------------------------------------------------------
   logic gated_clk;
   logic unit_enable;
-  logic busy;
+  logic staged;
+  logic remaining;
   logic credit_ok;
-  logic [7:0] sent;
 
-  assign unit_enable = !rst_n || load || busy || seg_valid || lane_clk_en;
+  assign unit_enable = !rst_n || load || staged || remaining || seg_valid || lane_clk_en;
 
   vdec_clock_gate u_gate (
     .clk         (clk),
@@ -45,82 +46,110 @@ module vdec_gearbox (
   );
 
   // ------------------------------------------------------------------------
-  // Held beat
+  // Sequence
   // ------------------------------------------------------------------------
-  logic [511:0] data;
-  logic [1:0]   piece;
-  logic [1:0]   last_piece;
-  logic [4:0]   last_bytes;
-  logic         first;
-  logic         last;
-  logic [63:0]  desc;
-  logic         send;
-  logic         final_piece;
-  logic         busy_next;
-  logic [7:0]   sent_next;
-  logic [7:0]   outstanding_next;
+  // Piece 0 goes from the distributor's head straight to the port register.
+  // It leaves at once while the lane clock already runs; otherwise it waits
+  // there one cycle (staged), so that lane_clk_en leads seg_valid.
+  logic       direct;
+  logic       send_stored;
+  logic       send;
+  logic [1:0] piece;
+  logic [1:0] last_piece;
+  logic [4:0] last_bytes;
+  logic       last;
+  logic       final_piece;
 
-  assign send        = busy && credit_ok;
+  assign accept      = !staged && !remaining;
+  assign direct      = lane_clk_en && credit_ok;
+  assign send_stored = remaining && !staged && credit_ok;
   assign final_piece = piece == last_piece;
-  assign accept      = !busy || (send && final_piece);
-  assign busy_next   = load || (busy && !(send && final_piece));
+  assign send        = (load && direct) || (staged && credit_ok) || send_stored;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      busy  <= 1'b0;
-      piece <= 2'd0;
-    end else if (load) begin
-      busy  <= 1'b1;
-      piece <= 2'd0;
-    end else if (send) begin
-      busy  <= !final_piece;
-      piece <= piece + 2'd1;
+      staged    <= 1'b0;
+      remaining <= 1'b0;
+      seg_valid <= 1'b0;
+      piece     <= 2'd1;
+    end else begin
+      seg_valid <= send;
+      if (load) begin
+        staged    <= !direct;
+        remaining <= load_last_piece != 2'd0;
+        piece     <= 2'd1;
+      end else begin
+        if (credit_ok) begin
+          staged <= 1'b0;
+        end
+        if (send_stored) begin
+          remaining <= !final_piece;
+          piece     <= piece + 2'd1;
+        end
+      end
     end
   end
 
+  // ------------------------------------------------------------------------
+  // Stored pieces 1 to 3
+  // ------------------------------------------------------------------------
+  logic [2:0][127:0] store;
+
   always_ff @(posedge gated_clk) begin
     if (load) begin
-      data       <= load_data;
+      store      <= load_data[511:128];
       last_piece <= load_last_piece;
       last_bytes <= load_last_bytes;
-      first      <= load_first;
       last       <= load_last;
-      desc       <= load_desc;
     end
   end
 
   // ------------------------------------------------------------------------
   // Lane port registers
   // ------------------------------------------------------------------------
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      seg_valid <= 1'b0;
-    end else begin
-      seg_valid <= send;
-    end
+  logic [36:0]  desc_fields;
+  logic [127:0] stored_piece;
+
+  always_comb begin
+    case (piece)
+      2'd1:    stored_piece = store[0];
+      2'd2:    stored_piece = store[1];
+      default: stored_piece = store[2];
+    endcase
   end
 
   always_ff @(posedge gated_clk) begin
-    if (send) begin
-      seg_data  <= data[piece*128 +: 128];
-      seg_bytes <= final_piece ? last_bytes : 5'd16;
-      seg_first <= first && (piece == 2'd0);
-      seg_last  <= last && final_piece;
+    if (load) begin
+      seg_data    <= load_data[127:0];
+      seg_bytes   <= (load_last_piece == 2'd0) ? load_last_bytes : 5'd16;
+      seg_first   <= load_first;
+      seg_last    <= load_last && (load_last_piece == 2'd0);
+      desc_fields <= load_desc;
+    end else if (send_stored) begin
+      seg_data    <= stored_piece;
+      seg_bytes   <= final_piece ? last_bytes : 5'd16;
+      seg_first   <= 1'b0;
+      seg_last    <= last && final_piece;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (send && piece == 2'd0) begin
-      seg_desc <= desc;
-    end
-  end
+  // Reserved descriptor bits go out as zero
+  assign seg_desc = {16'd0, desc_fields[36:21], 11'd0, desc_fields[20:0]};
 
   // ------------------------------------------------------------------------
   // Credits and lane clock enable
   // ------------------------------------------------------------------------
   // The freed count is taken one cycle late, so the room is never overstated.
+  logic [7:0] sent;
+  logic [7:0] sent_next;
+  logic [7:0] outstanding_next;
+  logic       busy_next;
+
   assign sent_next        = sent + {7'd0, send};
   assign outstanding_next = sent_next - seg_freed;
+  assign busy_next        = load ? (!direct || load_last_piece != 2'd0)
+                                 : ((staged && !credit_ok) || (remaining && !(send_stored && final_piece)));
+  assign accept_next      = !busy_next;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
