@@ -96,7 +96,27 @@ name, no unconstrained end or port in either mode, legal and fixed macros
 turned R0 or MY, and every supply pin and grid shape joined. The same check
 failed on its three bad cases. The placed netlist was proved equal to the
 RTL. The placed-lane floorplan check found the pins on their edges, the
-keep-outs clear and four chains.
+keep-outs clear and four chains, and all four chains shifted end to end in
+the scan shift simulation of the placed netlist.
+
+The sign-off's early run on the placed DEF gave the lines below. The lane's
+sign-off configuration does not exist yet, so the run took one written for
+it: the locked limits, the two modes' SDC files, the two free-running flops
+as offset registers, the scan ports as inserted, and the lane's port budgets
+(0.6 ns each way in ``func``, 4 ns in ``scan_shift``, a ``BUFx4_ASAP7_75t_R``
+driver and 5 fF).
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  placement    2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    SIGNOFF PARTIAL vdec_lane (not signed off): 5 passed
+
+Without the port budgets, ``sdc`` failed on every port for want of a
+``[[timing.port]]`` entry, which the lane's configuration must carry.
 
 5 Not checked
 =============
