@@ -1,0 +1,98 @@
+# ============================================================================
+# scan_chains.tcl : top chains by location, lane chains onto ports
+# ============================================================================
+
+# The top's own chains (16 to 19 on clk, 20 on ring_clk) are stitched by
+# location after the first global placement. The RTL ties the lanes' scan
+# inputs low and leaves their scan outputs open: lane k, chain j is joined
+# here to scan_in and scan_out 4k + j.
+
+source $::env(COMMON_FLOW)/scan_stitch.tcl
+
+set block [ord::get_db_block]
+
+proc tie_off_unused {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > 0} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        utl::error FLW 951 "scan_chains: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# ----------------------------------------------------------------------------
+# Lane chains
+# ----------------------------------------------------------------------------
+set lanes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "vdec_lane"} {
+        if {![regexp {lane\D*([0-3])\D*$} [$inst getName] -> index]} {
+            utl::error FLW 952 "scan_chains: no lane number in [$inst getName]"
+        }
+        lappend lanes [list $index $inst]
+    }
+}
+if {[llength $lanes] != 4} {
+    utl::error FLW 953 "scan_chains: expected 4 lanes, found [llength $lanes]"
+}
+
+foreach entry [lsort -integer -index 0 $lanes] {
+    lassign $entry lane inst
+    for {set chain 0} {$chain < 4} {incr chain} {
+        set port [expr {4 * $lane + $chain}]
+
+        # scan_in
+        set lane_in  [$inst findITerm "scan_in\[$chain\]"]
+        set tie_net  [$lane_in getNet]
+        if {$tie_net ne "NULL"} {
+            $lane_in disconnect
+        }
+        $lane_in connect [port_net $block "scan_in\[$port\]"]
+        tie_off_unused $tie_net
+
+        # scan_out
+        set lane_out [$inst findITerm "scan_out\[$chain\]"]
+        set net [$lane_out getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "lane${lane}_scan_out_$chain"]
+            $lane_out connect $net
+        }
+        set out_term [$block findBTerm "scan_out\[$port\]"]
+        set old_net  [$out_term getNet]
+        if {$old_net ne "NULL"} {
+            $out_term disconnect
+        }
+        $out_term connect $net
+        tie_off_unused $old_net
+
+        utl::info FLW 954 "scan_chains: lane $lane chain $chain on scan_in and scan_out $port"
+    }
+}
