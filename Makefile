@@ -132,3 +132,8 @@ $(CLUSTER_NETLIST): $(CLUSTER_SYNTH)/synth.stamp
 	$(call synthesize,vdec_cluster,$(CLUSTER_RTL),$(CLUSTER_SDC),$(CLUSTER_SYNTH),$(CLUSTER_MACROS),vdec_lane)
 	python3 flow/common/cell_counts.py $@ > $(CLUSTER_SYNTH)/counts.rpt
 	cat $(CLUSTER_SYNTH)/counts.rpt
+
+# ============================================================================
+# Cluster top layout
+# ============================================================================
+include flow/cluster/cluster.mk
