@@ -334,8 +334,47 @@ alternating, so each rail has half the bump sites. Each bump feeds wide M9 and
 M8 straps across its pad, and the pads are the sources of the IR analysis on
 M9.
 
-9 Scan
-======
+9 Port budgets
+==============
+
+9.1 Top
+-------
+
+The top's ports carry the budgets of the requirements: 424 ps for inputs and
+376 ps for outputs of the core clock, 2 ns each way on the ring, all counted
+from the mean clock arrival at the port registers. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF, a neighbouring
+block's flop behind about 50 um of wire. In ``scan_shift`` each port has 4 ns
+(40% of the shift period) each way.
+
+9.2 Lane
+--------
+
+Every lane port is registered next to its pin, and the top drives and
+captures every lane port from its own registers. Each boundary path is
+therefore one flop-to-flop cycle of 941 ps less 28 ps of setup uncertainty,
+913 ps, shared between the levels as below.
+
+=====================================  ==========  ===========================================
+Share                                  Time        Derivation
+=====================================  ==========  ===========================================
+Top register clock-to-output           80 ps       SS, with derate
+Repeated wire across the band          175 ps      up to 350 um at about 50 ps per 100 um
+Skew between top and lane registers    30 ps       top tree balanced to the lane's insertion
+Top's share, estimate                  about 300   sum with derate
+Budget given to the top                600 ps      twice the estimate, each way
+Lane's part                            313 ps      port buffer, short wire, setup
+=====================================  ==========  ===========================================
+
+The lane's ports therefore carry an input and output delay of 600 ps in
+``func`` and 4 ns in ``scan_shift``, with the same driver and load as the top's
+ports. The two free-running flops that capture ``lane_clk_en`` and ``rst_n``
+are clocked 150 to 200 ps ahead of the gated tree. Their paths still keep
+about 110 to 160 ps of the lane's part, and they are listed as offset port
+registers.
+
+10 Scan
+=======
 
 Every flop is a scan flop after the floorplan step. Chains are kept per clock
 domain and stitched by location after a first global placement. The lane has
@@ -344,7 +383,7 @@ chain, 21 in all. ASAP7's scan flop has only an inverted output, so chains
 invert, and no chain ends on a synchronizer's first stage. ``scan_en`` is
 buffered as a tree. Pattern coverage is not a target.
 
-10 Targets
+11 Targets
 ==========
 
 Each target and the way it is measured are listed below.
