@@ -29,6 +29,7 @@ export GDS_ALLOW_EMPTY = fake.* vdec_lane
 # Constraints
 # ----------------------------------------------------------------------------
 export SDC_FILE = $(PROJECT_ROOT)/constraints/vdec_cluster.budgets.sdc
+export LAYER_PARASITICS_FILE = $(CLUSTER_FLOW)/parasitics.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
