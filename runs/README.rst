@@ -28,3 +28,26 @@ Run   VPC   Core (um)        Stage      WNS (ps)  TNS (ps)  Hold    Overflow  DR
 
 VPC is ``VALUES_PER_CYCLE``. The lane is rebuilt by ``make place-lane`` and
 its CI subset by ``make ci``.
+
+2 Cluster top runs
+==================
+
+Each run of the top's flow that decided something is listed below, with its
+record. Slack is setup at SS in the functional mode, with 5% OCV and 28 ps
+uncertainty, after placement and its repair, with ideal clocks. Paths
+through a lane rest on a view of the placed lane. Utilization is the
+standard cells' share of the core outside the macros.
+
+====  ===============  =========  ========  ========  ======  ========  ====  =======  =================
+Run   Die (um)         Stage      WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Util.    Record
+====  ===============  =========  ========  ========  ======  ========  ====  =======  =================
+1     714.0 x 149.6    placement  -4.8      -9.5      --      --        --    --       ``cluster_place``
+2     714.0 x 149.6    placement  -295.9    -3,424    --      --        --    --       ``cluster_place``
+3     714.0 x 149.6    placement  -144.3    -1,241    --      --        --    --       ``cluster_place``
+4     758.9 x 160.1    placement  -243.6    --        --      --        --    --       ``cluster_place``
+5     758.9 x 160.1    placement  -171.2    -1,479    +16.5   --        --    19%      ``cluster_place``
+====  ===============  =========  ========  ========  ======  ========  ====  =======  =================
+
+The top is rebuilt by ``make place-cluster``. In runs 2 to 5 the worst ends
+are the scan ports of lanes 2 and 3. The functional paths of run 5 miss by
+16.4 ps at most.
