@@ -17,7 +17,7 @@ CLUSTER_DEF     := $(CLUSTER_WORK)/vdec_cluster.placed.def
 # line once they exist. Until then the abstract of the lane's floorplan and
 # a timing view of the placed lane stand in.
 LANE_ABSTRACT ?= $(CLUSTER_WORK)/lane/vdec_lane.lef
-LANE_TIMING   ?= $(wildcard $(CLUSTER_WORK)/lane/vdec_lane_ss.lib)
+LANE_TIMING   ?= $(CLUSTER_WORK)/lane/vdec_lane_ss.lib
 CLUSTER_LANE   = LANE_LEF=$(abspath $(LANE_ABSTRACT)) LANE_LIB="$(abspath $(LANE_TIMING))"
 
 .PHONY: cluster floorplan-cluster place-cluster check-cluster-floorplan check-cluster-floorplan-cases
@@ -25,20 +25,24 @@ CLUSTER_LANE   = LANE_LEF=$(abspath $(LANE_ABSTRACT)) LANE_LIB="$(abspath $(LANE
 
 cluster: place-cluster
 
-# The lane's own build is read, never remade from here.
-$(CLUSTER_WORK)/lane/vdec_lane.lef: flow/cluster/lane_abstract.tcl
-	test -f $(LANE_RESULTS)/2_floorplan.odb || { echo "no lane floorplan: make floorplan-lane"; exit 1; }
-	mkdir -p $(@D)
-	LANE_STAGE=2_floorplan LANE_ABSTRACT=$(abspath $@) \
-	    $(call layout_script,$(LANE_CONFIG),$(CURDIR)/$(LANE_WORK),flow/cluster/lane_abstract.tcl,2_abstract)
-
-# SS timing view of the placed lane, an estimate until the lane's own views
-# exist. Its database is copied, so that the lane's build is only read.
+# Both are read from the lane's own build, which is never remade from here:
+# the lane's stages are stamped by content rather than named as targets.
 LANE_VIEW := $(CLUSTER_WORK)/lane_view/results/asap7/vdec_lane/base
 
-$(CLUSTER_WORK)/lane/vdec_lane_ss.lib: flow/cluster/lane_timing.tcl
-	test -f $(LANE_RESULTS)/3_6_place_repair_timing.odb || { echo "no placed lane: make place-lane"; exit 1; }
-	mkdir -p $(@D) $(LANE_VIEW)
+$(CLUSTER_WORK)/lane/views.stamp: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/3_6_place_repair_timing.odb \
+	    flow/cluster/lane_abstract.tcl flow/cluster/lane_timing.tcl
+
+# The lane's databases are copied, so that the views' logs stay here
+$(CLUSTER_WORK)/lane/vdec_lane.lef: $(CLUSTER_WORK)/lane/views.stamp
+	mkdir -p $(LANE_VIEW)
+	cp $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc $(LANE_VIEW)/
+	LANE_STAGE=2_floorplan LANE_ABSTRACT=$(abspath $@) \
+	    $(call layout_script,$(LANE_CONFIG),$(CURDIR)/$(CLUSTER_WORK)/lane_view,flow/cluster/lane_abstract.tcl,lane_abstract)
+
+$(CLUSTER_WORK)/lane/vdec_lane_ss.lib: $(CLUSTER_WORK)/lane/views.stamp
+	mkdir -p $(LANE_VIEW)
 	cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.sdc $(LANE_VIEW)/
 	LANE_STAGE=3_6_place_repair_timing LANE_TIMING_VIEW=$(abspath $@) \
 	    $(call layout_script,$(LANE_CONFIG),$(CURDIR)/$(CLUSTER_WORK)/lane_view,flow/cluster/lane_timing.tcl,lane_timing)
@@ -47,7 +51,7 @@ $(CLUSTER_WORK)/lane/vdec_lane_ss.lib: flow/cluster/lane_timing.tcl
 # grid and bump pads
 floorplan-cluster: $(CLUSTER_RESULTS)/2_floorplan.odb
 
-$(CLUSTER_WORK)/floorplan.stamp: $(CLUSTER_NETLIST) $(LANE_ABSTRACT) FORCE
+$(CLUSTER_WORK)/floorplan.stamp: $(CLUSTER_NETLIST) $(LANE_ABSTRACT) $(LANE_TIMING) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(CLUSTER_NETLIST) $(CLUSTER_SDCS) $(CLUSTER_FLOOR) $(LANE_ABSTRACT) $(LANE_TIMING) tools/tools.mk
 
@@ -70,8 +74,11 @@ $(CLUSTER_WORK)/place.stamp: $(CLUSTER_RESULTS)/2_floorplan.odb FORCE
 $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb: $(CLUSTER_WORK)/place.stamp
 	$(call layout,$(CLUSTER_CONFIG),$(CURDIR)/$(CLUSTER_WORK),$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_LANE) do-place do-3_6_place_repair_timing)
 
-$(CLUSTER_DEF): $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb flow/common/report_placed.tcl
+# Views and reports, then timing in each sign-off mode
+$(CLUSTER_DEF): $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb flow/common/report_placed.tcl flow/cluster/report_modes.tcl
 	$(CLUSTER_LANE) $(call layout_script,$(CLUSTER_CONFIG),$(CURDIR)/$(CLUSTER_WORK),flow/common/report_placed.tcl,3_report)
+	$(CLUSTER_LANE) REPORT_STAGE=3_6_place_repair_timing \
+	    $(call layout_script,$(CLUSTER_CONFIG),$(CURDIR)/$(CLUSTER_WORK),flow/cluster/report_modes.tcl,3_modes)
 
 # Floorplan targets of the placed top
 CHECK_FLOORPLAN = python3 scripts/check_top_floorplan.py --lane-lef $(LANE_ABSTRACT) \
