@@ -33,13 +33,15 @@ LANE_NETLIST  := $(LANE_SYNTH)/vdec_lane.v
 LANE_WORK     := build/lane
 LANE_RESULTS  := $(LANE_WORK)/results/asap7/vdec_lane/base
 LANE_CONFIG   := $(CURDIR)/flow/lane/config.mk
-LANE_FLOOR    := $(LANE_CONFIG) $(wildcard flow/lane/*.tcl) flow/common/scan_swap.tcl
+LANE_FLOOR    := $(LANE_CONFIG) $(addprefix flow/lane/,floorplan.tcl parasitics.tcl pdn.tcl tapcell.tcl) \
+                 flow/common/scan_swap.tcl
 LANE_PLACE    := flow/lane/place.mk flow/common/scan_stitch.tcl
 
 .PHONY: lane synth-lane floorplan-lane place-lane check-lane check-lane-cases equivalence-lane ci
 .PHONY: signoff-early-lane picture-lane FORCE
+.PHONY: cts-lane grt-lane route-lane final-lane gds-lane views-lane signoff-lane picture-lane-routed
 
-lane: place-lane
+lane: gds-lane views-lane
 
 # Synthesis
 synth-lane: $(LANE_NETLIST)
@@ -108,6 +110,94 @@ signoff-early-lane: $(LANE_WORK)/vdec_lane.placed.def
 picture-lane: $(LANE_WORK)/vdec_lane.placed.def
 	klayout -zz -r flow/common/picture.py -rd layout=$< -rd picture=$(LANE_WORK)/vdec_lane.placed.png \
 	    -rd lefs="$(ASAP7_LEFS) $(call macro_lefs,$(LANE_MACROS))"
+
+# ----------------------------------------------------------------------------
+# Lane after placement
+# ----------------------------------------------------------------------------
+# These stages read their own settings file, which includes config.mk, so
+# that their settings leave the floorplan and placement standing
+LANE_BACKEND := $(CURDIR)/flow/lane/backend.mk
+LANE_CTS     := flow/lane/backend.mk flow/lane/cts.mk flow/lane/cts_pre.tcl flow/lane/cts_post.tcl
+LANE_ROUTE   := flow/lane/route.mk
+LANE_FINAL   := flow/lane/report_final.tcl
+LANE_VIEWS   := $(LANE_WORK)/views
+LANE_CORNERS := ss tt ff
+
+lane_stage = $(call layout,$(LANE_BACKEND),$(CURDIR)/$(LANE_WORK),$(LANE_NETLIST),$(LANE_SDC),$(1))
+lane_script = $(call layout_script,$(LANE_BACKEND),$(CURDIR)/$(LANE_WORK),$(1),$(2))
+
+# Clock tree, then setup and hold repair on the tree. The flow's tree step
+# loads 3_place.odb, which its placement leaves without the repair, so the
+# repaired placement is put in its place first.
+cts-lane: $(LANE_RESULTS)/4_cts.odb
+
+$(LANE_WORK)/cts.stamp: $(LANE_RESULTS)/3_6_place_repair_timing.odb FORCE
+	@$(STAMP) $@ $(LANE_WORK)/place.stamp $(LANE_CTS) tools/tools.mk
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_WORK)/cts.stamp
+	cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb
+	$(call lane_stage,do-4_1_cts do-4_cts)
+
+# Global route with repair at its parasitics
+grt-lane: $(LANE_RESULTS)/5_1_grt.odb
+
+$(LANE_WORK)/grt.stamp: $(LANE_RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $(LANE_WORK)/cts.stamp $(LANE_ROUTE)
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_WORK)/grt.stamp
+	$(call lane_stage,do-5_1_grt)
+	grep -E 'GRT-9010|GRT-9011' $(LANE_WORK)/logs/asap7/vdec_lane/base/5_1_grt.log | tail -2
+
+# Detailed route and antenna repair
+route-lane: $(LANE_RESULTS)/5_2_route.odb
+
+$(LANE_WORK)/route.stamp: $(LANE_RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(LANE_WORK)/grt.stamp
+
+$(LANE_RESULTS)/5_2_route.odb: $(LANE_WORK)/route.stamp
+	$(call lane_stage,do-5_2_route)
+
+# Filler cells, final database and DEF, and timing at each corner on
+# extracted parasitics
+LANE_REPORTS := $(LANE_WORK)/reports/asap7/vdec_lane/base
+
+final-lane: $(LANE_CORNERS:%=$(LANE_REPORTS)/6_lane_%.rpt)
+
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_2_route.odb
+	$(call lane_stage,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(LANE_REPORTS)/6_lane_%.rpt: $(LANE_RESULTS)/6_final.odb $(LANE_FINAL)
+	REPORT_CORNER=$* $(call lane_script,$(LANE_FINAL),6_lane_$*)
+
+# GDS, with the register files as empty cells
+gds-lane: $(LANE_RESULTS)/6_final.gds
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
+	$(call lane_stage,do-gds)
+
+# Views for the top: the abstract, and one timing view a corner, each
+# written in a session of its own
+views-lane: $(LANE_CORNERS:%=$(LANE_VIEWS)/vdec_lane_%.lib) $(LANE_VIEWS)/vdec_lane.lef
+
+$(LANE_VIEWS)/vdec_lane.lef: $(LANE_RESULTS)/6_final.odb flow/lane/write_views.tcl
+	mkdir -p $(LANE_VIEWS)
+	LANE_VIEW=lef VIEW_DIR=$(CURDIR)/$(LANE_VIEWS) \
+	    $(call lane_script,flow/lane/write_views.tcl,6_views_lef)
+
+$(LANE_VIEWS)/vdec_lane_%.lib: $(LANE_RESULTS)/6_final.odb flow/lane/write_views.tcl
+	mkdir -p $(LANE_VIEWS)
+	LANE_VIEW=$* VIEW_DIR=$(CURDIR)/$(LANE_VIEWS) \
+	    $(call lane_script,flow/lane/write_views.tcl,6_views_$*)
+
+# Picture of the routed lane
+picture-lane-routed: $(LANE_RESULTS)/6_final.odb
+	klayout -zz -r flow/common/picture.py -rd layout=$(LANE_RESULTS)/6_final.def \
+	    -rd picture=$(LANE_WORK)/vdec_lane.routed.png \
+	    -rd lefs="$(ASAP7_LEFS) $(call macro_lefs,$(LANE_MACROS))"
+
+# Sign-off of the routed lane
+signoff-lane: final-lane gds-lane
+	signoff run signoff/vdec_lane.toml --out build/signoff/vdec_lane
 
 # Subset for continuous integration
 ci: check-lane check-lane-cases equivalence-lane

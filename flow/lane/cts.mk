@@ -1,0 +1,33 @@
+# ============================================================================
+# cts.mk : lane clock tree and post-tree repair settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Setup is repaired at SS and hold at SS and FF. The SRAMs have one typical
+# view, so the same file serves both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Skew is bounded, or the tree builder spends it on data paths and the port
+# registers drift apart from the mean arrival
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export PRE_CTS_TCL = $(LANE_FLOW)/cts_pre.tcl
+
+# ----------------------------------------------------------------------------
+# Post-tree repair
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival, so the constraints are
+# read again once the tree stands and repair follows in the hook
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LANE_FLOW)/cts_post.tcl
+export LANE_TREE_SDC          = $(PROJECT_ROOT)/constraints/vdec_lane.budgets.sdc
+
+# Margins in ps. The SRAM inputs need about 50 ps of hold at every corner.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
