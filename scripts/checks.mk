@@ -15,9 +15,10 @@ export TIMING_THREADS := $(CHECKS_THREADS)
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
 # Final netlists and extractions come from each level's sign-off run. With
-# CHECKS_STAGE=synth the synthesized netlists are checked instead, without
-# wires and with ideal clocks, which gives early figures only.
-ifeq ($(CHECKS_STAGE),synth)
+# CHECKS_STAGE=early the synthesized netlists are checked instead, without
+# wires and with ideal clocks, which gives early figures only. Each stage keeps
+# its results in a folder of its own.
+ifeq ($(CHECKS_STAGE),early)
 CHECKS_TOP_NETLIST  ?= build/synth/vdec_cluster/vdec_cluster.v
 CHECKS_LANE_NETLIST ?= build/synth/vdec_lane/vdec_lane.v
 CHECKS_WIRES        := --no-parasitics
@@ -31,6 +32,7 @@ CHECKS_WIRES        := --top-parasitics $(CHECKS_TOP_SPEF) --lane-parasitics $(C
 CHECKS_CLOCKS       :=
 endif
 CHECKS_NETLISTS := --top-netlist $(CHECKS_TOP_NETLIST) --lane-netlist $(CHECKS_LANE_NETLIST)
+CHECKS_OUT      := $(CHECKS)/$(or $(CHECKS_STAGE),final)
 
 .PHONY: checks check-activity check-power check-sram-enables check-flat-timing check-cases
 
@@ -42,26 +44,26 @@ checks: check-power check-sram-enables check-flat-timing
 # One run at a time, so that the simulator keeps to its thread count
 .NOTPARALLEL: check-activity
 
-check-activity: $(foreach run,$(CHECKS_RUNS),$(CHECKS)/activity/$(run).json)
+check-activity: $(foreach run,$(CHECKS_RUNS),$(CHECKS_OUT)/activity/$(run).json)
 
-$(CHECKS)/activity/%.json: $(CHECKS_TOP_NETLIST) $(CHECKS_LANE_NETLIST) $(CHECKS_DESIGN) \
+$(CHECKS_OUT)/activity/%.json: $(CHECKS_TOP_NETLIST) $(CHECKS_LANE_NETLIST) $(CHECKS_DESIGN) \
         $(wildcard tb/*.sv) scripts/activity.py
-	python3 scripts/activity.py --run $* --design $(CHECKS_DESIGN) $(CHECKS_NETLISTS) --out $(CHECKS)/activity
+	python3 scripts/activity.py --run $* --design $(CHECKS_DESIGN) $(CHECKS_NETLISTS) --out $(CHECKS_OUT)/activity
 
 # ----------------------------------------------------------------------------
 # Power ratios and SRAM enables
 # ----------------------------------------------------------------------------
 check-power: check-activity
-	python3 scripts/power_ratios.py --activity $(CHECKS)/activity $(CHECKS_WIRES) --out $(CHECKS)/power
+	python3 scripts/power_ratios.py --activity $(CHECKS_OUT)/activity $(CHECKS_WIRES) --out $(CHECKS_OUT)/power
 
-check-sram-enables: $(CHECKS)/activity/idle.json $(CHECKS)/activity/one_lane.json
-	python3 scripts/sram_enables.py --activity $(CHECKS)/activity --out $(CHECKS)/sram_enables
+check-sram-enables: $(CHECKS_OUT)/activity/idle.json $(CHECKS_OUT)/activity/one_lane.json
+	python3 scripts/sram_enables.py --activity $(CHECKS_OUT)/activity --out $(CHECKS_OUT)/sram_enables
 
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
 check-flat-timing:
-	python3 scripts/flat_timing.py $(CHECKS_NETLISTS) $(CHECKS_WIRES) $(CHECKS_CLOCKS) --out $(CHECKS)/flat_timing
+	python3 scripts/flat_timing.py $(CHECKS_NETLISTS) $(CHECKS_WIRES) $(CHECKS_CLOCKS) --out $(CHECKS_OUT)/flat_timing
 
 # ----------------------------------------------------------------------------
 # Cases of the checks themselves
