@@ -21,7 +21,7 @@ LANE_TIMING   ?= $(CLUSTER_WORK)/lane/vdec_lane_ss.lib
 CLUSTER_LANE   = LANE_LEF=$(abspath $(LANE_ABSTRACT)) LANE_LIB="$(abspath $(LANE_TIMING))"
 
 .PHONY: cluster floorplan-cluster place-cluster check-cluster-floorplan check-cluster-floorplan-cases
-.PHONY: signoff-early-cluster picture-cluster bumps-cluster
+.PHONY: signoff-early-cluster picture-cluster bumps-cluster drop-cluster
 
 cluster: place-cluster
 
@@ -79,6 +79,15 @@ $(CLUSTER_DEF): $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb flow/common/repor
 	$(CLUSTER_LANE) $(call layout_script,$(CLUSTER_CONFIG),$(CURDIR)/$(CLUSTER_WORK),flow/common/report_placed.tcl,3_report)
 	$(CLUSTER_LANE) REPORT_STAGE=3_6_place_repair_timing \
 	    $(call layout_script,$(CLUSTER_CONFIG),$(CURDIR)/$(CLUSTER_WORK),flow/cluster/report_modes.tcl,3_modes)
+
+# Static drop at the bumps, an estimate ahead of sign-off. Each lane counts
+# with LANE_POWER_W until its own power run exists.
+LANE_POWER_W ?= 0.025
+
+drop-cluster: $(CLUSTER_DEF)
+	$(CLUSTER_LANE) LANE_POWER_W=$(LANE_POWER_W) \
+	    $(call layout_script,$(CLUSTER_CONFIG),$(CURDIR)/$(CLUSTER_WORK),flow/cluster/grid_drop.tcl,3_drop) \
+	    | grep -A9 '^#* IR report'
 
 # Floorplan targets of the placed top
 CHECK_FLOORPLAN = python3 scripts/check_top_floorplan.py --lane-lef $(LANE_ABSTRACT) \

@@ -79,6 +79,6 @@ add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 # cut, so that the rails next to each macro still meet core straps.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
     -cells {fakeram_256x128 fakeregfile_128x64} -orient {R0 MY} -halo 0.5
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -58,6 +58,16 @@ foreach net {VDD VSS} {
     }
 }
 
+# Source files of the flow's own drop analysis, the same points at 1.5 um
+foreach net {VDD VSS} volts {0.7 0.0} {
+    set out [open $::env(RESULTS_DIR)/vdec_cluster.$net.vsrc w]
+    foreach point [dict get $points $net] {
+        regexp {"M9", ([0-9.]+), ([0-9.]+)} $point -> x y
+        puts $out "$x, $y, 1.5, $volts"
+    }
+    close $out
+}
+
 set path $::env(RESULTS_DIR)/vdec_cluster.bumps.toml
 set out [open $path w]
 puts $out "# ============================================================================"
