@@ -18,6 +18,8 @@ link_design $::env(FLAT_TOP)
 # ----------------------------------------------------------------------------
 if {$::env(FLAT_SPEF_TOP) ne ""} {
     read_spef $::env(FLAT_SPEF_TOP)
+}
+if {$::env(FLAT_SPEF_LANE) ne ""} {
     foreach lane $::env(FLAT_LANES) {
         read_spef -path $lane $::env(FLAT_SPEF_LANE)
     }

@@ -70,8 +70,11 @@ def measure(run, summary, arguments, libraries, lanes, out):
     text = log.read_text() if log.is_file() else ""
     if status != 0 or "POWER DONE" not in text:
         raise CheckError(f"{run}: the power script failed ({log})")
-    # A constraint that matches nothing, or a net that the parasitics miss, is a fault
-    errors = [line for line in text.splitlines() if re.match(r"\[?ERROR|\[WARNING STA-", line)]
+    # A constraint that matches nothing, or a net that the parasitics miss, is a
+    # fault. A lane's port nets are split between the two levels' extractions
+    # (STA-3192), which is reported by the flat timing check.
+    errors = [line for line in text.splitlines()
+              if re.match(r"\[?ERROR|\[WARNING STA-", line) and "STA-3192" not in line]
     if errors:
         raise CheckError(f"{run}: {errors[0]} ({log})")
 

@@ -20,6 +20,8 @@ read_sdc $::env(POWER_SDC)
 # Each lane instance takes the lane's own extraction under its path
 if {$::env(POWER_SPEF_TOP) ne ""} {
     read_spef $::env(POWER_SPEF_TOP)
+}
+if {$::env(POWER_SPEF_LANE) ne ""} {
     foreach lane $::env(POWER_LANES) {
         read_spef -path $lane $::env(POWER_SPEF_LANE)
     }
