@@ -46,8 +46,9 @@ Run   Die (um)         Stage      WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Ut
 3     714.0 x 149.6    placement  -144.3    -1,241    --      --        --    --       ``cluster_place``
 4     758.9 x 160.1    placement  -243.6    --        --      --        --    --       ``cluster_place``
 5     758.9 x 160.1    placement  -171.2    -1,479    +16.5   --        --    19%      ``cluster_place``
+6     758.9 x 160.1    placement  -170.5    -1,343    +16.1   --        --    19%      ``cluster_place``
 ====  ===============  =========  ========  ========  ======  ========  ====  =======  =================
 
-The top is rebuilt by ``make place-cluster``. In runs 2 to 5 the worst ends
-are the scan ports of lanes 2 and 3. The functional paths of run 5 miss by
-16.4 ps at most.
+The top is rebuilt by ``make place-cluster``. In runs 2 to 6 the worst ends
+are the scan ports of lanes 2 and 3. The functional paths of run 6 miss by
+7.3 ps at most.

@@ -26,15 +26,16 @@ Figure                              Value
 ==================================  ================================================
 Die                                 758.916 x 160.110 um, 0.1215 mm2
 Lane (from its LEF)                 127.548 x 127.710 um
-Standard cells, placed              36,161 and 6,458 taps (7,930 um2, 19% of the
+Standard cells, placed              36,145 and 6,458 taps (7,929 um2, 19% of the
                                     free core)
 Registers, clock gates              14,086, 2,260 (29,237 cells at synthesis)
 Scan chains, own                    4 x 3,404 on ``clk``, 1 x 469 on ``ring_clk``
-Setup WNS, TNS, functional mode     -171.2 ps, -1,479 ps (18 ends)
-  of which lane scan ports          15 ends, up to -171.2 ps
-  of which functional paths         3 ends, -16.4 ps, TNS -29.3 ps
+Setup WNS, TNS, functional mode     -170.5 ps, -1,343 ps (18 ends)
+  of which lane scan ports          16 ends, up to -170.5 ps
+  of which functional paths         2 ends, -7.3 ps, TNS -9.5 ps
 Setup, scan shift mode              no violation
-Hold, functional mode               +16.5 ps (ideal clocks)
+Hold, functional mode               +16.1 ps (ideal clocks)
+Static drop estimate, VDD and VSS   1.26% and 0.67% (top's share 2.0%)
 Electrical (slew, cap, fanout)      no violation
 ==================================  ================================================
 
@@ -101,7 +102,8 @@ The grid's layers are listed below.
 Layer  Straps                            Joins
 =====  ================================  ==============================================
 M1/M2  rails on every row                M5 in the standard-cell regions
-M5     0.12 um every 5.4 um              rails; over each SRAM, its M4 supply pins
+M5     0.12 um every 5.4 um, over each   rails; over each SRAM, its M4 supply pins
+       SRAM every 2.7 um
 M6     0.288 um every 5.4 um             M5 (vias at a 78 nm cut pitch to M7)
 M7     0.544 um, a pair every 10 um      M6 straps, and the lanes' M6 supply pins
 M8     1.5 um every 5 um per rail        M7 and M9 (vias at a 114 nm cut pitch)
@@ -117,6 +119,15 @@ each 16 um pad has three straps of each rail under it whichever rail it is.
 the pad and writes four feed points on each, 4 um apart, to
 ``signoff/vdec_cluster.bumps.toml`` (276 VDD and 264 VSS points).
 
+``make drop-cluster`` estimates the static drop of the placed top from the
+same points, with the cells at the default activity (26 mW at SS), 25 mW for
+each lane and the extraction rules' resistance for M8 and M9. VDD drops
+1.26% and VSS 0.67%, against the top's share of 2.0%. The worst VDD point is
+the descriptor queue's supply pin: with M5 straps every 5.4 um over the
+SRAMs it was 1.50%, and straps every 2.7 um brought it to 1.26%. Sign-off's
+own analysis, with the workload's activity, the lanes' own power and the
+kit's resistances, decides.
+
 4 Worst paths
 =============
 
@@ -131,9 +142,9 @@ functional mode a scan output is timed like any other clk output:
      197.5  197.5 v u_lane3/scan_out[3] (vdec_lane)
       29.6  227.2 v rebuffer8240/Y (BUFx6f_ASAP7_75t_SL)
        ...  (13 more BUFx6f, one every 50 um)
-      26.5  708.1 v scan_out[15] (out)
+      25.5  707.5 v scan_out[15] (out)
     -376.0  537.0   output external delay
-                   -171.1   slack (VIOLATED)
+                   -170.5   slack (VIOLATED)
 
 The worst functional path is the shared ``LIMIT`` register to lane 3's
 ``cfg_max_bytes``, which sits on the far side of the mirrored lane:
@@ -141,16 +152,20 @@ The worst functional path is the shared ``LIMIT`` register to lane 3's
 ::
 
     Startpoint: max_bytes[2]$_DFF_P_   Endpoint: u_lane3/cfg_max_bytes[2]
-      78.6   78.6 ^ max_bytes[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+      78.4   78.4 ^ max_bytes[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
        ...  (19 buffers)
-      19.2  830.4 v u_lane3/cfg_max_bytes[2] (vdec_lane)
-     -99.0  814.0   library setup time
-                    -16.4   slack (VIOLATED)
+      19.9  820.9 v u_lane3/cfg_max_bytes[2] (vdec_lane)
+     -99.4  813.6   library setup time
+                     -7.3   slack (VIOLATED)
+
+With the placement's wire values replaced by M6's, as the router would take
+for long wires, the same placement reads -84.5 ps and -254 ps without a
+new repair, so part of the scan ports' miss is the estimate's.
 
 5 Runs
 ======
 
-Five placements decided the flow's settings. The table below gives setup at
+Six placements decided the flow's settings. The table below gives setup at
 SS in the functional mode (``scan_en`` held at 0) and, for the first runs,
 in the budget file that the flow reads.
 
@@ -162,6 +177,7 @@ Run   Change                                        WNS (ps)     TNS (ps)   Wors
 3     ``scan_en`` held at 0 in placement and repair  -144.3       -1,241     lane scan ports
 4     new RTL and lane outline (127.5 um lanes)     -243.6       --         lane scan ports
 5     derates and barred cells on every load        -171.2       -1,479     lane scan ports
+6     M5 straps every 2.7 um over the SRAMs         -170.5       -1,343     lane scan ports
 ====  ============================================  ===========  =========  ==============
 
 Runs 1 to 3 used the RTL of commit ``a3b4466`` (17,403 registers) and a lane
@@ -174,18 +190,19 @@ it at 0 for global placement and the repair after it, and the electrical
 repair alone buffers its fanout. The repair then reached the functional
 paths. Run 5 found that the flow's stage hand-over drops the derates, and
 that its post-placement repair took thin xp cells, as the lane's runs had.
-Both are applied again on every load.
+Both are applied again on every load. Run 6 changed only the grid over the
+SRAMs.
 
 6 Checks
 ========
 
-``make check-cluster-floorplan`` passed on run 5 (channels 6.048, 2.160,
+``make check-cluster-floorplan`` passed on runs 5 and 6 (channels 6.048, 2.160,
 2.180 and 6.048 um, lanes R0, R0, MY, MY in one row, nine SRAMs R0 or MY,
 pins on their edges, M2 to M7), and ``make check-cluster-floorplan-cases``
 saw it fail on a copy with lane 1 moved 20 um east and on one with a bank
 turned R90.
 
-The sign-off's early run on run 5's DEF gave the lines below. There is no
+The sign-off's early run on run 6's DEF gave the lines below. There is no
 design description of the top yet, so the run took one written for it under
 ``build/``.
 
@@ -207,9 +224,9 @@ budgets, which the locked limits do not carry yet.
 7 Not checked
 =============
 
-Hold and clock skew are not judged before the clock tree. The grid's IR
-drop against the top's 2.0% share has not been analysed, and the V6 and V8
-cut pitches are not yet checked by DRC. Routing, congestion and DRC are not
+Hold and clock skew are not judged before the clock tree. The grid's drop
+is only estimated, and the V6 and V8 cut pitches are not yet checked by
+DRC. Routing, congestion and DRC are not
 reached. Paths through the lanes rest on a view of the placed lane, which
 counts its clock port's driving cell into every arc. Timing at placement
 uses the estimated wires and one corner (SS).
