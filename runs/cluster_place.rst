@@ -174,7 +174,7 @@ Run   Change                                        WNS (ps)     TNS (ps)   Wors
 ====  ============================================  ===========  =========  ==============
 1     first placement, lanes without timing         -4.8         -9.5       gearbox
 2     timing view of the placed lane                -295.9       -3,424     lane scan ports
-3     ``scan_en`` held at 0 in placement and repair  -144.3       -1,241     lane scan ports
+3     ``scan_en`` held at 0 for placement           -144.3       -1,241     lane scan ports
 4     new RTL and lane outline (127.5 um lanes)     -243.6       --         lane scan ports
 5     derates and barred cells on every load        -171.2       -1,479     lane scan ports
 6     M5 straps every 2.7 um over the SRAMs         -170.5       -1,343     lane scan ports
