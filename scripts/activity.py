@@ -68,80 +68,91 @@ def parse_netlists(paths):
     for path in paths:
         if not Path(path).is_file():
             raise CheckError(f"netlist {path} not found")
-        words = tokens_of(Path(path).read_text())
-        position = 0
+        try:
+            modules.update(parse_netlist(path))
+        except (IndexError, ValueError) as error:
+            raise CheckError(f"{path}: unreadable or cut short ({error})")
+    return modules
 
-        def expect(word):
-            nonlocal position
-            if words[position] != word:
-                raise CheckError(f"{path}: expected '{word}' at '{' '.join(words[position:position + 8])}'")
+
+def parse_netlist(path):
+    modules = {}
+    words = tokens_of(Path(path).read_text())
+    if not words:
+        raise CheckError(f"netlist {path} is empty")
+    position = 0
+
+    def expect(word):
+        nonlocal position
+        if words[position] != word:
+            raise CheckError(f"{path}: expected '{word}' at '{' '.join(words[position:position + 8])}'")
+        position += 1
+
+    def until(word):
+        nonlocal position
+        start = position
+        while words[position] != word:
             position += 1
+        position += 1
+        return words[start:position - 1]
 
-        def until(word):
-            nonlocal position
-            start = position
-            while words[position] != word:
+    while position < len(words):
+        if words[position] != "module":
+            raise CheckError(f"{path}: unexpected '{' '.join(words[position:position + 8])}' outside a module")
+        position += 1
+        module = Module(unescape(words[position]))
+        position += 1
+        until(";")
+        while words[position] != "endmodule":
+            word = words[position]
+            if word in ("input", "output", "inout", "wire") or word in KEYWORDS_SKIPPED:
+                declaration = until(";")[1:]
+                declaration = [item for item in declaration if item not in KEYWORDS_SKIPPED | {"wire"}]
+                width = None
+                if declaration and declaration[0] == "[":
+                    msb, lsb = int(declaration[1]), int(declaration[3])
+                    width = (msb, lsb)
+                    declaration = declaration[5:]
+                for name in declaration:
+                    if name != ",":
+                        module.ranges[unescape(name)] = width
+            elif word == "assign":
+                statement = until(";")[1:]
+                split = statement.index("=")
+                module.assigns.append((statement[:split], statement[split + 1:]))
+            else:
+                cell = unescape(word)
                 position += 1
-            position += 1
-            return words[start:position - 1]
-
-        while position < len(words):
-            if words[position] != "module":
-                raise CheckError(f"{path}: unexpected '{' '.join(words[position:position + 8])}' outside a module")
-            position += 1
-            module = Module(unescape(words[position]))
-            position += 1
-            until(";")
-            while words[position] != "endmodule":
-                word = words[position]
-                if word in ("input", "output", "inout", "wire") or word in KEYWORDS_SKIPPED:
-                    declaration = until(";")[1:]
-                    declaration = [item for item in declaration if item not in KEYWORDS_SKIPPED | {"wire"}]
-                    width = None
-                    if declaration and declaration[0] == "[":
-                        msb, lsb = int(declaration[1]), int(declaration[3])
-                        width = (msb, lsb)
-                        declaration = declaration[5:]
-                    for name in declaration:
-                        if name != ",":
-                            module.ranges[unescape(name)] = width
-                elif word == "assign":
-                    statement = until(";")[1:]
-                    split = statement.index("=")
-                    module.assigns.append((statement[:split], statement[split + 1:]))
-                else:
-                    cell = unescape(word)
+                if words[position] == "#":
                     position += 1
-                    if words[position] == "#":
+                    depth = 0
+                    while True:
+                        depth += {"(": 1, ")": -1}.get(words[position], 0)
                         position += 1
-                        depth = 0
-                        while True:
-                            depth += {"(": 1, ")": -1}.get(words[position], 0)
-                            position += 1
-                            if depth == 0:
-                                break
-                    name = unescape(words[position])
+                        if depth == 0:
+                            break
+                name = unescape(words[position])
+                position += 1
+                expect("(")
+                pins = {}
+                while words[position] != ")":
+                    if words[position] == ",":
+                        position += 1
+                        continue
+                    expect(".")
+                    pin = unescape(words[position])
                     position += 1
                     expect("(")
-                    pins = {}
-                    while words[position] != ")":
-                        if words[position] == ",":
-                            position += 1
-                            continue
-                        expect(".")
-                        pin = unescape(words[position])
+                    depth, start = 1, position
+                    while depth:
+                        depth += {"(": 1, ")": -1}.get(words[position], 0)
                         position += 1
-                        expect("(")
-                        depth, start = 1, position
-                        while depth:
-                            depth += {"(": 1, ")": -1}.get(words[position], 0)
-                            position += 1
-                        pins[pin] = words[start:position - 1]
-                    position += 1
-                    expect(";")
-                    module.instances.append((cell, name, pins))
-            position += 1
-            modules[module.name] = module
+                    pins[pin] = words[start:position - 1]
+                position += 1
+                expect(";")
+                module.instances.append((cell, name, pins))
+        position += 1
+        modules[module.name] = module
     return modules
 
 
@@ -216,6 +227,13 @@ def read_saif(path):
     """Returns (timescale in ps, duration in its units, root Scope)."""
     if not Path(path).is_file():
         raise CheckError(f"activity file {path} not found")
+    try:
+        return parse_saif(path)
+    except (IndexError, ValueError) as error:
+        raise CheckError(f"{path}: unreadable or cut short ({error})")
+
+
+def parse_saif(path):
     words = SAIF_TOKEN.findall(Path(path).read_text())
     if not words:
         raise CheckError(f"activity file {path} is empty")
