@@ -12,7 +12,7 @@ from gated_flops import Design, Module, NetlistError, read_lef
 from scan_shift_sim import chains_of
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
-PIN_SIDES = [("seg_", "north"), ("drain_", "south"), ("scan_", "west"), ("cfg_", "west")]
+PIN_SIDES = [("seg_", "north"), ("drain_", "south"), ("scan_", "north"), ("cfg_", "north"), ("stat_", "north")]
 MACRO_EDGES = [("fakeregfile", "north"), ("fakeram", "south")]
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
 LAYER = re.compile(r"^M(\d+)$")

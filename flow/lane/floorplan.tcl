@@ -150,19 +150,15 @@ set drain [ports {drain_grant* drain_valid drain_pad drain_data* drain_level* dr
 set drain_span [expr {[llength $drain] * $pin_pitch}]
 row_of_pins $drain south [expr {$core_east - 2.0 - $drain_span}]
 
-# Configuration, status and busy on the west edge, above the banks, whose
-# M4 obstruction covers the edge below
-set west_south [expr {$core_south + [height_of [lindex $banks 0]] + 6.0}]
-set west [ports {scan_en cfg_max_bytes* lane_busy stat_values* stat_errors*}]
-set y [column_of_pins $west $west_south]
-
-# Scan chain ends, spread over the rest of the west edge so that each chain
-# starts and ends beside the band of flops that it stitches
-set scan_span [expr {$core_north - 4.0 - $y}]
+# Configuration, status, busy and scan on the north edge, just west of the
+# seg_ pins. Lanes 2 and 3 are mirrored, so on every lane these pins face the
+# centre region and the top's wires to them stay short.
+set side [ports {scan_en cfg_max_bytes* lane_busy stat_values* stat_errors*}]
 for {set chain 0} {$chain < 4} {incr chain} {
-    column_of_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
-        [expr {$y + 2.0 + $chain * $scan_span / 4}]
+    lappend side "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
+set side_span [expr {[llength $side] * $pin_pitch}]
+row_of_pins $side north [expr {$core_east - 2.0 - $segment_span - 2.0 - $side_span}]
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -27,20 +27,20 @@ PINS 7 ;
         + PLACED ( 30000 42 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 30000 ) N ;
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 40000 79958 ) S ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 31000 ) N ;
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 41000 79958 ) S ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 32000 ) N ;
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 42000 79958 ) S ;
     - cfg_max_bytes[0] + NET cfg_max_bytes[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
-        + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 42 33000 ) N ;
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 43000 79958 ) S ;
 END PINS
 NETS 5 ;
     - scan_in[0] ( PIN scan_in[0] ) ( f0 SI ) + USE SIGNAL ;
