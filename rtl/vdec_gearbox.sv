@@ -139,17 +139,17 @@ module vdec_gearbox (
   // ------------------------------------------------------------------------
   // Credits and lane clock enable
   // ------------------------------------------------------------------------
-  // The freed count is taken one cycle late, so the room is never overstated.
+  // The freed count is taken one cycle late, and the credit is judged before
+  // this cycle's send with one beat in hand, which keeps the load decision
+  // off the adder. At most 64 beats are outstanding.
   logic [7:0] sent;
-  logic [7:0] sent_next;
-  logic [7:0] outstanding_next;
+  logic [7:0] outstanding;
   logic       busy_next;
 
-  assign sent_next        = sent + {7'd0, send};
-  assign outstanding_next = sent_next - seg_freed;
-  assign busy_next        = load ? (!direct || load_last_piece != 2'd0)
-                                 : ((staged && !credit_ok) || (remaining && !(send_stored && final_piece)));
-  assign accept_next      = !busy_next;
+  assign outstanding = sent - seg_freed;
+  assign busy_next   = load ? (!direct || load_last_piece != 2'd0)
+                            : ((staged && !credit_ok) || (remaining && !(send_stored && final_piece)));
+  assign accept_next = !busy_next;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -157,9 +157,9 @@ module vdec_gearbox (
       credit_ok   <= 1'b1;
       lane_clk_en <= 1'b0;
     end else begin
-      sent        <= sent_next;
-      credit_ok   <= outstanding_next < 8'd64;
-      lane_clk_en <= busy_next || (outstanding_next != 8'd0);
+      sent        <= sent + {7'd0, send};
+      credit_ok   <= outstanding < 8'd63;
+      lane_clk_en <= busy_next || send || (outstanding != 8'd0);
     end
   end
 

@@ -59,8 +59,13 @@ module vdec_output_assembler (
         m_axis_tvalid <= row_valid;
       end
       if (row_take) begin
-        m_axis_tlast          <= meta_last;
-        next_row[meta_lane]   <= row_number + 16'd1;
+        m_axis_tlast <= meta_last;
+      end
+      // Each lane's count is stepped beside the metadata read, off its path
+      for (int k = 0; k < 4; k++) begin
+        if (row_take && meta_lane == 2'(k)) begin
+          next_row[k] <= meta_first ? 16'd1 : next_row[k] + 16'd1;
+        end
       end
     end
   end
