@@ -13,6 +13,7 @@ CLOCK_GATING ?= 1
 
 include tools/tools.mk
 -include scripts/structure.mk
+-include scripts/checks.mk
 
 STAMP := flow/common/stamp.sh
 
@@ -37,7 +38,7 @@ LANE_FLOOR    := $(LANE_CONFIG) $(addprefix flow/lane/,floorplan.tcl parasitics.
                  flow/common/scan_swap.tcl
 LANE_PLACE    := flow/lane/place.mk flow/common/scan_stitch.tcl
 
-.PHONY: lane synth-lane floorplan-lane place-lane check-lane check-lane-cases equivalence-lane ci
+.PHONY: lane synth-lane floorplan-lane place-lane check-lane check-lane-cases equivalence-lane
 .PHONY: signoff-early-lane picture-lane FORCE
 .PHONY: cts-lane grt-lane route-lane final-lane gds-lane views-lane signoff-lane picture-lane-routed
 
@@ -199,8 +200,6 @@ picture-lane-routed: $(LANE_RESULTS)/6_final.odb
 signoff-lane: final-lane gds-lane
 	signoff run signoff/vdec_lane.toml --out build/signoff/vdec_lane
 
-# Subset for continuous integration
-ci: check-lane check-lane-cases equivalence-lane
 
 # ============================================================================
 # Cluster top
@@ -227,3 +226,6 @@ $(CLUSTER_NETLIST): $(CLUSTER_SYNTH)/synth.stamp
 # Cluster top layout
 # ============================================================================
 include flow/cluster/cluster.mk
+
+# Continuous integration, after every level's variables
+include scripts/ci.mk
