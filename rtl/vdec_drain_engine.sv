@@ -35,14 +35,22 @@ module vdec_drain_engine
   // ------------------------------------------------------------------------
   logic       gated_clk;
   logic       unit_enable;
+  logic       reset_seen;
   logic [3:0] fifo_count;
   logic [2:0] end_pending;
   logic [1:0] slot_busy;
   logic       desc_inflight;
 
-  assign unit_enable = !rst_n || drain_valid || drain_end_valid || (fifo_count != 4'd0)
+  assign unit_enable = reset_seen || drain_valid || drain_end_valid || (fifo_count != 4'd0)
                      || (end_pending != 3'd0) || (slot_busy != 2'b00) || desc_inflight
                      || desc_issue || desc_valid;
+
+  // The gate opens for reset from a registered copy, one cycle late, which
+  // keeps the reset tree off the gate's early enable pin. The reset lasts
+  // eight cycles or more, so the registers still see it.
+  always_ff @(posedge clk) begin
+    reset_seen <= !rst_n;
+  end
 
   vdec_clock_gate u_gate (
     .clk         (clk),

@@ -32,11 +32,19 @@ module vdec_gearbox (
   // ------------------------------------------------------------------------
   logic gated_clk;
   logic unit_enable;
+  logic reset_seen;
   logic staged;
   logic remaining;
   logic credit_ok;
 
-  assign unit_enable = !rst_n || load || staged || remaining || seg_valid || lane_clk_en;
+  assign unit_enable = reset_seen || load || staged || remaining || seg_valid || lane_clk_en;
+
+  // The gate opens for reset from a registered copy, one cycle late, which
+  // keeps the reset tree off the gate's early enable pin. The reset lasts
+  // eight cycles or more, so the registers still see it.
+  always_ff @(posedge clk) begin
+    reset_seen <= !rst_n;
+  end
 
   vdec_clock_gate u_gate (
     .clk         (clk),
