@@ -1,0 +1,1400 @@
+// ============================================================================
+// vdec_tb.sv : self-checking testbench of the cluster
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module vdec_tb;
+
+  // ==========================================================================
+  // Formats
+  // ==========================================================================
+
+  // Input beat: data 511:0, keep 575:512, user 640:576, last 641, dest 643:642
+  typedef logic [647:0] beat_t;
+  // Output row: values 511:0, keep 575:512, number 591:576, tensor 607:592,
+  // last 608, lane 610:609
+  typedef logic [615:0] row_t;
+
+  localparam logic [1:0] OP_RESPONSE = 2'd0;
+  localparam logic [1:0] OP_READ     = 2'd1;
+  localparam logic [1:0] OP_WRITE    = 2'd2;
+  localparam logic [1:0] OP_APPLY    = 2'd3;
+
+  localparam logic [7:0] REG_CTRL    = 8'h00;
+  localparam logic [7:0] REG_LIMIT   = 8'h01;
+  localparam logic [7:0] REG_VALUES  = 8'h10;
+  localparam logic [7:0] REG_ERRORS  = 8'h14;
+  localparam logic [7:0] REG_DROPS   = 8'h18;
+  localparam logic [7:0] REG_COPIES  = 8'h1C;
+
+  localparam int CUT_WHOLE  = 0;
+  localparam int CUT_RANDOM = 1;
+  localparam int CUT_SHORT  = 2;
+  localparam int CUT_BEAT   = 3;
+
+  localparam int DROP_FLAG = 1 << 30;
+
+  // ==========================================================================
+  // Clocks and DUT
+  // ==========================================================================
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  real  period_ns = 0.941;
+  real  clk_high_ns;
+  real  clk_low_ns;
+
+  logic         rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic [511:0] s_axis_tdata = '0;
+  logic [63:0]  s_axis_tkeep = '0;
+  logic [1:0]   s_axis_tdest = '0;
+  logic [64:0]  s_axis_tuser = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  wire          s_axis_tready;
+  wire  [511:0] m_axis_tdata;
+  wire  [63:0]  m_axis_tkeep;
+  wire  [31:0]  m_axis_tuser;
+  wire          m_axis_tlast;
+  wire          m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic         ring_in_valid = 1'b0;
+  logic [31:0]  ring_in_data = '0;
+  wire          ring_out_valid;
+  wire  [31:0]  ring_out_data;
+  logic         scan_en = 1'b0;
+  logic [20:0]  scan_in = '0;
+  wire  [20:0]  scan_out;
+
+  vdec_cluster dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tdest   (s_axis_tdest),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns  = period_ns - clk_high_ns;
+    /* verilator lint_off ZERODLY */
+    forever begin
+      #(clk_low_ns) clk = 1'b1;
+      #(clk_high_ns) clk = 1'b0;
+    end
+    /* verilator lint_on ZERODLY */
+  end
+
+  initial begin
+    forever #2.0 ring_clk = ~ring_clk;
+  end
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test_name = "workload";
+  string       case_dir = "tests/cases";
+  longint unsigned rng_state = 64'h9E37_79B9_7F4A_7C15;
+  longint      cycle = 0;
+  longint      ring_cycle = 0;
+  bit          failed = 1'b0;
+
+  // Stored beats, rows and lists
+  beat_t       beat_store[$];
+  int          beat_owner[$];
+  row_t        row_store[$];
+  int          row_owner[$];
+  int          list_lane[$];
+  int          list_first_beat[$];
+  int          list_beats[$];
+  int          list_first_row[$];
+  int          list_rows[$];
+  int          list_values[$];
+  int          list_errors[$];
+  int          list_accepted[$];
+  int          list_seen[$];
+  int          next_tensor = 16'h8000;
+
+  // Lane queues hold beat indices, with DROP_FLAG on beats the lane must drop
+  int          lane_queue[4][$];
+  int          expected_rows[int][$];
+  int          rows_pending = 0;
+
+  // Expected core counts since the last core reset
+  int          values_expected[4];
+  int          errors_expected[4];
+  int          drops_expected[4];
+  int          copies_expected = 0;
+
+  // Configuration as the ring holds it and as the core holds it
+  int          ring_ctrl = 1;
+  int          ring_limit = 10;
+  int          core_ctrl = 1;
+  int          core_limit = 10;
+
+  // Input driver controls
+  bit          input_hold = 1'b0;
+  int          gap_percent = 0;
+  bit          random_order = 1'b0;
+  int          ready_percent = 100;
+  int          offer_entry = -1;
+  int          last_lane = 3;
+  longint      accepted_beats = 0;
+  longint      accepted_bytes = 0;
+  longint      dropped_accepted[4];
+  longint      window_start_mark = -1;
+  longint      window_end_mark = -1;
+  longint      window_start_cycle;
+  longint      window_end_cycle;
+  longint      window_start_bytes;
+  longint      window_end_bytes;
+  realtime     window_start_time;
+  realtime     window_end_time;
+  longint      last_activity = 0;
+
+  // Output monitor state
+  bit          out_hold_valid = 1'b0;
+  logic [511:0] out_hold_data;
+  logic [63:0] out_hold_keep;
+  logic [31:0] out_hold_user;
+  logic        out_hold_last;
+  bit          ready_now;
+  longint      rows_received = 0;
+  bit          in_core_reset = 1'b0;
+  longint      core_reset_cycle = 0;
+  bit          expect_quiet = 1'b0;
+  bit          expect_not_ready = 1'b0;
+
+  // Ring transactions in flight
+  logic [31:0] ring_tx_frame[$];
+  int          ring_tx_status[$];
+  bit          ring_tx_may_drop[$];
+  int          ring_tx_tag[$];
+  logic [31:0] ring_wait_expect[$];
+  logic [31:0] ring_wait_mask[$];
+  bit          ring_wait_may_drop[$];
+  int          ring_wait_tag[$];
+  longint      ring_wait_cycle[$];
+  int          ring_next_tag = 0;
+  logic [31:0] ring_result[int];
+  int          ring_dropped = 0;
+  bit          in_ring_reset = 1'b0;
+  longint      ring_reset_cycle = 0;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  task automatic fail(input string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL: %s (cycle %0d, %0t)", message, cycle, $realtime);
+      $fatal(1, "BENCH FAIL");
+    end
+  endtask
+
+  function automatic longint unsigned random64();
+    rng_state ^= rng_state >> 12;
+    rng_state ^= rng_state << 25;
+    rng_state ^= rng_state >> 27;
+    return rng_state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    longint unsigned span = longint'(high - low + 1);
+    return low + int'(random64() % span);
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic longint unsigned zigzag_decode(input longint unsigned code);
+    return (code >> 1) ^ (-(code & 64'd1));
+  endfunction
+
+  function automatic int effective_limit(input int limit);
+    return (limit >= 1 && limit <= 10) ? limit : 10;
+  endfunction
+
+  // Value whose shortest varint is exactly length bytes
+  function automatic longint unsigned code_of_length(input int length);
+    longint unsigned low;
+    longint unsigned value;
+    if (length <= 1) return random64() & 64'h7F;
+    if (length >= 10) return random64() | 64'h8000_0000_0000_0000;
+    low = 64'd1 << (7 * (length - 1));
+    value = random64() & ((64'd1 << (7 * length)) - 1);
+    return value | low;
+  endfunction
+
+  // ==========================================================================
+  // List builder
+  // ==========================================================================
+
+  byte unsigned     build_bytes[$];
+  longint unsigned  build_values[$];
+  int               build_errors;
+  longint unsigned  build_base;
+  int               build_kind;
+
+  task automatic list_begin(input int kind);
+    build_bytes.delete();
+    build_values.delete();
+    build_errors = 0;
+    build_base = 0;
+    build_kind = kind;
+  endtask
+
+  // Varint of length bytes, padded with zero groups; longer than ten is malformed
+  task automatic add_varint(input longint unsigned code, input int length);
+    longint unsigned rest = code;
+    byte unsigned group;
+    for (int i = 0; i < length; i++) begin
+      group = byte'(rest & 64'h7F);
+      rest = rest >> 7;
+      if (i < length - 1) group = group | 8'h80;
+      build_bytes.push_back(group);
+    end
+    if (length > effective_limit(core_limit)) begin
+      build_errors++;
+    end else begin
+      case (build_kind)
+        1: build_values.push_back(zigzag_decode(code));
+        2: begin
+          build_base = build_base + zigzag_decode(code);
+          build_values.push_back(build_base);
+        end
+        default: build_values.push_back(code);
+      endcase
+    end
+  endtask
+
+  task automatic add_fixed(input longint unsigned word, input int width);
+    for (int i = 0; i < width; i++) build_bytes.push_back(byte'(word >> (8 * i)));
+    build_values.push_back(width == 4 ? (word & 64'hFFFF_FFFF) : word);
+  endtask
+
+  function automatic beat_t make_beat(input int lane, input int first, input int count,
+                                      input logic [63:0] desc, input bit is_first, input bit is_last);
+    beat_t beat = '0;
+    logic [63:0] noise = random64();
+    logic [63:0] word;
+    for (int w = 0; w < 8; w++) begin
+      word = random64();
+      for (int i = 8 * w; i < 8 * w + 8 && i < count; i++)
+        word = (word & ~(64'hFF << (8 * (i % 8)))) | (64'(build_bytes[first + i]) << (8 * (i % 8)));
+      beat[64*w +: 64] = word;
+    end
+    beat[575:512] = (count >= 64) ? '1 : (64'd1 << count) - 64'd1;
+    beat[640:576] = is_first ? {1'b1, desc} : {1'b0, noise};
+    beat[641] = is_last;
+    beat[643:642] = 2'(lane);
+    return beat;
+  endfunction
+
+  // Cut the built bytes into segments, frame them and queue the list on its lane
+  task automatic list_end(input int lane, input int cut_mode, input int size,
+                          input int fixed_width = 0);
+    int id = list_lane.size();
+    int tensor = next_tensor;
+    int total = build_bytes.size();
+    int width = fixed_width ? 4 : 8;
+    int cuts[$];
+    int position = 0;
+    int segment;
+    next_tensor = (next_tensor == 16'hFFFF) ? 16'h8000 : next_tensor + 1;
+    if (total == 0) begin
+      fail("list builder: empty list");
+      return;
+    end
+
+    while (position < total) begin
+      case (cut_mode)
+        CUT_WHOLE:  segment = 64 * size;
+        CUT_BEAT:   segment = 64;
+        CUT_SHORT:  begin
+          segment = random_range(1, size);
+          if (segment % 64 == 0) segment = segment - 1;
+        end
+        default:    segment = random_range(1, size);
+      endcase
+      if (build_kind == 3) segment = ((segment + width - 1) / width) * width;
+      if (segment < 1) segment = 1;
+      position = (position + segment > total) ? total : position + segment;
+      cuts.push_back(position);
+    end
+
+    list_lane.push_back(lane);
+    list_first_beat.push_back(beat_store.size());
+    list_first_row.push_back(row_store.size());
+    list_values.push_back(build_values.size());
+    list_errors.push_back(build_errors);
+    list_accepted.push_back(0);
+    list_seen.push_back(0);
+
+    position = 0;
+    foreach (cuts[s]) begin
+      int length = cuts[s] - position;
+      logic [63:0] desc = '0;
+      desc[15:0]  = 16'(length);
+      desc[17:16] = 2'(build_kind);
+      desc[18]    = (s == 0);
+      desc[19]    = (s == cuts.size() - 1);
+      desc[20]    = fixed_width[0];
+      desc[31:21] = 11'(random64());
+      desc[47:32] = 16'(tensor);
+      desc[63:48] = 16'(random64());
+      for (int first = 0; first < length; first += 64) begin
+        int count = (length - first > 64) ? 64 : length - first;
+        beat_store.push_back(make_beat(lane, position + first, count, desc,
+                                       first == 0, first + 64 >= length));
+        beat_owner.push_back(id);
+      end
+      position = cuts[s];
+    end
+    list_beats.push_back(beat_store.size() - list_first_beat[id]);
+
+    if (build_values.size() == 0) begin
+      row_t row = '0;
+      row[607:592] = 16'(tensor);
+      row[608] = 1'b1;
+      row[610:609] = 2'(lane);
+      row_store.push_back(row);
+      row_owner.push_back(id);
+    end
+    for (int first = 0; first < build_values.size(); first += 8) begin
+      row_t row = '0;
+      int count = (build_values.size() - first > 8) ? 8 : build_values.size() - first;
+      for (int i = 0; i < count; i++) begin
+        row[64*i +: 64] = build_values[first + i];
+        row[512 + 8*i +: 8] = 8'hFF;
+      end
+      row[591:576] = 16'(first / 8);
+      row[607:592] = 16'(tensor);
+      row[608] = (first + 8 >= build_values.size());
+      row[610:609] = 2'(lane);
+      row_store.push_back(row);
+      row_owner.push_back(id);
+    end
+    list_rows.push_back(row_store.size() - list_first_row[id]);
+
+    arm_list(id);
+    for (int b = 0; b < list_beats[id]; b++) lane_queue[lane].push_back(list_first_beat[id] + b);
+  endtask
+
+  task automatic arm_list(input int id);
+    int tensor = int'(row_store[list_first_row[id]][607:592]);
+    list_seen[id] = 0;
+    for (int r = 0; r < list_rows[id]; r++) begin
+      expected_rows[tensor].push_back(list_first_row[id] + r);
+      rows_pending++;
+    end
+  endtask
+
+  // List requests go to one builder process, which keeps the simulator from
+  // copying the builder into every caller. The builder empties the queue in the
+  // time step of the requests, and waits on the queue synchronize with it.
+  int          request_lane[$];
+  int          request_kind[$];
+  int          request_count[$];
+  int          request_low[$];
+  int          request_high[$];
+  int          request_cut[$];
+  int          request_size[$];
+  int          request_pattern[$];
+
+  task automatic request_list(input int lane, input int kind, input int count, input int low,
+                              input int high, input int cut_mode, input int size,
+                              input int pattern = 0);
+    request_lane.push_back(lane);
+    request_kind.push_back(kind);
+    request_count.push_back(count);
+    request_low.push_back(low);
+    request_high.push_back(high);
+    request_cut.push_back(cut_mode);
+    request_size.push_back(size);
+    request_pattern.push_back(pattern);
+  endtask
+
+  initial begin : builder
+    int lane;
+    int kind;
+    int count;
+    int low;
+    int high;
+    int cut_mode;
+    int size;
+    int pattern;
+    int length;
+    forever begin
+      wait (request_lane.size() != 0);
+      lane = request_lane[0];
+      kind = request_kind[0];
+      count = request_count[0];
+      low = request_low[0];
+      high = request_high[0];
+      cut_mode = request_cut[0];
+      size = request_size[0];
+      pattern = request_pattern[0];
+      list_begin(kind);
+      for (int i = 0; i < count; i++) begin
+        if (kind == 3) begin
+          add_fixed(random64(), low);
+        end else begin
+          // pattern 1 gives lengths of 10, 10, 6 and 6 bytes, eight on average
+          if (pattern == 1) length = (i % 4 < 2) ? 10 : 6;
+          else length = random_range(low, high);
+          add_varint(code_of_length(length > 10 ? 10 : length), length);
+        end
+      end
+      list_end(lane, cut_mode, size, kind == 3 && low == 4);
+      void'(request_lane.pop_front());
+      void'(request_kind.pop_front());
+      void'(request_count.pop_front());
+      void'(request_low.pop_front());
+      void'(request_high.pop_front());
+      void'(request_cut.pop_front());
+      void'(request_size.pop_front());
+      void'(request_pattern.pop_front());
+    end
+  end
+
+  task automatic varint_list(input int lane, input int kind, input int count,
+                             input int low, input int high, input int cut_mode, input int size);
+    request_list(lane, kind, count, low, high, cut_mode, size);
+  endtask
+
+  task automatic fixed_list(input int lane, input int width, input int count,
+                            input int cut_mode, input int size);
+    request_list(lane, 3, count, width, width, cut_mode, size);
+  endtask
+
+  // Zigzag delta list whose varints are all exactly eight bytes
+  task automatic workload_list(input int lane, input int beats, input int segment_beats);
+    request_list(lane, 2, beats * 8, 8, 8, CUT_WHOLE, segment_beats);
+  endtask
+
+  // ==========================================================================
+  // Directed cases from files
+  // ==========================================================================
+
+  logic [175:0] case_index [0:31];
+  beat_t        case_beats [0:4095];
+  row_t         case_rows  [0:4095];
+
+  task automatic run_cases(input int group);
+    int cases = 0;
+    string path;
+    path = {case_dir, "/index.hex"};
+    for (int i = 0; i < 32; i++) case_index[i] = '1;
+    $readmemh(path, case_index);
+    for (int number = 0; number < 32; number++) begin
+      logic [175:0] entry = case_index[number];
+      int beats;
+      int rows;
+      int limit;
+      if (entry == '1) break;
+      if (int'(entry[175:168]) != group) continue;
+      limit = int'(entry[167:160]);
+      beats = int'(entry[159:144]);
+      rows = int'(entry[143:128]);
+      if (limit != core_limit) begin
+        ring_write(REG_LIMIT, limit);
+        apply_and_wait();
+      end
+      for (int i = 0; i < 4096; i++) begin
+        case_beats[i] = '1;
+        case_rows[i] = '1;
+      end
+      $readmemh($sformatf("%s/case_%02d_beats.hex", case_dir, number), case_beats);
+      $readmemh($sformatf("%s/case_%02d_rows.hex", case_dir, number), case_rows);
+      if (beats == 0 || case_beats[beats - 1] == '1 || (rows > 0 && case_rows[rows - 1] == '1))
+        fail($sformatf("case %0d: file shorter than its index entry", number));
+      for (int r = 0; r < rows; r++) begin
+        row_store.push_back(case_rows[r]);
+        row_owner.push_back(-1);
+        expected_rows[int'(case_rows[r][607:592])].push_back(row_store.size() - 1);
+        rows_pending++;
+      end
+      for (int b = 0; b < beats; b++) begin
+        beat_store.push_back(case_beats[b]);
+        beat_owner.push_back(-1);
+        lane_queue[int'(case_beats[b][643:642])].push_back(beat_store.size() - 1);
+      end
+      wait_drained($sformatf("case %0d", number));
+      for (int k = 0; k < 4; k++) begin
+        values_expected[k] = (values_expected[k] + int'(entry[127 - 16*k -: 16])) & 16'hFFFF;
+        errors_expected[k] = errors_expected[k] + int'(entry[63 - 16*k -: 16]);
+      end
+      $display("case %0d: %0d beats, %0d rows, limit %0d", number, beats, rows, limit);
+      cases++;
+    end
+    if (cases == 0) fail($sformatf("no directed case of group %0d in %s", group, path));
+  endtask
+
+  // ==========================================================================
+  // Input driver and output monitor
+  // ==========================================================================
+
+  function automatic int beat_bytes(input beat_t beat);
+    return $countones(beat[575:512]);
+  endfunction
+
+  function automatic bit is_restart_beat(input beat_t beat);
+    return beat[640] && beat[576 + 18];
+  endfunction
+
+  function automatic bit lanes_empty();
+    for (int k = 0; k < 4; k++) if (lane_queue[k].size() != 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic pick_beat();
+    int lane = -1;
+    if (input_hold || lanes_empty()) return;
+    if (gap_percent > 0 && chance(gap_percent)) return;
+    if (random_order) begin
+      int start = random_range(0, 3);
+      for (int i = 0; i < 4; i++) begin
+        int k = (start + i) % 4;
+        if (lane == -1 && lane_queue[k].size() != 0) lane = k;
+      end
+    end else begin
+      for (int i = 1; i <= 4; i++) begin
+        int k = (last_lane + i) % 4;
+        if (lane == -1 && lane_queue[k].size() != 0) lane = k;
+      end
+    end
+    last_lane = lane;
+    offer_entry = lane_queue[lane].pop_front();
+  endtask
+
+  task automatic beat_accepted();
+    int index = offer_entry & (DROP_FLAG - 1);
+    beat_t beat = beat_store[index];
+    accepted_beats++;
+    accepted_bytes += beat_bytes(beat);
+    last_activity = cycle;
+    if (offer_entry & DROP_FLAG) dropped_accepted[int'(beat[643:642])]++;
+    else if (beat_owner[index] >= 0) list_accepted[beat_owner[index]]++;
+    if (accepted_beats == window_start_mark) begin
+      window_start_cycle = cycle;
+      window_start_bytes = accepted_bytes;
+      window_start_time = $realtime;
+    end
+    if (accepted_beats == window_end_mark) begin
+      window_end_cycle = cycle;
+      window_end_bytes = accepted_bytes;
+      window_end_time = $realtime;
+    end
+    offer_entry = -1;
+  endtask
+
+  task automatic check_row();
+    int tensor = int'(m_axis_tuser[31:16]);
+    int index;
+    row_t row;
+    int owner;
+    if (!expected_rows.exists(tensor) || expected_rows[tensor].size() == 0) begin
+      fail($sformatf("unexpected row: tensor 0x%04h row %0d keep %016h last %0d",
+                     tensor, m_axis_tuser[15:0], m_axis_tkeep, m_axis_tlast));
+      return;
+    end
+    index = expected_rows[tensor].pop_front();
+    row = row_store[index];
+    if (m_axis_tuser[15:0] !== row[591:576])
+      fail($sformatf("tensor 0x%04h: row number %0d, expected %0d",
+                     tensor, m_axis_tuser[15:0], row[591:576]));
+    if (m_axis_tkeep !== row[575:512])
+      fail($sformatf("tensor 0x%04h row %0d: tkeep %016h, expected %016h",
+                     tensor, row[591:576], m_axis_tkeep, row[575:512]));
+    if (m_axis_tlast !== row[608])
+      fail($sformatf("tensor 0x%04h row %0d: tlast %0d, expected %0d",
+                     tensor, row[591:576], m_axis_tlast, row[608]));
+    for (int i = 0; i < 8; i++) begin
+      if (row[512 + 8*i] && m_axis_tdata[64*i +: 64] !== row[64*i +: 64])
+        fail($sformatf("tensor 0x%04h row %0d value %0d: %016h, expected %016h",
+                       tensor, row[591:576], i, m_axis_tdata[64*i +: 64], row[64*i +: 64]));
+    end
+    rows_pending--;
+    rows_received++;
+    last_activity = cycle;
+    owner = row_owner[index];
+    if (owner >= 0) begin
+      list_seen[owner]++;
+      if (list_seen[owner] == list_rows[owner]) begin
+        int lane = list_lane[owner];
+        values_expected[lane] = (values_expected[lane] + list_values[owner]) & 16'hFFFF;
+        errors_expected[lane] = errors_expected[lane] + list_errors[owner];
+      end
+    end
+  endtask
+
+  // Drive and sample at the falling edge, half a period from the sampling edge
+  always @(negedge clk) begin
+    cycle++;
+
+    // input beat for the next rising edge; s_axis_tready is a register output,
+    // so its value now decides that edge's transfer
+    if (offer_entry < 0) pick_beat();
+    if (offer_entry >= 0) begin
+      automatic beat_t beat = beat_store[offer_entry & (DROP_FLAG - 1)];
+      s_axis_tdata  <= beat[511:0];
+      s_axis_tkeep  <= beat[575:512];
+      s_axis_tuser  <= beat[640:576];
+      s_axis_tlast  <= beat[641];
+      s_axis_tdest  <= beat[643:642];
+      s_axis_tvalid <= 1'b1;
+      if (s_axis_tready) beat_accepted();
+    end else begin
+      s_axis_tvalid <= 1'b0;
+      s_axis_tdata  <= {8{random64()}};
+      s_axis_tuser  <= {1'b0, random64()};
+    end
+
+    // output rows, AXI hold rule, reset and quiet checks
+    if (out_hold_valid && !in_core_reset) begin
+      if (!m_axis_tvalid || m_axis_tdata !== out_hold_data || m_axis_tkeep !== out_hold_keep ||
+          m_axis_tuser !== out_hold_user || m_axis_tlast !== out_hold_last)
+        fail("m_axis changed or dropped a row before it was taken");
+    end
+    if (in_core_reset && cycle - core_reset_cycle >= 4) begin
+      if (m_axis_tvalid) fail("m_axis_tvalid high during core reset");
+      if (s_axis_tready) fail("s_axis_tready high during core reset");
+    end
+    if (expect_not_ready && s_axis_tready) fail("s_axis_tready high while the core's copy says input disabled");
+    if (expect_quiet && m_axis_tvalid) fail("row on m_axis while no traffic was sent");
+    ready_now = (ready_percent >= 100) ? 1'b1 : chance(ready_percent);
+    m_axis_tready <= ready_now;
+    if (m_axis_tvalid && ready_now) check_row();
+    out_hold_valid = m_axis_tvalid && !ready_now;
+    out_hold_data = m_axis_tdata;
+    out_hold_keep = m_axis_tkeep;
+    out_hold_user = m_axis_tuser;
+    out_hold_last = m_axis_tlast;
+  end
+
+  // ==========================================================================
+  // Ring
+  // ==========================================================================
+
+  function automatic logic [31:0] frame(input logic [1:0] op, input int hops,
+                                        input logic [7:0] addr, input int data);
+    return {op, 6'(hops), addr, 16'(data)};
+  endfunction
+
+  // Expected response of the node, from the ring registers as the bench holds them
+  task automatic ring_expect(input logic [31:0] request, input int status_value,
+                             output logic [31:0] response, output logic [31:0] mask);
+    logic [1:0] op = request[31:30];
+    logic [5:0] hops = request[29:24];
+    logic [7:0] addr = request[23:16];
+    logic [15:0] data = request[15:0];
+    logic [15:0] value = '0;
+    mask = 32'hFFFF_FFFF;
+    if (op == OP_RESPONSE) begin
+      response = request;
+      return;
+    end
+    if (hops != 0) begin
+      response = {op, hops - 6'd1, addr, data};
+      return;
+    end
+    if (op == OP_WRITE) begin
+      if (addr == REG_CTRL) ring_ctrl = int'(data[0]);
+      if (addr == REG_LIMIT) ring_limit = int'(data[3:0]);
+    end
+    if (op == OP_APPLY) value = 16'd1;
+    else if (addr == REG_CTRL) value = 16'(ring_ctrl);
+    else if (addr == REG_LIMIT) value = 16'(ring_limit);
+    else if (addr >= REG_VALUES && addr <= REG_COPIES) begin
+      if (status_value < 0) mask = 32'hFFFF_0000;
+      else value = 16'(status_value);
+    end
+    response = {OP_RESPONSE, 6'd0, addr, value};
+  endtask
+
+  // status_value of -1 leaves a status register's data unchecked
+  task automatic ring_send(input logic [31:0] request, input bit may_drop, output int tag,
+                           input int status_value = -1);
+    tag = ring_next_tag++;
+    ring_tx_frame.push_back(request);
+    ring_tx_status.push_back(status_value);
+    ring_tx_may_drop.push_back(may_drop);
+    ring_tx_tag.push_back(tag);
+  endtask
+
+  task automatic ring_transfer(input logic [31:0] request, output logic [31:0] response);
+    int tag;
+    ring_send(request, 1'b0, tag);
+    wait (ring_result.exists(tag) || failed);
+    response = ring_result[tag];
+  endtask
+
+  task automatic ring_read(input logic [7:0] addr, output int value);
+    logic [31:0] response;
+    ring_transfer(frame(OP_READ, 0, addr, 0), response);
+    value = int'(response[15:0]);
+  endtask
+
+  task automatic ring_write(input logic [7:0] addr, input int value);
+    logic [31:0] response;
+    ring_transfer(frame(OP_WRITE, 0, addr, value), response);
+  endtask
+
+  // A copy has no latency bound in the interface; 64 ring cycles is far above
+  // the four synchronizer stages of the handshake.
+  task automatic apply_and_wait();
+    logic [31:0] response;
+    ring_transfer(frame(OP_APPLY, 0, 8'h00, 0), response);
+    copies_expected++;
+    repeat (64) @(negedge ring_clk);
+    core_ctrl = ring_ctrl;
+    core_limit = ring_limit;
+  endtask
+
+  logic [31:0] ring_response;
+  logic [31:0] ring_mask;
+
+  always @(negedge ring_clk) begin
+    ring_cycle++;
+
+    // response side
+    if (ring_out_valid) begin
+      while (ring_wait_expect.size() != 0 && ring_wait_may_drop[0] &&
+             (ring_out_data & ring_wait_mask[0]) !== (ring_wait_expect[0] & ring_wait_mask[0])) begin
+        void'(ring_wait_expect.pop_front());
+        void'(ring_wait_mask.pop_front());
+        void'(ring_wait_may_drop.pop_front());
+        void'(ring_wait_tag.pop_front());
+        void'(ring_wait_cycle.pop_front());
+        ring_dropped++;
+      end
+      if (ring_wait_expect.size() == 0) begin
+        fail($sformatf("ring frame %08h out with no frame in", ring_out_data));
+      end else begin
+        automatic int latency = int'(ring_cycle - ring_wait_cycle[0]);
+        if ((ring_out_data & ring_wait_mask[0]) !== (ring_wait_expect[0] & ring_wait_mask[0]))
+          fail($sformatf("ring frame %08h, expected %08h", ring_out_data, ring_wait_expect[0]));
+        if (latency != 1) fail($sformatf("ring frame out %0d cycles after it came in, not 1", latency));
+        ring_result[ring_wait_tag[0]] = ring_out_data;
+        for (int i = 1; i < ring_wait_may_drop.size(); i++) ring_wait_may_drop[i] = 1'b0;
+        void'(ring_wait_expect.pop_front());
+        void'(ring_wait_mask.pop_front());
+        void'(ring_wait_may_drop.pop_front());
+        void'(ring_wait_tag.pop_front());
+        void'(ring_wait_cycle.pop_front());
+      end
+    end
+    while (ring_wait_expect.size() != 0 && ring_cycle - ring_wait_cycle[0] > 1) begin
+      if (!ring_wait_may_drop[0]) fail($sformatf("ring frame lost, expected %08h", ring_wait_expect[0]));
+      void'(ring_wait_expect.pop_front());
+      void'(ring_wait_mask.pop_front());
+      void'(ring_wait_may_drop.pop_front());
+      void'(ring_wait_tag.pop_front());
+      void'(ring_wait_cycle.pop_front());
+      ring_dropped++;
+    end
+    if (in_ring_reset && ring_cycle - ring_reset_cycle >= 4 && ring_out_valid)
+      fail("ring_out_valid high during ring reset");
+
+    // request side
+    if (ring_tx_frame.size() != 0 && !in_ring_reset) begin
+      ring_expect(ring_tx_frame[0], ring_tx_status[0], ring_response, ring_mask);
+      ring_in_valid <= 1'b1;
+      ring_in_data  <= ring_tx_frame.pop_front();
+      void'(ring_tx_status.pop_front());
+      ring_wait_expect.push_back(ring_response);
+      ring_wait_mask.push_back(ring_mask);
+      ring_wait_may_drop.push_back(ring_tx_may_drop.pop_front());
+      ring_wait_tag.push_back(ring_tx_tag.pop_front());
+      ring_wait_cycle.push_back(ring_cycle);
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data  <= 32'(random64());
+    end
+  end
+
+  // ==========================================================================
+  // Sequences
+  // ==========================================================================
+
+  task automatic wait_drained(input string what, input int limit = 20000);
+    longint start = cycle;
+    wait (request_lane.size() == 0);
+    last_activity = cycle;
+    while (rows_pending != 0 || !lanes_empty() || offer_entry >= 0) begin
+      @(negedge clk);
+      if (failed) return;
+      if (cycle - last_activity > 4000)
+        fail($sformatf("%s: no progress for 4000 cycles, %0d rows outstanding", what, rows_pending));
+      if (cycle - start > limit)
+        fail($sformatf("%s: not drained in %0d cycles, %0d rows outstanding", what, limit, rows_pending));
+    end
+  endtask
+
+  task automatic wait_accepted(input longint count);
+    longint target = accepted_beats + count;
+    wait (request_lane.size() == 0);
+    while (accepted_beats < target && !failed) @(negedge clk);
+  endtask
+
+  task automatic idle_cycles(input int count);
+    wait (request_lane.size() == 0);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    in_ring_reset = 1'b1;
+    repeat (16) @(negedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    in_core_reset = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    in_ring_reset = 1'b0;
+    copies_expected = 1;
+    wait_ready(400);
+    last_activity = cycle;
+  endtask
+
+  task automatic wait_ready(input int limit);
+    longint start = cycle;
+    while (!s_axis_tready) begin
+      @(negedge clk);
+      if (failed) return;
+      if (cycle - start > limit) fail($sformatf("s_axis_tready not high %0d cycles after reset", limit));
+    end
+  endtask
+
+  // Apply, then read back every status register and compare with the bench's counts
+  task automatic check_status(input string what);
+    int value;
+    apply_and_wait();
+    for (int k = 0; k < 4; k++) begin
+      ring_read(REG_VALUES + 8'(k), value);
+      if (value != values_expected[k])
+        fail($sformatf("%s: VALUES_%0d %0d, expected %0d", what, k, value, values_expected[k]));
+      ring_read(REG_ERRORS + 8'(k), value);
+      if (value != (errors_expected[k] > 65535 ? 65535 : errors_expected[k]))
+        fail($sformatf("%s: ERRORS_%0d %0d, expected %0d", what, k, value, errors_expected[k]));
+      ring_read(REG_DROPS + 8'(k), value);
+      if (value != (drops_expected[k] > 65535 ? 65535 : drops_expected[k]))
+        fail($sformatf("%s: DROPS_%0d %0d, expected %0d", what, k, value, drops_expected[k]));
+    end
+    check_copies(what);
+    $display("%s: status %0d/%0d/%0d/%0d values, %0d/%0d/%0d/%0d errors, %0d copies", what,
+             values_expected[0], values_expected[1], values_expected[2], values_expected[3],
+             errors_expected[0], errors_expected[1], errors_expected[2], errors_expected[3],
+             copies_expected);
+  endtask
+
+  task automatic check_copies(input string what);
+    int value;
+    ring_read(REG_COPIES, value);
+    if (value != copies_expected)
+      fail($sformatf("%s: COPIES %0d, expected %0d", what, value, copies_expected));
+  endtask
+
+  task automatic clear_counts();
+    for (int k = 0; k < 4; k++) begin
+      values_expected[k] = 0;
+      errors_expected[k] = 0;
+      drops_expected[k] = 0;
+    end
+  endtask
+
+  task automatic start_window(input longint from_beats, input longint to_beats);
+    window_start_mark = accepted_beats + from_beats;
+    window_end_mark = accepted_beats + to_beats;
+    window_start_cycle = -1;
+    window_end_cycle = -1;
+  endtask
+
+  task automatic report_window(input string name, input bit times);
+    real rate;
+    if (window_start_cycle < 0 || window_end_cycle <= window_start_cycle) begin
+      fail($sformatf("%s: measurement window not reached", name));
+      return;
+    end
+    rate = real'(window_end_bytes - window_start_bytes) / real'(window_end_cycle - window_start_cycle);
+    $display("FIGURE %s %0.3f", name, rate);
+    if (times) begin
+      $display("FIGURE window_start_ns %0.3f", window_start_time);
+      $display("FIGURE window_end_ns %0.3f", window_end_time);
+    end
+  endtask
+
+  function automatic real window_rate();
+    return real'(window_end_bytes - window_start_bytes) / real'(window_end_cycle - window_start_cycle);
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Full load: eight-byte zigzag delta varints on every lane, whole beats, round robin
+  task automatic run_workload(input int lanes, input int beats_per_lane);
+    for (int list = 0; list < beats_per_lane / 16; list++)
+      for (int k = 0; k < lanes; k++) workload_list(k, 16, 4);
+    start_window(64 * lanes / 4 + 32, lanes * beats_per_lane - 32);
+    wait_drained("workload", 40000);
+  endtask
+
+  task automatic test_workload();
+    run_workload(4, 256);
+    report_window("input_bytes_per_cycle", 1'b1);
+    check_status("workload");
+  endtask
+
+  task automatic test_one_lane();
+    run_workload(1, 160);
+    report_window("one_lane_input_bytes_per_cycle", 1'b0);
+    $display("FIGURE one_lane_window_start_ns %0.3f", window_start_time);
+    $display("FIGURE one_lane_window_end_ns %0.3f", window_end_time);
+    check_status("one lane");
+  endtask
+
+  task automatic test_idle();
+    ring_write(REG_LIMIT, 10);
+    ring_write(REG_CTRL, 1);
+    apply_and_wait();
+    expect_quiet = 1'b1;
+    $display("FIGURE idle_start_ns %0.3f", $realtime);
+    idle_cycles(4000);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+    expect_quiet = 1'b0;
+    check_status("idle");
+  endtask
+
+  // Every field kind, varint lengths 1 to 10, random cuts
+  task automatic test_kinds();
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        varint_list(k, (k + round) % 3, random_range(20, 60), 1, 10, CUT_RANDOM, 150);
+        fixed_list(k, 8, random_range(5, 40), CUT_RANDOM, 100);
+        fixed_list(k, 4, random_range(5, 40), CUT_RANDOM, 100);
+      end
+    end
+    wait_drained("kinds");
+    check_status("kinds");
+  endtask
+
+  // Framing: one-byte varints, short and one-beat segments, odd counts
+  task automatic test_framing();
+
+    // one-byte varints: the drain must keep up with four values a cycle per lane
+    for (int k = 0; k < 4; k++) varint_list(k, k % 3, 2000, 1, 1, CUT_WHOLE, 8);
+    wait_drained("one-byte varints", 8000);
+
+    // short segments with partial last beats
+    for (int n = 0; n < 40; n++)
+      for (int k = 0; k < 4; k++) varint_list(k, 2, random_range(3, 12), 1, 10, CUT_SHORT, 120);
+    start_window(40, 160);
+    wait_drained("short segments");
+    report_window("short_segment_bytes_per_cycle", 1'b0);
+
+    // back-to-back one-beat segments on all lanes at full rate
+    for (int n = 0; n < 12; n++)
+      for (int k = 0; k < 4; k++) request_list(k, 2, 8 * 16, 8, 8, CUT_BEAT, 64);
+    start_window(64, 12 * 4 * 16 - 32);
+    wait_drained("one-beat segments");
+    report_window("one_beat_segment_bytes_per_cycle", 1'b0);
+    if (window_rate() < 48.0)
+      fail($sformatf("one-beat segments ran at %0.1f bytes a cycle, not 64", window_rate()));
+
+    // odd value counts followed by continuation segments
+    for (int n = 0; n < 6; n++)
+      for (int k = 0; k < 4; k++) begin
+        varint_list(k, n % 3, 2 * random_range(0, 20) + 1, 1, 10, CUT_RANDOM, 30);
+        fixed_list(k, 4, 2 * random_range(1, 12) + 1, CUT_RANDOM, 20);
+      end
+    wait_drained("odd counts");
+    check_status("framing");
+  endtask
+
+  // Long, malformed and carried varints at two limits
+  task automatic test_malformed();
+    for (int limit = 10; limit >= 4; limit -= 3) begin
+      if (core_limit != limit) begin
+        ring_write(REG_LIMIT, limit);
+        apply_and_wait();
+      end
+      for (int n = 0; n < 4; n++)
+        for (int k = 0; k < 4; k++) begin
+          varint_list(k, (n + k) % 3, random_range(10, 50), 1, 14, CUT_RANDOM, 40);
+          varint_list(k, 0, random_range(4, 12), 9, 10, CUT_RANDOM, 12);
+        end
+      wait_drained($sformatf("malformed, limit %0d", limit));
+    end
+    check_status("malformed");
+    ring_write(REG_LIMIT, 10);
+    apply_and_wait();
+  endtask
+
+  // Output backpressure, input gaps, then isolated beats with long idle gaps
+  task automatic test_backpressure();
+    ready_percent = 45;
+    gap_percent = 30;
+    random_order = 1'b1;
+    for (int n = 0; n < 10; n++)
+      for (int k = 0; k < 4; k++) begin
+        varint_list(k, random_range(0, 2), random_range(1, 90), 1, 10, CUT_RANDOM, 200);
+        if (n % 3 == 0) fixed_list(k, 8, random_range(1, 30), CUT_RANDOM, 90);
+      end
+    wait_drained("backpressure", 30000);
+    check_status("backpressure");
+
+    ready_percent = 100;
+    gap_percent = 0;
+    random_order = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      int lane = n % 4;
+      varint_list(lane, n % 3, random_range(1, 8), 1, 8, CUT_BEAT, 64);
+      wait_drained($sformatf("isolated beat %0d", n), 600);
+      idle_cycles(300);
+    end
+    check_status("isolated beats");
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic core_reset_pulse(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    core_reset_cycle = cycle + 1;
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Bookkeeping at the end of a core reset: what the lanes will drop, and
+  // which lists the reader sends again
+  task automatic core_reset_release();
+    int queued;
+    @(negedge clk);
+    foreach (expected_rows[t]) expected_rows[t].delete();
+    rows_pending = 0;
+    clear_counts();
+    copies_expected = 1;
+    for (int k = 0; k < 4; k++) begin
+      int entries[$];
+      bit restarted = 1'b0;
+      if (offer_entry >= 0 && int'(beat_store[offer_entry & (DROP_FLAG - 1)][643:642]) == k)
+        entries.push_back(offer_entry);
+      for (int i = 0; i < lane_queue[k].size(); i++) entries.push_back(lane_queue[k][i]);
+      foreach (entries[i]) begin
+        if (is_restart_beat(beat_store[entries[i] & (DROP_FLAG - 1)])) restarted = 1'b1;
+        if (!restarted) begin
+          drops_expected[k]++;
+          entries[i] = entries[i] | DROP_FLAG;
+        end
+      end
+      if (offer_entry >= 0 && int'(beat_store[offer_entry & (DROP_FLAG - 1)][643:642]) == k)
+        offer_entry = entries.pop_front();
+      lane_queue[k] = entries;
+    end
+    queued = 0;
+    foreach (list_lane[id]) begin
+      if (list_seen[id] == list_rows[id] && list_accepted[id] == list_beats[id]) continue;
+      if (list_accepted[id] != 0) begin
+        list_accepted[id] = 0;
+        for (int b = 0; b < list_beats[id]; b++)
+          lane_queue[list_lane[id]].push_back(list_first_beat[id] + b);
+        queued++;
+      end
+      arm_list(id);
+    end
+    $display("core reset: drops %0d/%0d/%0d/%0d expected, %0d lists sent again",
+             drops_expected[0], drops_expected[1], drops_expected[2], drops_expected[3], queued);
+    rst_n = 1'b1;
+    in_core_reset = 1'b0;
+  endtask
+
+  task automatic test_core_reset();
+    longint released;
+
+    // traffic on every lane, varints within LIMIT 9 so that the write made
+    // during the reset changes nothing in it
+    ready_percent = 80;
+    for (int n = 0; n < 16; n++)
+      for (int k = 0; k < 4; k++) varint_list(k, random_range(0, 2), random_range(20, 70), 1, 9, CUT_RANDOM, 150);
+    wait_accepted(60);
+    if (lanes_empty()) fail("core reset came after the traffic had ended");
+
+    // reset in mid-traffic, a ring write during it
+    core_reset_pulse(12);
+    ring_write(REG_LIMIT, 9);
+    core_reset_release();
+    released = cycle;
+    while (!s_axis_tready) begin
+      @(negedge clk);
+      if (cycle - released > 400) fail("s_axis_tready not high 400 cycles after core reset");
+    end
+    $display("core reset: s_axis_tready high %0d cycles after release", cycle - released);
+    if (cycle - released < 8) fail("s_axis_tready high before the post-reset copy could land");
+    core_limit = 9;
+    wait_drained("after core reset", 30000);
+    for (int k = 0; k < 4; k++)
+      if (dropped_accepted[k] != drops_expected[k])
+        fail($sformatf("lane %0d: bench sent %0d dropped beats, expected %0d", k, dropped_accepted[k], drops_expected[k]));
+
+    // the written LIMIT of 9 reached the core: ten-byte varints are malformed
+    for (int k = 0; k < 4; k++) varint_list(k, 0, 30, 8, 10, CUT_RANDOM, 60);
+    wait_drained("LIMIT 9 after core reset");
+    check_status("core reset");
+
+    // second reset with input disabled in the ring: the post-reset copy must
+    // keep s_axis_tready low, and a beat offered at once waits for it
+    ready_percent = 100;
+    ring_write(REG_CTRL, 0);
+    input_hold = 1'b1;
+    for (int k = 0; k < 4; k++) varint_list(k, 1, 20, 1, 9, CUT_RANDOM, 64);
+    core_reset_pulse(10);
+    core_reset_release();
+    for (int k = 0; k < 4; k++) dropped_accepted[k] = 0;
+    input_hold = 1'b0;
+    core_ctrl = 0;
+    expect_not_ready = 1'b1;
+    idle_cycles(600);
+    expect_not_ready = 1'b0;
+    if (offer_entry < 0) fail("no beat held while input was disabled");
+    ring_write(REG_CTRL, 1);
+    apply_and_wait();
+    wait_drained("input enabled again");
+    check_status("core reset with input disabled");
+  endtask
+
+  // Ring reset alone in mid-traffic, after one and after two applies
+  task automatic ring_reset_pulse(input int cycles);
+    wait (ring_tx_frame.size() == 0 && ring_wait_expect.size() == 0);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    in_ring_reset = 1'b1;
+    ring_reset_cycle = ring_cycle + 1;
+    repeat (cycles) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    in_ring_reset = 1'b0;
+    ring_ctrl = 1;
+    ring_limit = 10;
+  endtask
+
+  // Reads in every cycle from the release on; the first few may fall in the
+  // synchronizer's delay and be lost, every later one must be carried out
+  task automatic ring_burst_after_reset();
+    logic [7:0] addresses[8] = '{REG_CTRL, REG_LIMIT, REG_VALUES, REG_ERRORS + 8'd1,
+                                 REG_DROPS + 8'd2, REG_COPIES, 8'h33, REG_LIMIT};
+    int tags[8];
+    int dropped_before = ring_dropped;
+    for (int i = 0; i < 8; i++) ring_send(frame(OP_READ, 0, addresses[i], 0), i < 4, tags[i], 0);
+    wait (ring_result.exists(tags[7]) || failed);
+    $display("ring reset: %0d of 8 frames after the release lost", ring_dropped - dropped_before);
+    if (ring_dropped - dropped_before > 3) fail("more than three frames lost after ring reset");
+  endtask
+
+  task automatic ring_reset_traffic(input int lists);
+    for (int n = 0; n < lists; n++)
+      for (int k = 0; k < 4; k++) varint_list(k, (n + k) % 3, random_range(20, 50), 1, 10, CUT_RANDOM, 100);
+  endtask
+
+  task automatic test_ring_reset();
+    // one apply, then a ring reset in mid-traffic: the core keeps LIMIT 7
+    ring_write(REG_LIMIT, 7);
+    apply_and_wait();
+    ring_reset_traffic(16);
+    wait_accepted(60);
+    if (lanes_empty()) fail("ring reset came after the traffic had ended");
+    ring_reset_pulse(10);
+    ring_burst_after_reset();
+    ring_reset_traffic(2);
+    wait_drained("ring reset after one apply", 30000);
+
+    // the ring's defaults reach the core only with the next apply
+    apply_and_wait();
+    ring_reset_traffic(2);
+    wait_drained("apply after ring reset");
+    check_status("ring reset after one apply");
+
+    // two applies, then a ring reset in mid-traffic: the core keeps LIMIT 5
+    ring_write(REG_LIMIT, 6);
+    apply_and_wait();
+    ring_write(REG_LIMIT, 5);
+    apply_and_wait();
+    ring_reset_traffic(16);
+    wait_accepted(60);
+    if (lanes_empty()) fail("ring reset came after the traffic had ended");
+    ring_reset_pulse(9);
+    ring_burst_after_reset();
+    ring_reset_traffic(2);
+    wait_drained("ring reset after two applies", 30000);
+    apply_and_wait();
+    ring_reset_traffic(2);
+    wait_drained("second apply after ring reset");
+    check_status("ring reset after two applies");
+  endtask
+
+  // Configuration and register rules over the ring, some during traffic
+  task automatic test_ring_config();
+    logic [31:0] response;
+    int value;
+    int written;
+
+    // defaults, unlisted addresses, read-only registers, hops and responses
+    ring_read(REG_CTRL, value);
+    ring_read(REG_LIMIT, value);
+    ring_read(8'h02, value);
+    ring_read(8'h20, value);
+    ring_read(8'hFF, value);
+    ring_write(8'h05, 16'hA5A5);
+    ring_read(8'h05, value);
+    ring_read(REG_VALUES + 8'd2, written);
+    ring_transfer(frame(OP_WRITE, 0, REG_VALUES + 8'd2, 16'h1234), response);
+    if (int'(response[15:0]) != written) fail("write to VALUES_2 was not ignored");
+    ring_transfer(frame(OP_WRITE, 0, REG_COPIES, 16'h00FF), response);
+    ring_transfer(frame(OP_READ, 3, REG_LIMIT, 16'hBEEF), response);
+    ring_transfer(frame(OP_WRITE, 1, REG_LIMIT, 16'h0003), response);
+    ring_transfer(frame(OP_APPLY, 63, REG_CTRL, 16'h0000), response);
+    ring_transfer(frame(OP_RESPONSE, 0, REG_LIMIT, 16'h7777), response);
+    ring_transfer(frame(OP_RESPONSE, 12, 8'h99, 16'h0102), response);
+    ring_read(REG_LIMIT, value);
+    if (value != 10) fail("a frame for another node changed LIMIT");
+    for (int limit = 0; limit < 16; limit++) ring_write(REG_LIMIT, limit);
+    ring_write(REG_LIMIT, 16'hFFF6);
+    ring_write(REG_CTRL, 16'hFFFE);
+    ring_write(REG_CTRL, 16'h8001);
+    ring_write(REG_LIMIT, 10);
+    check_copies("first reads");
+
+    // LIMIT changes with applies during traffic; every varint fits the lowest
+    for (int n = 0; n < 8; n++)
+      for (int k = 0; k < 4; k++) varint_list(k, (n + k) % 3, random_range(20, 60), 1, 4, CUT_RANDOM, 80);
+    for (int limit = 4; limit <= 15; limit++) begin
+      ring_write(REG_LIMIT, limit);
+      apply_and_wait();
+      check_copies("during traffic");
+    end
+    wait_drained("LIMIT changes during traffic", 30000);
+    check_status("after LIMIT changes");
+
+    // LIMIT 0 and above 10 act as 10; LIMIT 3 makes four-byte varints malformed
+    ring_write(REG_LIMIT, 0);
+    apply_and_wait();
+    core_limit = 10;
+    for (int k = 0; k < 4; k++) varint_list(k, 0, 20, 8, 10, CUT_RANDOM, 50);
+    wait_drained("LIMIT 0");
+    ring_write(REG_LIMIT, 3);
+    apply_and_wait();
+    for (int k = 0; k < 4; k++) varint_list(k, k % 3, 30, 1, 5, CUT_RANDOM, 50);
+    wait_drained("LIMIT 3");
+    check_status("LIMIT 3");
+
+    // two applies back to back merge into one copy
+    ring_write(REG_LIMIT, 10);
+    begin
+      int tags[2];
+      ring_send(frame(OP_APPLY, 0, 8'h00, 0), 1'b0, tags[0]);
+      ring_send(frame(OP_APPLY, 0, 8'h01, 0), 1'b0, tags[1]);
+      wait (ring_result.exists(tags[1]) || failed);
+      copies_expected++;
+      repeat (64) @(negedge ring_clk);
+      core_limit = 10;
+    end
+    check_copies("merged applies");
+
+    // input disabled by CTRL: beats wait with s_axis_tready low
+    ring_write(REG_CTRL, 0);
+    apply_and_wait();
+    expect_not_ready = 1'b1;
+    for (int k = 0; k < 4; k++) varint_list(k, 2, 20, 1, 10, CUT_RANDOM, 60);
+    idle_cycles(400);
+    expect_not_ready = 1'b0;
+    ring_write(REG_CTRL, 1);
+    apply_and_wait();
+    wait_drained("CTRL enabled again");
+    check_status("ring config");
+  endtask
+
+  // Mixed lengths of ten, ten, six and six bytes: eight on average per lane
+  task automatic test_mixed();
+    for (int n = 0; n < 8; n++)
+      for (int k = 0; k < 4; k++) request_list(k, 2, 8 * 32, 6, 10, CUT_WHOLE, 4, 1);
+    start_window(96, 8 * 4 * 32 - 32);
+    wait_drained("mixed lengths", 30000);
+    report_window("mixed_input_bytes_per_cycle", 1'b0);
+    check_status("mixed");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    automatic longint unsigned seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
+    if ($value$plusargs("seed=%d", seed)) rng_state = rng_state ^ (seed * 64'hD1B5_4A32_D192_ED03);
+    void'(random64());
+    for (int k = 0; k < 4; k++) dropped_accepted[k] = 0;
+    clear_counts();
+    $display("run %s, clk %0.3f ns, ring_clk 4.0 ns", test_name, period_ns);
+
+    power_up();
+    if (test_name == "kinds") run_cases(1);
+    if (test_name == "framing") run_cases(2);
+    if (test_name == "malformed") run_cases(3);
+    case (test_name)
+      "workload":     test_workload();
+      "idle":         test_idle();
+      "one_lane":     test_one_lane();
+      "kinds":        test_kinds();
+      "framing":      test_framing();
+      "malformed":    test_malformed();
+      "backpressure": test_backpressure();
+      "core_reset":   test_core_reset();
+      "ring_reset":   test_ring_reset();
+      "ring_config":  test_ring_config();
+      "mixed":        test_mixed();
+      default:        fail({"unknown run ", test_name});
+    endcase
+
+    // nothing more may come out
+    idle_cycles(200);
+    if (rows_pending != 0) fail($sformatf("%0d rows never came out", rows_pending));
+    $display("FIGURE cycles %0d", cycle);
+    $display("rows %0d, beats %0d, cycles %0d", rows_received, accepted_beats, cycle);
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #200us;
+    fail("watchdog: run did not finish in 200 us");
+  end
+
+endmodule
