@@ -32,6 +32,15 @@ model = ["macros/fakeram_256x128.sv"]
 name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
+# The lanes' memories, simulated inside the lanes' RTL by the bench
+[[macro]]
+name  = "fakeram_256x64"
+model = ["macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
 # The abstract of the lane's floorplan stands in until the lane is hardened
 [[macro]]
 name = "vdec_lane"
