@@ -128,9 +128,7 @@ def main():
             return 1
         kit.append(os.path.join(work, "flavours.v"))
     if options.lane_scopes is None:
-        # The synthesized top keeps each lane as one instance with a flat name
-        pattern = "g_lane[%d].u_lane" if options.gates else "g_lane[%d]/u_lane"
-        options.lane_scopes = [pattern % k for k in range(4)] if options.level == "top" else []
+        options.lane_scopes = ["u_lane%d" % k for k in range(4)] if options.level == "top" else []
 
     bench = os.path.join(work, "reset_x_tb.sv")
     probes = write_bench(options.level, top, options.lane_scopes, bench)
