@@ -20,9 +20,11 @@ register ring in its own clock domain.
 All data ports are sampled on the rising edge of ``clk``. The ring ports are
 sampled on the rising edge of ``ring_clk``. Every output of both levels comes
 straight from a register, and every input is registered before any logic uses
-it, with two exceptions. ``m_axis_tready`` drives only the load enables of the
-output register and its skid entries, because at full rate it cannot wait a
-cycle. The ring node decodes each frame on its way from ``ring_in_data`` into
+it, with three exceptions. ``m_axis_tready`` drives only the load enables of
+the output register and its read pointer, because at full rate it cannot wait
+a cycle. ``s_axis_tvalid`` and ``s_axis_tdest`` reach the ``s_axis_tready``
+register through a few gates, because that register is raised only for a
+cycle in which the beat then accepted can leave the input register. The ring node decodes each frame on its way from ``ring_in_data`` into
 the ``ring_out`` registers, which gives the one cycle of latency of section 5.1.
 
 Sizes that verification needs are fixed in the package ``vdec_pkg`` and listed
@@ -334,11 +336,11 @@ Port                         Dir    Function
 ---------------------------
 
 The top sends a lane at most ``SKID_ENTRIES`` beats more than the lane has
-freed. It counts the beats it has sent, compares that count with
+freed, and may stop one beat short of that. It counts the beats it has sent, compares that count with
 ``seg_freed`` and sends while the difference is below 64. A segment's 64-byte
 input beats become up to four lane beats of 16 bytes, without empty beats.
 ``seg_first`` and ``seg_desc`` go with the first lane beat of a segment and
-``seg_last`` with its last.
+``seg_last`` with its last. The reserved descriptor bits reach the lane as 0.
 
 A lane holds the descriptors of at most ``DESC_PER_LANE`` segments. The top
 therefore starts a new segment in a lane only while the segments it has

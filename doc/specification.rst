@@ -145,11 +145,14 @@ complete row is ready every cycle, consecutive rows alternate groups, and one
 row is written and one read per cycle. After a stall the writer and the reader
 lose at most one cycle each to return in step with the parity.
 
-A row's tensor, row number, value count and last flag do not fit in the
-128-bit words, which the values fill. They are kept in flops beside the banks,
-so the queue is 32 rows deep (address (q / 2) mod 16), and the output can
-stall for 32 rows before the drains stop. A deeper queue would cost 37 flops
-a row.
+A row's tensor, lane, value count, first-row flag and last flag do not fit
+in the 128-bit words, which the values fill. They are kept in 24 flops a row
+beside the banks, so the queue is 32 rows deep (address (q / 2) mod 16), and
+the output can stall for 32 rows before the drains stop. Row numbers are
+counted at the output for each lane and restart at a first row. A group is
+read again only after the output register has taken the row read before, and
+the output register loads from the banks' read data. This rests on the macro
+model, in which the read data changes only on a read.
 
 4 Throughput
 ============
