@@ -136,7 +136,7 @@ module vdec_tb;
   int          list_errors[$];
   int          list_accepted[$];
   int          list_seen[$];
-  int          next_tensor = 16'h8000;
+  int          next_tensor = 32'h8000;
 
   // Lane queues hold beat indices, with DROP_FLAG on beats the lane must drop
   int          lane_queue[4][$];
@@ -224,7 +224,7 @@ module vdec_tb;
   endfunction
 
   function automatic int random_range(input int low, input int high);
-    longint unsigned span = longint'(high - low + 1);
+    longint unsigned span = 64'(longint'(high) - longint'(low) + 64'd1);
     return low + int'(random64() % span);
   endfunction
 
@@ -322,11 +322,11 @@ module vdec_tb;
     int id = list_lane.size();
     int tensor = next_tensor;
     int total = build_bytes.size();
-    int width = fixed_width ? 4 : 8;
+    int width = (fixed_width != 0) ? 4 : 8;
     int cuts[$];
     int position = 0;
     int segment;
-    next_tensor = (next_tensor == 16'hFFFF) ? 16'h8000 : next_tensor + 1;
+    next_tensor = (next_tensor == 32'hFFFF) ? 32'h8000 : next_tensor + 1;
     if (total == 0) begin
       fail("list builder: empty list");
       return;
@@ -471,7 +471,7 @@ module vdec_tb;
           add_varint(code_of_length(length > 10 ? 10 : length), length);
         end
       end
-      list_end(lane, cut_mode, size, kind == 3 && low == 4);
+      list_end(lane, cut_mode, size, (kind == 3 && low == 4) ? 1 : 0);
       void'(request_lane.pop_front());
       void'(request_kind.pop_front());
       void'(request_count.pop_front());
@@ -547,7 +547,7 @@ module vdec_tb;
       end
       wait_drained($sformatf("case %0d", number));
       for (int k = 0; k < 4; k++) begin
-        values_expected[k] = (values_expected[k] + int'(entry[127 - 16*k -: 16])) & 16'hFFFF;
+        values_expected[k] = (values_expected[k] + int'(entry[127 - 16*k -: 16])) & 32'hFFFF;
         errors_expected[k] = errors_expected[k] + int'(entry[63 - 16*k -: 16]);
       end
       $display("case %0d: %0d beats, %0d rows, limit %0d", number, beats, rows, limit);
@@ -597,9 +597,9 @@ module vdec_tb;
     int index = offer_entry & (DROP_FLAG - 1);
     beat_t beat = beat_store[index];
     accepted_beats++;
-    accepted_bytes += beat_bytes(beat);
+    accepted_bytes += 64'(beat_bytes(beat));
     last_activity = cycle;
-    if (offer_entry & DROP_FLAG) dropped_accepted[int'(beat[643:642])]++;
+    if ((offer_entry & DROP_FLAG) != 0) dropped_accepted[int'(beat[643:642])]++;
     else if (beat_owner[index] >= 0) list_accepted[beat_owner[index]]++;
     if (accepted_beats == window_start_mark) begin
       window_start_cycle = cycle;
@@ -648,7 +648,7 @@ module vdec_tb;
       list_seen[owner]++;
       if (list_seen[owner] == list_rows[owner]) begin
         int lane = list_lane[owner];
-        values_expected[lane] = (values_expected[lane] + list_values[owner]) & 16'hFFFF;
+        values_expected[lane] = (values_expected[lane] + list_values[owner]) & 32'hFFFF;
         errors_expected[lane] = errors_expected[lane] + list_errors[owner];
       end
     end
@@ -852,7 +852,7 @@ module vdec_tb;
       if (failed) return;
       if (cycle - last_activity > 4000)
         fail($sformatf("%s: no progress for 4000 cycles, %0d rows outstanding", what, rows_pending));
-      if (cycle - start > limit)
+      if (cycle - start > 64'(limit))
         fail($sformatf("%s: not drained in %0d cycles, %0d rows outstanding", what, limit, rows_pending));
     end
   endtask
@@ -890,7 +890,7 @@ module vdec_tb;
     while (!s_axis_tready) begin
       @(negedge clk);
       if (failed) return;
-      if (cycle - start > limit) fail($sformatf("s_axis_tready not high %0d cycles after reset", limit));
+      if (cycle - start > 64'(limit)) fail($sformatf("s_axis_tready not high %0d cycles after reset", limit));
     end
   endtask
 
@@ -1161,7 +1161,7 @@ module vdec_tb;
     core_limit = 9;
     wait_drained("after core reset", 30000);
     for (int k = 0; k < 4; k++)
-      if (dropped_accepted[k] != drops_expected[k])
+      if (dropped_accepted[k] != 64'(drops_expected[k]))
         fail($sformatf("lane %0d: bench sent %0d dropped beats, expected %0d", k, dropped_accepted[k], drops_expected[k]));
 
     // the written LIMIT of 9 reached the core: ten-byte varints are malformed
@@ -1270,23 +1270,23 @@ module vdec_tb;
     ring_read(8'h02, value);
     ring_read(8'h20, value);
     ring_read(8'hFF, value);
-    ring_write(8'h05, 16'hA5A5);
+    ring_write(8'h05, 32'hA5A5);
     ring_read(8'h05, value);
     ring_read(REG_VALUES + 8'd2, written);
-    ring_transfer(frame(OP_WRITE, 0, REG_VALUES + 8'd2, 16'h1234), response);
+    ring_transfer(frame(OP_WRITE, 0, REG_VALUES + 8'd2, 32'h1234), response);
     if (int'(response[15:0]) != written) fail("write to VALUES_2 was not ignored");
-    ring_transfer(frame(OP_WRITE, 0, REG_COPIES, 16'h00FF), response);
-    ring_transfer(frame(OP_READ, 3, REG_LIMIT, 16'hBEEF), response);
-    ring_transfer(frame(OP_WRITE, 1, REG_LIMIT, 16'h0003), response);
-    ring_transfer(frame(OP_APPLY, 63, REG_CTRL, 16'h0000), response);
-    ring_transfer(frame(OP_RESPONSE, 0, REG_LIMIT, 16'h7777), response);
-    ring_transfer(frame(OP_RESPONSE, 12, 8'h99, 16'h0102), response);
+    ring_transfer(frame(OP_WRITE, 0, REG_COPIES, 32'h00FF), response);
+    ring_transfer(frame(OP_READ, 3, REG_LIMIT, 32'hBEEF), response);
+    ring_transfer(frame(OP_WRITE, 1, REG_LIMIT, 32'h0003), response);
+    ring_transfer(frame(OP_APPLY, 63, REG_CTRL, 32'h0000), response);
+    ring_transfer(frame(OP_RESPONSE, 0, REG_LIMIT, 32'h7777), response);
+    ring_transfer(frame(OP_RESPONSE, 12, 8'h99, 32'h0102), response);
     ring_read(REG_LIMIT, value);
     if (value != 10) fail("a frame for another node changed LIMIT");
     for (int limit = 0; limit < 16; limit++) ring_write(REG_LIMIT, limit);
-    ring_write(REG_LIMIT, 16'hFFF6);
-    ring_write(REG_CTRL, 16'hFFFE);
-    ring_write(REG_CTRL, 16'h8001);
+    ring_write(REG_LIMIT, 32'hFFF6);
+    ring_write(REG_CTRL, 32'hFFFE);
+    ring_write(REG_CTRL, 32'h8001);
     ring_write(REG_LIMIT, 10);
     check_copies("first reads");
 
