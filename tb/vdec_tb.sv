@@ -1347,6 +1347,17 @@ module vdec_tb;
     wait_drained("mixed lengths", 30000);
     report_window("mixed_input_bytes_per_cycle", 1'b0);
     check_status("mixed");
+
+    // unequal lanes: four-byte varints on lane 0, eight on the others; a lane
+    // moves at most two values and 16 bytes a cycle, and the round-robin
+    // stream runs at four times the slowest lane's rate
+    for (int n = 0; n < 4; n++)
+      for (int k = 0; k < 4; k++) request_list(k, 2, (k == 0) ? 16 * 32 : 8 * 32, (k == 0) ? 4 : 8, (k == 0) ? 4 : 8, CUT_WHOLE, 4);
+    start_window(64, 4 * 4 * 32 - 32);
+    wait_drained("unequal lanes", 30000);
+    report_window("unequal_input_bytes_per_cycle", 1'b0);
+    $display("FIGURE unequal_bound_bytes_per_cycle %0.3f", 4.0 * 8.0);
+    check_status("unequal lanes");
   endtask
 
   // ==========================================================================
