@@ -13,35 +13,46 @@ CLUSTER_PLACE   := flow/cluster/scan_chains.tcl flow/cluster/functional_timing.t
 CLUSTER_DEF     := $(CLUSTER_WORK)/vdec_cluster.placed.def
 
 # Lane views
-# The hardened lane's abstract and SS timing view are named on the command
-# line once they exist. Until then the abstract of the lane's floorplan and
-# a timing view of the placed lane stand in.
-LANE_ABSTRACT ?= $(CLUSTER_WORK)/lane/vdec_lane.lef
-LANE_TIMING   ?= $(CLUSTER_WORK)/lane/vdec_lane_ss.lib
-CLUSTER_LANE   = LANE_LEF=$(abspath $(LANE_ABSTRACT)) LANE_LIB="$(abspath $(LANE_TIMING))"
+# The lane's own views from its routed stage are the default. While they
+# lag behind the lane's floorplan, LANE_ABSTRACT and LANE_TIMING can name
+# the stand-ins below: an abstract of the lane's floorplan, made here from
+# its netlist and floorplan scripts, and a timing view of the placed lane.
+LANE_ABSTRACT    ?= $(LANE_VIEWS)/vdec_lane.lef
+LANE_TIMING      ?= $(LANE_VIEWS)/vdec_lane_ss.lib
+LANE_TIMING_TT   ?= $(LANE_VIEWS)/vdec_lane_tt.lib
+LANE_TIMING_FAST ?= $(LANE_VIEWS)/vdec_lane_ff.lib
+LANE_GDS         ?= $(LANE_RESULTS)/6_final.gds
+CLUSTER_LANE      = LANE_LEF=$(abspath $(LANE_ABSTRACT)) LANE_LIB="$(abspath $(LANE_TIMING))" \
+                    LANE_LIB_TT="$(abspath $(LANE_TIMING_TT))" LANE_LIB_FAST="$(abspath $(LANE_TIMING_FAST))" \
+                    LANE_GDS="$(abspath $(LANE_GDS))"
+
+# Only the stand-ins are made here. The lane's own views are read, never
+# remade: its stages are stamped by content rather than named as targets.
+LANE_MADE_HERE = $(filter $(CLUSTER_WORK)/%,$(LANE_ABSTRACT) $(LANE_TIMING))
 
 .PHONY: cluster floorplan-cluster place-cluster check-cluster-floorplan check-cluster-floorplan-cases
 .PHONY: signoff-early-cluster picture-cluster bumps-cluster drop-cluster
 
 cluster: place-cluster
 
-# Both are read from the lane's own build, which is never remade from here:
-# the lane's stages are stamped by content rather than named as targets.
 LANE_VIEW := $(CLUSTER_WORK)/lane_view/results/asap7/vdec_lane/base
 
-$(CLUSTER_WORK)/lane/views.stamp: FORCE
+$(CLUSTER_WORK)/lane/abstract.stamp: FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/3_6_place_repair_timing.odb \
-	    flow/cluster/lane_abstract.tcl flow/cluster/lane_timing.tcl
+	@$(STAMP) $@ $(LANE_NETLIST) $(LANE_FLOOR) flow/cluster/lane_abstract.tcl tools/tools.mk
 
-# The lane's databases are copied, so that the views' logs stay here
-$(CLUSTER_WORK)/lane/vdec_lane.lef: $(CLUSTER_WORK)/lane/views.stamp
-	mkdir -p $(LANE_VIEW)
-	cp $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc $(LANE_VIEW)/
+$(CLUSTER_WORK)/lane/timing.stamp: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(LANE_RESULTS)/3_6_place_repair_timing.odb flow/cluster/lane_timing.tcl
+
+# The lane's floorplan is made again in a folder of the top's, from the
+# lane's netlist, so that the abstract carries the lane's present pins
+$(CLUSTER_WORK)/lane/vdec_lane.lef: $(CLUSTER_WORK)/lane/abstract.stamp
+	$(call layout,$(LANE_CONFIG),$(CURDIR)/$(CLUSTER_WORK)/lane_view,$(LANE_NETLIST),$(LANE_SDC),do-1_synth do-floorplan)
 	LANE_STAGE=2_floorplan LANE_ABSTRACT=$(abspath $@) \
 	    $(call layout_script,$(LANE_CONFIG),$(CURDIR)/$(CLUSTER_WORK)/lane_view,flow/cluster/lane_abstract.tcl,lane_abstract)
 
-$(CLUSTER_WORK)/lane/vdec_lane_ss.lib: $(CLUSTER_WORK)/lane/views.stamp
+$(CLUSTER_WORK)/lane/vdec_lane_ss.lib: $(CLUSTER_WORK)/lane/timing.stamp
 	mkdir -p $(LANE_VIEW)
 	cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.sdc $(LANE_VIEW)/
 	LANE_STAGE=3_6_place_repair_timing LANE_TIMING_VIEW=$(abspath $@) \
@@ -51,7 +62,7 @@ $(CLUSTER_WORK)/lane/vdec_lane_ss.lib: $(CLUSTER_WORK)/lane/views.stamp
 # grid and bump pads
 floorplan-cluster: $(CLUSTER_RESULTS)/2_floorplan.odb
 
-$(CLUSTER_WORK)/floorplan.stamp: $(CLUSTER_NETLIST) $(LANE_ABSTRACT) $(LANE_TIMING) FORCE
+$(CLUSTER_WORK)/floorplan.stamp: $(CLUSTER_NETLIST) $(LANE_MADE_HERE) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(CLUSTER_NETLIST) $(CLUSTER_SDCS) $(CLUSTER_FLOOR) $(LANE_ABSTRACT) $(LANE_TIMING) tools/tools.mk
 
@@ -118,3 +129,107 @@ signoff-early-cluster: $(CLUSTER_DEF)
 picture-cluster: $(CLUSTER_DEF)
 	klayout -zz -r flow/cluster/picture.py -rd layout=$< -rd picture=$(CLUSTER_WORK)/vdec_cluster.placed.png \
 	    -rd lefs="$(ASAP7_LEFS) $(call macro_lefs,$(CLUSTER_MACROS)) $(abspath $(LANE_ABSTRACT))"
+
+# ============================================================================
+# Cluster top after placement
+# ============================================================================
+# These stages read their own settings file, which includes config.mk, so
+# that their settings leave the floorplan and placement standing. Each one
+# runs again only when the content of its inputs changes.
+CLUSTER_BACKEND := $(CURDIR)/flow/cluster/backend.mk
+CLUSTER_REPORTS := $(CLUSTER_WORK)/reports/asap7/vdec_cluster/base
+CLUSTER_CTS     := flow/cluster/backend.mk flow/cluster/cts_pre.tcl flow/cluster/cts_post.tcl \
+                   flow/cluster/repair_modes.tcl
+CLUSTER_ROUTE   := flow/cluster/grt_post.tcl flow/cluster/repair_modes.tcl
+CLUSTER_CORNERS := ss tt ff
+CLUSTER_MODES   := func scan_shift
+CLUSTER_LANE_VIEWS = $(LANE_ABSTRACT) $(LANE_TIMING) $(LANE_TIMING_TT) $(LANE_TIMING_FAST)
+
+cluster_stage  = $(call layout,$(CLUSTER_BACKEND),$(CURDIR)/$(CLUSTER_WORK),$(CLUSTER_NETLIST),$(CLUSTER_SDC),$(CLUSTER_LANE) $(1))
+cluster_script = $(CLUSTER_LANE) $(call layout_script,$(CLUSTER_BACKEND),$(CURDIR)/$(CLUSTER_WORK),$(1),$(2))
+
+.PHONY: cts-cluster grt-cluster route-cluster final-cluster gds-cluster picture-cluster-routed
+.PHONY: handoff signoff-cluster
+
+# Clock tree, then setup and hold repair on the tree. The flow's tree step
+# loads 3_place.odb, which its placement leaves without the repair, so the
+# repaired placement is put in its place first.
+cts-cluster: $(CLUSTER_RESULTS)/4_cts.odb
+
+$(CLUSTER_WORK)/cts.stamp: $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb FORCE
+	@$(STAMP) $@ $(CLUSTER_WORK)/place.stamp $(CLUSTER_CTS) $(CLUSTER_LANE_VIEWS) tools/tools.mk
+
+$(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_WORK)/cts.stamp
+	cp $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb $(CLUSTER_RESULTS)/3_place.odb
+	$(call cluster_stage,do-4_1_cts do-4_cts)
+	grep -E 'FLW-097|^(worst slack|tns)' $(CLUSTER_WORK)/logs/asap7/vdec_cluster/base/4_1_cts.log | tail -6
+
+# Global route with repair at its parasitics. Overflow and timing are judged
+# here, before detailed routing is started.
+grt-cluster: $(CLUSTER_RESULTS)/5_1_grt.odb
+
+$(CLUSTER_WORK)/grt.stamp: $(CLUSTER_RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ $(CLUSTER_WORK)/cts.stamp $(CLUSTER_ROUTE)
+
+$(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_WORK)/grt.stamp
+	$(call cluster_stage,do-5_1_grt)
+	grep -E 'GRT-9010|GRT-9011|GRT-0096' $(CLUSTER_WORK)/logs/asap7/vdec_cluster/base/5_1_grt.log | tail -3
+	head -4 $(CLUSTER_REPORTS)/5_grt_timing.rpt
+
+# Detailed route on M2 to M7 and antenna repair
+route-cluster: $(CLUSTER_RESULTS)/5_2_route.odb
+
+$(CLUSTER_WORK)/route.stamp: $(CLUSTER_RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(CLUSTER_WORK)/grt.stamp
+
+$(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_WORK)/route.stamp
+	$(call cluster_stage,do-5_2_route)
+
+# Filler cells, metal fill, final database and DEF, then timing of each mode
+# at each corner on extracted parasitics
+CLUSTER_FINAL_REPORTS := $(foreach mode,$(CLUSTER_MODES),$(CLUSTER_CORNERS:%=$(CLUSTER_REPORTS)/6_cluster_$(mode)_%.rpt))
+
+final-cluster: $(CLUSTER_FINAL_REPORTS)
+
+$(CLUSTER_RESULTS)/6_final.odb: $(CLUSTER_RESULTS)/5_2_route.odb flow/cluster/final_pre.tcl
+	$(call cluster_stage,do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$(CLUSTER_REPORTS)/6_cluster_%.rpt: $(CLUSTER_RESULTS)/6_final.odb flow/cluster/report_final.tcl
+	REPORT_MODE=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) REPORT_CORNER=$(lastword $(subst _, ,$*)) \
+	    $(call cluster_script,flow/cluster/report_final.tcl,6_cluster_$*)
+	head -8 $@
+
+# GDS with the lanes' GDS merged in
+gds-cluster: $(CLUSTER_RESULTS)/6_final.gds
+
+$(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.odb
+	$(call cluster_stage,do-gds)
+
+picture-cluster-routed: $(CLUSTER_RESULTS)/6_final.odb
+	klayout -zz -r flow/cluster/picture.py -rd layout=$(CLUSTER_RESULTS)/6_final.def \
+	    -rd picture=$(CLUSTER_WORK)/vdec_cluster.routed.png \
+	    -rd lefs="$(ASAP7_LEFS) $(call macro_lefs,$(CLUSTER_MACROS)) $(abspath $(LANE_ABSTRACT))"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The abstract, one timing view a corner, each written in a session of its
+# own, and the netlists, parasitics and constraints of both levels
+HANDOFF := build/handoff
+
+handoff: $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_FINAL_REPORTS) flow/cluster/write_views.tcl
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(CLUSTER_RESULTS)/6_final.gds $(HANDOFF)/vdec_cluster.gds
+	cp $(CLUSTER_RESULTS)/6_final.v $(HANDOFF)/vdec_cluster.v
+	cp $(CLUSTER_RESULTS)/6_final.spef $(HANDOFF)/vdec_cluster.spef
+	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/vdec_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/vdec_lane.spef
+	for view in lef sdc $(CLUSTER_CORNERS); do \
+	    CLUSTER_VIEW=$$view VIEW_DIR=$(CURDIR)/$(HANDOFF) \
+	    $(call cluster_script,flow/cluster/write_views.tcl,6_views_$$view) || exit 1; \
+	done
+	ls -l $(HANDOFF)
+
+# Sign-off of the routed top
+signoff-cluster: $(CLUSTER_FINAL_REPORTS) $(CLUSTER_RESULTS)/6_final.gds
+	signoff run signoff/vdec_cluster.toml --out build/signoff/vdec_cluster

@@ -1,0 +1,8 @@
+# ============================================================================
+# final_pre.tcl : M8 and M9 resistance for the final report
+# ============================================================================
+
+# The platform gives M8 and M9 none, which stops the drop analysis. These
+# are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

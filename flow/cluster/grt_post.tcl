@@ -1,0 +1,33 @@
+# ============================================================================
+# grt_post.tcl : repair at the global route's parasitics
+# ============================================================================
+
+# The flow's own repair here times scan_en at the functional period, with
+# its hold against the far end of the tree. It is skipped, and the repair of
+# each mode runs as after the tree.
+estimate_parasitics -global_routing
+repair_design_helper
+
+source $::env(CLUSTER_FLOW)/repair_modes.tcl
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+check_placement -verbose
+write_guides $::env(RESULTS_DIR)/route.guide
+
+# ----------------------------------------------------------------------------
+# Reports, functional mode
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+set report $::env(REPORTS_DIR)/5_grt_timing.rpt
+report_worst_slack -max -digits 1                                      >  $report
+report_tns -digits 1                                                   >> $report
+report_worst_slack -min -digits 1                                      >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators   >> $report
+report_checks -path_delay max -group_path_count 5 -digits 1 \
+    -fields {slew capacitance fanout}                                  >> $report
+report_checks -path_delay max -group_path_count 100 -format end        >> $report
+report_checks -path_delay min -group_path_count 20 -format end         >> $report
+unset_case_analysis [get_ports scan_en]
