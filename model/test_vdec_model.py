@@ -129,3 +129,16 @@ def test_drop_until_restart():
     result = decode(stray + good)
     assert [r.values for r in result.rows] == [[2]]
     assert result.status()["drops"][0] == 1
+
+
+def test_cut_varint_counts_one_error():
+    # at LIMIT 4: twelve continuation bytes, then six more in the final segment
+    payload = b"\x05" + b"\x80" * 12
+    result = one_list(payload, KIND_INT64, limit=4)
+    assert result.rows[0].values == [5]
+    assert result.status()["errors"][2] == 1
+    result = one_list(b"\x05" + b"\x80" * 8 + b"\x81" * 6, KIND_INT64, cuts=[9], limit=4)
+    assert result.status()["errors"][2] == 1
+    # a terminated overlong varint before the cut one adds its own error
+    result = one_list(b"\xff" * 6 + b"\x01" + b"\x80" * 3, KIND_INT64, limit=4)
+    assert (result.rows[0].values, result.status()["errors"][2]) == ([], 2)

@@ -308,6 +308,9 @@ class Decoder:
         lane.in_segment = False
         if not lane.final:
             return
+        # A varint that the final segment cuts off counts one error, whether
+        # or not it has already run past LIMIT: the length error is counted
+        # only at a terminator, which never comes.
         if lane.varint_length:
             self._error(lane)
             lane.varint_length = 0

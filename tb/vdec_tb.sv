@@ -32,6 +32,7 @@ module vdec_tb;
   localparam int CUT_RANDOM = 1;
   localparam int CUT_SHORT  = 2;
   localparam int CUT_BEAT   = 3;
+  localparam int CUT_PLAN   = 4;
 
   localparam int DROP_FLAG = 1 << 30;
 
@@ -187,6 +188,12 @@ module vdec_tb;
   longint      core_reset_cycle = 0;
   bit          expect_quiet = 1'b0;
   bit          expect_not_ready = 1'b0;
+  int          ready_low_run = 0;
+  int          ready_high_run = 0;
+
+  // Rows of the tensor under probe are kept for the probe, not checked
+  int          probe_tensor = -1;
+  row_t        probe_rows[$];
 
   // Ring transactions in flight
   logic [31:0] ring_tx_frame[$];
@@ -270,7 +277,7 @@ module vdec_tb;
   endtask
 
   // Varint of length bytes, padded with zero groups; longer than ten is malformed
-  task automatic add_varint(input longint unsigned code, input int length);
+  task automatic add_groups(input longint unsigned code, input int length);
     longint unsigned rest = code;
     byte unsigned group;
     for (int i = 0; i < length; i++) begin
@@ -279,6 +286,10 @@ module vdec_tb;
       if (i < length - 1) group = group | 8'h80;
       build_bytes.push_back(group);
     end
+  endtask
+
+  task automatic add_varint(input longint unsigned code, input int length);
+    add_groups(code, length);
     if (length > effective_limit(core_limit)) begin
       build_errors++;
     end else begin
@@ -291,6 +302,14 @@ module vdec_tb;
         default: build_values.push_back(code);
       endcase
     end
+  endtask
+
+  // A varint that the final segment cuts off counts one error, also when it
+  // is already longer than LIMIT, since its length error would be counted at
+  // the terminator
+  task automatic add_cut_varint(input int length);
+    for (int i = 0; i < length; i++) build_bytes.push_back(8'h80 | byte'(random64() & 64'h7F));
+    build_errors++;
   endtask
 
   task automatic add_fixed(input longint unsigned word, input int width);
@@ -317,8 +336,11 @@ module vdec_tb;
   endfunction
 
   // Cut the built bytes into segments, frame them and queue the list on its lane
+  // Segment ends of a CUT_PLAN list, as byte offsets; the last is the list's end
+  int plan_cuts[$];
+
   task automatic list_end(input int lane, input int cut_mode, input int size,
-                          input int fixed_width = 0);
+                          input int fixed_width = 0, input bit send = 1'b1);
     int id = list_lane.size();
     int tensor = next_tensor;
     int total = build_bytes.size();
@@ -336,6 +358,8 @@ module vdec_tb;
       case (cut_mode)
         CUT_WHOLE:  segment = 64 * size;
         CUT_BEAT:   segment = 64;
+        CUT_PLAN:   segment = (cuts.size() < plan_cuts.size()) ? plan_cuts[cuts.size()] - position
+                                                                : total - position;
         CUT_SHORT:  begin
           segment = random_range(1, size);
           if (segment % 64 == 0) segment = segment - 1;
@@ -403,7 +427,12 @@ module vdec_tb;
     list_rows.push_back(row_store.size() - list_first_row[id]);
 
     arm_list(id);
-    for (int b = 0; b < list_beats[id]; b++) lane_queue[lane].push_back(list_first_beat[id] + b);
+    if (send) send_beats(id, 0, list_beats[id]);
+  endtask
+
+  task automatic send_beats(input int id, input int first, input int count);
+    for (int b = first; b < first + count; b++)
+      lane_queue[list_lane[id]].push_back(list_first_beat[id] + b);
   endtask
 
   task automatic arm_list(input int id);
@@ -471,6 +500,8 @@ module vdec_tb;
           add_varint(code_of_length(length > 10 ? 10 : length), length);
         end
       end
+      // pattern 2 ends the list inside a varint
+      if (pattern == 2) add_cut_varint(random_range(1, 14));
       list_end(lane, cut_mode, size, (kind == 3 && low == 4) ? 1 : 0);
       void'(request_lane.pop_front());
       void'(request_kind.pop_front());
@@ -619,6 +650,16 @@ module vdec_tb;
     int index;
     row_t row;
     int owner;
+    if (tensor == probe_tensor) begin
+      row = '0;
+      row[511:0] = m_axis_tdata;
+      row[575:512] = m_axis_tkeep;
+      row[591:576] = m_axis_tuser[15:0];
+      row[608] = m_axis_tlast;
+      probe_rows.push_back(row);
+      last_activity = cycle;
+      return;
+    end
     if (!expected_rows.exists(tensor) || expected_rows[tensor].size() == 0) begin
       fail($sformatf("unexpected row: tensor 0x%04h row %0d keep %016h last %0d",
                      tensor, m_axis_tuser[15:0], m_axis_tkeep, m_axis_tlast));
@@ -688,7 +729,8 @@ module vdec_tb;
     end
     if (expect_not_ready && s_axis_tready) fail("s_axis_tready high while the core's copy says input disabled");
     if (expect_quiet && m_axis_tvalid) fail("row on m_axis while no traffic was sent");
-    ready_now = (ready_percent >= 100) ? 1'b1 : chance(ready_percent);
+    if (ready_low_run > 0) ready_now = (cycle % 64'(ready_low_run + ready_high_run)) >= 64'(ready_low_run);
+    else ready_now = (ready_percent >= 100) ? 1'b1 : chance(ready_percent);
     m_axis_tready <= ready_now;
     if (m_axis_tvalid && ready_now) check_row();
     out_hold_valid = m_axis_tvalid && !ready_now;
@@ -1038,6 +1080,7 @@ module vdec_tb;
       end
     wait_drained("odd counts");
     check_status("framing");
+    test_gaps();
   endtask
 
   // Long, malformed and carried varints at two limits
@@ -1051,6 +1094,7 @@ module vdec_tb;
         for (int k = 0; k < 4; k++) begin
           varint_list(k, (n + k) % 3, random_range(10, 50), 1, 14, CUT_RANDOM, 40);
           varint_list(k, 0, random_range(4, 12), 9, 10, CUT_RANDOM, 12);
+          request_list(k, (n + k) % 3, random_range(0, 12), 1, 12, CUT_RANDOM, 30, 2);
         end
       wait_drained($sformatf("malformed, limit %0d", limit));
     end
@@ -1082,6 +1126,8 @@ module vdec_tb;
       idle_cycles(300);
     end
     check_status("isolated beats");
+    drain_stress();
+    held_pairs();
   endtask
 
   // Core reset alone in mid-traffic
@@ -1188,6 +1234,9 @@ module vdec_tb;
     apply_and_wait();
     wait_drained("input enabled again");
     check_status("core reset with input disabled");
+    reset_in_delta_segment();
+    both_resets(1'b1);
+    both_resets(1'b0);
   endtask
 
   // Ring reset alone in mid-traffic, after one and after two applies
@@ -1256,6 +1305,8 @@ module vdec_tb;
     ring_reset_traffic(2);
     wait_drained("second apply after ring reset");
     check_status("ring reset after two applies");
+    ring_reset_in_copy();
+    ring_reset_in_first_copy();
   endtask
 
   // Configuration and register rules over the ring, some during traffic
@@ -1337,6 +1388,7 @@ module vdec_tb;
     apply_and_wait();
     wait_drained("CTRL enabled again");
     check_status("ring config");
+    write_in_copy();
   endtask
 
   // Mixed lengths of ten, ten, six and six bytes: eight on average per lane
@@ -1358,6 +1410,297 @@ module vdec_tb;
     report_window("unequal_input_bytes_per_cycle", 1'b0);
     $display("FIGURE unequal_bound_bytes_per_cycle %0.3f", 4.0 * 8.0);
     check_status("unequal lanes");
+  endtask
+
+  // ==========================================================================
+  // Directed sequences of the second plan review and of the reset rules
+  // ==========================================================================
+
+  task automatic wait_sent(input string what, input int limit = 4000);
+    longint start = cycle;
+    wait (request_lane.size() == 0);
+    while (!lanes_empty() || offer_entry >= 0) begin
+      @(negedge clk);
+      if (failed) return;
+      if (cycle - start > 64'(limit)) fail($sformatf("%s: beats not taken in %0d cycles", what, limit));
+    end
+  endtask
+
+  function automatic int next_probe_tensor();
+    int tensor = next_tensor;
+    next_tensor = (next_tensor == 32'hFFFF) ? 32'h8000 : next_tensor + 1;
+    return tensor;
+  endfunction
+
+  // The core's LIMIT, read from a list of varints of one to ten bytes: the
+  // lane must keep exactly those of LIMIT bytes or fewer, in order
+  task automatic probe_limit(input int lane, output int limit);
+    longint unsigned codes[10];
+    logic [63:0] desc = '0;
+    int values = 0;
+    longint start;
+    wait (request_lane.size() == 0);
+    list_begin(0);
+    for (int length = 1; length <= 10; length++) begin
+      codes[length - 1] = code_of_length(length);
+      add_groups(codes[length - 1], length);
+    end
+    probe_tensor = next_probe_tensor();
+    probe_rows.delete();
+    desc[15:0]  = 16'(build_bytes.size());
+    desc[18]    = 1'b1;
+    desc[19]    = 1'b1;
+    desc[47:32] = 16'(probe_tensor);
+    beat_store.push_back(make_beat(lane, 0, build_bytes.size(), desc, 1'b1, 1'b1));
+    beat_owner.push_back(-1);
+    lane_queue[lane].push_back(beat_store.size() - 1);
+    start = cycle;
+    while (probe_rows.size() == 0 || !probe_rows[probe_rows.size() - 1][608]) begin
+      @(negedge clk);
+      if (failed) return;
+      if (cycle - start > 3000) fail("LIMIT probe: list did not come out");
+    end
+    foreach (probe_rows[r]) begin
+      row_t row = probe_rows[r];
+      if (int'(row[591:576]) != r) fail($sformatf("LIMIT probe: row number %0d, expected %0d", row[591:576], r));
+      for (int i = 0; i < 8; i++) begin
+        if (row[512 + 8*i +: 8] == 8'hFF) begin
+          if (values >= 10 || row[64*i +: 64] !== codes[values])
+            fail($sformatf("LIMIT probe: value %0d is %016h, not the varint of %0d bytes", values,
+                           row[64*i +: 64], values + 1));
+          values++;
+        end else if (row[512 + 8*i +: 8] != 8'h00) begin
+          fail($sformatf("LIMIT probe: tkeep %016h", row[575:512]));
+        end
+      end
+      if (r < probe_rows.size() - 1 && row[575:512] != '1) fail("LIMIT probe: partial row before the last");
+    end
+    if (values == 0) fail("LIMIT probe: no value kept, so the core holds a LIMIT below 1");
+    limit = values;
+    values_expected[lane] = (values_expected[lane] + values) & 32'hFFFF;
+    errors_expected[lane] = errors_expected[lane] + 10 - values;
+    probe_tensor = -1;
+  endtask
+
+  task automatic expect_limit(input int lane, input int allowed_a, input int allowed_b,
+                              input string what, output int limit);
+    probe_limit(lane, limit);
+    $display("%s: core LIMIT %0d", what, limit);
+    if (limit != allowed_a && limit != allowed_b)
+      fail($sformatf("%s: core LIMIT %0d, expected %0d or %0d", what, limit, allowed_a, allowed_b));
+    core_limit = limit;
+  endtask
+
+  // S1 case B and S2 on every lane, each kind: a segment that ends inside a
+  // varint or with an odd count, a stop long enough for the lane clocks to
+  // stop, then the segments that continue the list
+  task automatic gap_lists(input int round);
+    int ids[4];
+    int split[4];
+    wait (request_lane.size() == 0);
+    for (int k = 0; k < 4; k++) begin
+      int kind = (k + round) % 4;
+      int width = (round % 2 == 0) ? 8 : 4;
+      plan_cuts.delete();
+      list_begin(kind);
+      if (kind == 3) begin
+        // three values, then one to nine, then an odd count again
+        for (int i = 0; i < 3; i++) add_fixed(random64(), width);
+        plan_cuts.push_back(build_bytes.size());
+        for (int i = random_range(1, 9); i > 0; i--) add_fixed(random64(), width);
+        plan_cuts.push_back(build_bytes.size());
+        for (int i = 2 * random_range(0, 4) + 1; i > 0; i--) add_fixed(random64(), width);
+        list_end(k, CUT_PLAN, 0, width == 4 ? 1 : 0, 1'b0);
+        ids[k] = list_lane.size() - 1;
+        split[k] = 1;
+      end else begin
+        int head = (round < 2) ? 0 : random_range(1, 3);
+        int length = head + 5 + random_range(1, 10 - head - 5);
+        int start;
+        // three values and the head of a long varint
+        for (int i = 0; i < 3; i++) begin
+          int size = random_range(1, 4);
+          add_varint(code_of_length(size), size);
+        end
+        start = build_bytes.size();
+        add_varint(code_of_length(length), length);
+        for (int i = random_range(1, 6); i > 0; i--) begin
+          int size = random_range(1, 10);
+          add_varint(code_of_length(size), size);
+        end
+        plan_cuts.push_back(start + head);
+        plan_cuts.push_back(start + head + 5);
+        list_end(k, CUT_PLAN, 0, 0, 1'b0);
+        ids[k] = list_lane.size() - 1;
+        split[k] = 2;
+      end
+    end
+
+    for (int k = 0; k < 4; k++) send_beats(ids[k], 0, split[k]);
+    wait_sent("segments ahead of the gap");
+    idle_cycles(400);
+    for (int k = 0; k < 4; k++) send_beats(ids[k], split[k], list_beats[ids[k]] - split[k]);
+    wait_drained($sformatf("gap lists, round %0d", round));
+  endtask
+
+  task automatic test_gaps();
+    for (int round = 0; round < 4; round++) gap_lists(round);
+    check_status("segments across idle gaps");
+  endtask
+
+  // S3: all lanes at full rate while the output stops in long runs, so that
+  // the tensor queue, the drain engines' room, the lane rings and at last the
+  // input fill up
+  task automatic drain_stress();
+    ready_low_run = 700;
+    ready_high_run = 120;
+    for (int list = 0; list < 6; list++)
+      for (int k = 0; k < 4; k++) workload_list(k, 16, 4);
+    wait_drained("full rate under output stops", 30000);
+    ready_low_run = 0;
+    ready_high_run = 0;
+    check_status("full rate under output stops");
+  endtask
+
+  // S1 case A: a lane that has every input credit back still holds pairs
+  // that wait for drain room while the output is stopped; they must leave
+  // once it runs again
+  task automatic held_pairs();
+    ready_percent = 0;
+    varint_list(1, 0, 500, 1, 1, CUT_WHOLE, 8);
+    wait_sent("held pairs input");
+    idle_cycles(800);
+    ready_percent = 100;
+    wait_drained("held pairs");
+
+    // more open segments than a lane's descriptor queue holds
+    ready_percent = 0;
+    for (int k = 0; k < 4; k++) begin
+      varint_list(k, k % 3, 120, 1, 2, CUT_SHORT, 3);
+      varint_list(k, 2, 60, 1, 3, CUT_SHORT, 5);
+    end
+    idle_cycles(1500);
+    ready_percent = 100;
+    wait_drained("open segments under a stopped output");
+    check_status("held pairs");
+  endtask
+
+  // S4: a core reset inside a segment of a delta list, with the next beat of
+  // that segment held valid through the reset. The rest of the segment and
+  // the continuation segments behind it must be dropped and counted, and the
+  // list is then sent again from its start.
+  task automatic reset_in_delta_segment();
+    int id;
+    int remaining;
+    ready_percent = 100;
+    request_list(0, 2, 12 * 16, 8, 8, CUT_WHOLE, 4);
+    wait (request_lane.size() == 0);
+    id = list_lane.size() - 1;
+    varint_list(0, 1, 40, 1, 9, CUT_RANDOM, 100);
+    while (list_accepted[id] < 5 && !failed) @(negedge clk);
+    core_reset_pulse(10);
+    if (offer_entry < 0 || int'(beat_store[offer_entry][643:642]) != 0 || beat_store[offer_entry][640])
+      fail("S4: no beat inside the cut segment offered through the reset");
+    remaining = list_beats[id] - list_accepted[id];
+    core_reset_release();
+    if (drops_expected[0] != remaining)
+      fail($sformatf("S4: %0d beats to drop, expected the %0d left of the cut list", drops_expected[0], remaining));
+    wait_ready(400);
+    core_limit = ring_limit;
+    wait_drained("S4, list sent again after the reset");
+    check_status("S4 core reset in a delta segment");
+  endtask
+
+  // Both resets together, in both orders of release. The core must ask for a
+  // copy once the ring runs and take the ring's reset values.
+  task automatic both_resets(input bit ring_first);
+    int limit;
+    ring_write(REG_LIMIT, 7);
+    apply_and_wait();
+    ready_percent = 90;
+    for (int n = 0; n < 6; n++)
+      for (int k = 0; k < 4; k++) varint_list(k, random_range(0, 2), random_range(20, 60), 1, 7, CUT_RANDOM, 120);
+    wait_accepted(40);
+    if (lanes_empty()) fail("both resets came after the traffic had ended");
+    fork
+      begin
+        if (ring_first) repeat (6) @(negedge clk);
+        core_reset_pulse(ring_first ? 60 : 12);
+        if (!ring_first) wait (in_ring_reset);
+        core_reset_release();
+      end
+      begin
+        if (!ring_first) repeat (3) @(negedge clk);
+        ring_reset_pulse(ring_first ? 9 : 20);
+      end
+    join
+    wait_ready(400);
+    core_limit = 10;
+    core_ctrl = 1;
+    wait_drained("after both resets", 30000);
+    expect_limit(2, 10, 10, "after both resets", limit);
+    check_status("both resets");
+  endtask
+
+  // A ring reset at each point of a copy: the core keeps its old LIMIT or,
+  // if the copy had landed, takes the new one, never the ring's reset value
+  task automatic ring_reset_in_copy();
+    int limit;
+    logic [31:0] response;
+    for (int offset = 0; offset <= 14; offset++) begin
+      ring_write(REG_LIMIT, 6);
+      apply_and_wait();
+      ring_write(REG_LIMIT, 8);
+      ring_transfer(frame(OP_APPLY, 0, 8'h00, 0), response);
+      repeat (offset) @(negedge ring_clk);
+      ring_reset_pulse(8);
+      repeat (32) @(negedge ring_clk);
+      expect_limit(offset % 4, 6, 8, $sformatf("ring reset %0d ring cycles into a copy", offset), limit);
+      if (limit == 8) copies_expected++;
+      apply_and_wait();
+      check_copies($sformatf("ring reset %0d ring cycles into a copy", offset));
+    end
+  endtask
+
+  // A ring reset during the core's post-reset copy: the core must ask again
+  // and get the reset values, unless that copy had already landed
+  task automatic ring_reset_in_first_copy();
+    int limit;
+    for (int offset = 0; offset <= 90; offset += 6) begin
+      ring_write(REG_LIMIT, 8);
+      core_reset_pulse(9);
+      core_reset_release();
+      repeat (offset) @(negedge clk);
+      ring_reset_pulse(8);
+      wait_ready(400);
+      expect_limit(offset % 4, 8, 10, $sformatf("ring reset %0d cycles after a core reset", offset), limit);
+      check_status($sformatf("ring reset %0d cycles after a core reset", offset));
+    end
+  endtask
+
+  // A ring write at each point of a copy lands in the ring register and
+  // reaches the core by the next copy at the latest
+  task automatic write_in_copy();
+    int limit;
+    int tag;
+    logic [31:0] response;
+    for (int offset = 0; offset <= 12; offset++) begin
+      ring_write(REG_LIMIT, 5);
+      apply_and_wait();
+      ring_write(REG_LIMIT, 7);
+      ring_send(frame(OP_APPLY, 0, 8'h00, 0), 1'b0, tag);
+      repeat (offset) @(negedge ring_clk);
+      ring_write(REG_LIMIT, 9);
+      wait (ring_result.exists(tag) || failed);
+      repeat (64) @(negedge ring_clk);
+      copies_expected++;
+      expect_limit(offset % 4, 7, 9, $sformatf("ring write %0d ring cycles into a copy", offset), limit);
+      apply_and_wait();
+      expect_limit(offset % 4, 9, 9, $sformatf("copy after a ring write %0d cycles into a copy", offset), limit);
+    end
+    check_status("ring writes during copies");
+    ring_write(REG_LIMIT, 10);
+    apply_and_wait();
   endtask
 
   // ==========================================================================

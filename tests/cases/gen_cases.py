@@ -253,6 +253,44 @@ def case_carries():
 
 
 # ----------------------------------------------------------------------------
+# Varints cut off by the final segment, malformed or not
+# ----------------------------------------------------------------------------
+
+def continuation(count):
+    return bytes(0x80 | rng.randrange(0, 128) for _ in range(count))
+
+
+def case_cut(limit):
+    case = Case("cut_limit_%d" % limit, GROUP_MALFORMED, limit)
+    short = [rng.randint(1, min(limit, 4)) for _ in range(5)]
+
+    # longer than LIMIT when the list ends
+    payload = varint_payload(KIND_INT64, short) + continuation(limit + 2)
+    case.add_list(0, payload, KIND_INT64)
+    case.add_list(0, continuation(12), KIND_INT64)
+
+    # started in one segment, cut in the final one
+    head = varint_payload(KIND_INT64, short)
+    case.add_list(1, head + continuation(8) + continuation(6), KIND_SINT64, [len(head) + 8])
+
+    # exactly LIMIT bytes, then LIMIT + 1, each at the end of a list
+    payload = varint_payload(KIND_INT64, short) + continuation(limit)
+    case.add_list(2, payload, KIND_DELTA, [len(payload) - limit // 2])
+    payload = varint_payload(KIND_INT64, short) + continuation(limit + 1)
+    case.add_list(2, payload, KIND_DELTA)
+
+    # a terminated malformed varint, values, then a cut one over three segments
+    long = b"\xff" * (limit + 2) + b"\x01"
+    head = varint_payload(KIND_INT64, short) + long + varint_payload(KIND_INT64, short)
+    case.add_list(3, head + continuation(limit + 1), KIND_INT64, [len(head) + 1, len(head) + 3])
+
+    # each lane ends with a plain list, which must start from a clean carry
+    for lane in range(LANES):
+        case.add_list(lane, varint_payload(KIND_DELTA, short), KIND_DELTA)
+    return case.build()
+
+
+# ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
 
@@ -264,7 +302,8 @@ def write(path, lines):
 
 
 def main():
-    cases = [case_kinds(), case_framing(), case_long(10), case_long(6), case_carries()]
+    cases = [case_kinds(), case_framing(), case_long(10), case_long(6), case_carries(),
+             case_cut(10), case_cut(4)]
     index = []
     for number, case in enumerate(cases):
         write(os.path.join(HERE, "case_%02d_beats.hex" % number), [beat_word(b) for b in case.beats])
