@@ -1099,6 +1099,27 @@ module vdec_tb;
       wait_drained($sformatf("malformed, limit %0d", limit));
     end
     check_status("malformed");
+
+    // one- and two-byte limits, so that dropped varints leave holes at every
+    // slot of a decoded group
+    for (int limit = 1; limit <= 2; limit++) begin
+      ring_write(REG_LIMIT, limit);
+      apply_and_wait();
+      for (int n = 0; n < 3; n++)
+        for (int k = 0; k < 4; k++) varint_list(k, (n + k) % 3, random_range(40, 120), 1, limit + 1, CUT_RANDOM, 200);
+      wait_drained($sformatf("holes, limit %0d", limit));
+    end
+    check_status("holes");
+
+    // ERRORS_0 held at 65,535: two-byte varints at LIMIT 1, 32 errors a beat
+    ring_write(REG_LIMIT, 1);
+    apply_and_wait();
+    request_list(0, 1, 2100 * 32, 2, 2, CUT_WHOLE, 1000);
+    request_list(1, 0, 300, 1, 1, CUT_RANDOM, 100);
+    wait_drained("error count held", 20000);
+    if (errors_expected[0] < 65536) fail("error count run too short to reach the hold");
+    check_status("error count held");
+
     ring_write(REG_LIMIT, 10);
     apply_and_wait();
   endtask
