@@ -22,15 +22,11 @@ proc cluster_instances {master pattern} {
     lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}
 }
 
-# The lanes go exactly where the plan puts them. The SRAMs are moved onto
-# the routing tracks, or the router finds no way into their M4 pins.
-proc cluster_place {inst place {exact 0}} {
+# Each macro is moved onto the routing tracks from the plan's place, or the
+# router finds no way into its pins (the lanes' M5 and the SRAMs' M4).
+proc cluster_place {inst place} {
     lassign $place x y orient
-    if {$exact} {
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
-    } else {
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
 }
 
@@ -44,7 +40,7 @@ if {[llength $lanes] != 4} {
     utl::error FLW 933 "floorplan: expected 4 lanes, found [llength $lanes]"
 }
 foreach lane $lanes place [dict get $plan lanes] {
-    cluster_place $lane $place 1
+    cluster_place $lane $place
 }
 
 # ----------------------------------------------------------------------------
