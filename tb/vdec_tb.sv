@@ -1013,12 +1013,14 @@ module vdec_tb;
   task automatic test_workload();
     run_workload(4, 256);
     report_window("input_bytes_per_cycle", 1'b1);
+    if (window_rate() < 63.5) fail($sformatf("full load ran at %0.2f bytes a cycle, not 64", window_rate()));
     check_status("workload");
   endtask
 
   task automatic test_one_lane();
     run_workload(1, 160);
     report_window("one_lane_input_bytes_per_cycle", 1'b0);
+    if (window_rate() < 15.9) fail($sformatf("one lane ran at %0.2f bytes a cycle, not 16", window_rate()));
     $display("FIGURE one_lane_window_start_ns %0.3f", window_start_time);
     $display("FIGURE one_lane_window_end_ns %0.3f", window_end_time);
     check_status("one lane");
@@ -1056,6 +1058,15 @@ module vdec_tb;
     for (int k = 0; k < 4; k++) varint_list(k, k % 3, 2000, 1, 1, CUT_WHOLE, 8);
     wait_drained("one-byte varints", 8000);
 
+    // short delta lists of one-byte varints: a restart beat takes several
+    // decode rounds, and only the first may clear the base
+    for (int n = 0; n < 6; n++)
+      for (int k = 0; k < 4; k++) varint_list(k, 2, random_range(20, 60), 1, 2, CUT_RANDOM, 40);
+    wait_drained("short delta lists");
+
+    // segments of one value each, so that a pad falls at every row position
+    single_value_segments();
+
     // short segments with partial last beats
     for (int n = 0; n < 40; n++)
       for (int k = 0; k < 4; k++) varint_list(k, 2, random_range(3, 12), 1, 10, CUT_SHORT, 120);
@@ -1069,7 +1080,7 @@ module vdec_tb;
     start_window(64, 12 * 4 * 16 - 32);
     wait_drained("one-beat segments");
     report_window("one_beat_segment_bytes_per_cycle", 1'b0);
-    if (window_rate() < 48.0)
+    if (window_rate() < 62.0)
       fail($sformatf("one-beat segments ran at %0.1f bytes a cycle, not 64", window_rate()));
 
     // odd value counts followed by continuation segments
@@ -1258,6 +1269,7 @@ module vdec_tb;
     reset_in_delta_segment();
     both_resets(1'b1);
     both_resets(1'b0);
+    drop_runs();
   endtask
 
   // Ring reset alone in mid-traffic, after one and after two applies
@@ -1419,6 +1431,7 @@ module vdec_tb;
     start_window(96, 8 * 4 * 32 - 32);
     wait_drained("mixed lengths", 30000);
     report_window("mixed_input_bytes_per_cycle", 1'b0);
+    if (window_rate() < 63.5) fail($sformatf("mixed lengths ran at %0.2f bytes a cycle, not 64", window_rate()));
     check_status("mixed");
 
     // unequal lanes: four-byte varints on lane 0, eight on the others; a lane
@@ -1564,6 +1577,45 @@ module vdec_tb;
     wait_drained($sformatf("gap lists, round %0d", round));
   endtask
 
+  task automatic single_value_segments();
+    wait (request_lane.size() == 0);
+    for (int k = 0; k < 4; k++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        plan_cuts.delete();
+        list_begin(kind);
+        for (int i = 0; i < 17; i++) begin
+          if (kind == 3) add_fixed(random64(), 8);
+          else add_varint(code_of_length(1 + i % 10), 1 + i % 10);
+          plan_cuts.push_back(build_bytes.size());
+        end
+        list_end(k, CUT_PLAN, 0);
+      end
+    end
+    wait_drained("single-value segments");
+  endtask
+
+  // Every lane drops a run of beats after a core reset, so that the low bits
+  // of each DROPS_k are set in the snapshot
+  task automatic drop_runs();
+    int index;
+    ready_percent = 100;
+    core_reset_pulse(10);
+    core_reset_release();
+    wait_ready(400);
+    list_begin(0);
+    for (int i = 0; i < 64; i++) build_bytes.push_back(byte'(random64()));
+    for (int k = 0; k < 4; k++) begin
+      beat_store.push_back(make_beat(k, 0, 64, '0, 1'b0, 1'b0));
+      beat_owner.push_back(-1);
+      index = beat_store.size() - 1;
+      for (int n = 0; n < 255 - 16 * k; n++) lane_queue[k].push_back(index | DROP_FLAG);
+      drops_expected[k] += 255 - 16 * k;
+      varint_list(k, k % 3, 30, 1, 10, CUT_RANDOM, 60);
+    end
+    wait_drained("drop runs");
+    check_status("drop runs");
+  endtask
+
   task automatic test_gaps();
     for (int round = 0; round < 4; round++) gap_lists(round);
     check_status("segments across idle gaps");
@@ -1588,7 +1640,7 @@ module vdec_tb;
   // once it runs again
   task automatic held_pairs();
     ready_percent = 0;
-    varint_list(1, 0, 500, 1, 1, CUT_WHOLE, 8);
+    varint_list(0, 0, 500, 1, 1, CUT_WHOLE, 8);
     wait_sent("held pairs input");
     idle_cycles(800);
     ready_percent = 100;
