@@ -87,3 +87,11 @@ lib  = { slow = "build/lane/views/vdec_lane_ss.lib", typical = "build/lane/views
 workload = "test=workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "vdec_ring_node"
+text   = ["default: begin"]
+reason = "the ring side's copy_state holds three codes in two bits, reset and every transition load one of them, so no input reaches the arm of the fourth code"
