@@ -732,7 +732,9 @@ module vdec_tb;
     if (ready_low_run > 0) ready_now = (cycle % 64'(ready_low_run + ready_high_run)) >= 64'(ready_low_run);
     else ready_now = (ready_percent >= 100) ? 1'b1 : chance(ready_percent);
     m_axis_tready <= ready_now;
-    if (m_axis_tvalid && ready_now) check_row();
+    // Rows are judged only outside a core reset, since before the reset has
+    // acted a netlist from a random start can show anything
+    if (m_axis_tvalid && ready_now && !in_core_reset) check_row();
     out_hold_valid = m_axis_tvalid && !ready_now;
     out_hold_data = m_axis_tdata;
     out_hold_keep = m_axis_tkeep;
