@@ -227,5 +227,20 @@ $(CLUSTER_NETLIST): $(CLUSTER_SYNTH)/synth.stamp
 # ============================================================================
 include flow/cluster/cluster.mk
 
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+# Lane first, since the top's run needs the lane's. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_STEPS := signoff-lane signoff-cluster structure checks
+
+.PHONY: signoff
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL $$step"; }; \
+	done; \
+	test $$failed -eq 0
+
 # Continuous integration, after every level's variables
 include scripts/ci.mk
