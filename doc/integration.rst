@@ -19,24 +19,31 @@ the Gometra-VDEC cluster specification.
 2 Hand-off views
 ================
 
-The views below are built by ``make handoff`` from a clean checkout into
+The views below are built by ``make handoff`` from the routed cluster into
 ``build/handoff/``. None of them is committed.
 
-=====================  ==========================================================
-View                   Contents
-=====================  ==========================================================
-GDS                    ``vdec_cluster.gds``, lanes and cells merged
-LEF                    ``vdec_cluster.lef`` abstract, pins on M2 to M7 and supply
-                       pins on M9
-Liberty                ``vdec_cluster_{ss,tt,ff}.lib`` timing models, one corner a file
-Netlist                ``vdec_cluster.v`` and ``vdec_lane.v``, with scan stitched
-SPEF                   ``vdec_cluster.spef`` and ``vdec_lane.spef``
-SDC                    ``vdec_cluster.func.sdc`` and ``vdec_cluster.scan_shift.sdc``
-=====================  ==========================================================
+=================================  ==========================================================
+View                               Contents
+=================================  ==========================================================
+``vdec_cluster.gds``               layout, the four lanes and the cells merged
+``vdec_cluster.lef``               abstract, signal pins on M4 (west edge) and M5 (north and
+                                   south edges), supply pins on M8 and M9
+``vdec_cluster_ss.lib``            timing model at SS, and likewise ``_tt`` and ``_ff``
+``vdec_cluster.v``                 routed netlist of the top, with scan stitched
+``vdec_lane.v``                    routed netlist of the lane
+``vdec_cluster.spef``              parasitics of the top, the lanes as macros
+``vdec_lane.spef``                 parasitics of the lane, one for each of its four instances
+``vdec_cluster.func.sdc``          constraints of the functional mode
+``vdec_cluster.scan_shift.sdc``    constraints of the scan shift mode
+=================================  ==========================================================
 
-Each Liberty view was written in a session with only its own corner loaded,
-from constraints without the input driving cell, so that the fast view carries
-fast clock-to-output delays.
+Each timing model was written in a session with only its own corner loaded,
+from the functional constraints without the input driving cell and without
+derates, so that the fast view carries fast clock-to-output delays and the
+chip's own derates apply once. The models carry the cluster's clock insertion
+delay and no source latency. The constraint files were written with the
+clock tree built, so that each port delay names the register clock pin at
+the mean clock arrival as its reference.
 
 3 Clocks and resets
 ===================
