@@ -1572,8 +1572,12 @@ module vdec_tb;
       end
     end
 
-    for (int k = 0; k < 4; k++) send_beats(ids[k], 0, split[k]);
-    wait_sent("segments ahead of the gap");
+    // odd counts first, then the continuation-only segments, each before a gap
+    for (int k = 0; k < 4; k++) send_beats(ids[k], 0, 1);
+    wait_sent("segments ahead of the first gap");
+    idle_cycles(400);
+    for (int k = 0; k < 4; k++) send_beats(ids[k], 1, split[k] - 1);
+    wait_sent("segments ahead of the second gap");
     idle_cycles(400);
     for (int k = 0; k < 4; k++) send_beats(ids[k], split[k], list_beats[ids[k]] - split[k]);
     wait_drained($sformatf("gap lists, round %0d", round));
