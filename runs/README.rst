@@ -11,9 +11,12 @@ Gometra-VDEC runs
 ===========
 
 Each run of the lane's flow that decided something is listed below, with
-its record. Slack is setup at SS with 5% OCV and 28 ps uncertainty, after
-placement and its repair, with ideal clocks. Hold, overflow and DRC are not
-reached before the clock tree and routing.
+its record. Slack is setup at SS with 5% OCV and 28 ps uncertainty. Up to
+placement it is taken after the placement's repair with ideal clocks, and
+from run 7 on the routed lane's extracted wires with the tree standing.
+Hold is the worst of SS, TT and FF. Overflow counts gcell edges above the
+global router's adjusted capacity (none was above its tracks), and DRC the
+router's violations.
 
 ====  ====  ===============  =========  ========  ========  ======  ========  ====  =======  ===============
 Run   VPC   Core (um)        Stage      WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Util.    Record
@@ -24,10 +27,18 @@ Run   VPC   Core (um)        Stage      WNS (ps)  TNS (ps)  Hold    Overflow  DR
 4     6     125.4 x 125.6    placement  -15.8     -135      --      --        --    52.0%    ``lane_place``
 5     6     125.4 x 125.6    placement  -18.6     -550      --      --        --    51.5%    ``lane_place``
 6     6     125.4 x 125.6    placement  +28.8     0         --      --        --    51.1%    ``lane_place``
+7     6     125.4 x 125.6    routed     +9.5      0         +13.3   200       0     55.4%    ``lane_route``
+8     6     125.4 x 125.6    routed     +25.5     0         +13.9   99        0     54.6%    ``lane_route``
+9     6     125.4 x 125.6    routed     +42.7     0         +12.6   142       0     53.7%    ``lane_route``
+10    6     125.4 x 125.6    routed     +40.2     0         +13.0   0         0     53.5%    ``lane_route``
+11    6     125.4 x 125.6    routed     +33.2     0         +14.1   2         0     53.4%    ``lane_route``
+12    6     125.4 x 125.6    routed     +43.8     0         +5.4    2         0     53.6%    ``lane_route``
 ====  ====  ===============  =========  ========  ========  ======  ========  ====  =======  ===============
 
-VPC is ``VALUES_PER_CYCLE``. The lane is rebuilt by ``make place-lane`` and
-its CI subset by ``make ci``.
+VPC is ``VALUES_PER_CYCLE``. The lane is placed by ``make place-lane``,
+routed to its GDS by ``make gds-lane`` and given its views by ``make
+views-lane``. Its CI subset is ``make ci``. Runs 9, 10 and 12 are the
+sign-off run's figures, runs 7, 8 and 11 the flow's own report.
 
 2 Cluster top runs
 ==================

@@ -1,0 +1,27 @@
+name,figure,value
+vdec_lane,bench_cycles,1759
+vdec_lane,bench_idle_end_ns,4155.46
+vdec_lane,bench_idle_start_ns,392
+vdec_lane,bench_input_bytes_per_cycle,64
+vdec_lane,bench_mixed_input_bytes_per_cycle,64
+vdec_lane,bench_one_beat_segment_bytes_per_cycle,64
+vdec_lane,bench_one_lane_input_bytes_per_cycle,16
+vdec_lane,bench_one_lane_window_end_ns,591.889
+vdec_lane,bench_one_lane_window_start_ns,290.769
+vdec_lane,bench_short_segment_bytes_per_cycle,29.7
+vdec_lane,bench_unequal_bound_bytes_per_cycle,32
+vdec_lane,bench_unequal_input_bytes_per_cycle,35.078
+vdec_lane,bench_window_end_ns,1049.21
+vdec_lane,bench_window_start_ns,206.079
+vdec_lane,cell_area_um2,5084.44
+vdec_lane,core_area_um2,15742.5
+vdec_lane,die_area_um2,16289.2
+vdec_lane,excepted_endpoints,0
+vdec_lane,exceptions,2
+vdec_lane,hold_slack_ns,0.005352
+vdec_lane,period_ns,0.941
+vdec_lane,power_mw,26.1849
+vdec_lane,setup_slack_ns,0.043769
+vdec_lane,synth_cells,25935
+vdec_lane,timed_endpoints,26498
+vdec_lane,wire_length_um,220653
