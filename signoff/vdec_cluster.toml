@@ -5,6 +5,9 @@
 include = ["signoff/vdec_cluster.limits.toml", "signoff/vdec_cluster.bumps.toml"]
 design  = "designs/vdec_cluster.json"
 
+# The top takes several times a block's time in the timing audit and drc
+patience = 3
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
@@ -49,6 +52,53 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the lanes' chains onto the ports are stitched after the floorplan and the first placement; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# Both resets are asynchronous at their pins and pass a two-flop sampler in
+# their own domain (vdec_reset_sync) before they reach any other register
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1"]
+modes  = ["func"]
+reason = "core reset pin; u_core_reset samples it with two clk flops, and only its second stage resets the core and the lanes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.stage1"]
+modes  = ["func"]
+reason = "ring reset pin; u_ring_reset samples it with two ring_clk flops, and only its second stage resets the ring node"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring_reset.stage2"]
+modes  = ["func"]
+reason = "the ring's sampled reset is ring_running on the core side, read only as a level through the two clk flops of u_config_copy.u_control_sync"
+
+# Copy handshake, ring to core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.copy_acknowledge", "u_ring_node.apply_pending"]
+reason = "handshake levels of the ring node, each held until the core's request changes, sampled by the two clk flops of u_config_copy.u_control_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.copy_config"]
+reason = "configuration word, loaded by the ring node when it sees the request and held until the next request; it passes the two clk flops of u_config_copy.u_config_sync, and the core takes it only once the sampled acknowledge is high, three ring cycles after the load"
+
+# Copy handshake, core to ring
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_copy.copy_request"]
+reason = "request level, held until the sampled acknowledge, taken by the two ring_clk flops of u_ring_node.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_copy.copy_status"]
+reason = "status words, loaded one cycle before the request rises and unchanged while it is high; the clock of u_ring_node.u_status_sync is gated by the sampled request, and the acknowledge waits three ring cycles more, so the words are taken only once stable"
 
 # ----------------------------------------------------------------------------
 # Macros

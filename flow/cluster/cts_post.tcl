@@ -18,7 +18,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Setup and hold of both modes
+# Setup and hold of the functional and shift paths
 source $::env(CLUSTER_FLOW)/repair_modes.tcl
 detailed_placement
 check_placement -verbose

@@ -2,9 +2,8 @@
 # grt_post.tcl : repair at the global route's parasitics
 # ============================================================================
 
-# The flow's own repair here times scan_en at the functional period, with
-# its hold against the far end of the tree. It is skipped, and the repair of
-# each mode runs as after the tree.
+# The flow's own repair here would time the paths from scan_en. It is
+# skipped, and the same repair runs as after the tree.
 estimate_parasitics -global_routing
 repair_design_helper
 
