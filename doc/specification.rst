@@ -273,20 +273,30 @@ The outline is about 5:1, with the long edges north and south. The regions
 are listed below, from west to east.
 
 ==================  ====================  ==========================================
-Region              Size                  Contents
+Region              x (um)                Contents
 ==================  ====================  ==========================================
-West strip          20 um wide            ring node, reset synchronizers, ring and
+West strip          0 to 19.98            ring node, reset synchronizers, ring and
                                           scan pins
-``u_lane0``         lane                  lane 0, R0
-``u_lane1``         lane                  lane 1, R0
-Centre              about 180 x 110 um    descriptor queue at the north, tensor
+``u_lane0``         19.98 to 147.53       lane 0, R0
+Channel             6.05 wide             closed to cells
+``u_lane1``         153.58 to 281.12      lane 1, R0
+Centre              281.12 to 491.72      descriptor queue at the north, tensor
                                           banks in facing pairs with logic columns
-                                          between them, output assembler at the south
-``u_lane2``         lane                  lane 2, MY
-``u_lane3``         lane                  lane 3, MY
-North band          15 um high            distributor to lane ``seg_`` pins
-South band          15 um high            drain buses
+                                          between them, output logic at the south
+``u_lane2``         491.72 to 619.27      lane 2, MY
+Channel             6.05 wide             closed to cells
+``u_lane3``         625.32 to 752.87      lane 3, MY
+East margin         6.05 wide             closed to cells
+North band          15.12 um high         distributor to lane ``seg_`` pins
+South band          15.12 um high         drain buses
 ==================  ====================  ==========================================
+
+The outline is fixed at RTL freeze as 758.916 x 160.110 um (121,510 um2, an
+aspect ratio of 4.74). Its width is the west strip, four lane widths, the
+centre, two lane channels and the east margin. Its height is one lane, the two
+bands and the core margins. Every size is worked out from the lane's and the
+SRAMs' LEF by the floorplan script, so the outline follows the lane. The
+widest channel between partitions is 6.05 um.
 
 Lanes 2 and 3 are mirrored so that every lane's ``seg_`` and ``drain_`` pins
 face the centre, and no lane is more than about 350 um from the distributor
@@ -304,8 +314,14 @@ The lane is sized for 54% utilization of the routed lane, not of the
 synthesized netlist. Scan flops, repair growth, hold buffers on the SRAM
 inputs, taps and the clock tree add about 10 to 20% to the synthesized cell
 area. The macros take 3,277 um2 (two register files of 8.36 x 28.0 um and four
-banks of 16.72 x 42.0 um). The first estimate of the core is 13,200 um2, about
-115 x 115 um.
+banks of 16.72 x 42.0 um). The first estimate of the core was 13,200 um2,
+about 115 x 115 um, for a lane of about 25,000 cells at four values a cycle.
+
+With ``VALUES_PER_CYCLE`` of 6 the lane synthesizes to 7,345 um2 of standard
+cells. With 15% of growth and the macros, 54% utilization gives a core of
+about 15,750 um2. The outline is fixed at RTL freeze as a die of 127.548 x
+127.710 um (16,289 um2) around a core of 125.388 x 125.550 um (15,742 um2).
+The routed lane fills 53.6% of its core (run 12 of the lane).
 
 7.3 Macros and pins
 -------------------
@@ -410,3 +426,10 @@ SLVT at most 32% of cells                             project script on the fina
 Scan chains shift end to end                          shift simulation of every chain
 No control output unknown after reset                 four-state simulation
 ====================================================  ==============================================
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit ``72ba974``, with ``VALUES_PER_CYCLE`` of 6. Both
+outlines of section 7 are fixed with it. A later RTL change needs a reason from
+a report, a review or a failing test, and is made as a patch in ``eco/``.
