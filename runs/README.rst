@@ -45,9 +45,12 @@ sign-off run's figures, runs 7, 8 and 11 the flow's own report.
 
 Each run of the top's flow that decided something is listed below, with its
 record. Slack is setup at SS in the functional mode, with 5% OCV and 28 ps
-uncertainty, after placement and its repair, with ideal clocks. Paths
-through a lane rest on a view of the placed lane. Utilization is the
-standard cells' share of the core outside the macros.
+uncertainty. Up to run 7 it is taken after placement and its repair with
+ideal clocks, and from run 8 on the routed top's extracted wires with the
+tree standing and the lane's routed views. Hold is the worst of SS, TT and
+FF. Overflow counts gcell edges above the global router's adjusted capacity
+(none was above its tracks), and DRC the router's violations. Utilization is
+the standard cells' share of the core outside the macros.
 
 ====  ===============  =========  ========  ========  ======  ========  ====  =======  =================
 Run   Die (um)         Stage      WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Util.    Record
@@ -58,8 +61,15 @@ Run   Die (um)         Stage      WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Ut
 4     758.9 x 160.1    placement  -243.6    --        --      --        --    --       ``cluster_place``
 5     758.9 x 160.1    placement  -171.2    -1,479    +16.5   --        --    19%      ``cluster_place``
 6     758.9 x 160.1    placement  -170.5    -1,343    +16.1   --        --    19%      ``cluster_place``
+7     758.9 x 160.1    placement  -110.6    -682      +15.8   --        --    19%      ``cluster_route``
+8     758.9 x 160.1    routed     -318.2    -21,177   -13.5   3,418     0     25%      ``cluster_route``
+9     758.9 x 160.1    routed     -265.8    -33,959   -2.1    3,524     0     25%      ``cluster_route``
+10    758.9 x 160.1    routed     -684.4    -8,855    -5.8    3,324     0     25%      ``cluster_route``
 ====  ===============  =========  ========  ========  ======  ========  ====  =======  =================
 
-The top is rebuilt by ``make place-cluster``. In runs 2 to 6 the worst ends
-are the scan ports of lanes 2 and 3. The functional paths of run 6 miss by
-7.3 ps at most.
+The top is placed by ``make place-cluster``, routed to its GDS by ``make
+gds-cluster`` and given its hand-off views by ``make handoff``. In runs 2 to
+6 the worst ends are the scan ports of lanes 2 and 3, and the functional
+paths of run 6 miss by 7.3 ps at most. From run 8 on the worst ends are the
+scan ports of lanes 1 to 3 and the path from ``rst_n``. The functional paths
+of run 10 miss by 35 ps at most, at the SRAM write data.
