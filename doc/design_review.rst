@@ -36,7 +36,7 @@ The findings, their severity, the fix and the cover are listed below.
      - serious
      - Writer and drain sharing lane banks per decoded group: beats of 1 and 3 values give the drain 1.5 values per cycle, about 51 bytes per cycle for the cluster, and one-byte varints starve the drain.
      - Eight-value writer FIFO. Bank pairs are owned by cycle parity when both sides have work, and the writer takes all four banks otherwise.
-     - bench ``workload`` (rate), ``mixed`` (lengths averaging eight bytes), ``short`` (one-byte varints progress)
+     - bench ``workload`` (rate), ``mixed`` (lengths averaging eight bytes), ``framing`` (one-byte varints progress)
    * - R2
      - serious
      - A drain mask sent a cycle ahead arrives late across registered ports and locks writer and drain into 4 values per 3 cycles.
@@ -46,7 +46,7 @@ The findings, their severity, the fix and the cover are listed below.
      - serious
      - A single-port descriptor queue allows one access per cycle, so one-beat segments run at 32 bytes per cycle.
      - ``fakeregfile_128x64`` (1R1W) as the queue.
-     - bench ``short`` (one-beat segments on all lanes at full rate)
+     - bench ``framing`` (one-beat segments on all lanes at full rate)
    * - R4
      - serious
      - The lane root gate is shut through reset, so a core reset leaves stale lane state.
@@ -86,7 +86,7 @@ The findings, their severity, the fix and the cover are listed below.
      - minor
      - The drain cannot find segment ends from byte counts.
      - Segment-end FIFO with each segment's value count.
-     - bench ``short`` (equal bytes, different value counts)
+     - bench ``framing`` (equal bytes, different value counts)
    * - R12
      - minor
      - Four single-port banks limit a lane to two values per cycle, so shorter varints on one lane cut the cluster's rate.
@@ -106,12 +106,12 @@ The findings, their severity, the fix and the cover are listed below.
      - minor
      - Each segment starts a new beat, so a partial last beat costs a cycle.
      - Framing cost stated. Workload segments are whole beats.
-     - bench ``short`` reports its rate
+     - bench ``framing`` reports its rate
    * - R16
      - minor
      - One running base per lane breaks if two lists interleave on a lane.
      - One list at a time per lane. A continuation segment continues the lane's list.
-     - bench ``kinds`` and ``continuation``
+     - bench ``kinds`` (continuation segments on every lane)
    * - R17
      - minor
      - The tensor banks have no write mask, so half-word writes destroy the other half.
@@ -121,19 +121,19 @@ The findings, their severity, the fix and the cover are listed below.
      - serious
      - The root gate closes while the gated ``lane_busy`` register or a segment-end record is still in the lane.
      - The gate enable also holds while records are held, and for one edge after the registered ``lane_busy`` falls.
-     - bench ``backpressure`` (idle gaps) and ``continuation`` (a segment with no value)
+     - bench ``backpressure`` (credits back while pairs wait) and ``framing`` (a segment with no value, then 400 idle cycles); the stuck ``lane_busy`` of case A is not visible at the ports and rests on the four-state reset check
    * - S2
      - serious
      - A segment with an odd value count misaligns the two-value drain reads.
      - The writer skips to the next even slot, and the pad is marked on the drain port.
-     - bench ``continuation`` (odd counts followed by continuation segments)
+     - bench ``framing`` (three values, 400 idle cycles, then a continuation segment)
    * - S3
      - serious
      - A held drain request is overrun by the next one.
      - Counted grants modulo 16 and a valid for each pair.
-     - bench ``workload`` and ``backpressure``
+     - bench ``workload`` and ``backpressure`` (output stopped 700 of every 820 cycles at full rate)
    * - S4
      - serious
      - After a core reset in mid-segment, the stream resumes without a descriptor or base.
      - Lane beats are dropped until a restart descriptor, and the drops are counted in ``DROPS_k``.
-     - bench ``core_reset``
+     - bench ``core_reset`` (reset inside the second segment of a delta list)

@@ -168,7 +168,8 @@ A varint of more bytes than the configured limit (``LIMIT``, at most 10) is
 malformed. Its bytes up to and including the next terminator are dropped, no
 value is written, the base does not change and the lane's error count rises by
 one. A final segment that ends inside a varint drops that varint and counts
-one error. In a kind 3 segment, trailing bytes that do not fill a word are
+one error, also when the varint is already longer than the limit, because a
+length error is counted only at a terminator. In a kind 3 segment, trailing bytes that do not fill a word are
 dropped and counted as one error.
 
 4 Output stream
@@ -253,8 +254,9 @@ acknowledge. While the acknowledge is high the ring side holds the
 configuration it sends, and the core holds the status snapshot it sends. Each
 side takes the other's words when it sees the other's signal through a
 two-flop synchronizer. The core then drops its request, and the ring side drops
-its acknowledge and clears the pending apply. A ring write made during a copy
-takes effect in the core at the next copy.
+its acknowledge and clears the pending apply. A ring write that lands before
+the ring side takes the configuration for a copy is carried by that copy, and
+a later one by the next copy.
 
 6 Resets
 ========
@@ -284,7 +286,7 @@ reaches the core with the post-reset copy.
 clears the status registers and any pending apply. ``ring_out_valid`` is low
 during the reset, and a frame in the node is lost. The core keeps its copy of
 the configuration until the next apply. A copy in progress when the ring reset
-comes ends without changing the core's copy. If that copy was the core's
+comes ends without changing the core's copy or its ``COPIES`` count. If that copy was the core's
 post-reset copy, the core asks again and receives the reset values.
 
 6.3 First cycle after a reset
