@@ -52,10 +52,13 @@ set_output_delay {*}$core_clock -min 0            $rows_out
 
 # Core reset
 # rst_n is asynchronous and passes a two-flop synchronizer, so it is bounded
-# by one clk period from the pin and its hold is not checked.
+# by one clk period from the pin and its hold is not checked. The bound
+# ignores clock latency, so its budget counts from the clock's edge without
+# a reference pin: with one, the tree's latency at that pin (about 580 ps at
+# SS) would be added to the pin's arrival but not to the sampling flop's.
 set core_reset [get_ports rst_n]
-set_input_delay  {*}$core_clock -max $input_late $core_reset
-set_input_delay  {*}$core_clock -min 0           $core_reset
+set_input_delay  -clock clk -max $input_late $core_reset
+set_input_delay  -clock clk -min 0           $core_reset
 set_max_delay $core_period -ignore_clock_latency -from $core_reset
 set_false_path -hold -from $core_reset
 

@@ -11,14 +11,13 @@
 # a constant.
 set_false_path -from [get_ports scan_en]
 
-# Setup repair goes by the worst end. The scan ports' paths through the
-# lanes and the path from rst_n miss by 150 to 350 ps whatever the layout
-# (the run record gives the figures), so their setup is left out here, or
-# the repair stops on them and leaves the SRAM write paths behind. Sign-off
-# still times them.
+# In this session scan_en is free, so the AND gates that block the lanes'
+# scan paths in the functional mode pass them, and the timer would hold
+# these paths, which run 250 to 650 um from the west strip to the lanes, to
+# the functional period. Only the shift mode uses them, at 10 ns, so their
+# setup is left out here; their hold is repaired.
 set lane_scan [get_pins -of_objects [get_cells u_lane*] -filter {name =~ scan_in* || name =~ scan_out*}]
 set_false_path -setup -through $lane_scan
-set_false_path -setup -from [get_ports rst_n]
 
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -26,4 +25,3 @@ repair_timing_helper -hold
 # The exceptions must not reach the saved constraints
 unset_path_exceptions -from [get_ports scan_en]
 unset_path_exceptions -setup -through $lane_scan
-unset_path_exceptions -setup -from [get_ports rst_n]

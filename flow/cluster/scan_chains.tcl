@@ -6,6 +6,13 @@
 # location after the first global placement. The RTL ties the lanes' scan
 # inputs low and leaves their scan outputs open: lane k, chain j is joined
 # here to scan_in and scan_out 4k + j.
+#
+# The scan ports lie in the west strip, up to 650 um from a lane's scan
+# pins. Each lane chain passes an AND gate with scan_en on its way in and on
+# its way out, so that with scan_en low (the functional mode) the lane sees
+# the same constant 0 as in the RTL and the port sees 0. The functional mode
+# then has no path from a scan port into a lane or out of it, and the shift
+# mode times them at its own period.
 
 source $::env(COMMON_FLOW)/scan_stitch.tcl
 
@@ -48,9 +55,24 @@ proc port_net {block name} {
     return $net
 }
 
+# A two-input AND, A from the scan path and B from scan_en, driving a new net
+proc scan_gate {block name net_a net_en} {
+    set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+    if {$master eq "NULL"} {
+        utl::error FLW 955 "scan_chains: no AND2x2_ASAP7_75t_R"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm A] connect $net_a
+    [$inst findITerm B] connect $net_en
+    set out [odb::dbNet_create $block "${name}_y"]
+    [$inst findITerm Y] connect $out
+    return $out
+}
+
 # ----------------------------------------------------------------------------
 # Lane chains
 # ----------------------------------------------------------------------------
+set scan_en_net [port_net $block scan_en]
 set lanes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "vdec_lane"} {
@@ -75,7 +97,8 @@ foreach entry [lsort -integer -index 0 $lanes] {
         if {$tie_net ne "NULL"} {
             $lane_in disconnect
         }
-        $lane_in connect [port_net $block "scan_in\[$port\]"]
+        set gated_in [scan_gate $block "scan_gate_in_$port" [port_net $block "scan_in\[$port\]"] $scan_en_net]
+        $lane_in connect $gated_in
         tie_off_unused $tie_net
 
         # scan_out
@@ -90,7 +113,7 @@ foreach entry [lsort -integer -index 0 $lanes] {
         if {$old_net ne "NULL"} {
             $out_term disconnect
         }
-        $out_term connect $net
+        $out_term connect [scan_gate $block "scan_gate_out_$port" $net $scan_en_net]
         tie_off_unused $old_net
 
         utl::info FLW 954 "scan_chains: lane $lane chain $chain on scan_in and scan_out $port"
