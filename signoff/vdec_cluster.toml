@@ -54,6 +54,24 @@ stage  = "layout"
 reason = "scan flops, chains and the lanes' chains onto the ports are stitched after the floorplan and the first placement; the RTL ties scan_out low"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = [
+    "s_axis_tuser[21]", "s_axis_tuser[22]", "s_axis_tuser[23]",
+    "s_axis_tuser[24]", "s_axis_tuser[25]", "s_axis_tuser[26]",
+    "s_axis_tuser[27]", "s_axis_tuser[28]", "s_axis_tuser[29]",
+    "s_axis_tuser[30]", "s_axis_tuser[31]", "s_axis_tuser[48]",
+    "s_axis_tuser[49]", "s_axis_tuser[50]", "s_axis_tuser[51]",
+    "s_axis_tuser[52]", "s_axis_tuser[53]", "s_axis_tuser[54]",
+    "s_axis_tuser[55]", "s_axis_tuser[56]", "s_axis_tuser[57]",
+    "s_axis_tuser[58]", "s_axis_tuser[59]", "s_axis_tuser[60]",
+    "s_axis_tuser[61]", "s_axis_tuser[62]", "s_axis_tuser[63]"
+]
+reason = "reserved descriptor bits 31..21 and 63..48 of s_axis_tuser, which the interface contract says are ignored"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 # Both resets are asynchronous at their pins and pass a two-flop sampler in
