@@ -232,7 +232,7 @@ include flow/cluster/cluster.mk
 # ============================================================================
 # Lane first, since the top's run needs the lane's. Every step runs, and the
 # target fails if any of them failed.
-SIGNOFF_STEPS := signoff-lane signoff-cluster structure checks
+SIGNOFF_STEPS := signoff-lane signoff-cluster structure-final checks
 
 .PHONY: signoff
 signoff:

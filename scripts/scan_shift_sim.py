@@ -20,12 +20,28 @@ KIT_FILES = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020
 SCAN_FLOP = re.compile(r"^SDF")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^INV")
+AND_GATE = re.compile(r"^AND2x")
 TESTBENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_sim.tb.sv")
 
 
 # ----------------------------------------------------------------------------
 # Chains in the netlist
 # ----------------------------------------------------------------------------
+def from_scan_enable(design, drivers, net):
+    """True if the net is scan_en, directly or through buffers."""
+    for step in range(1000):
+        root = design.find(net)
+        if root == "scan_en":
+            return True
+        if root not in drivers:
+            return False
+        cell, name, pins = design.cells[drivers[root][0]]
+        if not PASS_THROUGH.match(cell):
+            return False
+        net = pins["A"]
+    return False
+
+
 def trace_chain(design, drivers, scan_in, scan_out):
     """Flops from scan_out back to scan_in, and the chain's inversion."""
     flops, inversion, net = [], 0, scan_out
@@ -46,6 +62,11 @@ def trace_chain(design, drivers, scan_in, scan_out):
             net = pins["A"]
         elif PASS_THROUGH.match(cell):
             net = pins["A"]
+        elif AND_GATE.match(cell) and from_scan_enable(design, drivers, pins.get("B", "")):
+            # A gate that passes the chain only while scan_en is high
+            net = pins["A"]
+        elif AND_GATE.match(cell) and from_scan_enable(design, drivers, pins.get("A", "")):
+            net = pins["B"]
         else:
             raise NetlistError("%s: the chain passes through %s (%s) pin %s" % (scan_out, name, cell, pin))
         if not net:

@@ -19,6 +19,17 @@ STRUCTURE_LANE_SETTINGS ?= flow/lane/config.mk flow/lane/floorplan.tcl
 
 structure: structure-cases gated-flops slvt-share check-lane-floorplan scan-shift-lane reset-x-rtl
 
+# The same figures on the routed netlists of both levels, with the top's
+# scan shift and the gate-level reset. The floorplan check stays on the
+# placed lane, since the final DEF holds filler cells.
+STRUCTURE_FINAL = STRUCTURE_LANE_DEF=build/lane/results/asap7/vdec_lane/base/6_final.def \
+                  STRUCTURE_LANE_NETLIST=build/lane/results/asap7/vdec_lane/base/6_final.v \
+                  STRUCTURE_TOP_NETLIST=build/cluster/results/asap7/vdec_cluster/base/6_final.v
+
+.PHONY: structure-final
+structure-final: structure-cases check-lane-floorplan reset-x-rtl
+	$(MAKE) --no-print-directory gated-flops slvt-share scan-shift-lane scan-shift-top reset-x-gates $(STRUCTURE_FINAL)
+
 # ----------------------------------------------------------------------------
 # Netlist figures
 # ----------------------------------------------------------------------------
@@ -97,6 +108,7 @@ structure-cases:
 	$(call expect_pass,$(call STRUCTURE_SCAN,scan_small),scan_good)
 	$(call expect_fail,$(call STRUCTURE_SCAN,scan_se_low),scan_se_low,chain 0 length 2 checked 64 errors [1-9])
 	$(call expect_fail,$(call STRUCTURE_SCAN,scan_orphan),scan_orphan,f4 is on 0 chains)
+	$(call expect_fail,$(call STRUCTURE_SCAN,scan_gate_data),scan_gate_data,passes through gate_in_1 (AND2x2_ASAP7_75t_R))
 	$(call expect_pass,$(call STRUCTURE_RESET,reset_lane_reset),reset_good)
 	$(call expect_fail,$(call STRUCTURE_RESET,reset_lane_unreset),reset_unreset,unknown: drain_valid)
-	@echo "structure cases: 20 passed, 0 failed"
+	@echo "structure cases: 21 passed, 0 failed"
