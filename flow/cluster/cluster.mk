@@ -182,8 +182,23 @@ route-cluster: $(CLUSTER_RESULTS)/5_2_route.odb
 $(CLUSTER_WORK)/route.stamp: $(CLUSTER_RESULTS)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(CLUSTER_WORK)/grt.stamp
 
-$(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_WORK)/route.stamp
+$(CLUSTER_RESULTS)/5_2_route_drt.odb: $(CLUSTER_WORK)/route.stamp
 	$(call cluster_stage,do-5_2_route)
+	mv $(CLUSTER_RESULTS)/5_2_route.odb $@
+
+# ECO on the routed top: hold buffers that the routed timing shows are not
+# needed are taken off the paths that miss setup, the logic ahead of the
+# rest is repaired, and the changed nets are routed again. Its result is the
+# routed stage that fill and the final report read.
+.PHONY: eco-cluster
+eco-cluster: $(CLUSTER_RESULTS)/5_2_route.odb
+
+$(CLUSTER_WORK)/eco.stamp: $(CLUSTER_RESULTS)/5_2_route_drt.odb FORCE
+	@$(STAMP) $@ $(CLUSTER_WORK)/route.stamp flow/cluster/eco.tcl
+
+$(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_WORK)/eco.stamp
+	$(call cluster_script,flow/cluster/eco.tcl,5_2_eco)
+	tail -1 $(CLUSTER_REPORTS)/5_2_eco.rpt
 
 # Filler cells, metal fill, final database and DEF, then timing of each mode
 # at each corner on extracted parasitics

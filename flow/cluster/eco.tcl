@@ -1,0 +1,187 @@
+# ============================================================================
+# eco.tcl : routed top, hold buffers taken off paths that miss setup
+# ============================================================================
+
+# The repairs after the tree and at global route put chains of hold buffers
+# in front of the tensor banks' write data. On the routed top, timed on its
+# own extraction, those pins keep 70 to 120 ps of hold slack, while the same
+# buffers make the write data miss setup at SS. This stage takes hold
+# buffers off the paths that miss setup, one at a time from the endpoint
+# back, as long as the hold slack through the buffer stays above the flow's
+# hold margin after its delay is gone. The nets that change are routed again
+# and the database is saved as the routed stage.
+#
+# Setup is judged in the functional mode (scan_en held at 0), as sign-off
+# does. Hold is judged with scan_en free and the paths from the port left
+# out, as in the repair sessions, at the slow and fast corners together.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+
+set ::clock_tree_built 1
+source $::env(CLUSTER_TREE_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -from [get_ports scan_en]
+
+# Parasitics of the routed wires, at both corners
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
+}
+
+# Setup below this slack is repaired; hold must keep this much (ps)
+set setup_target 5.0
+set hold_margin  [expr {$::env(HOLD_SLACK_MARGIN) + 5.0}]
+
+set report [open $::env(REPORTS_DIR)/5_2_eco.rpt w]
+
+proc functional {on} {
+    if {$on} {
+        set_case_analysis 0 [get_ports scan_en]
+    } else {
+        unset_case_analysis [get_ports scan_en]
+    }
+}
+
+proc pin_min_arrival {pin} {
+    set rise [get_property $pin arrival_min_rise]
+    set fall [get_property $pin arrival_min_fall]
+    return [expr {min($rise, $fall)}]
+}
+
+proc worst {kind} {
+    set slack 1e9
+    foreach path [find_timing_paths -path_delay $kind] {
+        set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    return $slack
+}
+
+proc worst_to {endpoint} {
+    return [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max] 0]
+}
+
+proc hold_buffers_on {path} {
+    set found {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set name [get_full_name $pin]
+        if {[regexp {^(hold[0-9]+)/Y$} $name -> inst]} {
+            set found [linsert $found 0 $inst]
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+# Paths that miss setup
+# ----------------------------------------------------------------------------
+functional 1
+set before_wns [worst max]
+set misses [find_timing_paths -path_delay max -slack_max $setup_target \
+                -group_path_count 1000 -endpoint_path_count 1]
+set endpoints {}
+foreach path $misses {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+puts $report "setup worst before: [format %.1f $before_wns] ps, [llength $endpoints] endpoints below $setup_target ps"
+
+# ----------------------------------------------------------------------------
+# Hold buffers taken off, endpoint by endpoint
+# ----------------------------------------------------------------------------
+set removed {}
+set rerouted {}
+set block [ord::get_db_block]
+global_route -start_incremental
+foreach endpoint $endpoints {
+    functional 1
+    set path [worst_to $endpoint]
+    if {[get_property $path slack] >= $setup_target} {
+        continue
+    }
+    foreach inst [hold_buffers_on $path] {
+        functional 1
+        set path [worst_to $endpoint]
+        set setup [get_property $path slack]
+        if {$setup >= $setup_target} {
+            break
+        }
+        functional 0
+        set hold  [get_property [get_pins $inst/Y] slack_min]
+        set delay [expr {[pin_min_arrival [get_pins $inst/Y]] - [pin_min_arrival [get_pins $inst/A]]}]
+        if {$hold - $delay < $hold_margin} {
+            puts $report [format "kept    %-14s hold %6.1f ps, delay %5.1f ps  (%s)" $inst $hold $delay $endpoint]
+            continue
+        }
+        # The loads of the buffer end on the net that survives it
+        set loads {}
+        set out_net [[[$block findInst $inst] findITerm Y] getNet]
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        remove_buffers $inst
+        lappend removed $inst
+        foreach iterm $loads {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [lsearch -exact $rerouted [$net getName]] < 0} {
+                lappend rerouted [$net getName]
+            }
+        }
+        puts $report [format "removed %-14s hold %6.1f ps, delay %5.1f ps, setup %6.1f ps  (%s)" \
+                          $inst $hold $delay $setup $endpoint]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# What the buffers could not give
+# ----------------------------------------------------------------------------
+# Where the remaining hold buffers guard another branch, setup repair sizes
+# and rebuffers the logic ahead of them, in the functional mode. Hold repair
+# then mends only the ends that it made miss, with scan_en free.
+functional 1
+set removed_wns [worst max]
+repair_timing -setup -setup_margin $setup_target -verbose
+functional 0
+repair_timing -hold -hold_margin 0 -hold_missed_only -verbose
+
+functional 1
+set after_wns [worst max]
+functional 0
+set after_whs [worst min]
+puts $report "removed [llength $removed] hold buffers; setup worst after removal: [format %.1f $removed_wns] ps, after repair: [format %.1f $after_wns] ps (functional, before rerouting), hold worst: [format %.1f $after_whs] ps"
+close $report
+utl::info FLW 980 "eco: [llength $removed] hold buffers removed, setup [format %.1f $before_wns] to [format %.1f $removed_wns] ps, [format %.1f $after_wns] ps after repair; hold worst [format %.1f $after_whs] ps"
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+# The repair takes the wires off the nets that it changes. Any other net
+# whose pins changed loses its wires here.
+foreach name $rerouted {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+detailed_placement
+global_route -end_incremental
+
+# The detailed router with the stage's own settings, then antenna repair
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
+if {![design_is_routed]} {
+    utl::error FLW 981 "eco: nets are left unrouted"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
