@@ -156,6 +156,37 @@ close $report
 utl::info FLW 980 "eco: [llength $removed] hold buffers removed, setup [format %.1f $before_wns] to [format %.1f $removed_wns] ps, [format %.1f $after_wns] ps after repair; hold worst [format %.1f $after_whs] ps"
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port that switches meets a buffer first. Setup repair takes a
+# port's buffer out where the gate behind it can drive the pin, as it did
+# at the scan gates, so a buffer is put back after the port's driver on any
+# port net that reaches a cell other than a buffer. Clock ports keep their
+# trees.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set port [$bterm getName]
+    if {$port eq "clk" || $port eq "ring_clk"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer -net_name port_net
+        lappend port_buffers $port
+    }
+}
+utl::info FLW 982 "eco: buffers put back on [llength $port_buffers] ports: $port_buffers"
+
+# ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 # The repair takes the wires off the nets that it changes. Any other net
