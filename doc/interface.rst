@@ -85,7 +85,10 @@ never depends on the current beat.
 Scan chains 0 to 15 run through the lanes (lane k, chain j on index 4k + j),
 chains 16 to 19 through the top's ``clk`` registers and chain 20 through its
 ``ring_clk`` registers. In the RTL ``scan_out`` is tied low and ``scan_in``
-is unread. The chains are stitched after placement.
+is unread. The chains are stitched after placement. ``scan_out[15:0]`` reads
+0 while ``scan_en`` is 0, since the lanes' chains pass through gates opened
+by ``scan_en``; ``scan_out[20:16]`` carry the top's last chain flops in
+either mode.
 
 3 Input stream
 ==============

@@ -402,6 +402,14 @@ chain, 21 in all. ASAP7's scan flop has only an inverted output, so chains
 invert, and no chain ends on a synchronizer's first stage. ``scan_en`` is
 buffered as a tree. Pattern coverage is not a target.
 
+The scan ports lie in the west strip, 250 to 650 um from the scan pins of
+lanes 1 to 3. Each lane chain therefore enters and leaves the lane through
+an AND gate with ``scan_en`` at the top, added when the chains are
+stitched. In the functional mode the lane sees the constant 0 that the RTL
+gives its ``scan_in`` and the port ``scan_out`` reads 0, so no functional
+path runs from a scan port into a lane or out of one, and the shift mode
+times these paths at its own period.
+
 11 Targets
 ==========
 

@@ -65,6 +65,9 @@ Run   Die (um)         Stage      WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Ut
 8     758.9 x 160.1    routed     -318.2    -21,177   -13.5   3,418     0     25%      ``cluster_route``
 9     758.9 x 160.1    routed     -265.8    -33,959   -2.1    3,524     0     25%      ``cluster_route``
 10    758.9 x 160.1    routed     -684.4    -8,855    -5.8    3,324     0     25%      ``cluster_route``
+11    758.9 x 160.1    routed     -50.9     -962      +3.5    3,885     0     24%      ``cluster_route``
+12    758.9 x 160.1    ECO        +4.9      0         +3.5    3,885     0     24%      ``cluster_route``
+13    758.9 x 160.1    ECO        +5.3      0         +3.5    3,885     0     24%      ``cluster_route``
 ====  ===============  =========  ========  ========  ======  ========  ====  =======  =================
 
 The top is placed by ``make place-cluster``, routed to its GDS by ``make
@@ -72,4 +75,10 @@ gds-cluster`` and given its hand-off views by ``make handoff``. In runs 2 to
 6 the worst ends are the scan ports of lanes 2 and 3, and the functional
 paths of run 6 miss by 7.3 ps at most. From run 8 on the worst ends are the
 scan ports of lanes 1 to 3 and the path from ``rst_n``. The functional paths
-of run 10 miss by 35 ps at most, at the SRAM write data.
+of run 10 miss by 35 ps at most, at the SRAM write data. From run 11 on
+the lanes' scan chains pass gates opened by ``scan_en`` at the top, so the
+scan ports have no functional paths, and ``rst_n`` counts from the clock's
+edge. Runs 12 and 13 add the ECO stage on the routed database, which took
+89 unneeded hold buffers off the SRAM write data and, in run 13, put
+buffers back on 12 bare ports. Sign-off on run 12 failed only on those
+ports; run 13 passed the whole sign-off (``cluster_route``, section 5).
