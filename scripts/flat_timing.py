@@ -49,20 +49,41 @@ def run(mode, corner, arguments, lanes, out):
     if errors:
         raise CheckError(f"{mode} {corner}: {errors[0]} ({log})")
     values = {}
+    unread = re.search(r"^FLAT unread_names ?(.*)$", text, re.M)
+    if not unread:
+        raise CheckError(f"{mode} {corner}: no list of unread inputs in {log}")
+    values["unread"] = unread.group(1).replace("{", "").replace("}", "").split()
     for name, value in re.findall(r"^FLAT (\w+) (\S+)$", text, re.M):
+        if name == "unread_names":
+            continue
+        if value == "none":
+            # No path of that kind: a port figure stays open, a register figure is a fault
+            if name.startswith("reg_"):
+                raise CheckError(f"{mode} {corner}: no path between registers for {name} in {log}")
+            values[name] = float("inf")
+            continue
         try:
             values[name] = float(value)
         except ValueError:
             raise CheckError(f"{mode} {corner}: unreadable figure {name} '{value}'")
-    for name in ("cells", "wns", "tns", "whs", "ths"):
+    for name in ("cells", "wns", "tns", "whs", "ths", "reg_wns", "reg_whs", "port_in_wns", "port_out_wns",
+                 "port_in_whs", "port_out_whs", "unread_inputs"):
         if name not in values:
             raise CheckError(f"{mode} {corner}: no figure {name} in {log}")
-    checks = text[text.index("FLAT ths"):text.index("FLAT checked")]
+    values["port_wns"] = min(values["port_in_wns"], values["port_out_wns"])
+    values["port_whs"] = min(values["port_in_whs"], values["port_out_whs"])
+    checks = text[text.index("FLAT unread_names"):text.index("FLAT checked")]
+    # Unconstrained endpoints, less the inputs that no cell reads
+    listed = re.search(r"There (?:are|is) \d+ unconstrained endpoints?\.?\n((?:  \S+\n)*)", checks)
+    names = listed.group(1).split() if listed else []
     values["unconstrained"] = sum(int(number) for number in
                                   re.findall(r"There (?:are|is) (\d+) unconstrained endpoints?", checks))
+    values["unread_unconstrained"] = len([name for name in names if name in values["unread"]])
+    values["unconstrained"] -= values["unread_unconstrained"]
     values["unclocked"] = sum(int(number) for number in
                               re.findall(r"There (?:are|is) (\d+) (?:register/latch pins|unclocked)", checks))
-    values["warnings"] = [line for line in checks.splitlines() if line.startswith("Warning")]
+    values["warnings"] = [line for line in checks.splitlines() if line.startswith("Warning")
+                          and not re.search(r"There (?:are|is) \d+ unconstrained endpoints?", line)]
     values["split_loads"] = sum(int(number) for number in
                                 re.findall(r"STA-3192\].*: (\d+) loads? of \d+ nets?", text))
     return values
@@ -107,26 +128,41 @@ def main():
         f", clocks {'ideal' if arguments.ideal_clocks else 'propagated'}",
         "",
         f"{'Mode':<11} {'Corner':<6} {'Cells':>7} {'WNS':>9} {'TNS':>11} {'WHS':>9} {'THS':>11} "
+        f"{'Reg WNS':>9} {'Reg WHS':>9} {'Port WNS':>9} {'Port WHS':>9} "
         f"{'Unconstrained':>13} {'Unclocked':>9} {'Split loads':>11}",
     ]
     figures = []
     faults = []
+    notes = []
     for (mode, corner), values in results.items():
         report.append(f"{mode:<11} {corner:<6} {values['cells']:>7.0f} {values['wns']:>9.1f} {values['tns']:>11.1f} "
-                      f"{values['whs']:>9.1f} {values['ths']:>11.1f} {values['unconstrained']:>13} "
-                      f"{values['unclocked']:>9} {values['split_loads']:>11}")
-        for name in ("wns", "tns", "whs"):
+                      f"{values['whs']:>9.1f} {values['ths']:>11.1f} {values['reg_wns']:>9.1f} "
+                      f"{values['reg_whs']:>9.1f} {values['port_wns']:>9.1f} {values['port_whs']:>9.1f} "
+                      f"{values['unconstrained']:>13} {values['unclocked']:>9} {values['split_loads']:>11}")
+        for name in ("wns", "tns", "whs", "reg_wns", "reg_whs", "port_wns", "port_whs"):
             figures.append(f"FIGURE flat_{mode}_{corner.lower()}_{name}_ps {values[name]:.1f}")
         figures.append(f"FIGURE flat_{mode}_{corner.lower()}_unconstrained {values['unconstrained']}")
         figures.append(f"FIGURE flat_{mode}_{corner.lower()}_split_loads {values['split_loads']}")
-        if values["wns"] < 0 or values["whs"] < 0:
-            faults.append(f"{mode} {corner}: negative slack (WNS {values['wns']:.1f}, WHS {values['whs']:.1f})")
+        if values["reg_wns"] < 0 or values["reg_whs"] < 0:
+            faults.append(f"{mode} {corner}: negative slack between registers "
+                          f"(WNS {values['reg_wns']:.1f}, WHS {values['reg_whs']:.1f})")
+        if values["port_wns"] < 0 or values["port_whs"] < 0:
+            notes.append(f"{mode} {corner}: port paths, not judged here: WNS {values['port_wns']:.1f}, "
+                         f"WHS {values['port_whs']:.1f}")
+        if values["unread_unconstrained"]:
+            notes.append(f"{mode} {corner}: {values['unread_unconstrained']} unread inputs left out of the "
+                         f"unconstrained endpoints")
         if values["unconstrained"] or values["unclocked"]:
             faults.append(f"{mode} {corner}: {values['unconstrained']} unconstrained endpoints, "
                           f"{values['unclocked']} unclocked register pins")
         if values["warnings"] and not (values["unconstrained"] or values["unclocked"]):
             faults.append(f"{mode} {corner}: {values['warnings'][0]}")
-    report += [""] + (faults or ["No negative slack and no unconstrained endpoint."])
+    report += [""] + (faults or ["No negative slack between registers and no unconstrained endpoint."])
+    if notes:
+        report += [""] + notes + [
+            "Port paths are judged by each level's sign-off. Their budgets count from the SDC's mean",
+            "clock arrival, which a flat session takes over the lanes' registers as well as the top's,",
+            "so here they refer to another instant than at the top's own sign-off."]
     if any(values["split_loads"] for values in results.values()):
         report += ["", "Split loads sit inside a lane on its port nets, whose wire from the top's driver",
                    "is in neither extraction, so paths through lane ports miss that part of their delay."]

@@ -53,8 +53,49 @@ puts "FLAT wns [worst_slack -max]"
 puts "FLAT tns [total_negative_slack -max]"
 puts "FLAT whs [worst_slack -min]"
 puts "FLAT ths [total_negative_slack -min]"
+
+# Register paths: from a register or macro to a register or macro, inside a
+# level or across the lanes' edges. Port paths: from an input or to an
+# output. The two are reported apart, since the port budgets count from the
+# SDC's mean clock arrival, which a flat session takes over the lanes'
+# registers too.
+proc worst_of {kind args} {
+    set slack ""
+    foreach path [find_timing_paths -path_delay $kind {*}$args] {
+        set value [get_property $path slack]
+        if {$slack eq "" || $value < $slack} {
+            set slack $value
+        }
+    }
+    return [expr {$slack eq "" ? "none" : $slack}]
+}
+set registers [all_registers]
+puts "FLAT reg_wns [worst_of max -from $registers -to $registers]"
+puts "FLAT reg_whs [worst_of min -from $registers -to $registers]"
+set in_wns  [worst_of max -from [all_inputs]]
+set out_wns [worst_of max -to [all_outputs]]
+set in_whs  [worst_of min -from [all_inputs]]
+set out_whs [worst_of min -to [all_outputs]]
+puts "FLAT port_in_wns $in_wns"
+puts "FLAT port_out_wns $out_wns"
+puts "FLAT port_in_whs $in_whs"
+puts "FLAT port_out_whs $out_whs"
+
+# Inputs that no cell reads
+set unread {}
+foreach port [all_inputs] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
+        lappend unread [get_full_name $port]
+    }
+}
+puts "FLAT unread_inputs [llength $unread]"
+puts "FLAT unread_names $unread"
+
 check_setup -verbose -unconstrained_endpoints -no_clock
 puts "FLAT checked"
 report_checks -path_delay max -group_path_count 5 -digits 3 > $::env(FLAT_OUT).setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $::env(FLAT_OUT).hold.rpt
+report_checks -path_delay min -from $registers -to $registers -group_path_count 5 -digits 3 \
+    > $::env(FLAT_OUT).register_hold.rpt
 puts "FLAT DONE"
