@@ -137,3 +137,55 @@ The findings, their severity, the fix and the cover are listed below.
      - After a core reset in mid-segment, the stream resumes without a descriptor or base.
      - Lane beats are dropped until a restart descriptor, and the drops are counted in ``DROPS_k``.
      - bench ``core_reset`` (reset inside the second segment of a delta list)
+
+3 Known weaknesses of the bench
+===============================
+
+The sign-off runs of both levels (``make signoff``) draw mutants of the RTL
+and run the bench on each. Both levels pass their bars (lane 93.3% of all
+and 95% of control mutants caught, top 90% and 90%), and the mutants below
+survived. Each is a weakness of the bench, not of the design, and stays
+listed until a test catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mutant
+     - What it changes
+     - Test that would catch it
+   * - ``vdec_bank_writer``: the writer's busy term stuck at 0
+     - The root clock gate no longer holds for values that the bank writer
+       still holds; other busy terms overlap it in every bench run.
+     - A run in which the writer alone holds values (output stopped, input
+       idle) and the lane's values must still drain after it resumes.
+   * - ``vdec_delta_unit``: ``out_valid`` stuck at 1 in the busy term
+     - The root gate stays open; function is unchanged, only clock power.
+     - A count of the lane's gated clock edges in ``idle``, held to zero.
+   * - ``vdec_lane``: the input register loads on every cycle
+     - The beat register captures data with ``seg_valid`` low; downstream
+       stages qualify it by valid, so function is unchanged.
+     - A check that the input register holds while ``seg_valid`` is low.
+   * - ``vdec_delta_unit``: reset value of ``sum_delta`` stuck at 1
+     - The first sum after a core reset starts from a stale value before
+       the restart descriptor reloads the base.
+     - A core reset whose first segment after it is a delta list that does
+       not restart, with its values compared.
+   * - ``vdec_drain_engine``: ``reset_seen`` stuck at 1
+     - The drain's first-cycle-after-reset handling is skipped.
+     - A drain access in the first cycle after a core reset with a
+       descriptor already queued.
+   * - ``vdec_regfile_64x64``: read clock enable stuck at 1
+     - The skid buffer's register file is clocked on every cycle; function
+       is unchanged, only SRAM clock power.
+     - A count of SRAM clock edges in ``idle`` (the SRAM-enable check
+       counts enables, not edges).
+   * - ``vdec_drain_engine``: ``desc_valid`` inverted in ``desc_inflight``
+     - The drain's in-flight descriptor flag is mistimed when a descriptor
+       arrives while the previous one is still in flight.
+     - A run of back-to-back one-value segments on one lane with output
+       backpressure.
+   * - ``vdec_drain_engine``: ``head_pad`` stuck at 0 in the upper-half select
+     - The pad slot of an odd segment is taken as a value in one value
+       position of the upper half of a row.
+     - Odd segments of every length from 1 to 13 on lane 3, value by value.
