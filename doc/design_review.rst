@@ -167,25 +167,27 @@ listed until a test catches it.
        stages qualify it by valid, so function is unchanged.
      - A check that the input register holds while ``seg_valid`` is low.
    * - ``vdec_delta_unit``: reset value of ``sum_delta`` stuck at 1
-     - The first sum after a core reset starts from a stale value before
-       the restart descriptor reloads the base.
-     - A core reset whose first segment after it is a delta list that does
-       not restart, with its values compared.
+     - The sum stage's delta flag is 1 after reset instead of 0. It is
+       loaded again with the next value before ``sum_valid`` rises, so no
+       output shows it.
+     - A reset-value check of the stage's registers in the four-state
+       reset simulation.
    * - ``vdec_drain_engine``: ``reset_seen`` stuck at 1
-     - The drain's first-cycle-after-reset handling is skipped.
-     - A drain access in the first cycle after a core reset with a
-       descriptor already queued.
+     - The drain's own clock gate stays open; function is unchanged, only
+       clock power.
+     - A count of the drain's gated clock edges in ``idle``, held to zero.
    * - ``vdec_regfile_64x64``: read clock enable stuck at 1
      - The skid buffer's register file is clocked on every cycle; function
        is unchanged, only SRAM clock power.
      - A count of SRAM clock edges in ``idle`` (the SRAM-enable check
        counts enables, not edges).
    * - ``vdec_drain_engine``: ``desc_valid`` inverted in ``desc_inflight``
-     - The drain's in-flight descriptor flag is mistimed when a descriptor
-       arrives while the previous one is still in flight.
-     - A run of back-to-back one-value segments on one lane with output
-       backpressure.
-   * - ``vdec_drain_engine``: ``head_pad`` stuck at 0 in the upper-half select
-     - The pad slot of an odd segment is taken as a value in one value
-       position of the upper half of a row.
-     - Odd segments of every length from 1 to 13 on lane 3, value by value.
+     - The flag of a descriptor request in flight clears when no
+       descriptor arrives and holds when one does.
+     - A run in which the descriptor queue answers a drain's request later
+       than the next segment end, on one lane.
+   * - ``vdec_drain_engine``: ``head_pad`` stuck at 0 in the upper-value select
+     - In a pair whose first slot is an odd segment's pad, the second value
+       is written one position late as well.
+     - Odd segments of every length from 1 to 13 on lane 3, compared value
+       by value with the row positions.
