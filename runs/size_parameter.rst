@@ -28,7 +28,10 @@ The plan sets the parameter to come nearest 25,000 cells per lane. The value
 to 6. In each case the worst path is the prefix sum of the delta unit, and the
 margin hardly moves with the parameter. The top's own logic does not depend on
 the parameter (47,112 cells at the first synthesis, against an estimate of
-14,000). Its reduction is recorded separately.
+14,000). The RTL frozen at commit ``72ba974`` gives 29,433 cells at
+synthesis (29,354 logic cells by sign-off's count), still about twice the
+estimate; the specification's limits set 28,000, and sign-off's ``size``
+check, which allows half as much again, passes.
 
 At 6 a beat can give up to six values, but the bank writer still writes at
 most four per cycle. The excess waits in the eight-value writer FIFO, and the
