@@ -11,6 +11,12 @@ CPUS    ?= 0-7
 THREADS ?= 8
 CLOCK_GATING ?= 1
 
+# Everything, from committed files: both levels to GDS with their views and
+# the hand-off, every level's sign-off run and the project's own checks
+.DEFAULT_GOAL := all
+.PHONY: all
+all: handoff signoff
+
 include tools/tools.mk
 -include scripts/structure.mk
 -include scripts/checks.mk
