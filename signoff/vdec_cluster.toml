@@ -51,7 +51,7 @@ load_ff   = 5
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, chains and the lanes' chains onto the ports are stitched after the floorplan and the first placement; the RTL ties scan_out low"
+reason = "scan flops, chains and the lanes' chains onto the ports, through AND gates opened by scan_en, are stitched after the floorplan and the first placement; the RTL ties scan_out low and the lanes' scan_in low"
 
 # ----------------------------------------------------------------------------
 # Structure
