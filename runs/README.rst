@@ -82,3 +82,30 @@ edge. Runs 12 and 13 add the ECO stage on the routed database, which took
 89 unneeded hold buffers off the SRAM write data and, in run 13, put
 buffers back on 12 bare ports. Sign-off on run 12 failed only on those
 ports; run 13 passed the whole sign-off (``cluster_route``, section 5).
+
+3 Sign-off
+==========
+
+Both levels were taken through the whole ``signoff run``: the lane at
+commit ``43a6496`` and the top at commit ``f7d34c3``. The lane's inputs did
+not change between the two. The top's figures were recorded in
+``signoff.csv`` by its run, and the lane's run compared its record and held
+it.
+The verdict lines:
+
+::
+
+    PASS  record       28 of 28 items passed
+    SIGNOFF PASS vdec_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS vdec_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of each run are in ``lane_route.rst`` (section on sign-off) and
+``cluster_route.rst`` (section 5). The project's own checks on the same
+routed netlists (``make structure-final`` and ``make checks``) all pass;
+flat timing reports its port paths apart (``signoff/pending``, row
+``flat_port_hold``).

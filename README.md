@@ -13,7 +13,8 @@ engines, eight tensor banks and the configuration ring node: 33 SRAMs in all.
 
 Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for
 `vdec_lane` (28 checks) and for `vdec_cluster` (29 checks) on the layout
-built from commit `f7d34c3`, with the figures recorded in
+built from commit `f7d34c3` (the lane's inputs are unchanged since its run
+at `43a6496`), with the figures recorded in
 `runs/signoff.csv`. The RTL is frozen at commit `72ba974`. What stays open
 is listed in `signoff/pending` and under "Open items" below.
 
