@@ -62,7 +62,11 @@ $(CLUSTER_WORK)/lane/vdec_lane_ss.lib: $(CLUSTER_WORK)/lane/timing.stamp
 # grid and bump pads
 floorplan-cluster: $(CLUSTER_RESULTS)/2_floorplan.odb
 
-$(CLUSTER_WORK)/floorplan.stamp: $(CLUSTER_NETLIST) $(LANE_MADE_HERE) FORCE
+# The lane's own views are made first from a clean build folder; once they
+# exist, their content stamps decide, not their dates.
+LANE_OWN_VIEWS = $(filter-out $(CLUSTER_WORK)/%,$(LANE_ABSTRACT) $(LANE_TIMING) $(LANE_TIMING_TT) $(LANE_TIMING_FAST))
+
+$(CLUSTER_WORK)/floorplan.stamp: $(CLUSTER_NETLIST) $(LANE_MADE_HERE) FORCE | $(LANE_OWN_VIEWS)
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(CLUSTER_NETLIST) $(CLUSTER_SDCS) $(CLUSTER_FLOOR) $(LANE_ABSTRACT) $(LANE_TIMING) tools/tools.mk
 
