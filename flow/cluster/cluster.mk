@@ -221,7 +221,7 @@ $(CLUSTER_REPORTS)/6_cluster_%.rpt: $(CLUSTER_RESULTS)/6_final.odb flow/cluster/
 # GDS with the lanes' GDS merged in
 gds-cluster: $(CLUSTER_RESULTS)/6_final.gds
 
-$(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.odb
+$(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.odb $(LANE_GDS)
 	$(call cluster_stage,do-gds)
 
 picture-cluster-routed: $(CLUSTER_RESULTS)/6_final.odb
