@@ -114,5 +114,6 @@ A plain ``make`` in a fresh clone of commit ``57f3932``, with an empty build
 folder, rebuilt both levels from the committed files and ran every sign-off
 and own check. It ended with ``SIGNOFF PASS vdec_lane`` (28 checks), ``SIGNOFF
 PASS vdec_cluster`` (30 checks, its record compared and held) and every own
-check passing. The top's GDS rule gained its dependence on the lane's GDS
-in the next commit, after that build first stopped at the merge.
+check passing. Its working tree already held the next commit's one-line
+change, which makes the top's GDS depend on the lane's GDS; without it the
+first attempt stopped at the GDS merge.
