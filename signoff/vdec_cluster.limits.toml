@@ -46,3 +46,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_input_bytes_per_cycle"
 min = 64.0
+
+# Outline fixed at RTL freeze: 758.916 x 160.110 um
+[[goal]]
+figure = "die_area_um2"
+max = 121520.0

@@ -22,3 +22,8 @@ ir_drop_pct = 0.4               # the lane's share of the 2.4% at full load
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze: 127.548 x 127.710 um, 54% utilization routed
+[[goal]]
+figure = "die_area_um2"
+max = 16290.0
