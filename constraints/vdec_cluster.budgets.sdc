@@ -29,7 +29,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # ----------------------------------------------------------------------------
 # clk ports
 # ----------------------------------------------------------------------------
-set core_clock  [at_mean_arrival clk]
+set core_clock  [port_reference clk]
 set input_late  424
 set output_late 376
 
@@ -79,7 +79,7 @@ set_output_delay {*}$core_clock -min 0            $core_scan_out
 # ----------------------------------------------------------------------------
 # ring_clk ports
 # ----------------------------------------------------------------------------
-set ring_clock  [at_mean_arrival ring_clk]
+set ring_clock  [port_reference ring_clk]
 set ring_budget 2000
 
 # Register ring

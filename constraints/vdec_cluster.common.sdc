@@ -27,3 +27,16 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # A neighbouring block's flop behind about 50 um of wire on every output
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port reference
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the top's registers. A
+# session that times the cluster flat through its lanes gives that pin in
+# cluster_port_reference, since the lanes' registers would join the mean.
+proc port_reference {clock} {
+    if {[info exists ::cluster_port_reference] && [dict exists $::cluster_port_reference $clock]} {
+        return [list -clock $clock -reference_pin [dict get $::cluster_port_reference $clock]]
+    }
+    return [at_mean_arrival $clock]
+}

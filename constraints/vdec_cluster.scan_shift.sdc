@@ -35,7 +35,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # clk ports
 # ----------------------------------------------------------------------------
 # Every port has 40% of the shift period each way
-set core_clock [at_mean_arrival clk]
+set core_clock [port_reference clk]
 set budget     4000
 
 set core_in  [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tdest[*] s_axis_tuser[*]
@@ -67,7 +67,7 @@ set_false_path -hold -from $core_reset
 # ----------------------------------------------------------------------------
 # ring_clk ports
 # ----------------------------------------------------------------------------
-set ring_clock [at_mean_arrival ring_clk]
+set ring_clock [port_reference ring_clk]
 
 set ring_in  [get_ports {ring_in_valid ring_in_data[*] scan_in[20]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*] scan_out[20]}]

@@ -123,6 +123,9 @@ check-cases:
 	$(call must_fail,flat_tight,python3 scripts/flat_timing.py $(CASE_LANE) --no-parasitics \
 	    --ideal-clocks --constraints $(CHECKS_CASES)/sdc_tight \
 	    --out $(CASES)/flat_tight,negative slack between registers)
+	$(call must_fail,flat_port_tight,python3 scripts/flat_timing.py $(CASE_LANE) --no-parasitics \
+	    --ideal-clocks --constraints $(CHECKS_CASES)/sdc_port_tight \
+	    --out $(CASES)/flat_port_tight,negative slack on port paths)
 	$(call must_fail,flat_wires,python3 scripts/flat_timing.py $(CASE_LANE) --top-parasitics $(CASES)/none \
 	    --lane-parasitics $(CASES)/none --constraints $(CHECKS_CASES)/sdc \
 	    --out $(CASES)/flat_wires,FAIL expected one SS SPEF)

@@ -53,8 +53,11 @@ def run(mode, corner, arguments, lanes, out):
     if not unread:
         raise CheckError(f"{mode} {corner}: no list of unread inputs in {log}")
     values["unread"] = unread.group(1).replace("{", "").replace("}", "").split()
+    values["references"] = [f"{mode} {corner} {line}" for line in re.findall(r"^FLAT reference (.+)$", text, re.M)]
+    if not arguments.ideal_clocks and len(values["references"]) != 2:
+        raise CheckError(f"{mode} {corner}: no port reference pin of the top for both clocks in {log}")
     for name, value in re.findall(r"^FLAT (\w+) (\S+)$", text, re.M):
-        if name == "unread_names":
+        if name in ("unread_names", "reference"):
             continue
         if value == "none":
             # No path of that kind: a port figure stays open, a register figure is a fault
@@ -147,8 +150,8 @@ def main():
             faults.append(f"{mode} {corner}: negative slack between registers "
                           f"(WNS {values['reg_wns']:.1f}, WHS {values['reg_whs']:.1f})")
         if values["port_wns"] < 0 or values["port_whs"] < 0:
-            notes.append(f"{mode} {corner}: port paths, not judged here: WNS {values['port_wns']:.1f}, "
-                         f"WHS {values['port_whs']:.1f}")
+            faults.append(f"{mode} {corner}: negative slack on port paths "
+                          f"(WNS {values['port_wns']:.1f}, WHS {values['port_whs']:.1f})")
         if values["unread_unconstrained"]:
             notes.append(f"{mode} {corner}: {values['unread_unconstrained']} unread inputs left out of the "
                          f"unconstrained endpoints")
@@ -157,12 +160,13 @@ def main():
                           f"{values['unclocked']} unclocked register pins")
         if values["warnings"] and not (values["unconstrained"] or values["unclocked"]):
             faults.append(f"{mode} {corner}: {values['warnings'][0]}")
-    report += [""] + (faults or ["No negative slack between registers and no unconstrained endpoint."])
+    report += [""] + (faults or ["No negative slack on any path and no unconstrained endpoint."])
     if notes:
-        report += [""] + notes + [
-            "Port paths are judged by each level's sign-off. Their budgets count from the SDC's mean",
-            "clock arrival, which a flat session takes over the lanes' registers as well as the top's,",
-            "so here they refer to another instant than at the top's own sign-off."]
+        report += [""] + notes
+    references = sorted({line for values in results.values() for line in values["references"]})
+    if references:
+        report += ["", "Port budgets count from the pin nearest the mean arrival at the top's own registers:"]
+        report += [f"  {line}" for line in references]
     if any(values["split_loads"] for values in results.values()):
         report += ["", "Split loads sit inside a lane on its port nets, whose wire from the top's driver",
                    "is in neither extraction, so paths through lane ports miss that part of their delay."]

@@ -39,6 +39,43 @@ if {$::env(FLAT_PROPAGATED)} {
     set_propagated_clock [all_clocks]
 }
 
+# Port reference
+# The top's own sign-off takes the mean over the top's registers, the lanes
+# being models there. Flat, the lanes' registers would join that mean, so
+# the pin nearest the top's own mean is found here and the constraints are
+# read again with it.
+proc top_reference {clock lanes} {
+    set found [::clock_arrival::sinks $clock]
+    if {[dict size $found] != 1} {
+        error "flat_timing: expected one corner of clock arrivals for $clock, found [dict size $found]"
+    }
+    set pins {}
+    dict for {pin time} [lindex $found 1] {
+        set name [get_full_name $pin]
+        if {[lsearch -exact $lanes [lindex [split $name /] 0]] < 0} {
+            dict set pins $pin $time
+        }
+    }
+    if {[dict size $pins] == 0} {
+        error "flat_timing: no register of the top on $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+    set best [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+    puts "FLAT reference $clock [lindex $best 1] mean [format %.1f $mean] ps"
+    return [lindex $best 2]
+}
+
+if {$::env(FLAT_PROPAGATED)} {
+    set reference {}
+    foreach clock {clk ring_clk} {
+        dict set reference $clock [top_reference $clock $::env(FLAT_LANES)]
+    }
+    set ::cluster_port_reference $reference
+    read_sdc $::env(FLAT_SDC)
+    set_propagated_clock [all_clocks]
+}
+
 # The top's SDC derates its own SRAMs only. The lanes' SRAMs take the same 10%
 # as in the lane's SDC, since their Liberty is typical only.
 set lane_srams [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
@@ -56,9 +93,7 @@ puts "FLAT ths [total_negative_slack -min]"
 
 # Register paths: from a register or macro to a register or macro, inside a
 # level or across the lanes' edges. Port paths: from an input or to an
-# output. The two are reported apart, since the port budgets count from the
-# SDC's mean clock arrival, which a flat session takes over the lanes'
-# registers too.
+# output, against the top's own reference pin. Both are judged.
 proc worst_of {kind args} {
     set slack ""
     foreach path [find_timing_paths -path_delay $kind {*}$args] {
