@@ -124,6 +124,33 @@ proc output_net {block inst} {
     return $net
 }
 
+# Flops behind one clock gate
+# With SCAN_ORDER = gate, a chain takes the flops of each clock gate in one
+# run, and the gates in a serpentine of their centres. A shift from one flop
+# to the next then mostly stays below one gate, where the two clock paths
+# share all but the last branch, and needs far less hold delay than a hop
+# between two gates' trees.
+set by_gate [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "gate"}]
+
+proc gate_order {members column} {
+    set groups {}
+    foreach member $members {
+        set net [[[lindex $member 0] findITerm CLK] getNet]
+        dict lappend groups [$net getName] $member
+    }
+    set centres {}
+    dict for {name group} $groups {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 2}]] / [llength $group]}]
+        lappend centres [list $name $x $y]
+    }
+    set result {}
+    foreach centre [serpentine $centres 0 [expr {4 * $column}]] {
+        lappend result {*}[serpentine [dict get $groups [lindex $centre 0]] 0 $column]
+    }
+    return $result
+}
+
 # Synchronizer first stages are kept off the end of a chain
 proc first_stage {inst} {
     string match *stage1* [$inst getName]
@@ -157,10 +184,14 @@ dict for {clock chains} $chains_by_clock {
                 lappend gated $member
             }
         }
-        set half   [expr {[llength $gated] / 2}]
-        set lower  [lrange $gated 0 [expr {$half - 1}]]
-        set upper  [lrange $gated $half end]
-        set order  [concat [serpentine $lower 0 $column] [serpentine $upper 1 $column] $early]
+        if {$by_gate} {
+            set order [concat [gate_order $gated $column] $early]
+        } else {
+            set half   [expr {[llength $gated] / 2}]
+            set lower  [lrange $gated 0 [expr {$half - 1}]]
+            set upper  [lrange $gated $half end]
+            set order  [concat [serpentine $lower 0 $column] [serpentine $upper 1 $column] $early]
+        }
         set order  [lmap member $order {lindex $member 0}]
         if {[llength $order] > 1 && [first_stage [lindex $order end]]} {
             set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
