@@ -5,6 +5,14 @@
 # The flow's own repair here would time the paths from scan_en. It is
 # skipped, and the same repair runs as after the tree.
 estimate_parasitics -global_routing
+
+# Clock tree on the global route's wires
+# The tree is balanced on the placement's wire estimate. On the global
+# route's wires the branches to the drains' row slots came out up to 90 ps
+# after the mean at SS, which cost setup into the tensor banks and hold
+# everywhere else. The tree is evened out again on these wires first.
+repair_clock_tree -max_skew 30
+estimate_parasitics -global_routing
 repair_design_helper
 
 source $::env(CLUSTER_FLOW)/repair_modes.tcl
