@@ -59,7 +59,11 @@ proc worst {kind} {
 }
 
 proc worst_to {endpoint} {
-    return [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max] 0]
+    set target [get_pins -quiet $endpoint]
+    if {$target eq ""} {
+        set target [get_ports $endpoint]
+    }
+    return [lindex [find_timing_paths -to $target -path_delay max] 0]
 }
 
 proc hold_buffers_on {path} {
@@ -136,16 +140,73 @@ foreach endpoint $endpoints {
 }
 
 # ----------------------------------------------------------------------------
+# Hold buffers that no path needs
+# ----------------------------------------------------------------------------
+# The repairs after the tree and at global route judge hold on estimated
+# wires and clock arrivals, with the flow's margin on top. On the routed
+# wires many chains keep far more hold slack than that: the lanes' outputs
+# into the drains' FIFOs kept about 100 ps at FF behind twelve buffers. A
+# hold buffer goes when, at each corner, the worst hold path through it
+# keeps 8 ps without the buffer's delay there. The margin is smaller than the
+# flow's, since these wires are the routed ones: the slack here matched
+# sign-off's within 0.2 ps on earlier runs. Only a buffer with one load is
+# taken, so that no net grows by more than a buffer's own wire.
+proc spare_slack {inst corner} {
+    set ends [find_timing_paths -through [get_pins $inst/Y] -path_delay min -corner $corner]
+    if {[llength $ends] == 0} {
+        return -1e9
+    }
+    set end [lindex $ends 0]
+    set before ""
+    foreach point [get_property $end points] {
+        set at [get_property $point arrival]
+        if {[get_full_name [get_property $point pin]] eq "$inst/Y"} {
+            return [expr {[get_property $end slack] - ($at - $before)}]
+        }
+        set before $at
+    }
+    return -1e9
+}
+
+functional 0
+set spare_margin 8.0
+set spared {}
+foreach inst [lsort [lmap cell [get_cells hold*] {get_full_name $cell}]] {
+    set out_net [[[$block findInst $inst] findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || [llength [$out_net getBTerms]] > 0} {
+        continue
+    }
+    if {[spare_slack $inst slow] < $spare_margin || [spare_slack $inst fast] < $spare_margin} {
+        continue
+    }
+    remove_buffers $inst
+    lappend spared $inst
+    set net [[lindex $loads 0] getNet]
+    if {$net ne "NULL" && [lsearch -exact $rerouted [$net getName]] < 0} {
+        lappend rerouted [$net getName]
+    }
+}
+puts $report "removed [llength $spared] hold buffers that no path needs"
+utl::info FLW 983 "eco: [llength $spared] hold buffers that no path needs removed"
+
+# ----------------------------------------------------------------------------
 # What the buffers could not give
 # ----------------------------------------------------------------------------
 # Where the remaining hold buffers guard another branch, setup repair sizes
 # and rebuffers the logic ahead of them, in the functional mode. Hold repair
-# then mends only the ends that it made miss, with scan_en free.
+# then mends only the ends that end below 4 ps, with scan_en free, which
+# leaves room for the small changes of the final rerouting.
 functional 1
 set removed_wns [worst max]
 repair_timing -setup -setup_margin $setup_target -verbose
 functional 0
-repair_timing -hold -hold_margin 0 -hold_missed_only -verbose
+repair_timing -hold -hold_margin 4 -hold_missed_only -verbose
 
 functional 1
 set after_wns [worst max]
@@ -207,6 +268,27 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
+
+# ----------------------------------------------------------------------------
+# Hold on the new wires
+# ----------------------------------------------------------------------------
+# The timer saw the nets joined by a removed buffer without their new wires.
+# Once they are routed, hold is repaired again on a fresh extraction where
+# an end fell below 4 ps, and the nets that this changes are routed again.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
+}
+functional 0
+set rerouted_whs [worst min]
+global_route -start_incremental
+repair_timing -hold -hold_margin 4 -hold_missed_only -verbose
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$route_args
+utl::info FLW 984 "eco: hold worst [format %.1f $rerouted_whs] ps on the rerouted wires, repaired to 4 ps"
+
 if {[repair_antennas]} {
     detailed_route {*}$route_args
 }
