@@ -224,6 +224,14 @@ gds-cluster: $(CLUSTER_RESULTS)/6_final.gds
 $(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.odb $(LANE_GDS)
 	$(call cluster_stage,do-gds)
 
+# Hold buffers of the routed top by the class of path they serve, with the
+# launch and capture clock arrivals at SS and FF
+.PHONY: hold-classes-cluster
+hold-classes-cluster: $(CLUSTER_RESULTS)/6_final.odb
+	python3 scripts/hold_classes.py --database $(CLUSTER_RESULTS)/6_final.odb \
+	    --parasitics $(CLUSTER_RESULTS)/6_final.spef --lane-views $(dir $(LANE_TIMING)) \
+	    --platform $(ASAP7) --out $(CLUSTER_WORK)/hold_classes
+
 picture-cluster-routed: $(CLUSTER_RESULTS)/6_final.odb
 	klayout -zz -r flow/cluster/picture.py -rd layout=$(CLUSTER_RESULTS)/6_final.def \
 	    -rd picture=$(CLUSTER_WORK)/vdec_cluster.routed.png \

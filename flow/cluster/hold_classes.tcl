@@ -1,0 +1,87 @@
+# ============================================================================
+# hold_classes.tcl : the top's hold buffers by the class of path they serve
+# ============================================================================
+# For each hold buffer of the routed top, the worst hold path through it at
+# one corner: its startpoint and endpoint classes, the launch and capture
+# clock arrivals, the slack, and the delay of the hold buffers on it. Written
+# as one line a buffer for hold_classes.py to sum up.
+
+set corner $::env(HOLD_CORNER)
+foreach library $::env(HOLD_LIBS) {
+    read_liberty $library
+}
+read_db $::env(HOLD_DB)
+
+# Extracted wires where the stage has them, else the placement's estimate
+proc parasitics {} {
+    if {$::env(HOLD_SPEF) ne ""} {
+        read_spef $::env(HOLD_SPEF)
+    } else {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -placement
+    }
+}
+parasitics
+
+set ::clock_tree_built 1
+source $::env(HOLD_SDC)
+set_propagated_clock [all_clocks]
+parasitics
+
+# Class of a path's end
+proc end_class {pin} {
+    if {[get_property $pin is_port]} {
+        return [expr {[get_property $pin direction] eq "input" ? "input_port" : "output_port"}]
+    }
+    set inst   [get_property $pin instance]
+    set master [get_property [get_property $inst liberty_cell] name]
+    set name   [get_property $pin lib_pin_name]
+    switch -glob -- $master {
+        fakeram*     { return "tensor_bank" }
+        fakeregfile* { return "desc_queue" }
+        vdec_lane    { return "lane_pin" }
+        ICG*         { return "clock_gate" }
+        SDF* - DFF* - DHL* - DLL* {
+            if {$name eq "SI"} { return "scan_in" }
+            if {$name eq "SE"} { return "scan_enable" }
+            return "register"
+        }
+    }
+    return "other:$master"
+}
+
+set out [open $::env(HOLD_OUT) w]
+puts $out "# corner buffer slack start_class end_class launch capture hold_delay startpoint endpoint"
+set count 0
+foreach inst [get_cells hold*] {
+    set name [get_full_name $inst]
+    set pin  [get_pins $name/A]
+    set ends [find_timing_paths -through $pin -path_delay min]
+    if {[llength $ends] == 0} {
+        puts $out "$corner $name none - - - - - - -"
+        continue
+    }
+    set end    [lindex $ends 0]
+    set points [get_property $end points]
+    set first  [get_property [lindex $points 0] pin]
+    set launch [get_property [lindex $points 0] arrival]
+    set delay  0.0
+    set before ""
+    foreach point $points {
+        set p [get_property $point pin]
+        set at [get_property $point arrival]
+        if {$before ne "" && [string match "hold*/Y" [get_full_name $p]]} {
+            set delay [expr {$delay + $at - $before}]
+        }
+        set before $at
+    }
+    set last [get_property $end endpoint]
+    set capture [expr {[$end target_clk_delay] * 1e12}]
+    puts $out [format "%s %s %.1f %s %s %.1f %.1f %.1f %s %s" $corner $name \
+        [expr {[get_property $end slack]}] [end_class $first] [end_class $last] \
+        $launch $capture $delay [get_full_name $first] [get_full_name $last]]
+    incr count
+}
+close $out
+puts "HOLD buffers $count"
+puts "HOLD DONE"
