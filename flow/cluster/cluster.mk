@@ -244,13 +244,17 @@ picture-cluster-routed: $(CLUSTER_RESULTS)/6_final.odb
 # own, and the netlists, parasitics and constraints of both levels
 HANDOFF := build/handoff
 
-handoff: $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_FINAL_REPORTS) flow/cluster/write_views.tcl
+handoff: $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_FINAL_REPORTS) flow/cluster/write_views.tcl $(CLUSTER_LANE_VIEWS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(CLUSTER_RESULTS)/6_final.gds $(HANDOFF)/vdec_cluster.gds
 	cp $(CLUSTER_RESULTS)/6_final.v $(HANDOFF)/vdec_cluster.v
 	cp $(CLUSTER_RESULTS)/6_final.spef $(HANDOFF)/vdec_cluster.spef
 	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/vdec_lane.v
 	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/vdec_lane.spef
+	cp $(LANE_ABSTRACT) $(HANDOFF)/vdec_lane.lef
+	cp $(LANE_TIMING) $(HANDOFF)/vdec_lane_ss.lib
+	cp $(LANE_TIMING_TT) $(HANDOFF)/vdec_lane_tt.lib
+	cp $(LANE_TIMING_FAST) $(HANDOFF)/vdec_lane_ff.lib
 	for view in lef sdc $(CLUSTER_CORNERS); do \
 	    CLUSTER_VIEW=$$view VIEW_DIR=$(CURDIR)/$(HANDOFF) \
 	    $(call cluster_script,flow/cluster/write_views.tcl,6_views_$$view) || exit 1; \
