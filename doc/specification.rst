@@ -14,8 +14,8 @@ Gometra-VDEC decodes packed repeated fields of serialized training records
 into 64-bit tensor values. It sits between the record reader, on its north
 edge, and the tensor writer, on its south edge, and the chip carries eight
 clusters. One cluster contains four copies of a hardened lane partition and the
-top logic that feeds and drains them, about 114,000 cells and 33 SRAMs in
-ASAP7, clocked at 1.0625 GHz.
+top logic that feeds and drains them, about 133,000 cells at synthesis and 33
+SRAMs in ASAP7, clocked at 1.0625 GHz.
 
 The top takes one 64-byte beat per cycle on a 512-bit AXI4-Stream and hands
 it, 16 bytes per cycle, to the lane named by ``s_axis_tdest``. A lane decodes
@@ -39,11 +39,14 @@ four times, and the top instantiates it without a parameter override.
 Level  Module            Instances        Cells    SRAM macros                                          Layers
 =====  ================  ===============  =======  ===================================================  ========
 Lane   ``vdec_lane``     ``u_lane0..3``   25,000   2 x ``fakeregfile_64x64``, 4 x ``fakeram_256x64``    M2 to M6
-Top    ``vdec_cluster``  top              14,000   1 x ``fakeregfile_128x64``, 8 x ``fakeram_256x128``  M2 to M7
+Top    ``vdec_cluster``  top              29,433   1 x ``fakeregfile_128x64``, 8 x ``fakeram_256x128``  M2 to M7
 =====  ================  ===============  =======  ===================================================  ========
 
-The cell counts are the planning estimates. Measured counts are kept in the
-run records. M8 and M9 carry power only.
+The lane's count is the planning estimate, which its synthesis meets within
+4% (25,935 cells from ``make synth-lane``, the netlist that the lane's
+sign-off run read). The top's count is its own logic as synthesized, which
+replaces the planning estimate of 14,000 cells (section 5). M8 and M9 carry
+power only.
 
 Each macro stands behind a wrapper (``vdec_sram_256x64``, ``vdec_sram_256x128``,
 ``vdec_regfile_64x64``, ``vdec_regfile_128x64``), and so do clock gates
@@ -126,10 +129,15 @@ Distributor             input register and skid, descriptor extraction, four
 Descriptor queue        ``fakeregfile_128x64`` (1R1W), four queues of 32
 Drain                   four engines, each takes one pair per cycle from its lane
                         and assembles rows of eight values
-Tensor banks            8 x ``fakeram_256x128``, a queue of complete rows
+Row writer              picks a complete row from the engines, round robin, and
+                        writes it to the tensor banks
+Tensor banks            8 x ``fakeram_256x128``, a queue of 32 complete rows, and
+                        the rows' metadata
 Output assembler        reads one 512-bit row per cycle and drives ``m_axis``
 Ring node               ring frames, configuration and status registers in
                         ``ring_clk``, four-phase copy into ``clk``
+Configuration copy      ``clk`` side of the copy, status snapshot, input enable
+Reset synchronizers     two flops each for ``rst_n`` and ``ring_rst_n``
 ======================  ===========================================================
 
 The descriptor queue is a 1R1W register file, because segments of one beat
@@ -147,12 +155,55 @@ lose at most one cycle each to return in step with the parity.
 
 A row's tensor, lane, value count, first-row flag and last flag do not fit
 in the 128-bit words, which the values fill. They are kept in 24 flops a row
-beside the banks, so the queue is 32 rows deep (address (q / 2) mod 16), and
-the output can stall for 32 rows before the drains stop. Row numbers are
+beside the banks, which sets the queue's depth (section 3.4). Row numbers are
 counted at the output for each lane and restart at a first row. A group is
 read again only after the output register has taken the row read before, and
 the output register loads from the banks' read data. This rests on the macro
 model, in which the read data changes only on a read.
+
+3.4 Depth of the tensor banks
+-----------------------------
+
+The tensor banks hold a queue of 32 rows, although their addresses could hold
+512. This is a design decision. A row's values fill one word in each of four
+banks, so its 24 bits of metadata are kept in flops, and the number of flops
+sets the depth. At 32 rows the metadata takes 768 registers and a 32-way read
+select, which are most of the tensor banks' cells (section 5). A queue of 512
+rows would need 12,288 registers, nearly as many as the whole top has now,
+and would add little, because the four lane rings already hold 4,096 values,
+which is 512 rows. Row q is therefore stored at address (q / 2) mod 16, and
+16 of the 256 addresses of each bank are used.
+
+The depth decides how long ``m_axis_tready`` can stay low before the drains
+and then the input stop. The stages that fill, in order, are listed below for
+full load (section 4), counted from the first cycle with ``m_axis_tready`` low.
+
+==========================  ==============================================  ==============
+Stage                       Room                                            Full after
+==========================  ==============================================  ==============
+Tensor banks                32 rows, about 2 in use when the output stops   about 30 cycles
+Drain engines               each its second row slot and its pair FIFO      about 40 cycles
+                            of eight pairs, after which no grant returns
+Lane rings                  1,024 values each, filled at two values a       about 550 cycles
+                            cycle
+Skid buffers                64 outstanding beats a lane, then each          about 615 cycles
+                            gearbox and the distributor's head register
+==========================  ==============================================  ==============
+
+The output can therefore stall for about 40 cycles without effect on the
+lanes, and ``s_axis_tready`` falls about 615 cycles after ``m_axis_tready``.
+A lane also accepts no more than 32 open segments, the descriptor queue's
+depth, and a segment stays open until its end record reaches the drain. With
+segments shorter than 64 values this limit stops the input before the ring
+is full, since the lane takes only about 28 more segments once its drain has
+stopped. ``s_axis_tready`` then falls after about 500 cycles at 32 values a
+segment and about 150 cycles at 8 values.
+
+These figures are derived from the RTL and the rates of section 4. They are
+not measured, because no bench run reports them. The bench's
+``backpressure`` run ends with lists at full load while the output stops for
+700 of every 820 cycles, and it checks every row, but it does not time the
+stages.
 
 4 Throughput
 ============
@@ -184,7 +235,125 @@ back the beats sent to it, whatever the other lanes' lengths. Each segment
 starts a new beat, so a short segment or a partly filled last beat costs a
 full cycle of input (nine eight-byte values take two beats, 36 bytes a cycle).
 
-5 Clocks, modes and corners
+5 Size of the top
+=================
+
+The top's own logic was planned at about 14,000 cells. Synthesis gives
+29,433 cells, of which 14,094 are registers and 2,260 clock gates, and the
+planned size is corrected to this figure. Sign-off's size check counts
+29,354 logic cells, because it leaves out 77 buffers and two tie cells. The
+lanes are black boxes here, and the nine SRAMs are not counted.
+
+The counts below are from the netlist of ``make synth-cluster`` at commit
+``f7d34c3`` (RTL of ``72ba974``), which is the netlist that the top's sign-off
+run read, divided among the units by ``python3 scripts/unit_counts.py
+build/synth/vdec_cluster/vdec_cluster.v``. Registers and instantiated clock
+gates keep their RTL path in the netlist and are counted by name, and an
+inferred clock gate goes with the registers that it clocks. Other cells have
+no names. A cell that reads the registers of one unit alone is counted
+with that unit, and a cell that joins several units is counted with the unit
+that reads most of its output. The banks store the row writer's row and
+metadata without logic, so the cells that drive the banks' write data and the
+metadata flops count for the row writer.
+
+The cells of each unit are listed below.
+
+====================  =========  ======  =========  ===========  ===========
+Unit                  Instances  Cells   Registers  Clock gates  Other cells
+====================  =========  ======  =========  ===========  ===========
+Distributor           1          1,727   711        115          901
+Gearboxes             4          5,369   2,320      384          2,665
+Drain engines         4          14,330  8,800      1,456        4,074
+Row writer            1          2,223   2          0            2,221
+Tensor banks          1          2,017   791        136          1,090
+Output assembler      1          1,612   618        104          890
+Descriptor queue      1          540     121        16           403
+Configuration copy    1          390     255        40           95
+Ring node             1          1,168   467        9            692
+Reset synchronizers   2          21      4          0            17
+Top-level statements  1          36      5          0            31
+Total                            29,433  14,094     2,260        13,079
+====================  =========  ======  =========  ===========  ===========
+
+The four gearboxes have 1,335 to 1,347 cells each, and the four drain
+engines 3,576 to 3,586.
+
+Every register count follows from the RTL's widths and depths, as listed
+below for one instance of each unit.
+
+====================  =========  ============================================================
+Unit                  Registers  Derivation
+====================  =========  ============================================================
+Distributor           711        input register 617 (512 data, 64 keep, 2 destination, 38
+                                 descriptor bits, 1 last), ready and head valid 2, and for
+                                 each lane a drop flag, a 16-bit drop count and a 6-bit
+                                 open-segment count (4 x 23)
+Gearbox               580        three stored pieces 384, lane port register 172 (128 data,
+                                 5 byte count, first, last, 37 descriptor bits), last-piece
+                                 fields 8, sequence 5, credits 10, reset copy 1
+Drain engine          2,200      pair FIFO 1,056 (8 x (128 + pad + 3-bit tag)), two row slots
+                                 1,068 (2 x (512 + 16 tensor + first + 4 count + last)),
+                                 pointers, counts and grants 27, descriptors 39, slot state 9,
+                                 reset copy 1
+Row writer            2          round-robin turn
+Tensor banks          791        row metadata 768 (32 x 24), phase 1, three 6-bit row indices
+                                 18, read-held flags 2, room and row flags 2
+Output assembler      618        data 512, user 32, keep 8, valid and last 2, four 16-bit row
+                                 counters 64
+Descriptor queue      121        write stage 28, 5-bit pointers and 6-bit counts of four
+                                 lanes 88, arbiter turn 2, read stage 3
+Configuration copy    255        status snapshot 208, synchronizers 16 (2 x 8), state and
+                                 flags 6, limit 4, copy counter 16, staged configuration 5
+Ring node             467        status synchronizer 416 (2 x 208), output frame 33,
+                                 configuration registers 5, copy state and wait 6, request
+                                 synchronizer 2, configuration for the copy 5
+Reset synchronizers   4          two flops for each of ``rst_n`` and ``ring_rst_n``
+Top-level statements  5          ``max_bytes`` 4, ``input_enable`` 1
+====================  =========  ============================================================
+
+The other cells of each unit are explained below.
+
+====================  ===========  ==========================================================
+Unit                  Other cells  Function
+====================  ===========  ==========================================================
+Distributor           901          inverters (596) on the register outputs, most of them on
+                                   the input register that feeds the four gearboxes, and the
+                                   dispatch, byte count and counters
+Gearboxes             2,665        in each gearbox two cells a bit that select the 128 lane
+                                   data bits from the head or a stored piece, the credit
+                                   adder, and inverters on the port register
+Drain engines         4,074        the eight-way read of the FIFO head (129 bits and a tag),
+                                   the swap that aligns a pair, and the slot control
+Row writer            2,221        the pick of one of the eight row slots (two in each drain
+                                   engine) for the 536 bits of row and metadata, about four
+                                   cells a bit
+Tensor banks          1,090        the select between the two groups' read data (512 bits),
+                                   the 32-way metadata read and the bank addresses
+Output assembler      890          inverters (664) on the register outputs, 56 buffers that
+                                   copy each keep flop to its eight byte bits, and the row
+                                   counters
+Descriptor queue      403          pointer and count adders and the read arbiter, since the
+                                   descriptors themselves lie in the register file
+Configuration copy    95           the copy handshake and the copy counter
+Ring node             692          a reset gate for each of the 416 synchronizer flops, and
+                                   the frame decode and status read
+Reset synchronizers   17           inverters and gates that spread the synchronous resets
+Top-level statements  31           the limit clamp, and 21 buffers that drive ``scan_out``
+                                   low
+====================  ===========  ==========================================================
+
+The top is about twice the plan because its storage is in flops. The
+registers alone exceed the planned 14,000 cells. Most of them hold data on its
+way from the input to the output: the drain engines' pair FIFOs and row slots
+(8,496 bits), the gearboxes' pieces and port registers (2,224), the input and
+output registers (617 and 554) and the rows' metadata (768). Each register
+also brings logic with it. Synthesis puts a clock gate ahead of about six
+registers that share an enable (2,260 gates), and the flop in use
+(``DFFHQNx1``) has only an inverted output, so 2,342 inverters restore
+register outputs. The rest is mostly wide selects, of which the row writer's
+pick is the largest.
+
+6 Clocks, modes and corners
 ===========================
 
 The clocks and modes are listed below.
@@ -208,10 +377,10 @@ is a word held stable by the four-phase copy. Each is bounded by
 sampled by two flops in its own domain and then used as a synchronous reset,
 because no ASAP7 scan flop has an asynchronous reset.
 
-6 Clock gating and power
+7 Clock gating and power
 ========================
 
-6.1 Clock gates
+7.1 Clock gates
 ---------------
 
 Each lane has a root clock gate at its clock pin, which gates every flop of
@@ -232,7 +401,7 @@ Finer gates sit on each pipeline stage and each top unit, enabled by its valid
 or load signal. Each SRAM wrapper gates its macro clock with the access
 enable, so no SRAM is clocked while idle.
 
-6.2 Power targets
+7.2 Power targets
 -----------------
 
 Power is judged on the routed netlists with the testbench's activity at the
@@ -254,7 +423,7 @@ smaller macro at full access rate) scaled by each macro's access rate, and
 also on standard-cell power alone. Figures that rest on these SRAM figures are
 estimates.
 
-6.3 IR drop budget
+7.3 IR drop budget
 ------------------
 
 The static IR drop limit is 3% per rail at 1.25 times full-load power, which
@@ -263,10 +432,10 @@ shared as 2.0% for the top and 0.4% for the lane. Sign-off's power takes the
 macros' clock energy from their Liberty, which at full access is above the
 requirements' SRAM figures, so its drop is the more severe estimate.
 
-7 Floorplan
+8 Floorplan
 ===========
 
-7.1 Outline
+8.1 Outline
 -----------
 
 The outline is about 5:1, with the long edges north and south. The regions
@@ -307,7 +476,7 @@ west only in the bands and the centre. The bands are sized from the wire
 count: about 400 bits each side in the north band (128-bit beat, descriptor,
 controls) and about 300 in the south band (128-bit pair, record, grants).
 
-7.2 Lane size
+8.2 Lane size
 -------------
 
 The lane is sized for 54% utilization of the routed lane, not of the
@@ -323,7 +492,7 @@ about 15,750 um2. The outline is fixed at RTL freeze as a die of 127.548 x
 127.710 um (16,289 um2) around a core of 125.388 x 125.550 um (15,742 um2).
 The routed lane fills 53.6% of its core (run 12 of the lane).
 
-7.3 Macros and pins
+8.3 Macros and pins
 -------------------
 
 SRAM pins lie on the left edge of each macro on M4, so SRAMs are placed R0 or
@@ -337,7 +506,7 @@ The top's pins follow the data flow: the input stream, ``clk`` and ``rst_n``
 at the north centre, the output stream at the south centre, and the ring and
 scan ports on the west edge.
 
-8 Clock tree and power grid
+9 Clock tree and power grid
 ===========================
 
 ``clk`` enters at the north centre. The top builds one tree to the four lane
@@ -353,11 +522,11 @@ alternating, so each rail has half the bump sites. Each bump feeds wide M9 and
 M8 straps across its pad, and the pads are the sources of the IR analysis on
 M9.
 
-9 Port budgets
-==============
+10 Port budgets
+===============
 
-9.1 Top
--------
+10.1 Top
+--------
 
 The top's ports carry the budgets of the requirements: 424 ps for inputs and
 376 ps for outputs of the core clock, 2 ns each way on the ring, all counted
@@ -366,8 +535,8 @@ from the mean clock arrival at the port registers. Every input is driven by a
 block's flop behind about 50 um of wire. In ``scan_shift`` each port has 4 ns
 (40% of the shift period) each way.
 
-9.2 Lane
---------
+10.2 Lane
+---------
 
 Every lane port is registered next to its pin, and the top drives and
 captures every lane port from its own registers. Each boundary path is
@@ -392,7 +561,7 @@ are clocked 150 to 200 ps ahead of the gated tree. Their paths still keep
 about 110 to 160 ps of the lane's part, and they are listed as offset port
 registers.
 
-10 Scan
+11 Scan
 =======
 
 Every flop is a scan flop after the floorplan step. Chains are kept per clock
@@ -410,7 +579,7 @@ gives its ``scan_in`` and the port ``scan_out`` reads 0, so no functional
 path runs from a scan port into a lane or out of one, and the shift mode
 times these paths at its own period.
 
-11 Targets
+12 Targets
 ==========
 
 Each target and the way it is measured are listed below.
@@ -435,9 +604,9 @@ Scan chains shift end to end                          shift simulation of every 
 No control output unknown after reset                 four-state simulation
 ====================================================  ==============================================
 
-12 RTL freeze
+13 RTL freeze
 =============
 
 The RTL is frozen at commit ``72ba974``, with ``VALUES_PER_CYCLE`` of 6. Both
-outlines of section 7 are fixed with it. A later RTL change needs a reason from
+outlines of section 8 are fixed with it. A later RTL change needs a reason from
 a report, a review or a failing test, and is made as a patch in ``eco/``.
