@@ -130,3 +130,41 @@ check-cases:
 	    --lane-parasitics $(CASES)/none --constraints $(CHECKS_CASES)/sdc \
 	    --out $(CASES)/flat_wires,FAIL expected one SS SPEF)
 	@echo "check-cases: every good input passes and every bad input fails"
+
+# ----------------------------------------------------------------------------
+# Power table
+# ----------------------------------------------------------------------------
+# Each run's power by level and group, on the activity of check-power
+POWER_TABLE_CASES := $(CHECKS)/power_table_cases
+
+.PHONY: power-table power-table-cases
+
+power-table: check-activity
+	python3 scripts/power_table.py --activity $(CHECKS_OUT)/activity $(CHECKS_WIRES) --out $(CHECKS_OUT)/power_table
+
+# $(call power_table_fails,name,activity,sdc,message)
+define power_table_fails
+	@python3 scripts/power_table.py --activity $(2) --no-parasitics --sdc $(3) \
+	    --out $(POWER_TABLE_CASES)/$(1) > $(POWER_TABLE_CASES)/$(1).log 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q "$(4)" $(POWER_TABLE_CASES)/$(1).log; then echo "case $(1): fails as it must"; \
+	    else echo "case $(1): exit $$status, expected 1 with '$(4)'"; cat $(POWER_TABLE_CASES)/$(1).log; exit 1; fi
+endef
+
+# The table passes on the small cluster of tests/cases/checks and fails on a
+# missing run, missing constraints and an SRAM with no power figure
+power-table-cases:
+	rm -rf $(POWER_TABLE_CASES) && mkdir -p $(POWER_TABLE_CASES)/no_figure
+	python3 $(CHECKS_CASES)/make_activity.py --out $(POWER_TABLE_CASES)/nets
+	for run in $(CHECKS_RUNS); do \
+	    python3 scripts/activity.py --run $$run --nets $(POWER_TABLE_CASES)/nets/$$run.saif $(CASE_WINDOW) $(CASE_LANE) \
+	        --out $(POWER_TABLE_CASES)/good || exit 1; \
+	done
+	python3 scripts/power_table.py --activity $(POWER_TABLE_CASES)/good --no-parasitics --sdc $(CASE_SDC) \
+	    --out $(POWER_TABLE_CASES)/table
+
+	cp $(POWER_TABLE_CASES)/good/*.json $(POWER_TABLE_CASES)/no_figure/
+	sed -i 's/"fakeram_256x64"/"fakeram_512x64"/' $(POWER_TABLE_CASES)/no_figure/workload.json
+	$(call power_table_fails,no_run,$(POWER_TABLE_CASES)/nets,$(CASE_SDC),FAIL activity of the workload run not found)
+	$(call power_table_fails,no_constraints,$(POWER_TABLE_CASES)/good,$(POWER_TABLE_CASES)/none.sdc,FAIL constraints .* not found)
+	$(call power_table_fails,no_figure,$(POWER_TABLE_CASES)/no_figure,$(CASE_SDC),FAIL no SRAM figure for fakeram_512x64)
+	@echo "power-table-cases: the good input passes and every bad input fails"

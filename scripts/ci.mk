@@ -8,7 +8,7 @@ CI_OUT := build/ci
 # levels, and the project's own checks on their good and bad cases
 CI_STEPS := ci-model ci-function-lane ci-function-cluster \
             check-lane check-lane-cases equivalence-lane check-lane-floorplan \
-            ci-early-lane ci-early-cluster structure-cases check-cases
+            ci-early-lane ci-early-cluster structure-cases check-cases power-table-cases
 
 .PHONY: ci ci-model ci-function-lane ci-function-cluster ci-early-lane ci-early-cluster
 
@@ -33,10 +33,10 @@ ci-model:
 
 # Bench, coverage and mutants on the RTL, at each level
 ci-function-lane:
-	signoff run signoff/vdec_lane.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff_lane
+	signoff run signoff/vdec_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_lane
 
 ci-function-cluster:
-	signoff run signoff/vdec_cluster.toml --only lock,design,bench,mutants --out $(CI_OUT)/signoff_cluster
+	signoff run signoff/vdec_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_cluster
 
 # Constraints and taps before routing
 ci-early-lane: $(LANE_WORK)/vdec_lane.placed.def
