@@ -200,13 +200,14 @@ utl::info FLW 983 "eco: [llength $spared] hold buffers that no path needs remove
 # ----------------------------------------------------------------------------
 # Where the remaining hold buffers guard another branch, setup repair sizes
 # and rebuffers the logic ahead of them, in the functional mode. Hold repair
-# then mends only the ends that end below 4 ps, with scan_en free, which
-# leaves room for the small changes of the final rerouting.
+# then mends only the ends that end below 8 ps, with scan_en free. Sign-off's
+# own extraction gives these wires less capacitance, and read hold about
+# 2 ps lower than this session on an earlier run.
 functional 1
 set removed_wns [worst max]
 repair_timing -setup -setup_margin $setup_target -verbose
 functional 0
-repair_timing -hold -hold_margin 4 -hold_missed_only -verbose
+repair_timing -hold -hold_margin 8 -hold_missed_only -verbose
 
 functional 1
 set after_wns [worst max]
@@ -274,7 +275,7 @@ detailed_route {*}$route_args
 # ----------------------------------------------------------------------------
 # The timer saw the nets joined by a removed buffer without their new wires.
 # Once they are routed, hold is repaired again on a fresh extraction where
-# an end fell below 4 ps, and the nets that this changes are routed again.
+# an end fell below 8 ps, and the nets that this changes are routed again.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_eco.spef
 foreach corner {slow fast} {
@@ -283,11 +284,11 @@ foreach corner {slow fast} {
 functional 0
 set rerouted_whs [worst min]
 global_route -start_incremental
-repair_timing -hold -hold_margin 4 -hold_missed_only -verbose
+repair_timing -hold -hold_margin 8 -hold_missed_only -verbose
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$route_args
-utl::info FLW 984 "eco: hold worst [format %.1f $rerouted_whs] ps on the rerouted wires, repaired to 4 ps"
+utl::info FLW 984 "eco: hold worst [format %.1f $rerouted_whs] ps on the rerouted wires, repaired to 8 ps"
 
 if {[repair_antennas]} {
     detailed_route {*}$route_args
