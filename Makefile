@@ -204,7 +204,7 @@ picture-lane-routed: $(LANE_RESULTS)/6_final.odb
 
 # Sign-off of the routed lane
 signoff-lane: final-lane gds-lane
-	signoff run signoff/vdec_lane.toml --out build/signoff/vdec_lane
+	signoff run signoff/vdec_lane.toml $(SIGNOFF_ARGS) --out build/signoff/vdec_lane
 
 
 # ============================================================================
@@ -239,6 +239,10 @@ include flow/cluster/cluster.mk
 # Lane first, since the top's run needs the lane's. Every step runs, and the
 # target fails if any of them failed.
 SIGNOFF_STEPS := signoff-lane signoff-cluster structure-final checks
+
+# Options of every level's run: --release for the release bars, --record to
+# renew runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff:

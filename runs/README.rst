@@ -68,6 +68,19 @@ Run   Die (um)         Stage      WNS (ps)  TNS (ps)  Hold    Overflow  DRC   Ut
 11    758.9 x 160.1    routed     -50.9     -962      +3.5    3,885     0     24%      ``cluster_route``
 12    758.9 x 160.1    ECO        +4.9      0         +3.5    3,885     0     24%      ``cluster_route``
 13    758.9 x 160.1    ECO        +5.3      0         +3.5    3,885     0     24%      ``cluster_route``
+A     758.9 x 160.1    glob. rt.  -130.8    -20,757   --      --        --    --       ``cluster_route``
+B     758.9 x 160.1    glob. rt.  -195.6    -47,842   +11.5   --        --    --       ``cluster_route``
+C     758.9 x 160.1    glob. rt.  -1,074    -1.36e6   -93.8   --        --    --       ``cluster_route``
+D     758.9 x 160.1    ECO        -19.6     -27.1     -10.7   --        0     --       ``cluster_route``
+E     758.9 x 160.1    ECO        +6.4      0         0.0     3,008     0     --       ``cluster_route``
+F     758.9 x 160.1    glob. rt.  --        --        --      failed    --    --       ``cluster_route``
+G     758.9 x 160.1    ECO        +6.8      0         0.0     3,008     0     --       ``cluster_route``
+H     758.9 x 160.1    ECO        +6.8      0         +4.3    3,008     0     --       ``cluster_route``
+I     758.9 x 160.1    ECO        +6.2      0         +4.1    3,008     0     --       ``cluster_route``
+J     758.9 x 160.1    ECO        -8.4      -34.2     +4.1    --        0     --       ``cluster_route``
+K     758.9 x 160.1    ECO        +16.2     0         -3.5    3,008     0     --       ``cluster_route``
+L     758.9 x 160.1    ECO        +16.3     0         +3.9    3,008     0     --       ``cluster_route``
+M     758.9 x 160.1    ECO        +15.9     0         +6.7    3,008     0     --       ``cluster_route``
 ====  ===============  =========  ========  ========  ======  ========  ====  =======  =================
 
 The top is placed by ``make place-cluster``, routed to its GDS by ``make
@@ -82,6 +95,12 @@ edge. Runs 12 and 13 add the ECO stage on the routed database, which took
 89 unneeded hold buffers off the SRAM write data and, in run 13, put
 buffers back on 12 bare ports. Sign-off on run 12 failed only on those
 ports; run 13 passed the whole sign-off (``cluster_route``, section 5).
+
+Runs A to M take the hold buffers of run 13 to their causes
+(``cluster_route``, section 6). Runs A, B, C and F stopped at global route,
+where the figures are taken, and run F's global route overflowed after its
+repairs. Run J was rejected. Run M, with 6,188 hold buffers where run 13 had
+15,513, is the signed-off layout.
 
 3 Sign-off
 ==========

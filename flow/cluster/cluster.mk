@@ -263,4 +263,4 @@ handoff: $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_FINAL_REPORTS) flow/cluster/wr
 
 # Sign-off of the routed top
 signoff-cluster: $(CLUSTER_FINAL_REPORTS) $(CLUSTER_RESULTS)/6_final.gds
-	signoff run signoff/vdec_cluster.toml --out build/signoff/vdec_cluster
+	signoff run signoff/vdec_cluster.toml $(SIGNOFF_ARGS) --out build/signoff/vdec_cluster
