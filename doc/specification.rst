@@ -394,8 +394,8 @@ lane empties, on which its output registers settle.
 
 The distributor raises ``lane_clk_en`` one cycle before a lane's first beat
 and holds it while any beat sent to that lane is outstanding, so the path from
-the top into the gate is flop to flop. The two free-running flops are clocked
-ahead of the gated tree and are listed as offset port registers.
+the top into the gate is flop to flop. The two free-running flops sit ahead
+of the root gate and are listed as offset port registers.
 
 Finer gates sit on each pipeline stage and each top unit, enabled by its valid
 or load signal. Each SRAM wrapper gates its macro clock with the access
@@ -557,9 +557,12 @@ Lane's part                            313 ps      port buffer, short wire, setu
 The lane's ports therefore carry an input and output delay of 600 ps in
 ``func`` and 4 ns in ``scan_shift``, with the same driver and load as the top's
 ports. The two free-running flops that capture ``lane_clk_en`` and ``rst_n``
-are clocked 150 to 200 ps ahead of the gated tree. Their paths still keep
-about 110 to 160 ps of the lane's part, and they are listed as offset port
-registers.
+were planned to be clocked 150 to 200 ps ahead of the gated tree. The tree
+builder balanced them with it instead: in the routed lane the enable capture
+is clocked 320.5 ps after the lane's clock pin at SS, within the gated
+registers' 256 to 352 ps (``scripts/lane_enable_timing.py`` on the lane's
+sign-off run). They stay listed as offset port registers, which allows
+either.
 
 11 Scan
 =======
