@@ -10,8 +10,9 @@ estimate_parasitics -global_routing
 # The tree is balanced on the placement's wire estimate. On the global
 # route's wires the branches to the drains' row slots came out up to 90 ps
 # after the mean at SS, which cost setup into the tensor banks and hold
-# everywhere else. The tree is evened out again on these wires first.
-repair_clock_tree -max_skew 30
+# everywhere else. The tree is evened out again on these wires first, by
+# the router's own command.
+source $::env(PROJECT_ROOT)/tools/tree_retune.tcl
 estimate_parasitics -global_routing
 repair_design_helper
 
