@@ -141,53 +141,227 @@ The findings, their severity, the fix and the cover are listed below.
 3 Known weaknesses of the bench
 ===============================
 
-The sign-off runs of both levels (``make signoff``) draw mutants of the RTL
-and run the bench on each. Both levels pass their bars (lane 93.3% of all
-and 95% of control mutants caught, top 90% and 90%), and the mutants below
-survived. Each is a weakness of the bench, not of the design, and stays
-listed until a test catches it.
+3.1 Mutant scores
+-----------------
+
+The sign-off runs of both levels draw 30 mutants of the RTL over all modules
+and 20 more in control logic, and run every bench on each. The draw depends
+on the RTL's text alone, so a change to the benches meets the same mutants.
+Eight of them survived the testbench of commit ``c272973`` in the last whole
+sign-off runs (``make signoff``). Each was then given the test that this
+section had named for it, as section 3.3 describes.
+
+The scores are listed below. The later ones come from ``signoff run
+signoff/vdec_lane.toml --only lock,design,bench,mutants --out
+build/bench_work/lane`` and the same command for ``vdec_cluster``, run on
+this revision's testbench, probe bench and sign-off configuration.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 16 12 24 24 24
+
+   * - Level
+     - Draw
+     - Testbench of ``c272973``
+     - All benches, this revision
+     - Own bench alone, this revision
+   * - ``vdec_lane``
+     - all
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%)
+     - 28 of 30 (93.3%)
+   * - ``vdec_lane``
+     - control
+     - 19 of 20 (95%)
+     - 20 of 20 (100%)
+     - 19 of 20 (95%)
+   * - ``vdec_cluster``
+     - all
+     - 27 of 30 (90%)
+     - 29 of 30 (96.7%)
+     - 26 of 30 (86.7%)
+   * - ``vdec_cluster``
+     - control
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+
+Sign-off counts the probe bench of section 3.2 toward the bars except at a
+release, where the design's own bench alone counts. Both levels pass the bars
+(85% and 70%) either way. The top's own-bench score fell because mutant 15
+(the enable of a lane bank's clock gate stuck at 1) was set aside and redrawn
+before, and is now caught by the probe bench, so it stays in the draw in
+place of mutant 31, which the own bench catches.
+
+3.2 Probe bench
+---------------
+
+Four of the survivors change only which clocks run, which enables are high or
+what an internal register holds, and no port shows that. Sign-off's design
+check refuses a testbench that reaches inside the design (``dut.`` or
+``bind``), so the probes stand in a second bench. It is ``tb/vdec_tb.sv``
+compiled with ``tb/vdec_probes.sv`` and is listed as ``[[extra_bench]]`` in
+both sign-off configurations, with the runs ``idle`` and ``framing``. The
+binds name only the kit's clock gate cell and the four macro models, since
+the mutant runs flatten the RTL into one module and rename its registers (the
+lane's input register becomes ``_0750_``). These cells keep their names in
+the RTL and mutant runs. Sign-off builds the RTL and netlist runs with the
+same defines and plusargs, and a netlist run puts the flattened netlist in
+place of the RTL module of the same name, so nothing in a build could tell a
+probe where it runs. Netlist runs (gatesim) use the design's own bench alone,
+however, so the probes run on the RTL only.
+
+The probes are listed below. Every run of the probe bench prints how many are
+bound and fails if no clock gate or macro port is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Probe
+     - Bound to
+     - Fails when
+   * - gate
+     - every ``ICGx1_ASAP7_75t_R`` (55 in the cluster)
+     - a gated clock edge falls in the idle window of run ``idle``, the 4,000
+       cycles without traffic after the configuration copy
+   * - port
+     - each port of ``fakeram_256x64``, ``fakeram_256x128``,
+       ``fakeregfile_64x64`` and ``fakeregfile_128x64`` (42 ports)
+     - a macro clock edge after reset comes without the port's enable, or an
+       enable is high in the idle window
+   * - input
+     - write data and write enable of every ``fakeregfile_64x64`` (two in
+       each lane's skid buffer)
+     - the write data, which is the lane's input register, changes on an edge
+       that does not also set the write enable
+
+3.3 Survivors and their tests
+-----------------------------
+
+The eight survivors, the test each was given and how that test was tried are
+listed below. A mutant was planted by copying ``rtl/`` to
+``build/bench_work/plant`` with the one change, building the testbench with
+the probes on the copy in Verilator and running all eleven runs. Mutants are
+numbered as in the sign-off draws (``mutants/mutants.csv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 30 16
 
    * - Mutant
-     - What it changes
-     - Test that would catch it
-   * - ``vdec_bank_writer``: the writer's busy term stuck at 0
-     - The root clock gate no longer holds for values that the bank writer
-       still holds; other busy terms overlap it in every bench run.
-     - A run in which the writer alone holds values (output stopped, input
-       idle) and the lane's values must still drain after it resumes.
-   * - ``vdec_delta_unit``: ``out_valid`` stuck at 1 in the busy term
-     - The root gate stays open; function is unchanged, only clock power.
-     - A count of the lane's gated clock edges in ``idle``, held to zero.
-   * - ``vdec_lane``: the input register loads on every cycle
-     - The beat register captures data with ``seg_valid`` low; downstream
-       stages qualify it by valid, so function is unchanged.
-     - A check that the input register holds while ``seg_valid`` is low.
-   * - ``vdec_delta_unit``: reset value of ``sum_delta`` stuck at 1
-     - The sum stage's delta flag is 1 after reset instead of 0. It is
-       loaded again with the next value before ``sum_valid`` rises, so no
-       output shows it.
-     - A reset-value check of the stage's registers in the four-state
-       reset simulation.
-   * - ``vdec_drain_engine``: ``reset_seen`` stuck at 1
-     - The drain's own clock gate stays open; function is unchanged, only
-       clock power.
-     - A count of the drain's gated clock edges in ``idle``, held to zero.
-   * - ``vdec_regfile_64x64``: read clock enable stuck at 1
-     - The skid buffer's register file is clocked on every cycle; function
-       is unchanged, only SRAM clock power.
-     - A count of SRAM clock edges in ``idle`` (the SRAM-enable check
-       counts enables, not edges).
-   * - ``vdec_drain_engine``: ``desc_valid`` inverted in ``desc_inflight``
-     - The flag of a descriptor request in flight clears when no
-       descriptor arrives and holds when one does.
-     - A run in which the descriptor queue answers a drain's request later
-       than the next segment end, on one lane.
-   * - ``vdec_drain_engine``: ``head_pad`` stuck at 0 in the upper-value select
-     - In a pair whose first slot is an odd segment's pad, the second value
-       is written one position late as well.
-     - Odd segments of every length from 1 to 13 on lane 3, compared value
-       by value with the row positions.
+     - Test
+     - Shown by
+     - Result
+   * - Lane 21, ``vdec_bank_writer``, the writer's busy term
+       (``in_valid || (fifo_count != '0)``) stuck at 0
+     - ``writer_alone`` in run ``backpressure``. With the output stopped, one
+       list of 1,324 one-byte varints on lane 1 fills the output register,
+       the tensor queue, the drain engine's row slots and pair FIFO, the ring
+       and half of the writer FIFO. The input then stands idle for 800
+       cycles, and every value must leave once the output runs.
+     - Planted. All eleven runs pass.
+     - survives (section 3.4)
+   * - Lane 29, ``vdec_delta_unit``, ``out_valid`` stuck at 1 in the busy
+       term
+     - Gate probe in run ``idle``.
+     - Lane draw, caught by the probe bench's ``idle``. Planted, ``idle``
+       fails at ``u_lane0.u_root_gate``.
+     - caught
+   * - Lane 105, ``vdec_lane``, the input register loads on every cycle
+     - Input probe in run ``framing``.
+     - Lane draw, caught by the probe bench's ``framing``. Planted, six of
+       the eleven runs fail.
+     - caught
+   * - Top 0, ``vdec_delta_unit``, reset value of ``sum_delta`` stuck at 1
+     - The four-state reset check, which now also reads the delta unit's
+       nine reset registers (section 3.5).
+     - ``[[fault]]`` in ``signoff/vdec_cluster.toml``. Planted, the check
+       fails with ``wrong: lane2.u_delta_unit.sum_delta = 1``.
+     - caught by the reset check, survives in the draw
+   * - Top 5, ``vdec_drain_engine``, ``reset_seen`` stuck at 1
+     - Gate probe in run ``idle``.
+     - Top draw, caught by the probe bench's ``idle``. Planted, ``idle``
+       fails at ``g_lane[0].u_drain.u_gate``.
+     - caught
+   * - Top 22, ``vdec_regfile_64x64``, read enable stuck at 1 at the macro's
+       ``ren_in``
+     - Port probe in run ``idle``.
+     - Top draw, caught by the probe bench's ``idle``. Planted, ``idle``
+       fails on the read enable of ``u_lane0.u_skid_buffer.u_low``.
+     - caught
+   * - Top 98, ``vdec_drain_engine``, ``desc_valid`` inverted in
+       ``desc_inflight``
+     - ``late_descriptors`` in run ``framing``. Four lists of 120 one-byte
+       varints go to lane 0 alone, the mutant's lane, in segments of one to
+       three values.
+     - Planted. All eleven runs pass.
+     - survives (section 3.4)
+   * - Top 103, ``vdec_drain_engine``, ``head_pad`` stuck at 0 in the
+       upper-value select of slot 0, position 5, on lane 3
+     - ``odd_segments_on_lane(3)`` in run ``framing``. Odd segments of 1 to
+       13 values follow leads of 0 to 15 values, and every value is checked
+       in its row.
+     - Planted. All eleven runs pass.
+     - survives (section 3.4)
+
+Mutant 22 differs from its earlier description in this section. The clock
+gate still follows the read enable, and only the macro's
+``ren_in`` pin is held high, so the register file is clocked no more often
+than before. The idle count of gated clock edges therefore misses it. The
+port probe catches it because the specification's power targets allow no SRAM
+enable in idle.
+
+The new sequences add 1,513 cycles to run ``framing`` and 1,794 to run
+``backpressure``. The eleven runs of the design's bench took 3.2 s in all at
+the top and 3.3 s at the lane in the runs of section 3.1, and the probe bench
+adds two runs of under 0.5 s to each mutant's trial.
+
+3.4 Remaining survivors
+-----------------------
+
+Lane mutant 21 cannot change an output in any state that the lane reaches
+from reset. ``in_valid`` is the delta unit's ``out_valid``, which the delta
+unit's own busy term already holds. The writer writes a value only while its
+slot lies less than 1,024 slots past ``read_slot``, and holds at most eight
+values and their pads, so ``push_slot`` runs at most about 1,040 slots ahead
+of ``read_slot`` on an 11-bit count and differs from it whenever the FIFO
+holds a value. A temporary probe of the lane's gate enable in all eleven runs
+found no cycle in which the mutant changed it, also in the 372 cycles in
+which lane 1's writer FIFO alone held values. Sign-off's proof starts from
+zeros and did not decide the mutant in its time, so it counts as a survivor.
+
+Top mutant 98 only lowers a rate. The descriptor queue answers every issue in
+the next cycle, so no request stays in flight longer. The test still brings
+the case it was named for. In run ``framing``, 298 of the 692 descriptors that
+lane 0's engine received came while an end record already waited. The mutant
+keeps the flag one cycle longer after each answer, which holds back the
+engine's next request by a cycle. With it planted, the one-lane sequence of
+run ``framing`` moved 1.100 bytes a cycle instead of 1.282 and every value was
+right. The specification gives no rate for short segments on one lane, so the
+testbench sets no bound there, and the mutant survives until the
+specification gives one.
+
+Top mutant 103 writes the pad slot's stale word into value position 5 of a
+row when a pad pair lands at position 4. The next value of the list writes
+position 5 again before the row leaves, and when the odd segment ends the
+list, the row holds five values and ``tkeep`` is clear at position 5. The
+interface defines a row's values only where ``tkeep`` is set (section 4), so
+no test at the ports can see the mutant. In run ``framing``, lane 3's drain
+engine takes such a pair 24 times, and every row matches.
+
+3.5 Reset values
+----------------
+
+The four-state reset check (``scripts/reset_x_check.py``) reads the nine
+registers that the delta unit resets (``sum_valid``, ``sum_count``,
+``sum_delta``, ``sum_keep_base``, ``sum_segment_end``, ``base``,
+``out_valid``, ``out_count`` and ``out_segment_end``), in every lane, for 256
+cycles after both resets, and fails on any value other than 0. It reads them
+on the RTL only, since synthesis renames the flops and may keep a register as
+its complement. The ``[[fault]]`` entry plants top mutant 0 in a copy of the
+project with ``tests/cases/faults/sum_delta_reset.patch``, so every whole
+sign-off run of the top shows the check fail on it. The bad case
+``tests/cases/structure/reset_lane_value.sv`` makes the check fail in ``make
+structure-cases``. The draw still counts the mutant as a survivor, because
+sign-off tries mutants with benches alone.

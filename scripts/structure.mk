@@ -111,4 +111,6 @@ structure-cases:
 	$(call expect_fail,$(call STRUCTURE_SCAN,scan_gate_data),scan_gate_data,passes through gate_in_1 (AND2x2_ASAP7_75t_R))
 	$(call expect_pass,$(call STRUCTURE_RESET,reset_lane_reset),reset_good)
 	$(call expect_fail,$(call STRUCTURE_RESET,reset_lane_unreset),reset_unreset,unknown: drain_valid)
-	@echo "structure cases: 21 passed, 0 failed"
+	$(call expect_pass,$(call STRUCTURE_RESET,reset_lane_held) --registers held=0,reset_value_good)
+	$(call expect_fail,$(call STRUCTURE_RESET,reset_lane_value) --registers held=0,reset_value_wrong,wrong: held = 1)
+	@echo "structure cases: 23 passed, 0 failed"

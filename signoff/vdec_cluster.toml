@@ -163,3 +163,27 @@ to_ns    = "window_end_ns"
 module = "vdec_ring_node"
 text   = ["default: begin"]
 reason = "the ring side's copy_state holds three codes in two bits, reset and every transition load one of them, so no input reaches the arm of the fourth code"
+
+# ----------------------------------------------------------------------------
+# Testbench probes
+# ----------------------------------------------------------------------------
+# The testbench once more with tb/vdec_probes.sv. Its binds hold every clock
+# gate shut and every macro enable low in the idle window, let no macro clock
+# edge pass without an access, and see the lanes' input registers at the skid
+# buffers' write data. They reach inside the design, which the design's own
+# bench must not, and name only cells and macros, which keep their names when
+# the mutants flatten the RTL. Netlist runs do not use this bench.
+[[extra_bench]]
+top      = "vdec_tb"
+files    = ["tb/vdec_tb.sv", "tb/vdec_probes.sv"]
+plusargs = ["+test=idle", "+test=framing"]
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# A reset value that no output shows, which only the four-state reset check
+# of the RTL can see
+[[fault]]
+patch   = "tests/cases/faults/sum_delta_reset.patch"
+command = "python3 scripts/reset_x_check.py --level top --work build/structure/reset/fault_top"
+says    = "wrong: lane2.u_delta_unit.sum_delta = 1"

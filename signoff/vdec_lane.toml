@@ -99,3 +99,20 @@ model = ["macros/fakeregfile_64x64.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Testbench probes
+# ----------------------------------------------------------------------------
+# The cluster's testbench once more with tb/vdec_probes.sv, as at the top.
+# Its binds name only cells and macros, which keep their names when the
+# mutants flatten the lane. Netlist runs do not use this bench.
+[[extra_bench]]
+top      = "vdec_tb"
+files    = [
+    "rtl/vdec_cluster.sv", "rtl/vdec_config_copy.sv", "rtl/vdec_desc_queue.sv",
+    "rtl/vdec_distributor.sv", "rtl/vdec_drain_engine.sv", "rtl/vdec_gearbox.sv",
+    "rtl/vdec_output_assembler.sv", "rtl/vdec_regfile_128x64.sv", "rtl/vdec_reset_sync.sv",
+    "rtl/vdec_ring_node.sv", "rtl/vdec_row_writer.sv", "rtl/vdec_sram_256x128.sv",
+    "rtl/vdec_sync.sv", "rtl/vdec_tensor_banks.sv", "tb/vdec_tb.sv", "tb/vdec_probes.sv"
+]
+plusargs = ["+test=idle", "+test=framing"]

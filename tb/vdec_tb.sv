@@ -36,6 +36,12 @@ module vdec_tb;
 
   localparam int DROP_FLAG = 1 << 30;
 
+  // Buffer sizes of the interface and the specification
+  localparam int RING_VALUES        = 1024;
+  localparam int WRITER_FIFO_VALUES = 8;
+  localparam int DRAIN_PAIR_CREDITS = 8;
+  localparam int TENSOR_QUEUE_ROWS  = 32;
+
   // ==========================================================================
   // Clocks and DUT
   // ==========================================================================
@@ -1092,6 +1098,8 @@ module vdec_tb;
         fixed_list(k, 4, 2 * random_range(1, 12) + 1, CUT_RANDOM, 20);
       end
     wait_drained("odd counts");
+    odd_segments_on_lane(3);
+    late_descriptors(0);
     check_status("framing");
     test_gaps();
   endtask
@@ -1162,6 +1170,7 @@ module vdec_tb;
     check_status("isolated beats");
     drain_stress();
     held_pairs();
+    writer_alone();
   endtask
 
   // Core reset alone in mid-traffic
@@ -1600,6 +1609,42 @@ module vdec_tb;
     wait_drained("single-value segments");
   endtask
 
+  // Odd segments of 1 to 13 values behind a lead of 0 to 15 values, so that
+  // each pad lands at every position of both rows that the drain assembles.
+  // Behind the shorter leads a two-value final segment follows, and behind
+  // the longer ones the odd segment ends the list. Every value is checked in
+  // its row.
+  task automatic odd_segments_on_lane(input int lane);
+    wait (request_lane.size() == 0);
+    for (int length = 1; length <= 13; length += 2) begin
+      for (int lead = 0; lead < 16; lead++) begin
+        plan_cuts.delete();
+        list_begin(length % 3);
+        for (int i = 0; i < lead; i++) add_varint(code_of_length(1 + i % 10), 1 + i % 10);
+        if (lead > 0) plan_cuts.push_back(build_bytes.size());
+        for (int i = 0; i < length; i++) add_varint(code_of_length(1 + i % 10), 1 + i % 10);
+        if (lead < 8) begin
+          plan_cuts.push_back(build_bytes.size());
+          for (int i = 0; i < 2; i++) add_varint(code_of_length(2), 2);
+        end
+        list_end(lane, CUT_PLAN, 0);
+      end
+    end
+    wait_drained($sformatf("odd segments on lane %0d", lane));
+  endtask
+
+  // One lane alone with segments of one to three one-byte varints at full
+  // input rate. The drain engine then asks for the next descriptor while the
+  // lane is already sending that segment's pairs and end record.
+  task automatic late_descriptors(input int lane);
+    for (int n = 0; n < 4; n++) varint_list(lane, n % 3, 120, 1, 1, CUT_RANDOM, 3);
+    start_window(16, 150);
+    wait_drained("late descriptors");
+    if (window_start_cycle < 0 || window_end_cycle <= window_start_cycle)
+      fail("late descriptors: measurement window not reached");
+    $display("late descriptors: %0.3f bytes a cycle on lane %0d", window_rate(), lane);
+  endtask
+
   // Every lane drops a run of beats after a core reset, so that the low bits
   // of each DROPS_k are set in the snapshot
   task automatic drop_runs();
@@ -1662,6 +1707,24 @@ module vdec_tb;
     ready_percent = 100;
     wait_drained("open segments under a stopped output");
     check_status("held pairs");
+  endtask
+
+  // The writer FIFO alone holds values. With the output stopped, one list of
+  // one-byte varints fills the output register, the tensor queue, the drain
+  // engine's two row slots and pair FIFO, the lane's ring and half of the
+  // writer FIFO. The input then stands idle until the lane's clock could
+  // stop, and every value must still leave once the output runs again.
+  localparam int WRITER_ALONE_VALUES = 8 * (TENSOR_QUEUE_ROWS + 3) + 2 * DRAIN_PAIR_CREDITS + RING_VALUES
+                                    + WRITER_FIFO_VALUES / 2;
+
+  task automatic writer_alone();
+    ready_percent = 0;
+    varint_list(1, 0, WRITER_ALONE_VALUES, 1, 1, CUT_WHOLE, 32);
+    wait_sent("writer alone input");
+    idle_cycles(800);
+    ready_percent = 100;
+    wait_drained("writer alone");
+    check_status("writer alone");
   endtask
 
   // S4: a core reset inside a segment of a delta list, with the next beat of
