@@ -36,7 +36,7 @@ CHECKS_OUT      := $(CHECKS)/$(or $(CHECKS_STAGE),final)
 
 .PHONY: checks check-activity check-power check-sram-enables check-flat-timing check-cases
 
-checks: check-power check-sram-enables check-flat-timing
+checks: check-power check-sram-enables check-flat-timing power-table check-views lane-enable-timing
 
 # ----------------------------------------------------------------------------
 # Gate-level activity of the bench runs
@@ -168,3 +168,20 @@ power-table-cases:
 	$(call power_table_fails,no_constraints,$(POWER_TABLE_CASES)/good,$(POWER_TABLE_CASES)/none.sdc,FAIL constraints .* not found)
 	$(call power_table_fails,no_figure,$(POWER_TABLE_CASES)/no_figure,$(CASE_SDC),FAIL no SRAM figure for fakeram_512x64)
 	@echo "power-table-cases: the good input passes and every bad input fails"
+
+# ----------------------------------------------------------------------------
+# Hand-off models and lane-enable timing
+# ----------------------------------------------------------------------------
+# Each level's timing model against its routed netlist at every corner, and
+# the lane-enable paths of the signed-off top
+.PHONY: check-views lane-enable-timing
+
+check-views: handoff
+	for top in vdec_cluster vdec_lane; do for corner in SS TT FF; do \
+	    python3 scripts/model_timing.py --top $$top --corner $$corner \
+	        --signoff-parasitics build/signoff/$$top/parasitics \
+	        --out $(CHECKS_OUT)/model_timing/$$top || exit 1; done; done
+
+lane-enable-timing:
+	python3 scripts/lane_enable_timing.py --out $(CHECKS_OUT)/lane_enable
+
