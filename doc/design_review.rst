@@ -148,8 +148,8 @@ The sign-off runs of both levels draw 30 mutants of the RTL over all modules
 and 20 more in control logic, and run every bench on each. The draw depends
 on the RTL's text alone, so a change to the benches meets the same mutants.
 Eight of them survived the testbench of commit ``c272973`` in the last whole
-sign-off runs (``make signoff``). Each was then given the test that this
-section had named for it, as section 3.3 describes.
+sign-off runs (``make signoff``). Each was then given a test of its own,
+and section 3.3 lists which.
 
 The scores are listed below. The later ones come from ``signoff run
 signoff/vdec_lane.toml --only lock,design,bench,mutants --out
@@ -207,9 +207,9 @@ the mutant runs flatten the RTL into one module and rename its registers (the
 lane's input register becomes ``_0750_``). These cells keep their names in
 the RTL and mutant runs. Sign-off builds the RTL and netlist runs with the
 same defines and plusargs, and a netlist run puts the flattened netlist in
-place of the RTL module of the same name, so nothing in a build could tell a
-probe where it runs. Netlist runs (gatesim) use the design's own bench alone,
-however, so the probes run on the RTL only.
+place of the RTL module of the same name, so no define or plusarg could keep
+a probe out of a netlist run. Netlist runs (gatesim) use the design's own
+bench alone, however, so the probes run on the RTL only.
 
 The probes are listed below. Every run of the probe bench prints how many are
 bound and fails if no clock gate or macro port is.
@@ -312,10 +312,12 @@ than before. The idle count of gated clock edges therefore misses it. The
 port probe catches it because the specification's power targets allow no SRAM
 enable in idle.
 
-The new sequences add 1,513 cycles to run ``framing`` and 1,794 to run
+The new sequences add 1,505 cycles to run ``framing`` and 1,794 to run
 ``backpressure``. The eleven runs of the design's bench took 3.2 s in all at
-the top and 3.3 s at the lane in the runs of section 3.1, and the probe bench
-adds two runs of under 0.5 s to each mutant's trial.
+each level in the runs of section 3.1, and the probe bench adds two runs of
+under 0.5 s to each mutant's trial. With the same revision, ``--only
+coverage`` and ``--only gatesim`` pass at both levels, so the new sequences
+also pass on the synthesized and routed netlists.
 
 3.4 Remaining survivors
 -----------------------
@@ -361,7 +363,8 @@ cycles after both resets, and fails on any value other than 0. It reads them
 on the RTL only, since synthesis renames the flops and may keep a register as
 its complement. The ``[[fault]]`` entry plants top mutant 0 in a copy of the
 project with ``tests/cases/faults/sum_delta_reset.patch``, so every whole
-sign-off run of the top shows the check fail on it. The bad case
+sign-off run of the top shows the check fail on it. ``signoff run
+signoff/vdec_cluster.toml --only faults`` passes with it caught. The bad case
 ``tests/cases/structure/reset_lane_value.sv`` makes the check fail in ``make
 structure-cases``. The draw still counts the mutant as a survivor, because
 sign-off tries mutants with benches alone.

@@ -197,7 +197,7 @@ def main():
     values = re.findall(r"^output (\S+) = (\S+)", text, re.M)
     reset_values = re.findall(r"^register (\S+) = (\S+)", text, re.M)
     verdict = re.search(r"^reset_x: (PASS|FAIL)", text, re.M)
-    for line in re.findall(r"^(?:unknown|wrong|output|register) .*$", text, re.M)[:80]:
+    for line in re.findall(r"^(?:unknown|wrong|output|register)\b.*$", text, re.M)[:80]:
         print("  " + line)
     if status != 0 or not verdict or verdict.group(1) != "PASS" or len(values) != probes \
             or len(reset_values) != held:
