@@ -18,7 +18,8 @@ Each stage saves its database and runs again only when the content of its
 inputs changes (``make cts-cluster``, ``grt-cluster``, ``route-cluster``,
 which includes ``eco-cluster``, then ``gds-cluster`` and ``make handoff``).
 
-The figures of the last run (run 13) are listed below. Slack is from the
+The figures of run 13 are listed below. The layout that is signed off now is
+that of run M, whose figures are in section 6. Slack is from the
 flow's report on extracted wires, one corner and mode a session; sign-off's
 own figures are in section 5.
 
@@ -367,3 +368,31 @@ run 13) with a skew of 137 ps by sign-off's ``clocks`` figure (97 ps in run
 insertion of 256 to 352 ps sets the rest. Sign-off on run M reads setup
 +31.7 ps at SS and hold +3.8 ps at FF in the functional mode (``signoff run
 --only slack``), against +7.3 ps and +3.4 ps on run 13.
+
+The whole sign-off of run M (``make signoff-cluster`` with ``--record``)
+gave the figures below, against those of run 13.
+
+==================================  ==============  ==============
+Sign-off figure                     Run 13          Run M
+==================================  ==============  ==============
+Setup, func, SS / TT / FF (ps)      +7.3 / +166.3   +31.7 / +199.3
+                                    / +245.5        / +261.2
+Hold, func, SS / TT / FF (ps)       +28.3 / +13.4   +25.3 / +15.3
+                                    / +3.4          / +3.8
+Placed cells                        64,202          54,454
+Hold buffers                        15,513          6,188
+Clock mean arrival, skew (SS)       528 ps, 97 ps   520 ps, 137 ps
+Static IR drop                      1.62%           1.81%
+Full-load power (cluster)           175.2 mW        172.1 mW
+Clock tree power of the top         --              9.5 mW
+==================================  ==============  ==============
+
+The skew grew with the retuning on the global route's wires, which evens
+out setup and hold slack rather than the arrivals alone; sign-off's
+``clocks`` check passes it. The IR drop rose with the new cell placement
+and stays within the top's 2.0%.
+
+::
+
+    SIGNOFF PASS vdec_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
