@@ -16,10 +16,12 @@ reader (north) and the tensor writer (south). Ports, formats and registers are
 given in the Interface specification, and structure, clocking and floorplan in
 the Gometra-VDEC cluster specification.
 
-Every figure below was measured on the signed-off layout, built from commit
-``f7d34c3``, whose sign-off runs are recorded in ``runs/signoff.csv``. Each
-script named here reads the sign-off folders or the hand-off folder, so the
-figures can be taken again on a later layout.
+Every figure below was measured on the layout of run M (sign-off record
+committed in ``runs/signoff.csv``). Both levels were signed off on it with
+``make signoff-lane signoff-cluster``, and the figures of sections 2, 4 and 6
+were then taken with ``make structure-final checks``. Each script named here
+reads the sign-off folders or the hand-off folder, so the figures can be taken
+again on a later layout.
 
 2 Hand-off views
 ================
@@ -95,7 +97,7 @@ wires than sign-off did.
 =========  ============  ===========  ============  ===========  ==========
 Level      Hand-off      Nets         Sign-off      Nets         Difference
 =========  ============  ===========  ============  ===========  ==========
-Top        164.40 pF     66,764       150.74 pF     66,737       +9.1%
+Top        159.85 pF     57,016       146.02 pF     56,989       +9.5%
 Lane       38.76 pF      33,217       35.50 pF      33,174       +9.2%
 =========  ============  ===========  ============  ===========  ==========
 
@@ -118,16 +120,16 @@ are left out. The results are given below.
 ============  ======  =====  ===================  ===================  ================
 Level         Corner  Ports  Worst setup, model   Worst hold, model    Largest diff.
 ============  ======  =====  ===================  ===================  ================
-Top           SS      1,296  -317.5 ps            -355.8 ps            0.8 ps
-Top           TT      1,296  -75.0 ps             -290.3 ps            0.8 ps
-Top           FF      1,296  +57.9 ps             -262.7 ps            0.7 ps
+Top           SS      1,296  -282.6 ps            -386.9 ps            0.9 ps
+Top           TT      1,296  -52.2 ps             -314.0 ps            0.9 ps
+Top           FF      1,296  +74.7 ps             -272.6 ps            0.7 ps
 Lane          SS      370    -162.2 ps            -192.3 ps            0.8 ps
 Lane          TT      370    -8.0 ps              -136.8 ps            0.5 ps
 Lane          FF      370    +80.3 ps             -105.9 ps            0.4 ps
 ============  ======  =====  ===================  ===================  ================
 
 Every port agrees within 1 ps, and the check fails above 10 ps. It failed, as
-it must, when the fast model was compared at SS (2,590 faults). The slacks are
+it must, when the fast model was compared at SS (2,592 faults). The slacks are
 negative because the budgets are counted here from the clock at the port,
 whereas the constraints of the cluster count them from the mean clock arrival
 at its port registers (section 4.4). They serve only to compare the two views.
@@ -222,15 +224,15 @@ routed wires of the setup path's nets.
 ====  ===================  ===================  ==========  ==========  ========  =======  ========  =======
 Lane  Register (um)        Lane pin (um)        Distance    Routed      Setup SS  Hold SS  Setup FF  Hold FF
 ====  ===================  ===================  ==========  ==========  ========  =======  ========  =======
-0     208.9, 146.2         83.7, 143.9          127.5 um    149.4 um    +334.0    +420.5   +581.2    +245.7
-1     281.9, 145.4         217.3, 143.9         66.2 um     81.2 um     +418.8    +359.2   +624.1    +207.0
-2     480.3, 139.7         555.6, 143.9         79.5 um     204.1 um    +287.0    +446.0   +548.2    +257.3
-3     549.7, 145.4         689.2, 143.9         141.1 um    330.6 um    +237.7    +483.1   +509.8    +289.9
+0     227.3, 145.7         83.7, 143.9          145.4 um    466.7 um    +207.0    +541.0   +498.7    +320.2
+1     278.7, 145.9         217.3, 143.9         63.5 um     112.5 um    +423.8    +350.2   +630.0    +202.6
+2     459.9, 140.3         555.6, 143.9         99.3 um     162.0 um    +378.4    +355.7   +602.6    +204.1
+3     553.2, 145.7         689.2, 143.9         137.8 um    462.0 um    +274.5    +451.4   +528.3    +274.6
 ====  ===================  ===================  ==========  ==========  ========  =======  ========  =======
 
 Slacks are in ps, with the functional constraints, their derates and their
 uncertainty. They equal those of the sign-off run of ``vdec_cluster``
-(``build/signoff/vdec_cluster/timing/func/{SS,FF}/sta.tsv``) to 0.2 ps.
+(``build/signoff/vdec_cluster/timing/func/{SS,FF}/sta.tsv``) within 0.3 ps.
 
 Inside the lane, the enable runs from the pin on the north edge through the
 input buffer and two hold buffers to ``enable_capture``, placed 9.8 um away,
@@ -251,20 +253,20 @@ top's tree gives at each lane pin.
 ====  ======  ============  ==========  =============  =============  ===============
 Lane  Corner  Lane pin      Slew        Inside, first  Inside, last   Last register
 ====  ======  ============  ==========  =============  =============  ===============
-0     SS      187.5 ps      28.6 ps     257.1 ps       351.0 ps       538.5 ps
-1     SS      179.5 ps      20.1 ps     255.8 ps       349.8 ps       529.2 ps
-2     SS      175.7 ps      34.1 ps     257.9 ps       351.8 ps       527.5 ps
-3     SS      192.7 ps      33.7 ps     257.9 ps       351.7 ps       544.5 ps
-0     FF      133.9 ps      17.6 ps     140.4 ps       189.1 ps       323.1 ps
-1     FF      127.2 ps      14.8 ps     140.1 ps       188.9 ps       316.1 ps
-2     FF      121.4 ps      20.1 ps     140.6 ps       189.4 ps       310.8 ps
-3     FF      138.4 ps      20.3 ps     140.6 ps       189.4 ps       327.8 ps
+0     SS      188.9 ps      30.9 ps     257.4 ps       351.3 ps       540.2 ps
+1     SS      176.8 ps      36.2 ps     258.3 ps       352.1 ps       528.9 ps
+2     SS      186.6 ps      36.0 ps     258.2 ps       352.1 ps       538.6 ps
+3     SS      190.9 ps      33.5 ps     257.8 ps       351.7 ps       542.6 ps
+0     FF      135.2 ps      17.8 ps     140.4 ps       189.2 ps       324.4 ps
+1     FF      122.1 ps      20.0 ps     140.6 ps       189.4 ps       311.5 ps
+2     FF      126.2 ps      19.8 ps     140.6 ps       189.3 ps       315.6 ps
+3     FF      133.0 ps      18.4 ps     140.4 ps       189.2 ps       322.2 ps
 ====  ======  ============  ==========  =============  =============  ===============
 
 Inside the lane, the clock pin of the root gate sees the edge 25.7 ps (SS) and
 14.4 ps (FF) after the lane pin, and ``enable_capture`` 320.5 ps and 158.7 ps
 after it, within the span of the gated registers. The top's own registers see
-a mean arrival of 528 ps at SS and 348 ps at FF at their port registers
+a mean arrival of 520 ps at SS and 338 ps at FF at their port registers
 (sign-off ``clocks``).
 
 The figures of sections 4.2 and 4.3 come from
@@ -287,25 +289,25 @@ negative slacks). It is run as below.
 
 The chip drives ``clk`` at 941 ps. The clock pin of the timing model
 (``vdec_cluster_ss.lib``) accepts up to 319 ps of transition at SS, with a
-minimum period of 865.8 ps and minimum pulse widths of 162 ps high and 210 ps
+minimum period of 855.8 ps and minimum pulse widths of 224 ps high and 249 ps
 low at low slew. The models carry the cluster's own insertion delay as their
-clock tree path, from 400 ps to 596 ps at SS and from 240 ps to 406 ps at FF
-after the ``clk`` pin, and no source latency.
+clock tree path, from 402 ps to 608 ps at SS and from 242 ps to 418 ps at FF
+after the ``clk`` pin (rising edge, low slew), and no source latency.
 
 The port budgets (424 ps for inputs, 376 ps for outputs, and 0 ps of hold each
 way) count from the mean clock arrival at the 1,189 ``clk`` port registers of
-the cluster, which the ``clocks`` check of sign-off measured at 528 ps (SS),
-411 ps (TT) and 348 ps (FF) after the ``clk`` pin. The chip may add any
+the cluster, which the ``clocks`` check of sign-off measured at 520 ps (SS),
+402 ps (TT) and 338 ps (FF) after the ``clk`` pin. The chip may add any
 insertion delay ahead of ``clk``, since every register of the cluster, the
 lanes' included, sees it alike. Skew between the clock at the registers of a
 neighbouring block and that mean arrival comes out of the share of the chip in
-each budget, because the share of the cluster has little margin left. Its
-worst input path has +22.9 ps of setup slack at SS (``m_axis_tready``) and its
-worst input hold +16.9 ps at FF (``ring_in_data``), in
+each budget, because the share of the cluster has little margin left, on
+hold in particular. Its worst input path has +79.9 ps of setup slack at SS
+(``s_axis_tvalid``) and its worst input hold +5.2 ps at FF (``s_axis_tdata``), in
 ``build/signoff/vdec_cluster/timing/func/*/sta.tsv``. A chip that times the
 stream ports through the model gets this accounting directly. Within the
-cluster, sign-off measured 97 ps of clock skew between registers, and 44.6 ps
-(SS) to 46.4 ps (FF) between port registers.
+cluster, sign-off measured 137 ps of clock skew between registers, and
+28.5 ps (TT) to 35.0 ps (SS) between port registers.
 
 ``rst_n`` and ``ring_rst_n`` need no timing relation to their clocks beyond
 the rule of section 3, because each is sampled by two flops and is bounded
@@ -338,19 +340,19 @@ in the run's window. Figures marked * rest on those estimates.
 =========  ============  ==========  =========  =======  =======  =======  =======  =======
 Run        Level         Clock tree  Registers  Logic    Cells    Leakage  SRAM *   Total *
 =========  ============  ==========  =========  =======  =======  =======  =======  =======
-Full load  top           10.399      9.521      24.267   44.186   0.160    16.150   60.336
+Full load  top           9.391       9.536      22.232   41.159   0.154    16.150   57.309
 Full load  lane 0        6.168       7.718      6.381    20.267   0.024    6.000    26.267
-Full load  lane 1        6.168       7.721      6.387    20.276   0.024    6.000    26.276
-Full load  lane 2        6.168       7.723      6.408    20.298   0.024    6.000    26.298
-Full load  lane 3        6.168       7.724      6.399    20.291   0.024    6.000    26.291
-Full load  cluster       35.069      40.406     49.843   125.318  0.255    40.150   165.468
-Idle       top           1.883       0.351      1.752    3.986    0.226    0.000    3.986
+Full load  lane 1        6.168       7.721      6.392    20.280   0.024    6.000    26.280
+Full load  lane 2        6.168       7.723      6.404    20.295   0.024    6.000    26.295
+Full load  lane 3        6.168       7.724      6.397    20.288   0.024    6.000    26.288
+Full load  cluster       34.061      40.422     47.807   122.290  0.250    40.150   162.440
+Idle       top           1.468       0.351      1.331    3.149    0.218    0.000    3.149
 Idle       each lane     0.022       0.007      0.019    0.047    0.024    0.000    0.047
-Idle       cluster       1.971       0.377      1.828    4.176    0.321    0.000    4.176
-One lane   top           4.044       2.577      5.637    12.257   0.199    4.037    16.295
-One lane   lane 0        6.168       7.711      6.365    20.244   0.024    6.000    26.244
+Idle       cluster       1.555       0.377      1.407    3.339    0.312    0.000    3.339
+One lane   top           3.606       2.586      5.358    11.550   0.189    4.037    15.587
+One lane   lane 0        6.168       7.711      6.366    20.245   0.024    6.000    26.245
 One lane   lanes 1 to 3  0.022       0.007      0.019    0.047    0.024    0.000    0.047
-One lane   cluster       10.277      10.308     12.059   32.644   0.294    10.037   42.682
+One lane   cluster       9.839       10.317     11.781   31.937   0.283    10.037   41.975
 =========  ============  ==========  =========  =======  =======  =======  =======  =======
 
 The windows are 843.1 ns of full load, 3,763.5 ns of idle and 301.1 ns with
@@ -362,19 +364,21 @@ the targets are below.
 ========================================  ======  ======  ==========
 Ratio to full load                        Value   Target  Verdict
 ========================================  ======  ======  ==========
-Idle, standard cells                      3.3%    15%     met
-Idle, total *                             2.5%    none    not judged
+Idle, standard cells                      2.7%    15%     met
+Idle, total *                             2.1%    none    not judged
 One lane, total *                         25.8%   40%     met
-One lane, standard cells                  26.0%   40%     met
+One lane, standard cells                  26.1%   40%     met
 ========================================  ======  ======  ==========
 
 The SRAM estimates leave out the macros' leakage and their clock power while
 disabled, because the requirements give one figure per access. The macros' own
-Liberty, which is typical only, gives 121.6 mW at full load and 4.3 mW in idle
+Liberty, which is typical only, gives 121.5 mW at full load and 4.3 mW in idle
 for the 33 macros, and is in no total above. It is an estimate as well.
 Sign-off's ``power`` check, which takes the macros from that Liberty and each
-lane from its own run, gives 175.2 mW for the cluster at full load.
+lane from its own run, gives 172.1 mW for the cluster at full load, an estimate
+for the same reason.
 
-The figures were taken with the scripts of the commit of this document on the
-layout of commit ``f7d34c3``. After the next layout and its sign-off runs,
+The figures were taken by ``make checks``, with the scripts of the commit of
+this document, on the layout of run M (sign-off record committed in
+``runs/signoff.csv``). After the next layout and its sign-off runs,
 ``make check-activity power-table`` makes the activity and the table again.
