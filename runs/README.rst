@@ -127,3 +127,24 @@ lane-enable paths meet timing.
 
 Run 13, at commit ``f7d34c3``, had passed both sign-off runs before, with a
 clean ``make`` from a fresh clone of commit ``57f3932``.
+
+The release commit ``9a7e204`` (tag ``v1.0``) was cloned afresh and built
+with an empty build folder and a clean working tree by ``make
+SIGNOFF_ARGS=--release``, which rebuilt both levels to their GDS and
+hand-off views and ran every sign-off under the release bars and every own
+check. It ended with exit status 0 in 41 minutes, with the same figures as
+above, its record compared and held at both levels:
+
+::
+
+    PASS  record       28 of 28 items passed
+    SIGNOFF PASS vdec_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS  record       29 of 29 items passed
+    SIGNOFF PASS vdec_cluster: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+The lock check had nothing to compare in that clone, which stands alone; the
+recording runs of this section passed it. Every own check passed there:
+reset at RTL and gate level, gated flops 99.57%, SLVT 9.91%, 21 scan chains,
+power ratios, SRAM enables, flat timing, the power table, both levels' timing
+models at three corners and the lane-enable paths.
+

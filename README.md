@@ -15,7 +15,9 @@ about 133,000 cells at synthesis in all.
 Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for
 `vdec_lane` (28 checks) and for `vdec_cluster` (30 checks) on the layout of
 run M, with the figures recorded in `runs/signoff.csv`. The RTL is frozen at
-commit `72ba974`. Release 1.0 is described in `doc/release.rst`.
+commit `72ba974`. Release 1.0 is commit `9a7e204` (tag `v1.0`), described in
+`doc/release.rst`; a fresh clone of it passed `make SIGNOFF_ARGS=--release`
+at both levels (`runs/README.rst`, section 3).
 
 ## Targets and results
 
