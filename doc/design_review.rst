@@ -368,3 +368,58 @@ signoff/vdec_cluster.toml --only faults`` passes with it caught. The bad case
 ``tests/cases/structure/reset_lane_value.sv`` makes the check fail in ``make
 structure-cases``. The draw still counts the mutant as a survivor, because
 sign-off tries mutants with benches alone.
+
+4 Review of the release 1.1 change
+==================================
+
+4.1 Findings
+------------
+
+The ``STALLS`` register of release 1.1 was reviewed before its patch was
+written, by a review that was given only the requirements, the specification
+with the new register row and the planned change. It found no serious fault.
+Its findings, the fix and the cover are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - minor
+     - The snapshot edge was given as the third ``clk`` edge after the apply's response. With the clock insertion delays of the layout and a crossing delay anywhere within its bound, a continuous stall reads one count less or one more than that rule gives.
+     - Interface specification, section 5.2: the second, third or fourth ``clk`` edge, the third in RTL simulation.
+     - bench ``stalls`` (four applies during one stall, each read checked against its window and the edge printed) and the ``STALLS`` check in every status check
+   * - E2
+     - minor
+     - Two applies a few ring cycles apart under a continuous stall: nothing says whether the second starts a copy, so the expected ``STALLS`` differs by about 42.
+     - Section 5.2: a merged apply takes no snapshot of its own, and ``STALLS`` and ``COPIES`` of one copy change at the same ``ring_clk`` edge.
+     - bench ``stalls`` (pairs of applies 0 to 70 ring cycles apart, the window taken from the apply that raised ``COPIES``)
+   * - E3
+     - minor
+     - "The post-reset copy normally gives 0" cannot be tested, and a ring reset between the acknowledge and its fall seemed to let a row stall before a repeated post-reset copy.
+     - Section 5.2 gives the exact rule: the post-reset copy gives 0, because no beat is accepted before it lands. The core lands a copy only when it sees the acknowledge fall (section 5.3), so the case cannot accept a beat first. A stall is carried by the next copy unless a core reset comes first.
+     - bench ``stalls`` (core reset during a stall with traffic in flight: the old snapshot until the post-reset copy, then 0 with ``COPIES`` 1) and ``core_reset``
+   * - E4
+     - minor
+     - The plan listed 64 flops and one gate. Each synchronizer flop also needs its reset logic, and the counter its clear and increment, so synchronizer flops wired straight to the snapshot would keep an old count through a ring reset.
+     - The ECO takes the whole cones from the netlist synthesized from the patched RTL (65 registers, 7 clock gates and 309 logic cells), and sign-off proves the ECO netlist equal to the patched RTL.
+     - sign-off ``equiv`` and ``rtl`` on the ECO netlist, and bench ``stalls`` (a ring reset during a stall, then a read of 0 in the first ring cycle carried)
+
+4.2 Weaknesses of the new tests
+-------------------------------
+
+The zero reads after a ring reset and the write to 0x1D that is ignored also
+pass on release 1.0, which reads 0 at 0x1D, so they cannot show a missing
+register. The testbench cannot see when the ring synchronizer releases, so
+the first ring read that is carried after a ring reset stands for the first
+cycle after it, and up to three lost frames are allowed there, as in run
+``ring_reset``. In RTL simulation a match on the second or fourth edge of the
+window would be accepted and only printed, although every copy landed on the
+third. The specification gives no length for a copy, so the test of two
+applies 70 ring cycles apart relies on the bench's own bound of 64 ring
+cycles for a copy.

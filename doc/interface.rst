@@ -21,8 +21,8 @@ All data ports are sampled on the rising edge of ``clk``. The ring ports are
 sampled on the rising edge of ``ring_clk``. Every output of both levels comes
 straight from a register, and every input is registered before any logic uses
 it, with three exceptions. ``m_axis_tready`` drives only the load enables of
-the output register and its read pointer, because at full rate it cannot wait
-a cycle. ``s_axis_tvalid`` and ``s_axis_tdest`` reach the ``s_axis_tready``
+the output register, its read pointer and the ``STALLS`` count, because at
+full rate it cannot wait a cycle. ``s_axis_tvalid`` and ``s_axis_tdest`` reach the ``s_axis_tready``
 register through a few gates, because that register is raised only for a
 cycle in which the beat then accepted can leave the input register. The ring node decodes each frame on its way from ``ring_in_data`` into
 the ``ring_out`` registers, which gives the one cycle of latency of section 5.1.
@@ -236,6 +236,9 @@ Address    Name          Type   Reset     Function
 0x18+k     ``DROPS_k``   ro     0         beats of lane k dropped after a core reset,
                                           held at 65,535
 0x1C       ``COPIES``    ro     0         copies since the core reset, this one included
+0x1D       ``STALLS``    ro     0         ``clk`` cycles with ``m_axis_tvalid`` high and
+                                          ``m_axis_tready`` low since the core reset,
+                                          modulo 65,536 (release 1.1)
 =========  ============  =====  ========  ==========================================
 
 Only the bits named are stored, and the other bits read as zero. A write
@@ -247,6 +250,22 @@ the post-reset copy gives 1. A lane counts a value in ``VALUES_k`` when it
 enters the lane's writer FIFO and an error in ``ERRORS_k`` when the malformed
 varint is found, so both counts can run a few cycles ahead of the values that
 leave on ``m_axis``.
+
+``STALLS`` counts a cycle at the rising ``clk`` edge that samples
+``m_axis_tvalid`` high and ``m_axis_tready`` low. The core takes a copy's
+snapshot at one ``clk`` edge, and the snapshot holds exactly the stall cycles
+sampled at earlier edges. For a copy started by an apply, the snapshot edge is
+the second, third or fourth ``clk`` edge after the ``ring_clk`` edge that
+raises the apply's response on ``ring_out_valid``. Which one it is depends on
+the clock insertion delays and on the synchronizer. In RTL simulation, with
+ideal clocks, it is the third. An apply that is merged with a copy already
+pending or in progress takes no snapshot of its own. ``STALLS`` and
+``COPIES`` of one copy change at the same ``ring_clk`` edge, so ``COPIES``
+shows which copy a ``STALLS`` value comes from. A stall sampled at the
+snapshot edge or later is carried by the next copy, unless a core reset comes
+first and clears the count. The post-reset copy gives 0, because no input beat
+is accepted before it lands, so ``m_axis_tvalid`` stays low.
+Release 1.0 has no ``STALLS`` register and reads 0 at 0x1D.
 
 5.3 Copy between the domains
 ----------------------------
