@@ -176,12 +176,19 @@ power-table-cases:
 # the lane-enable paths of the signed-off top
 .PHONY: check-views lane-enable-timing
 
+CHECKS_TOP_SIGNOFF ?= build/signoff/vdec_cluster
+
 check-views: handoff
-	for top in vdec_cluster vdec_lane; do for corner in SS TT FF; do \
-	    python3 scripts/model_timing.py --top $$top --corner $$corner \
-	        --signoff-parasitics build/signoff/$$top/parasitics \
-	        --out $(CHECKS_OUT)/model_timing/$$top || exit 1; done; done
+	for corner in SS TT FF; do \
+	    python3 scripts/model_timing.py --top vdec_cluster --corner $$corner \
+	        --signoff-parasitics $(CHECKS_TOP_SIGNOFF)/parasitics \
+	        --out $(CHECKS_OUT)/model_timing/vdec_cluster || exit 1; \
+	    python3 scripts/model_timing.py --top vdec_lane --corner $$corner \
+	        --signoff-parasitics build/signoff/vdec_lane/parasitics \
+	        --out $(CHECKS_OUT)/model_timing/vdec_lane || exit 1; \
+	done
 
 lane-enable-timing:
-	python3 scripts/lane_enable_timing.py --out $(CHECKS_OUT)/lane_enable
+	python3 scripts/lane_enable_timing.py --top-layout $(CHECKS_TOP_SIGNOFF)/layout/final.def \
+	    --top-parasitics $(CHECKS_TOP_SIGNOFF)/parasitics --out $(CHECKS_OUT)/lane_enable
 

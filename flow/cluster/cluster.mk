@@ -241,14 +241,19 @@ picture-cluster-routed: $(CLUSTER_RESULTS)/6_final.odb
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The abstract, one timing view a corner, each written in a session of its
-# own, and the netlists, parasitics and constraints of both levels
-HANDOFF := build/handoff
+# own, and the netlists, parasitics and constraints of both levels. They come
+# from the flow variant that HANDOFF_VARIANT names: base for 1.0, eco for the
+# release 1.1 ECO.
+HANDOFF         := build/handoff
+HANDOFF_VARIANT ?= base
+HANDOFF_RESULTS  = $(CLUSTER_WORK)/results/asap7/vdec_cluster/$(HANDOFF_VARIANT)
+HANDOFF_REPORTS  = $(foreach mode,$(CLUSTER_MODES),$(CLUSTER_CORNERS:%=$(CLUSTER_WORK)/reports/asap7/vdec_cluster/$(HANDOFF_VARIANT)/6_cluster_$(mode)_%.rpt))
 
-handoff: $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_FINAL_REPORTS) flow/cluster/write_views.tcl $(CLUSTER_LANE_VIEWS)
+handoff: $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_REPORTS) flow/cluster/write_views.tcl $(CLUSTER_LANE_VIEWS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(CLUSTER_RESULTS)/6_final.gds $(HANDOFF)/vdec_cluster.gds
-	cp $(CLUSTER_RESULTS)/6_final.v $(HANDOFF)/vdec_cluster.v
-	cp $(CLUSTER_RESULTS)/6_final.spef $(HANDOFF)/vdec_cluster.spef
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/vdec_cluster.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/vdec_cluster.v
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/vdec_cluster.spef
 	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/vdec_lane.v
 	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/vdec_lane.spef
 	cp $(LANE_ABSTRACT) $(HANDOFF)/vdec_lane.lef
@@ -256,7 +261,7 @@ handoff: $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_FINAL_REPORTS) flow/cluster/wr
 	cp $(LANE_TIMING_TT) $(HANDOFF)/vdec_lane_tt.lib
 	cp $(LANE_TIMING_FAST) $(HANDOFF)/vdec_lane_ff.lib
 	for view in lef sdc $(CLUSTER_CORNERS); do \
-	    CLUSTER_VIEW=$$view VIEW_DIR=$(CURDIR)/$(HANDOFF) \
+	    CLUSTER_VIEW=$$view VIEW_DIR=$(CURDIR)/$(HANDOFF) FLOW_VARIANT=$(HANDOFF_VARIANT) \
 	    $(call cluster_script,flow/cluster/write_views.tcl,6_views_$$view) || exit 1; \
 	done
 	ls -l $(HANDOFF)
