@@ -412,7 +412,7 @@ dict for {clock gates} $branches {
         utl::error FLW 996 "eco: no clock gate on the tree of $clock"
     }
     connect_pin $branch A [[$best findITerm CLK] getNet]
-    set branch_net [odb::dbNet_create $block "eco_${clock}_branch"]
+    set branch_net [odb::dbNet_create $block "eco_${clock}_branch_net"]
     $branch_net setSigType CLOCK
     connect_pin $branch Y $branch_net
     foreach inst $gates {
