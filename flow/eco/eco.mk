@@ -89,7 +89,7 @@ ECO_FROZEN := signoff/vdec_cluster_eco.frozen.toml
 frozen-eco: $(ECO_FROZEN)
 
 $(ECO_FROZEN): $(ECO_RESULTS)/6_1_fill.odb flow/eco/frozen_table.py
-	python3 flow/eco/frozen_table.py --report $(ECO_REPORTS)/6_eco.rpt \
+	python3 flow/eco/frozen_table.py --report $(ECO_REPORTS)/6_eco.rpt --cones $(ECO_WORK)/cones.json \
 	    --start $(CLUSTER_RESULTS)/6_final.def --out $@
 
 # Final database, extraction and GDS by the flow's own steps
@@ -122,7 +122,8 @@ signoff-eco: $(ECO_FINAL_REPORTS) $(ECO_RESULTS)/6_final.gds $(ECO_FROZEN)
 # The same scripts as at 1.0, on the ECO's netlists, extraction and bench:
 # scan shift through every chain, the four-state reset of the patched RTL and
 # of the netlists, gated flops and SLVT share, power ratios and SRAM enables
-# on the bench's activity, and flat timing with the lanes.
+# on the bench's activity, flat timing with the lanes, the hand-off models
+# against their netlists, and the abstract against 1.0's.
 ECO_FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
 ECO_STRUCTURE      = STRUCTURE_LANE_DEF=$(LANE_RESULTS)/6_final.def STRUCTURE_LANE_NETLIST=$(LANE_RESULTS)/6_final.v \
                      STRUCTURE_TOP_NETLIST=$(ECO_FINAL_NETLIST) STRUCTURE=$(ECO_WORK)/structure
@@ -142,7 +143,7 @@ structure-eco: structure-cases check-lane-floorplan reset-x-rtl reset-x-eco $(EC
 
 checks-eco:
 	$(MAKE) --no-print-directory check-power check-sram-enables check-flat-timing power-table \
-	    check-views lane-enable-timing $(ECO_CHECKS)
+	    check-views lane-enable-timing check-abstract-eco $(ECO_CHECKS)
 
 # Picture of the new cells, in red, among the kept ones
 .PHONY: picture-eco
@@ -150,3 +151,16 @@ picture-eco: $(ECO_RESULTS)/6_final.odb
 	klayout -zz -r flow/eco/picture.py -rd layout=$(ECO_RESULTS)/6_final.def \
 	    -rd start=$(CLUSTER_RESULTS)/6_final.def -rd picture=$(ECO_WORK)/vdec_cluster.eco.png \
 	    -rd lefs="$(ASAP7_LEFS) $(call macro_lefs,$(CLUSTER_MACROS)) $(abspath $(LANE_ABSTRACT))"
+
+# The 1.0 abstract, written again from the 1.0 database, must equal the
+# hand-off's from the ECO, since the ECO keeps pins, outline and layers. The
+# same comparison must fail on a copy with one pin shape moved.
+.PHONY: check-abstract-eco
+check-abstract-eco: handoff
+	mkdir -p $(ECO_WORK)/abstract
+	CLUSTER_VIEW=lef VIEW_DIR=$(CURDIR)/$(ECO_WORK)/abstract FLOW_VARIANT=base \
+	    $(call cluster_script,flow/cluster/write_views.tcl,6_views_lef_base)
+	cmp $(ECO_WORK)/abstract/vdec_cluster.lef $(HANDOFF)/vdec_cluster.lef
+	awk '/RECT/ && !done { $$2 = $$2 + 1; done = 1 } { print }' $(HANDOFF)/vdec_cluster.lef > $(ECO_WORK)/abstract/moved_pin.lef
+	! cmp -s $(ECO_WORK)/abstract/vdec_cluster.lef $(ECO_WORK)/abstract/moved_pin.lef
+	@echo "check-abstract-eco: the abstract of the ECO equals the 1.0 abstract, and a moved pin is seen"
