@@ -613,3 +613,33 @@ No control output unknown after reset                 four-state simulation
 The RTL is frozen at commit ``72ba974``, with ``VALUES_PER_CYCLE`` of 6. Both
 outlines of section 8 are fixed with it. A later RTL change needs a reason from
 a report, a review or a failing test, and is made as a patch in ``eco/``.
+
+14 Release 1.1
+==============
+
+Release 1.1 adds the read-only status register ``STALLS`` at ring address
+0x1D (Interface specification, section 5.2). It counts the ``clk`` cycles in
+which a row waits on ``m_axis`` with ``m_axis_tready`` low, so that the
+chip can measure how long the tensor writer holds the cluster back. Its
+snapshot and crossing follow the other status registers. No port, other
+register or cycle timing changes, and the lanes are not touched.
+
+The change is made on the routed 1.0 top as an ECO, with the 1.0 RTL frozen.
+The RTL, reference model and testbench changes are a patch in ``eco/``, and
+``flow/eco/`` holds the stage that brings the patched logic into the 1.0
+database. The registers it adds are listed below.
+
+====================  =========  ============================================================
+Unit                  Registers  Function
+====================  =========  ============================================================
+Configuration copy    33         stall count 16, carry flag of its low byte 1, snapshot 16
+Ring node             32         status synchronizer (2 x 16)
+====================  =========  ============================================================
+
+The count's carry out of its low byte is registered one stall ahead (the
+flag is set when the low byte reaches 0xFE on a stall), so that each byte's
+increment is an 8-bit carry chain. A 16-bit chain in one cycle missed setup
+at SS by 13.8 ps on the routed top. The flag holds exactly when the low byte
+is 0xFF, so the count is the same in every cycle. The ring node's read
+select gains one address. The cells of the change, its layout and its
+sign-off are recorded in ``runs/eco_stalls.rst``.
