@@ -76,18 +76,25 @@ proc named_net {name} {
     return $net
 }
 
+# Kept nets that new cells read, for the taps below
+set kept_sources [dict create]
+
 proc source_net {source} {
-    global block
+    global block kept_sources
     switch [lindex $source 0] {
         port {
-            return [port_net [lindex $source 1]]
+            set net [port_net [lindex $source 1]]
+            dict set kept_sources [$net getName] 1
+            return $net
         }
         pin {
             set inst [$block findInst [lindex $source 1]]
             if {$inst eq "NULL"} {
                 utl::error FLW 990 "eco: no instance [lindex $source 1] in the database"
             }
-            return [output_net $inst [lindex $source 2]]
+            set net [output_net $inst [lindex $source 2]]
+            dict set kept_sources [$net getName] 1
+            return $net
         }
         net {
             return [named_net [lindex $source 1]]
@@ -316,6 +323,118 @@ foreach inst $new_cells {
     }
 }
 
+proc tree_root {net} {
+    for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] [expr {$depth == 0}]]
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master] || [$driver findITerm A] eq "NULL"} {
+            return [list "" 0]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list "" 0]
+}
+
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[$driver findITerm A] ne "NULL"} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    utl::error FLW 997 "eco: the clock of [$inst getName] reaches no port"
+}
+
+# ----------------------------------------------------------------------------
+# Taps on kept nets
+# ----------------------------------------------------------------------------
+# A kept net of the core clock whose new loads lie far from its driver gets
+# a buffer beside the driver for them, so that the kept loads see one short
+# stub more, and repair cannot put them behind buffers towards the new
+# logic. Without it, the output register of m_axis_tvalid lost 224 ps of
+# slack at its port. Nets of the ring clock, with four times the period,
+# are left as they are.
+set tap_reach [expr {20 * $dbu}]
+set taps 0
+foreach name [dict keys $kept_sources] {
+    set net [$block findNet $name]
+    set driver "NULL"
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[dict exists $is_new [[$iterm getInst] getName]]} {
+            lappend new_loads $iterm
+        }
+    }
+    if {$driver eq "NULL" || [llength $new_loads] == 0} {
+        continue
+    }
+    if {[string match SDF* [[$driver getMaster] getName]]} {
+        set clock [clock_root $driver]
+    } else {
+        set clock [lindex [tree_root [[$driver findITerm A] getNet]] 0]
+    }
+    if {[string match ring_* $clock]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $new_loads {
+        lassign [centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    lassign [centre $driver] driver_x driver_y
+    set load_x [expr {$sum_x / [llength $new_loads]}]
+    set load_y [expr {$sum_y / [llength $new_loads]}]
+    if {abs($load_x - $driver_x) + abs($load_y - $driver_y) < $tap_reach} {
+        continue
+    }
+    set tap [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "eco_tap_$taps"]
+    $tap setLocation $driver_x $driver_y
+    $tap setPlacementStatus PLACED
+    lappend new_cells $tap
+    dict set is_new [$tap getName] 1
+    set tap_net [odb::dbNet_create $block "eco_tap_${taps}_net"]
+    connect_pin $tap A $net
+    connect_pin $tap Y $tap_net
+    foreach iterm $new_loads {
+        set load [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        connect_pin $load $pin $tap_net
+    }
+    incr taps
+}
+puts $report "taps on kept nets: $taps"
+
 # A new register that joins kept ones on a clock net goes three quarters of
 # the way to the nearest of them, so that the clock net grows by a short
 # stub and the kept registers keep their arrival
@@ -349,28 +468,6 @@ foreach item $deferred {
 # load, and the kept gates on it keep their arrival within a picosecond or
 # two. Any new gate takes the scan enable net of the nearest gate that
 # scan_en opens.
-proc tree_root {net} {
-    for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [list [$bterm getName] [expr {$depth == 0}]]
-        }
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL"} {
-            break
-        }
-        set master [[$driver getMaster] getName]
-        if {[string match ICG* $master] || [$driver findITerm A] eq "NULL"} {
-            return [list "" 0]
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return [list "" 0]
-}
 
 
 set branches [dict create]
@@ -468,32 +565,6 @@ foreach item $deferred {
 # The new registers of each clock go into one chain of that clock, after the
 # nearest register whose output feeds the next register's scan input
 # directly. They follow the nearest-neighbour order from there.
-proc clock_root {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL"} {
-            break
-        }
-        if {[string match ICG* [[$driver getMaster] getName]]} {
-            set net [[$driver findITerm CLK] getNet]
-        } elseif {[$driver findITerm A] ne "NULL"} {
-            set net [[$driver findITerm A] getNet]
-        } else {
-            break
-        }
-    }
-    utl::error FLW 997 "eco: the clock of [$inst getName] reaches no port"
-}
-
 proc scan_successor {inst} {
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} {
@@ -745,7 +816,9 @@ repair_design
 functional 1
 repair_timing -setup -setup_margin 10 -remap
 functional 0
-repair_timing -hold -hold_margin 8 -verbose
+# Hold is mended only where it misses, so that a kept end on a changed net
+# that sign-off passed at 1.0 keeps its path
+repair_timing -hold -hold_margin 8 -hold_missed_only -verbose
 set repair_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $is_new [$inst getName]] && ![dict exists $start_masters [$inst getName]]} {
