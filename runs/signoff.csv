@@ -26,6 +26,33 @@ vdec_cluster,setup_slack_ns,0.031659
 vdec_cluster,synth_cells,29433
 vdec_cluster,timed_endpoints,65806
 vdec_cluster,wire_length_um,808207
+vdec_cluster_eco,bench_cycles,1767
+vdec_cluster_eco,bench_idle_end_ns,4155.46
+vdec_cluster_eco,bench_idle_start_ns,392
+vdec_cluster_eco,bench_input_bytes_per_cycle,64
+vdec_cluster_eco,bench_mixed_input_bytes_per_cycle,64
+vdec_cluster_eco,bench_one_beat_segment_bytes_per_cycle,64
+vdec_cluster_eco,bench_one_lane_input_bytes_per_cycle,16
+vdec_cluster_eco,bench_one_lane_window_end_ns,591.889
+vdec_cluster_eco,bench_one_lane_window_start_ns,290.769
+vdec_cluster_eco,bench_short_segment_bytes_per_cycle,29.7
+vdec_cluster_eco,bench_unequal_bound_bytes_per_cycle,32
+vdec_cluster_eco,bench_unequal_input_bytes_per_cycle,35.078
+vdec_cluster_eco,bench_window_end_ns,1049.21
+vdec_cluster_eco,bench_window_start_ns,206.079
+vdec_cluster_eco,cell_area_um2,9374.79
+vdec_cluster_eco,core_area_um2,119530
+vdec_cluster_eco,die_area_um2,121510
+vdec_cluster_eco,excepted_endpoints,940
+vdec_cluster_eco,exceptions,18
+vdec_cluster_eco,hold_slack_ns,0.003801
+vdec_cluster_eco,max_delays_ns,14.941
+vdec_cluster_eco,period_ns,0.941
+vdec_cluster_eco,power_mw,172.191
+vdec_cluster_eco,setup_slack_ns,0.031702
+vdec_cluster_eco,synth_cells,29410
+vdec_cluster_eco,timed_endpoints,66080
+vdec_cluster_eco,wire_length_um,825295
 vdec_lane,bench_cycles,1759
 vdec_lane,bench_idle_end_ns,4155.46
 vdec_lane,bench_idle_start_ns,392
