@@ -423,3 +423,26 @@ window would be accepted and only printed, although every copy landed on the
 third. The specification gives no length for a copy, so the test of two
 applies 70 ring cycles apart relies on the bench's own bound of 64 ring
 cycles for a copy.
+
+4.3 Mutants of the new logic
+----------------------------
+
+Sign-off draws the ECO's mutants from the patched RTL, and none of the 50
+fell in the lines that the patch adds. With all benches the same three
+mutants survive as at release 1.0 (sections 3.4 and 3.5). Under the release
+bars, where the design's own bench alone counts, it catches 27 of 30 of the
+first draw (90%) and 18 of 20 of the control draw (90%). The two more that
+survive there, top mutants 5 and 22, are caught by the probe bench, as at
+1.0 (section 3.3).
+
+A probe of five mutants of the new lines was therefore made by hand, each
+built with the testbench and run on ``stalls``, ``core_reset`` and
+``ring_reset``. Four were caught by the first version of run ``stalls``: the
+stall term with ``m_axis_tready`` inverted, the count's reset removed, the
+snapshot taken one count ahead, and address 0x1D reading ``COPIES``. The
+fifth set the carry flag of the count's low byte at 0xFD instead of 0xFE. It
+survived, because the high byte then steps one count early and a read shows
+it only when the low byte is 0xFF, which no checked count was. Run
+``stalls`` now stops the output on a count whose low byte is 0xFF and reads
+it with the output idle, and the mutant fails there (``STALLS 7167, expected
+6911``). The probe is not part of the project's checks.

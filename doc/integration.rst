@@ -16,12 +16,34 @@ reader (north) and the tensor writer (south). Ports, formats and registers are
 given in the Interface specification, and structure, clocking and floorplan in
 the Gometra-VDEC cluster specification.
 
-Every figure below was measured on the layout of run M (sign-off record
-committed in ``runs/signoff.csv``). Both levels were signed off on it with
-``make signoff-lane signoff-cluster``, and the figures of sections 2, 4 and 6
-were then taken with ``make structure-final checks``. Each script named here
+Release 1.1 is the top of release 1.0 (the layout of run M) with the
+``STALLS`` register added by an ECO on its routed database, and the lanes of
+release 1.0. Every figure below was measured on that layout (sign-off record
+committed in ``runs/signoff.csv``). The lane and the ECO'd top were signed off
+with ``make signoff-lane signoff-eco``, and the figures of sections 2, 4 and 6
+were then taken with ``make structure-eco checks-eco``. Each script named here
 reads the sign-off folders or the hand-off folder, so the figures can be taken
 again on a later layout.
+
+1.1 Changes in release 1.1
+--------------------------
+
+For the chip, release 1.1 adds the read-only register ``STALLS`` at ring
+address 0x1D (Interface specification, section 5.2), which reads 0 in
+release 1.0. Nothing else changes at the ports: the ports, their order,
+their pins and the outline are those of 1.0, which sign-off's ``frozen``
+check of the ECO confirms against the routed 1.0 database. The abstract of
+release 1.1 is byte for byte the abstract that release 1.0's database gives
+(``make check-abstract-eco``, which writes the 1.0 abstract again and compares
+the two, and fails on a copy with one pin shape moved). The lanes and their
+views are unchanged.
+
+The GDS, the top's netlist and SPEF, and the timing models are written anew
+from the ECO'd database, and each model was compared with the routed netlist
+again (section 2.3). The cluster's worst output port moved by less than 11 ps
+in the models, and the new path from ``m_axis_tready`` into the clock gate of
+the stall counter is now the top's worst input path (section 4.4). The
+constraint files are those of 1.0, written again with the ECO's clock tree.
 
 2 Hand-off views
 ================
@@ -97,7 +119,7 @@ wires than sign-off did.
 =========  ============  ===========  ============  ===========  ==========
 Level      Hand-off      Nets         Sign-off      Nets         Difference
 =========  ============  ===========  ============  ===========  ==========
-Top        159.85 pF     57,016       146.02 pF     56,989       +9.5%
+Top        163.87 pF     57,302       149.64 pF     57,275       +9.5%
 Lane       38.76 pF      33,217       35.50 pF      33,174       +9.2%
 =========  ============  ===========  ============  ===========  ==========
 
@@ -120,9 +142,9 @@ are left out. The results are given below.
 ============  ======  =====  ===================  ===================  ================
 Level         Corner  Ports  Worst setup, model   Worst hold, model    Largest diff.
 ============  ======  =====  ===================  ===================  ================
-Top           SS      1,296  -282.6 ps            -386.9 ps            0.9 ps
-Top           TT      1,296  -52.2 ps             -314.0 ps            0.9 ps
-Top           FF      1,296  +74.7 ps             -272.6 ps            0.7 ps
+Top           SS      1,296  -283.9 ps            -388.2 ps            0.9 ps
+Top           TT      1,296  -53.3 ps             -315.1 ps            0.9 ps
+Top           FF      1,296  +73.7 ps             -273.5 ps            0.7 ps
 Lane          SS      370    -162.2 ps            -192.3 ps            0.8 ps
 Lane          TT      370    -8.0 ps              -136.8 ps            0.5 ps
 Lane          FF      370    +80.3 ps             -105.9 ps            0.4 ps
@@ -139,7 +161,7 @@ comparison is run for each level and corner as below (here the top at SS).
 .. code-block:: sh
 
    python3 scripts/model_timing.py --top vdec_cluster --corner SS \
-       --signoff-parasitics build/signoff/vdec_cluster/parasitics --out build/checks/final/model_timing
+       --signoff-parasitics build/signoff/vdec_cluster_eco/parasitics --out build/checks/eco/model_timing
 
 2.4 Abstract
 ------------
@@ -224,15 +246,17 @@ routed wires of the setup path's nets.
 ====  ===================  ===================  ==========  ==========  ========  =======  ========  =======
 Lane  Register (um)        Lane pin (um)        Distance    Routed      Setup SS  Hold SS  Setup FF  Hold FF
 ====  ===================  ===================  ==========  ==========  ========  =======  ========  =======
-0     227.3, 145.7         83.7, 143.9          145.4 um    466.7 um    +207.0    +541.0   +498.7    +320.2
-1     278.7, 145.9         217.3, 143.9         63.5 um     112.5 um    +423.8    +350.2   +630.0    +202.6
-2     459.9, 140.3         555.6, 143.9         99.3 um     162.0 um    +378.4    +355.7   +602.6    +204.1
-3     553.2, 145.7         689.2, 143.9         137.8 um    462.0 um    +274.5    +451.4   +528.3    +274.6
+0     227.3, 145.7         83.7, 143.9          145.4 um    468.2 um    +165.0    +575.8   +477.8    +340.4
+1     278.7, 145.9         217.3, 143.9         63.5 um     112.5 um    +417.4    +355.5   +627.1    +205.3
+2     459.9, 140.3         555.6, 143.9         99.3 um     162.0 um    +376.1    +357.7   +601.1    +205.6
+3     553.2, 145.7         689.2, 143.9         137.8 um    462.0 um    +272.2    +453.4   +526.7    +276.1
 ====  ===================  ===================  ==========  ==========  ========  =======  ========  =======
 
 Slacks are in ps, with the functional constraints, their derates and their
-uncertainty. They equal those of the sign-off run of ``vdec_cluster``
-(``build/signoff/vdec_cluster/timing/func/{SS,FF}/sta.tsv``) within 0.3 ps.
+uncertainty. Lane 0's enable path lost 42 ps of setup at SS against 1.0
+(+207.0 ps), because its enable register lies in the north band among the
+ECO's new cells and its net was routed again around them; its clock pin also
+sees the edge 3.2 ps later.
 
 Inside the lane, the enable runs from the pin on the north edge through the
 input buffer and two hold buffers to ``enable_capture``, placed 9.8 um away,
@@ -253,12 +277,12 @@ top's tree gives at each lane pin.
 ====  ======  ============  ==========  =============  =============  ===============
 Lane  Corner  Lane pin      Slew        Inside, first  Inside, last   Last register
 ====  ======  ============  ==========  =============  =============  ===============
-0     SS      188.9 ps      30.9 ps     257.4 ps       351.3 ps       540.2 ps
-1     SS      176.8 ps      36.2 ps     258.3 ps       352.1 ps       528.9 ps
+0     SS      192.1 ps      31.1 ps     257.5 ps       351.4 ps       543.5 ps
+1     SS      178.9 ps      36.2 ps     258.3 ps       352.1 ps       531.0 ps
 2     SS      186.6 ps      36.0 ps     258.2 ps       352.1 ps       538.6 ps
 3     SS      190.9 ps      33.5 ps     257.8 ps       351.7 ps       542.6 ps
-0     FF      135.2 ps      17.8 ps     140.4 ps       189.2 ps       324.4 ps
-1     FF      122.1 ps      20.0 ps     140.6 ps       189.4 ps       311.5 ps
+0     FF      137.8 ps      17.9 ps     140.4 ps       189.2 ps       326.9 ps
+1     FF      123.7 ps      20.0 ps     140.6 ps       189.4 ps       313.0 ps
 2     FF      126.2 ps      19.8 ps     140.6 ps       189.3 ps       315.6 ps
 3     FF      133.0 ps      18.4 ps     140.4 ps       189.2 ps       322.2 ps
 ====  ======  ============  ==========  =============  =============  ===============
@@ -266,7 +290,7 @@ Lane  Corner  Lane pin      Slew        Inside, first  Inside, last   Last regis
 Inside the lane, the clock pin of the root gate sees the edge 25.7 ps (SS) and
 14.4 ps (FF) after the lane pin, and ``enable_capture`` 320.5 ps and 158.7 ps
 after it, within the span of the gated registers. The top's own registers see
-a mean arrival of 520 ps at SS and 338 ps at FF at their port registers
+a mean arrival of 522 ps at SS and 339 ps at FF at their port registers
 (sign-off ``clocks``).
 
 The figures of sections 4.2 and 4.3 come from
@@ -282,32 +306,36 @@ negative slacks). It is run as below.
 
 .. code-block:: sh
 
-   python3 scripts/lane_enable_timing.py --out build/checks/final/lane_enable
+   python3 scripts/lane_enable_timing.py --top-layout build/signoff/vdec_cluster_eco/layout/final.def \
+       --top-parasitics build/signoff/vdec_cluster_eco/parasitics --out build/checks/eco/lane_enable
 
 4.4 Clock and reset at the chip
 -------------------------------
 
 The chip drives ``clk`` at 941 ps. The clock pin of the timing model
 (``vdec_cluster_ss.lib``) accepts up to 319 ps of transition at SS, with a
-minimum period of 855.8 ps and minimum pulse widths of 224 ps high and 249 ps
+minimum period of 855.7 ps and minimum pulse widths of 224 ps high and 249 ps
 low at low slew. The models carry the cluster's own insertion delay as their
-clock tree path, from 402 ps to 608 ps at SS and from 242 ps to 418 ps at FF
+clock tree path, from 403 ps to 609 ps at SS and from 243 ps to 419 ps at FF
 after the ``clk`` pin (rising edge, low slew), and no source latency.
 
 The port budgets (424 ps for inputs, 376 ps for outputs, and 0 ps of hold each
 way) count from the mean clock arrival at the 1,189 ``clk`` port registers of
-the cluster, which the ``clocks`` check of sign-off measured at 520 ps (SS),
-402 ps (TT) and 338 ps (FF) after the ``clk`` pin. The chip may add any
+the cluster, which the ``clocks`` check of sign-off measured at 522 ps (SS),
+404 ps (TT) and 339 ps (FF) after the ``clk`` pin. The chip may add any
 insertion delay ahead of ``clk``, since every register of the cluster, the
 lanes' included, sees it alike. Skew between the clock at the registers of a
 neighbouring block and that mean arrival comes out of the share of the chip in
 each budget, because the share of the cluster has little margin left, on
-hold in particular. Its worst input path has +79.9 ps of setup slack at SS
-(``s_axis_tvalid``) and its worst input hold +5.2 ps at FF (``s_axis_tdata``), in
-``build/signoff/vdec_cluster/timing/func/*/sta.tsv``. A chip that times the
+hold in particular. Its worst input path has +44.3 ps of setup slack at SS
+(``m_axis_tready`` into the enable of the stall counter's clock gate, new in
+release 1.1, whose check comes at the gate's early clock) and its worst input
+hold +4.5 ps at FF (``s_axis_tdata``), in
+``build/signoff/vdec_cluster_eco/timing/func/*/sta.tsv``. At release 1.0 the
+worst input path was ``s_axis_tvalid`` at +79.9 ps. A chip that times the
 stream ports through the model gets this accounting directly. Within the
-cluster, sign-off measured 137 ps of clock skew between registers, and
-28.5 ps (TT) to 35.0 ps (SS) between port registers.
+cluster, sign-off measured 137 ps of clock skew between registers, and at
+most 35.1 ps between port registers.
 
 ``rst_n`` and ``ring_rst_n`` need no timing relation to their clocks beyond
 the rule of section 3, because each is sampled by two flops and is bounded
@@ -340,19 +368,19 @@ in the run's window. Figures marked * rest on those estimates.
 =========  ============  ==========  =========  =======  =======  =======  =======  =======
 Run        Level         Clock tree  Registers  Logic    Cells    Leakage  SRAM *   Total *
 =========  ============  ==========  =========  =======  =======  =======  =======  =======
-Full load  top           9.391       9.536      22.232   41.159   0.154    16.150   57.309
+Full load  top           9.413       9.536      22.268   41.218   0.154    16.150   57.368
 Full load  lane 0        6.168       7.718      6.381    20.267   0.024    6.000    26.267
 Full load  lane 1        6.168       7.721      6.392    20.280   0.024    6.000    26.280
 Full load  lane 2        6.168       7.723      6.404    20.295   0.024    6.000    26.295
 Full load  lane 3        6.168       7.724      6.397    20.288   0.024    6.000    26.288
-Full load  cluster       34.061      40.422     47.807   122.290  0.250    40.150   162.440
-Idle       top           1.468       0.351      1.331    3.149    0.218    0.000    3.149
+Full load  cluster       34.083      40.422     47.843   122.349  0.250    40.150   162.499
+Idle       top           1.489       0.351      1.339    3.179    0.218    0.000    3.179
 Idle       each lane     0.022       0.007      0.019    0.047    0.024    0.000    0.047
-Idle       cluster       1.555       0.377      1.407    3.339    0.312    0.000    3.339
-One lane   top           3.606       2.586      5.358    11.550   0.189    4.037    15.587
+Idle       cluster       1.577       0.377      1.415    3.369    0.312    0.000    3.369
+One lane   top           3.628       2.586      5.391    11.605   0.189    4.037    15.642
 One lane   lane 0        6.168       7.711      6.366    20.245   0.024    6.000    26.245
 One lane   lanes 1 to 3  0.022       0.007      0.019    0.047    0.024    0.000    0.047
-One lane   cluster       9.839       10.317     11.781   31.937   0.283    10.037   41.975
+One lane   cluster       9.861       10.317     11.814   31.992   0.283    10.037   42.030
 =========  ============  ==========  =========  =======  =======  =======  =======  =======
 
 The windows are 843.1 ns of full load, 3,763.5 ns of idle and 301.1 ns with
@@ -364,9 +392,9 @@ the targets are below.
 ========================================  ======  ======  ==========
 Ratio to full load                        Value   Target  Verdict
 ========================================  ======  ======  ==========
-Idle, standard cells                      2.7%    15%     met
+Idle, standard cells                      2.8%    15%     met
 Idle, total *                             2.1%    none    not judged
-One lane, total *                         25.8%   40%     met
+One lane, total *                         25.9%   40%     met
 One lane, standard cells                  26.1%   40%     met
 ========================================  ======  ======  ==========
 
@@ -378,7 +406,7 @@ Sign-off's ``power`` check, which takes the macros from that Liberty and each
 lane from its own run, gives 172.1 mW for the cluster at full load, an estimate
 for the same reason.
 
-The figures were taken by ``make checks``, with the scripts of the commit of
-this document, on the layout of run M (sign-off record committed in
-``runs/signoff.csv``). After the next layout and its sign-off runs,
-``make check-activity power-table`` makes the activity and the table again.
+The figures were taken by ``make checks-eco``, with the scripts of the commit
+of this document, on the layout of release 1.1 (sign-off record committed in
+``runs/signoff.csv``). After the next layout and its sign-off runs, the same
+target makes the activity and the table again.

@@ -1,14 +1,101 @@
 ..
    ===========================================================================
-   release.rst : release note of Gometra-VDEC 1.0
+   release.rst : release notes of Gometra-VDEC
    ===========================================================================
 
 ==========================
-Gometra-VDEC release 1.0
+Gometra-VDEC releases
 ==========================
 
-1 Delivered
+Release 1.1
 ===========
+
+1 Delivered
+-----------
+
+Release 1.1 adds the read-only status register ``STALLS`` at ring address
+0x1D (Interface specification, section 5.2). It counts the ``clk`` cycles in
+which ``m_axis_tvalid`` is high and ``m_axis_tready`` low, modulo 65,536,
+since the core reset, and shows the snapshot of the last copy like the other
+status registers. No port, pin, other register or cycle timing changes, and
+the lanes are those of release 1.0.
+
+The change is an ECO on the routed top of release 1.0. The 1.0 RTL, bench,
+constraints and flow stay as they were, so ``make`` first rebuilds the 1.0
+database. The RTL, reference model and testbench changes are the patch
+``eco/stalls.patch``, which ``make`` applies to a copy under
+``build/eco/src``, and ``flow/eco/`` brings the patched logic into the 1.0
+database as a scripted stage (``runs/eco_stalls.rst``). The hand-off views of
+the top are written from the ECO'd database (``doc/integration.rst``, section
+1.1). The change was reviewed before its patch was written
+(``doc/design_review.rst``, section 4).
+
+2 Verdicts
+----------
+
+The lane keeps its release 1.0 sign-off, which ``make signoff`` runs again.
+The ECO'd top has its own configuration, ``signoff/vdec_cluster_eco.toml``,
+with the top's locked limits, a ``[frozen]`` table whose start is the routed
+1.0 database, and the ECO's own goals. Its verdict under the release bars:
+
+::
+
+    SIGNOFF PASS vdec_cluster_eco: 32 passed; not applicable: antenna, rebuilt
+
+The ECO's frozen figures against the 1.0 database, and its goals, are below.
+
+==================  =======  ======  ==================================================
+Figure              Value    Goal    Note
+==================  =======  ======  ==================================================
+Cells added         584      710     381 of the patched netlist's cones, 1 clock branch
+                                     buffer, 2 taps, 200 repair and hold buffers
+Cells removed       298      330     the 1.0 read select and its buffers, left without
+                                     a load
+Cells moved         0        0       every kept cell locked through the stage
+Cells resized       0        none
+Nets rerouted       1,575    none
+==================  =======  ======  ==================================================
+
+3 Before and after
+------------------
+
+The main figures of the top at 1.0 and 1.1, from the sign-off runs recorded
+in ``runs/signoff.csv``, are below.
+
+==================================  ====================  ====================
+Figure                              1.0                   1.1
+==================================  ====================  ====================
+Setup at SS, functional             +31.7 ps              +31.7 ps
+Setup at TT and FF                  +199.3, +261.2 ps     +176.2, +244.0 ps
+Hold at SS, TT and FF               +25.3, +15.3, +3.8    +25.3, +15.3, +3.8
+                                    ps                    ps
+Setup at SS, scan shift             +4.66 ns              +4.57 ns
+Static IR drop at full load         1.81%                 1.81%
+Full-load power (estimate)          172.1 mW              172.2 mW
+Idle and one-lane ratios            2.7%, 25.8%           2.8%, 25.9%
+Cells placed, registers             54,454, 14,094        54,740, 14,159
+Gated flops, SLVT share             99.57%, 9.91%         99.57%, 9.90%
+==================================  ====================  ====================
+
+The setup at TT and FF is that of the path from ``m_axis_tready`` into the
+output register's clock gate in both releases. It fell because the ECO's
+hold repair put one buffer ahead of that net's kept loads
+(``runs/eco_stalls.rst``, section 5). The lane's figures are those of 1.0.
+
+4 Open items
+------------
+
+The open items of release 1.0 below stand unchanged. The ECO adds no open
+target. The weaknesses of the new tests are listed in ``doc/design_review.rst``,
+section 4.2, and the ECO stage takes the changed 1.0 registers from a list in
+``eco/``, which sign-off's equivalence checks (``runs/eco_stalls.rst``,
+section 6).
+
+Release 1.0
+===========
+
+1 Delivered
+-----------
 
 Release 1.0 delivers the ``vdec_cluster`` hardened block with its four
 ``vdec_lane`` partitions, in ASAP7 at 1.0625 GHz, as one repository that
@@ -20,7 +107,7 @@ and the documents. ``make handoff`` builds the views for chip integration,
 which ``doc/integration.rst`` lists with how each was made and checked.
 
 2 Verdicts
-==========
+----------
 
 Both levels pass the installed ``signoff`` command on the layout of run M.
 The verdict lines of the runs recorded in ``runs/signoff.csv`` are below.
@@ -34,7 +121,7 @@ The release bars (``make signoff SIGNOFF_ARGS=--release`` from a fresh clone
 with an empty build folder) are recorded in ``runs/README.rst``, section 3.
 
 3 Main figures
-==============
+--------------
 
 The figures below are from those runs.
 
@@ -51,7 +138,7 @@ Outlines                        lane 16,289 um2, top 121,510 um2
 ==============================  ==========================================
 
 4 Known limits and open items
-=============================
+-----------------------------
 
 - The SRAM models are typical only, so every figure that rests on them
   (power, IR drop, paths through the macros) is an estimate.

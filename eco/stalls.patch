@@ -381,7 +381,7 @@ diff -ruN a/tb/vdec_tb.sv b/tb/vdec_tb.sv
      for (int k = 0; k < 4; k++) begin
        int entries[$];
        bit restarted = 1'b0;
-@@ -1846,6 +1915,321 @@
+@@ -1846,6 +1915,336 @@
    endtask
  
    // ==========================================================================
@@ -552,11 +552,26 @@ diff -ruN a/tb/vdec_tb.sv b/tb/vdec_tb.sv
 +  // More than 65,536 stalls on one held row, with copies before, across and
 +  // after the wrap of the 16-bit count
 +  task automatic stall_wrap();
-+    int wrap_at = ((stall_count / 65536) + 1) * 65536;
-+    int marks[3] = '{wrap_at - 700, wrap_at - 6, wrap_at + 400};
-+    int start = stall_count;
++    int wrap_at;
++    int marks[3];
++    int start;
 +    int value;
 +
++    // A count whose low byte is 0xFF, read with the output idle, where the
++    // carry into the high byte is due on the next stall
++    varint_list(1, 0, 20, 1, 1, CUT_WHOLE, 8);
++    wait (request_lane.size() == 0);
++    stall_hold = (stall_count | 255) - stall_count;
++    if (stall_hold == 0) stall_hold = 256;
++    wait (stall_hold == 0 || failed);
++    wait_drained("stall count with a full low byte");
++    if ((stall_count & 255) != 255)
++      fail($sformatf("stall count %0d has no full low byte", stall_count));
++    check_status("stall count with a full low byte");
++
++    wrap_at = ((stall_count / 65536) + 1) * 65536;
++    marks = '{wrap_at - 700, wrap_at - 6, wrap_at + 400};
++    start = stall_count;
 +    varint_list(1, 0, 20, 1, 1, CUT_WHOLE, 8);
 +    wait (request_lane.size() == 0);
 +    stall_hold = 65636;
@@ -703,7 +718,7 @@ diff -ruN a/tb/vdec_tb.sv b/tb/vdec_tb.sv
    // Main
    // ==========================================================================
  
-@@ -1875,6 +2259,7 @@
+@@ -1875,6 +2274,7 @@
        "ring_reset":   test_ring_reset();
        "ring_config":  test_ring_config();
        "mixed":        test_mixed();

@@ -102,10 +102,51 @@ where the figures are taken, and run F's global route overflowed after its
 repairs. Run J was rejected. Run M, with 6,188 hold buffers where run 13 had
 15,513, is the signed-off layout.
 
-3 Sign-off
+3 Release 1.1 ECO runs
+======================
+
+Each run of the ECO stage on the routed top of run M that decided something
+is listed below, with its record (``eco_stalls``). Slack is from the flow's
+final report on the router's extraction: setup at SS and hold at FF, in the
+functional mode. Added and removed count cells against the 1.0 database,
+fill aside.
+
+====  =========  ========  ======  =====  =======  ======================================
+Run   Stage      WNS (ps)  Hold    Added  Removed  Finding
+====  =========  ========  ======  =====  =======  ======================================
+X1    ECO        +15.8     +4.0    600    298      kept cells moved, names unescaped
+X2    ECO        +8.9      +4.2    603    298      clock slew 68.0 ps at the counter
+X3    ECO        -13.8     +4.1    604    298      counter's 16-bit carry chain
+X4    ECO        +15.9     +3.1    589    298      new flop on a kept clock net, far off
+X5    ECO        +15.9     +2.1    593    298      the same, new gates on their branch
+X6    ECO        +15.9     +6.7    601    298      ``m_axis_tvalid`` port lost 224 ps
+X7    ECO        +6.6      +7.2    687    298      164 taps, hold buffers on kept loads
+X8    ECO        +15.9     +6.6    584    298      signed off
+====  =========  ========  ======  =====  =======  ======================================
+
+The stage runs by ``make functional-eco``, and ``make final-eco gds-eco``
+write the final database, extraction and GDS of the flow variant ``eco``. The
+1.0 top of run M reads +15.9 ps and +6.7 ps in the same report.
+
+4 Sign-off
 ==========
 
-Both levels were taken through the whole ``signoff run`` with ``--record``
+Release 1.1 is signed off on the layout of run X8 for the top and run 12 for
+the lane. The ECO's configuration was run with ``--record`` and then under
+the release bars (``make signoff-eco SIGNOFF_ARGS=--release``) in the main
+checkout, and the lane's 1.0 verdict stands, since neither its files nor its
+layout changed:
+
+::
+
+    SIGNOFF PASS vdec_cluster_eco: 32 passed; not applicable: antenna, rebuilt
+
+The project's own checks on the ECO's netlists (``make structure-eco
+checks-eco``) all pass, with the figures of ``eco_stalls.rst``, section 4.
+The release commit was then cloned afresh and built with an empty build
+folder by ``make SIGNOFF_ARGS=--release`` (section 4.1).
+
+Release 1.0 took both levels through the whole ``signoff run`` with ``--record``
 on the layout of run M: the lane, whose layout is that of its run 12, and
 the top, each at the commit that recorded ``signoff.csv``. The verdict
 lines:

@@ -164,3 +164,10 @@ check-abstract-eco: handoff
 	awk '/RECT/ && !done { $$2 = $$2 + 1; done = 1 } { print }' $(HANDOFF)/vdec_cluster.lef > $(ECO_WORK)/abstract/moved_pin.lef
 	! cmp -s $(ECO_WORK)/abstract/vdec_cluster.lef $(ECO_WORK)/abstract/moved_pin.lef
 	@echo "check-abstract-eco: the abstract of the ECO equals the 1.0 abstract, and a moved pin is seen"
+
+# Picture of the whole routed top of release 1.1, as at 1.0
+.PHONY: picture-eco-routed
+picture-eco-routed: $(ECO_RESULTS)/6_final.odb
+	klayout -zz -r flow/cluster/picture.py -rd layout=$(ECO_RESULTS)/6_final.def \
+	    -rd picture=$(ECO_WORK)/vdec_cluster.routed.png \
+	    -rd lefs="$(ASAP7_LEFS) $(call macro_lefs,$(CLUSTER_MACROS)) $(abspath $(LANE_ABSTRACT))"

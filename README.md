@@ -12,52 +12,65 @@ about 133,000 cells at synthesis in all.
 
 ![Routed cluster top, lanes as abstracts](runs/cluster_routed.png)
 
-Both levels are signed off: `signoff run` gives **SIGNOFF PASS** for
-`vdec_lane` (28 checks) and for `vdec_cluster` (30 checks) on the layout of
-run M, with the figures recorded in `runs/signoff.csv`. The RTL is frozen at
-commit `72ba974`. Release 1.0 is commit `9a7e204` (tag `v1.0`), described in
-`doc/release.rst`; a fresh clone of it passed `make SIGNOFF_ARGS=--release`
-at both levels (`runs/README.rst`, section 3).
+Release 1.1 adds the status register `STALLS` (ring address 0x1D), which
+counts the cycles in which the tensor writer holds the output back. It is
+made as an ECO on the routed top of release 1.0: the 1.0 RTL stays frozen at
+commit `72ba974`, the change is the patch `eco/stalls.patch`, and
+`flow/eco/` brings it into the 1.0 database (`runs/eco_stalls.rst`). Both
+levels are signed off: under the release bars `signoff run` gives
+**SIGNOFF PASS** for `vdec_lane` (28 checks) and for the ECO'd top,
+`vdec_cluster_eco` (32 checks), with the figures recorded in
+`runs/signoff.csv`. Release 1.1 is the commit tagged `v1.1`, and
+release 1.0 commit `9a7e204` (tag `v1.0`), which still builds from its tag;
+both are described in `doc/release.rst`.
 
 ## Targets and results
 
-Figures are from the sign-off runs of both levels (`make signoff`) and the
-project's own checks on the same routed netlists (`make structure-final`,
-`make checks`), on the layout of run M (`runs/cluster_route.rst`, section 6).
-The lane's layout is that of its run 12.
+Figures are from the sign-off runs of both levels (`make signoff`: the lane
+and the ECO'd top) and the project's own checks on the same routed netlists
+(`make structure-eco`, `make checks-eco`), on the layout of release 1.1: run
+M of the top (`runs/cluster_route.rst`, section 6) with the ECO of run X8
+(`runs/eco_stalls.rst`). The lane's layout is that of its run 12.
 
 | Target | Result | Run |
 |---|---|---|
 | Full-load throughput, 64 input bytes per cycle | 64.000 bytes per cycle | bench `workload`, sign-off `goals` |
 | Lane size, about 25,000 cells | 25,935 cells synthesized (`VALUES_PER_CYCLE` = 6) | `make synth-lane`, sign-off `size` |
-| Top's own logic, 29,433 cells (corrected from the 14,000 estimate) | 29,433 cells synthesized, by unit in the specification, section 5 | sign-off `size`, `scripts/unit_counts.py` |
-| Setup closed at SS, 941 ps, both modes | lane +43.8 ps, top +31.7 ps (func); scan shift +4.66 ns | sign-off `slack` |
+| Top's own logic, 29,433 cells at 1.0 (corrected from the 14,000 estimate) | 29,410 cells synthesized from the patched RTL of 1.1; 1.0 by unit in the specification, section 5 | sign-off `size`, `scripts/unit_counts.py` |
+| Setup closed at SS, 941 ps, both modes | lane +43.8 ps, top +31.7 ps (func); scan shift +4.57 ns | sign-off `slack` |
 | Hold closed at SS, TT and FF | lane +5.4 ps, top +3.8 ps (worst, FF) | sign-off `slack` |
-| Flat timing across the hierarchy | setup +30.6 ps at SS, hold +2.5 ps at FF, port paths included | `make check-flat-timing` |
+| Flat timing across the hierarchy | registers +30.6 ps at SS and +1.9 ps at FF; ports +43.4 ps and +5.1 ps | `make checks-eco` |
 | Static IR drop under 3% per rail at 1.25 times full-load power | (1.81% top + 0.26% lane) x 1.25 = 2.59%; each level within its share, 2.0% top and 0.4% lane at full load | sign-off `ir` at both levels |
-| Idle standard-cell power at most 15% of full load | 2.7% | `make check-power` |
-| One lane busy at most 40% of full load | 25.8% (cells alone 26.1%) | `make check-power` |
-| No SRAM enable in idle; one lane: only its own and the top's | none in idle; lane 0 and top only | `make check-sram-enables` |
-| At least 90% of flops behind clock gates | 99.57% over the cluster | `make structure-final` |
-| SLVT at most 32% of cells | 9.91% over the cluster | `make structure-final` |
+| Idle standard-cell power at most 15% of full load | 2.8% | `make checks-eco` |
+| One lane busy at most 40% of full load | 25.9% (cells alone 26.1%) | `make checks-eco` |
+| No SRAM enable in idle; one lane: only its own and the top's | none in idle; lane 0 and top only | `make checks-eco` |
+| At least 90% of flops behind clock gates | 99.57% over the cluster | `make structure-eco` |
+| SLVT at most 32% of cells | 9.90% over the cluster | `make structure-eco` |
 | Lane utilization 54%, channels at most 10 um | lane 53.6% routed; channels 2.1 to 6.1 um | sign-off `placement`, `make check-cluster-floorplan` |
 | Outlines fixed at RTL freeze | lane 16,289 um2 (limit 16,290), top 121,510 um2 (limit 121,520) | sign-off `goals` |
-| Scan chains shift end to end | 21 chains, 469 to 3,407 flops | `make structure-final` |
-| No control output unknown after reset | none, RTL and gate level | `make structure-final` |
+| Scan chains shift end to end | 21 chains, 501 to 3,440 flops | `make structure-eco` |
+| No control output unknown after reset | none, RTL and gate level | `make structure-eco` |
 | DRC and LVS clean | 0 violations, connectivity traced, both levels | sign-off `drc`, `lvs` |
-| Full-load power | 172.1 mW for the cluster, each lane 26.2 mW (macros estimated) | sign-off `power` |
-| Bench: coverage and mutants (85% of all, 70% of control) | lines 100%, branches 100% (lane) and 99.7% (top); mutants 96.7% at each level with the probe bench, 93.3% (lane) and 86.7% (top) by the design's own bench alone | sign-off `coverage`, `mutants` |
+| Full-load power | 172.2 mW for the cluster, each lane 26.2 mW (macros estimated) | sign-off `power` |
+| Bench: coverage and mutants (85% of all, 70% of control) | lines 100%, branches 100% (lane) and 99.8% (top); by the design's own bench alone, mutants 93.3% and 95% (lane) and 90% and 90% (top) | sign-off `coverage`, `mutants` |
+| ECO of 1.1 within its goals: at most 710 cells added, 330 removed, none moved | 584 added, 298 removed, 0 moved, 0 resized; ports, pins, outline and clock tree kept | sign-off `frozen`, `goals` of `vdec_cluster_eco` |
 
 Die areas: lane 127.548 x 127.710 um, top 758.916 x 160.110 um, as derived
 in the specification's floorplan section.
 
 ## Closed and open
 
-Closed in this release: both levels' sign-off; the top's hold buffers, from
-15,513 to 6,188 (0.44 a register, against the lane's 0.38), at their causes
-(`runs/cluster_route.rst`, section 6), with the top's setup at SS from
-+7.3 ps to +31.7 ps; flat timing judges port paths against the top's own
-reference; five of the eight mutants that the bench missed are caught.
+Closed in release 1.1: the `STALLS` register, reviewed before its patch
+was written (`doc/design_review.rst`, section 4), tested by the new bench run
+`stalls` and its check in every status read, and brought into the routed 1.0
+top by a scripted ECO that keeps the 1.0 ports, pins, outline, placement and
+clock tree, with the top's setup and hold at SS and FF, IR drop and power
+ratios as at 1.0 (`runs/eco_stalls.rst`, section 5). Closed in release 1.0:
+both levels' sign-off; the top's hold buffers, from 15,513 to 6,188 (0.44 a
+register, against the lane's 0.38), at their causes
+(`runs/cluster_route.rst`, section 6); flat timing judges port paths against
+the top's own reference; five of the eight mutants that the bench missed are
+caught.
 
 Open:
 
@@ -76,12 +89,14 @@ Open:
 
 ## Hand-off views
 
-`make handoff` builds the views into `build/handoff/`: the cluster's GDS with
-the lanes merged, its LEF abstract, Liberty at SS, TT and FF, routed netlists
-and SPEF of both levels, the SDC of each mode, and the lane's abstract and
-timing views. `make check-views` compares each timing model with its routed
-netlist. Each view, how it is made and how it was checked are listed in
-`doc/integration.rst`, section 2.
+`make handoff` builds the views of release 1.1 into `build/handoff/`, from
+the ECO'd top: the cluster's GDS with the lanes merged, its LEF abstract,
+Liberty at SS, TT and FF, routed netlists and SPEF of both levels, the SDC of
+each mode, and the lane's abstract and timing views. `make check-views`
+compares each timing model with its routed netlist, and `make
+check-abstract-eco` shows that the abstract equals that of 1.0. Each view,
+how it is made and how it was checked are listed in `doc/integration.rst`,
+sections 1.1 and 2.
 
 ## Documents
 
@@ -91,8 +106,9 @@ netlist. Each view, how it is made and how it was checked are listed in
   covers each.
 - `doc/integration.rst`: notes for the chip integrator, hand-off views,
   lane-enable timing and power.
-- `doc/release.rst`: release note.
-- `runs/README.rst`: the table of layout runs, with a record of each.
+- `doc/release.rst`: release notes of 1.1 and 1.0.
+- `runs/README.rst`: the table of layout runs, with a record of each; the
+  ECO of 1.1 in `runs/eco_stalls.rst`.
 
 ## Building and testing
 
@@ -103,9 +119,11 @@ a required tool; the project holds only its configuration (`signoff/`).
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: reference model, bench, coverage and mutants at both levels, the lane through placement with its checks and equivalence, early sign-off of both levels, and the project's own checks on their good and bad cases |
-| `make` | both levels to GDS, the hand-off views, every level's sign-off run and the project's own checks |
+| `make ci` | the test command: reference model, bench, coverage and mutants at both levels, the 1.1 patch with its model tests and the ECO configuration's lock, design and bench checks, the lane through placement with its checks and equivalence, early sign-off of both levels, and the project's own checks on their good and bad cases |
+| `make` | both levels of 1.0 to GDS, the ECO of 1.1 on the routed top, the hand-off views, the sign-off runs of the lane and the ECO'd top and the project's own checks |
 | `make signoff SIGNOFF_ARGS=--release` | the same sign-off under the release bars |
+| `make functional-eco final-eco gds-eco` | the ECO of 1.1 on the routed 1.0 top, to its GDS |
+| `make signoff-cluster` | the sign-off run of the 1.0 top |
 | `make place-lane`, `make place-cluster` | each level through placement |
 | `make handoff` | the hand-off views into `build/handoff/` |
 | `make hold-classes-cluster` | the top's hold buffers by path class |
