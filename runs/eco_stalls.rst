@@ -32,7 +32,7 @@ equivalence of the ECO netlist with the patched RTL shows that nothing else
 was needed.
 
 The stage of run X8 added 584 cells and removed 298, moved none and resized
-none, and routed 1,575 nets again (sign-off's ``frozen`` figures). The added
+none, and routed 1,549 nets again (sign-off's ``frozen`` figures). The added
 cells are the 381 of the cones, one buffer that gives the new clock gates a
 branch of their own, two taps on kept nets and 200 repair and hold buffers
 of the changed nets. The removed cells are the 1.0 read select of the ring
@@ -126,7 +126,11 @@ that ``flow/eco/frozen_table.py`` writes from the stage's report
 1.0 DEF and keeps ports, pins, pin order, outline, placement and the clock
 tree, with every added register and every removed cell listed by name. The
 ECO's goals bound the added cells at 710, the removed at 330 and the moved at
-none (section 1 of this record gives their reason).
+none (section 1 of this record gives their reason). The bounds rest on the
+synthesized netlists alone (381 cells of the patched cones and 170 of the
+replaced 1.0 read select, times the 1.85 placed cells a synthesized cell of
+the 1.0 top), but they were written into the configuration after the first
+trial runs of the stage, not before them.
 
 The first whole run (run X6) failed ``rtl``, ``structure`` and ``crossings``
 at once, since the new clock branch's buffer and its net had one name, which

@@ -23,7 +23,7 @@ gds   = "build/cluster/results/asap7/vdec_cluster/eco/6_final.gds"
 # ----------------------------------------------------------------------------
 # The frozen table, with every removed cell, is written by the ECO stage
 # into the included file.
-# Bounds from the synthesized netlists, before the first ECO run. The new
+# Bounds from the synthesized netlists alone. The new
 # registers' and the ring response's cones are 381 cells of the patched
 # netlist (65 registers, 7 clock gates and 309 logic cells), and the 1.0
 # read select that only the ring response used is 170 cells of the 1.0
