@@ -146,6 +146,28 @@ checks-eco``) all pass, with the figures of ``eco_stalls.rst``, section 4.
 The release commit was then cloned afresh and built with an empty build
 folder by ``make SIGNOFF_ARGS=--release`` (section 4.1).
 
+4.1 Release 1.1 from a fresh clone
+----------------------------------
+
+The release commit ``87d1c1f`` (tag ``v1.1``) was cloned afresh and built
+with an empty build folder and a clean working tree by ``make
+SIGNOFF_ARGS=--release``. It rebuilt the lane and the 1.0 top to their GDS,
+applied the patch, ran the ECO stage, whose final DEF was byte for byte that
+of the main checkout, wrote the hand-off views, ran both sign-off runs under
+the release bars and every own check, and ended in 47 minutes with no failed
+step. The verdict lines, with the record compared and held at both levels
+(28 and 29 figures):
+
+::
+
+    SIGNOFF PASS vdec_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster_eco: 31 passed; not applicable: lock, antenna, rebuilt
+
+``lock`` had nothing to compare there, since the clone has no locked copy
+beside it; the runs in the main checkout passed it. A second fresh clone of
+the same commit, with an empty ``HOME``, passed ``.ci/run`` with 13 of 13
+steps in 13.1 minutes, the ECO's step among them.
+
 Release 1.0 took both levels through the whole ``signoff run`` with ``--record``
 on the layout of run M: the lane, whose layout is that of its run 12, and
 the top, each at the commit that recorded ``signoff.csv``. The verdict

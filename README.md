@@ -20,9 +20,11 @@ commit `72ba974`, the change is the patch `eco/stalls.patch`, and
 levels are signed off: under the release bars `signoff run` gives
 **SIGNOFF PASS** for `vdec_lane` (28 checks) and for the ECO'd top,
 `vdec_cluster_eco` (32 checks), with the figures recorded in
-`runs/signoff.csv`. Release 1.1 is the commit tagged `v1.1`, and
-release 1.0 commit `9a7e204` (tag `v1.0`), which still builds from its tag;
-both are described in `doc/release.rst`.
+`runs/signoff.csv`. Release 1.1 is commit `87d1c1f` (tag `v1.1`), and a
+fresh clone of it passed `make SIGNOFF_ARGS=--release` at both levels in 47
+minutes (`runs/README.rst`, section 4.1). Release 1.0 is commit `9a7e204`
+(tag `v1.0`), which still builds from its tag. Both are described in
+`doc/release.rst`.
 
 ## Targets and results
 
