@@ -53,7 +53,7 @@ Cells removed       298      330     the 1.0 read select and its buffers, left w
                                      a load
 Cells moved         0        0       every kept cell locked through the stage
 Cells resized       0        none
-Nets rerouted       1,575    none
+Nets rerouted       1,549    none
 ==================  =======  ======  ==================================================
 
 3 Before and after
