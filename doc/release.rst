@@ -118,7 +118,7 @@ The verdict lines of the runs recorded in ``runs/signoff.csv`` are below.
     SIGNOFF PASS vdec_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
 The release bars (``make signoff SIGNOFF_ARGS=--release`` from a fresh clone
-with an empty build folder) are recorded in ``runs/README.rst``, section 3.
+with an empty build folder) are recorded in ``runs/README.rst``, section 4.
 
 3 Main figures
 --------------
