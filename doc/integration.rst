@@ -40,9 +40,10 @@ views are unchanged.
 
 The GDS, the top's netlist and SPEF, and the timing models are written anew
 from the ECO'd database, and each model was compared with the routed netlist
-again (section 2.3). The cluster's worst output port moved by less than 11 ps
-in the models, and the new path from ``m_axis_tready`` into the clock gate of
-the stall counter is now the top's worst input path (section 4.4). The
+again (section 2.3). The worst setup and hold through the models moved by
+1.3 ps at most, and ``m_axis_tvalid``, whose register the counter reads, lost
+8 ps of slack at its port. The new path from ``m_axis_tready`` into the clock
+gate of the stall counter is now the top's worst input path (section 4.4). The
 constraint files are those of 1.0, written again with the ECO's clock tree.
 
 2 Hand-off views
@@ -59,8 +60,8 @@ abstract, the timing models and the constraints are written by
 =================================  ===========================================  ==========================================
 File                               Made by                                      Checked by
 =================================  ===========================================  ==========================================
-``vdec_cluster.gds``               ``make gds-cluster``, the lanes' GDS         sign-off ``drc`` and ``lvs`` of
-                                   merged in, copied                            ``vdec_cluster`` on this file
+``vdec_cluster.gds``               ``make gds-eco``, the lanes' GDS merged      sign-off ``drc`` and ``lvs`` of
+                                   in, copied                                   ``vdec_cluster_eco`` on this file
 ``vdec_cluster.lef``               ``write_views.tcl``, view ``lef``            ``scripts/model_timing.py``, one pin for
                                                                                 each of the 1,370 port bits of the netlist
 ``vdec_cluster_*.lib``             ``write_views.tcl``, views ``ss``, ``tt``    ``scripts/model_timing.py`` against the
@@ -87,7 +88,7 @@ tree built, so that each port delay names the register clock pin at the mean
 clock arrival as its reference.
 
 The hand-off GDS is byte for byte the GDS that the sign-off run of
-``vdec_cluster`` judged. Its DRC ran on 259 of the 1,292 windows of the die,
+``vdec_cluster_eco`` judged. Its DRC ran on 259 of the 1,292 windows of the die,
 and its LVS traced metal and vias to the cells' and the lanes' pins without
 device extraction, since the kit has no LVS deck.
 
