@@ -168,6 +168,11 @@ beside it; the runs in the main checkout passed it. A second fresh clone of
 the same commit, with an empty ``HOME``, passed ``.ci/run`` with 13 of 13
 steps in 13.1 minutes, the ECO's step among them.
 
+Release 1.0 still builds from its tag: a fresh clone of ``v1.0`` with an
+empty build folder passed ``make SIGNOFF_ARGS=--release`` in 39 minutes, with
+``SIGNOFF PASS vdec_lane: 28 passed`` and ``SIGNOFF PASS vdec_cluster: 30
+passed`` and both records held.
+
 Release 1.0 took both levels through the whole ``signoff run`` with ``--record``
 on the layout of run M: the lane, whose layout is that of its run 12, and
 the top, each at the commit that recorded ``signoff.csv``. The verdict
