@@ -202,6 +202,13 @@ picture-lane-routed: $(LANE_RESULTS)/6_final.odb
 	    -rd picture=$(LANE_WORK)/vdec_lane.routed.png \
 	    -rd lefs="$(ASAP7_LEFS) $(call macro_lefs,$(LANE_MACROS))"
 
+# Hold buffers of the routed lane by the class of path they serve, with the
+# launch and capture clock arrivals at SS and FF, as at the top
+.PHONY: hold-classes-lane
+hold-classes-lane: $(LANE_RESULTS)/6_final.odb
+	python3 scripts/hold_classes.py --level lane --database $(LANE_RESULTS)/6_final.odb \
+	    --parasitics $(LANE_RESULTS)/6_final.spef --platform $(ASAP7) --out $(LANE_WORK)/hold_classes
+
 # Sign-off of the routed lane
 signoff-lane: final-lane gds-lane
 	signoff run signoff/vdec_lane.toml $(SIGNOFF_ARGS) --out build/signoff/vdec_lane
@@ -231,21 +238,15 @@ $(CLUSTER_NETLIST): $(CLUSTER_SYNTH)/synth.stamp
 # ============================================================================
 # Cluster top layout
 # ============================================================================
-# The hand-off views come from the release 1.1 ECO of the routed top
-HANDOFF_VARIANT ?= eco
+HANDOFF_VARIANT ?= base
 include flow/cluster/cluster.mk
-
-# ============================================================================
-# Release 1.1 ECO on the routed top
-# ============================================================================
-include flow/eco/eco.mk
 
 # ============================================================================
 # Sign-off of every level
 # ============================================================================
 # Lane first, since the top's run needs the lane's. Every step runs, and the
 # target fails if any of them failed.
-SIGNOFF_STEPS := signoff-lane signoff-eco structure-eco checks-eco
+SIGNOFF_STEPS := signoff-lane signoff-cluster structure-final checks
 
 # Options of every level's run: --release for the release bars, --record to
 # renew runs/signoff.csv after a change that moves the figures

@@ -75,7 +75,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring_config",
-      "+test=mixed +seed=3"
+      "+test=mixed +seed=3",
+      "+test=stalls"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,7 +5,7 @@
 import pytest
 
 from vdec_model import (KIND_DELTA, KIND_FIXED, KIND_INT64, KIND_SINT64, MASK64,
-                        decode, descriptor, fixed, frame_list, frame_segment,
+                        Decoder, decode, descriptor, fixed, frame_list, frame_segment,
                         varint, zigzag_decode, zigzag_encode)
 
 
@@ -142,3 +142,14 @@ def test_cut_varint_counts_one_error():
     # a terminated overlong varint before the cut one adds its own error
     result = one_list(b"\xff" * 6 + b"\x01" + b"\x80" * 3, KIND_INT64, limit=4)
     assert (result.rows[0].values, result.status()["errors"][2]) == ([], 2)
+
+
+def test_stalls_wrap_and_reset():
+    decoder = Decoder()
+    for cycle in range(65536 + 100):
+        decoder.output_cycle(True, False)
+    decoder.output_cycle(True, True)
+    decoder.output_cycle(False, False)
+    assert decoder.status()["stalls"] == 100
+    decoder.reset()
+    assert decoder.status()["stalls"] == 0

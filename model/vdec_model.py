@@ -205,6 +205,7 @@ class Decoder:
         self.set_limit(limit)
         self.lanes = [LaneState() for _ in range(LANES)]
         self.rows = []
+        self.stalls = 0
 
     def set_limit(self, limit):
         limit &= 0xF
@@ -212,6 +213,12 @@ class Decoder:
 
     def reset(self):
         self.lanes = [LaneState() for _ in range(LANES)]
+        self.stalls = 0
+
+    def output_cycle(self, valid, ready):
+        """One clk edge of the output port: a row waiting counts a stall."""
+        if valid and not ready:
+            self.stalls = (self.stalls + 1) & 0xFFFF
 
     def run(self, beats):
         for beat in beats:
@@ -324,6 +331,7 @@ class Decoder:
             "values": [lane.values for lane in self.lanes],
             "errors": [lane.errors for lane in self.lanes],
             "drops": [lane.drops for lane in self.lanes],
+            "stalls": self.stalls,
         }
 
 

@@ -62,7 +62,7 @@ module vdec_cluster
   // Configuration and status
   // ------------------------------------------------------------------------
   logic             copy_request;
-  logic [207:0]     copy_status;
+  logic [223:0]     copy_status;
   logic             copy_acknowledge;
   logic             apply_pending;
   logic [4:0]       copy_config;
@@ -102,6 +102,8 @@ module vdec_cluster
     .lane_values      (lane_values),
     .lane_errors      (lane_errors),
     .lane_drops       (lane_drops),
+    .output_valid     (m_axis_tvalid),
+    .output_ready     (m_axis_tready),
     .config_landed    (config_landed),
     .config_enable    (config_enable),
     .config_limit     (config_limit)

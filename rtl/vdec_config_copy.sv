@@ -11,11 +11,13 @@ module vdec_config_copy (
   input  logic             apply_pending,
   input  logic [4:0]       copy_config,
   output logic             copy_request,
-  output logic [207:0]     copy_status,
+  output logic [223:0]     copy_status,
 
   input  logic [3:0][15:0] lane_values,
   input  logic [3:0][15:0] lane_errors,
   input  logic [3:0][15:0] lane_drops,
+  input  logic             output_valid,
+  input  logic             output_ready,
 
   output logic             config_landed,
   output logic             config_enable,
@@ -116,10 +118,32 @@ module vdec_config_copy (
     end
   end
 
-  // The snapshot counts the copy it travels with.
+  // ------------------------------------------------------------------------
+  // Output stalls
+  // ------------------------------------------------------------------------
+  // The low byte's carry into the high byte is registered one stall ahead,
+  // so that neither half's increment takes more than a byte's carry chain.
+  logic [15:0] stalls;
+  logic        low_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stalls   <= 16'd0;
+      low_full <= 1'b0;
+    end else if (output_valid && !output_ready) begin
+      stalls[7:0] <= stalls[7:0] + 8'd1;
+      low_full    <= (stalls[7:0] == 8'hFE);
+      if (low_full) begin
+        stalls[15:8] <= stalls[15:8] + 8'd1;
+      end
+    end
+  end
+
+  // The snapshot counts the copy it travels with, and the stalls sampled
+  // before its own edge.
   always_ff @(posedge clk) begin
     if (copy_state == COPY_IDLE && running_seen && !acknowledge_seen && (after_reset || pending_seen)) begin
-      copy_status <= {copies + 16'd1, lane_drops, lane_errors, lane_values};
+      copy_status <= {stalls, copies + 16'd1, lane_drops, lane_errors, lane_values};
     end
   end
 

@@ -13,7 +13,7 @@ module vdec_ring_node (
   output logic [31:0]  ring_out_data,
 
   input  logic         copy_request,
-  input  logic [207:0] copy_status,
+  input  logic [223:0] copy_status,
   output logic         copy_acknowledge,
   output logic         apply_pending,
   output logic [4:0]   copy_config
@@ -25,6 +25,7 @@ module vdec_ring_node (
   localparam logic [7:0] ADDR_CTRL   = 8'h00;
   localparam logic [7:0] ADDR_LIMIT  = 8'h01;
   localparam logic [7:0] ADDR_COPIES = 8'h1C;
+  localparam logic [7:0] ADDR_STALLS = 8'h1D;
 
   logic              ctrl_enable;
   logic [3:0]        limit;
@@ -32,6 +33,7 @@ module vdec_ring_node (
   logic [3:0][15:0]  status_errors;
   logic [3:0][15:0]  status_drops;
   logic [15:0]       status_copies;
+  logic [15:0]       status_stalls;
 
   // ------------------------------------------------------------------------
   // Frame decode
@@ -64,6 +66,8 @@ module vdec_ring_node (
       read_value = {12'd0, limit};
     end else if (frame_addr == ADDR_COPIES) begin
       read_value = status_copies;
+    end else if (frame_addr == ADDR_STALLS) begin
+      read_value = status_stalls;
     end else if (frame_addr[7:4] == 4'h1) begin
       case (frame_addr[3:2])
         2'd0:    read_value = status_values[frame_addr[1:0]];
@@ -130,7 +134,7 @@ module vdec_ring_node (
   logic [1:0]  take_wait;
   logic        status_clk;
   logic        status_enable;
-  logic [207:0] status_seen;
+  logic [223:0] status_seen;
 
   vdec_sync u_request_sync (
     .clk      (ring_clk),
@@ -151,7 +155,7 @@ module vdec_ring_node (
     .gated_clk   (status_clk)
   );
 
-  vdec_sync #(.WIDTH(208)) u_status_sync (
+  vdec_sync #(.WIDTH(224)) u_status_sync (
     .clk      (status_clk),
     .rst_n    (ring_rst_n),
     .async_in (copy_status),
@@ -209,5 +213,6 @@ module vdec_ring_node (
   assign status_errors = status_seen[127:64];
   assign status_drops  = status_seen[191:128];
   assign status_copies = status_seen[207:192];
+  assign status_stalls = status_seen[223:208];
 
 endmodule
