@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# hold_classes.py : the top's hold buffers by path class
+# hold_classes.py : a level's hold buffers by path class
 # ============================================================================
 
 import argparse
@@ -20,16 +20,19 @@ FIELDS = ("corner", "buffer", "slack", "start", "end", "launch", "capture", "del
 
 def run(corner, arguments, out):
     stem = out / f"hold_{corner}"
-    view = Path(arguments.lane_views) / f"vdec_lane_{corner.lower()}.lib"
-    if not view.is_file():
-        raise CheckError(f"{view} not found")
+    views = []
+    if arguments.level == "top":
+        view = Path(arguments.lane_views or "") / f"vdec_lane_{corner.lower()}.lib"
+        if not arguments.lane_views or not view.is_file():
+            raise CheckError(f"{view} not found")
+        views = [view]
     environment = dict(os.environ)
     environment.update({
         "HOLD_CORNER": corner,
-        "HOLD_LIBS": tcl_list(kit_libraries(corner) + [view]),
+        "HOLD_LIBS": tcl_list(kit_libraries(corner) + views),
         "HOLD_DB": str(Path(arguments.database).resolve()),
         "HOLD_SPEF": str(Path(arguments.parasitics).resolve()) if arguments.parasitics else "",
-        "HOLD_SDC": "constraints/vdec_cluster.func.sdc",
+        "HOLD_SDC": f"constraints/vdec_{'cluster' if arguments.level == 'top' else 'lane'}.func.sdc",
         "HOLD_OUT": str(Path(f"{stem}.txt").resolve()),
         "PLATFORM_DIR": arguments.platform,
     })
@@ -39,6 +42,9 @@ def run(corner, arguments, out):
     text = log.read_text() if log.is_file() else ""
     if status != 0 or "HOLD DONE" not in text:
         raise CheckError(f"{corner}: the timing script failed ({log})")
+    clock = [line[len("HOLD "):] for line in text.splitlines() if line.startswith("HOLD clock")]
+    if len(clock) != 2:
+        raise CheckError(f"{corner}: no clock arrival or clock buffer line in {log}")
     rows = []
     for line in Path(f"{stem}.txt").read_text().splitlines():
         if line.startswith("#"):
@@ -47,14 +53,15 @@ def run(corner, arguments, out):
         if len(words) != len(FIELDS):
             raise CheckError(f"{corner}: unreadable line '{line}'")
         rows.append(dict(zip(FIELDS, words)))
-    return rows
+    return rows, clock
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold buffers of the routed top by the class of their path")
-    parser.add_argument("--database", required=True, help="routed top database")
+    parser = argparse.ArgumentParser(description="Hold buffers of a routed level by the class of their path")
+    parser.add_argument("--level", choices=("lane", "top"), default="top")
+    parser.add_argument("--database", required=True, help="routed database of the level")
     parser.add_argument("--parasitics", help="its SPEF; without it the placement's estimate is used")
-    parser.add_argument("--lane-views", required=True, help="folder of the lane's timing views")
+    parser.add_argument("--lane-views", help="folder of the lane's timing views (top only)")
     parser.add_argument("--platform", required=True, help="platform folder, for the wire values")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -69,15 +76,16 @@ def main():
         print(f"hold_classes: FAIL {error}")
         return 1
 
-    report = ["Hold buffers of the top by path class (ps; clock arrivals are the worst hold path's,",
+    report = [f"Hold buffers of the {arguments.level} by path class (ps; clock arrivals are the worst hold path's,",
               "launch early and capture late, on the routed wires)", ""]
-    for corner, rows in results.items():
+    for corner, (rows, clock) in results.items():
         unmatched = [row for row in rows if row["slack"] == "none"]
         groups = collections.defaultdict(list)
         for row in rows:
             if row["slack"] != "none":
                 groups[(row["start"], row["end"])].append(row)
         report.append(f"{corner}: {len(rows)} hold buffers, {len(unmatched)} on no timed path")
+        report.extend(f"  {line}" for line in clock)
         report.append(f"  {'Start':<12} {'End':<12} {'Buffers':>7} {'Launch':>7} {'Capture':>7} "
                       f"{'Hold delay':>10} {'Slack':>6}")
         for (start, end), members in sorted(groups.items(), key=lambda item: -len(item[1])):

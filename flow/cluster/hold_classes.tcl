@@ -1,7 +1,7 @@
 # ============================================================================
-# hold_classes.tcl : the top's hold buffers by the class of path they serve
+# hold_classes.tcl : a level's hold buffers by the class of path they serve
 # ============================================================================
-# For each hold buffer of the routed top, the worst hold path through it at
+# For each hold buffer of the routed lane or top, the worst hold path through it at
 # one corner: its startpoint and endpoint classes, the launch and capture
 # clock arrivals, the slack, and the delay of the hold buffers on it. Written
 # as one line a buffer for hold_classes.py to sum up.
@@ -37,8 +37,10 @@ proc end_class {pin} {
     set master [get_property [get_property $inst liberty_cell] name]
     set name   [get_property $pin lib_pin_name]
     switch -glob -- $master {
-        fakeram*     { return "tensor_bank" }
-        fakeregfile* { return "desc_queue" }
+        fakeram_256x128     { return "tensor_bank" }
+        fakeregfile_128x64  { return "desc_queue" }
+        fakeram_256x64      { return "lane_sram" }
+        fakeregfile_64x64   { return "lane_regfile" }
         vdec_lane    { return "lane_pin" }
         ICG*         { return "clock_gate" }
         SDF* - DFF* - DHL* - DLL* {
@@ -83,5 +85,39 @@ foreach inst [get_cells hold*] {
     incr count
 }
 close $out
+
+# Clock arrivals at the registers and the clock buffers, for the record
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+    set inst [get_property $pin instance]
+    set cell [get_property $inst liberty_cell]
+    if {$cell eq "" || ![string match "*DFF*" [get_property $cell name]] && ![string match "SDF*" [get_property $cell name]]} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+        continue
+    }
+    lappend arrivals $arrival
+}
+if {[llength $arrivals] == 0} {
+    utl::error FLW 981 "hold_classes: no register clock arrival"
+}
+set sorted [lsort -real $arrivals]
+set sum 0.0
+foreach value $arrivals { set sum [expr {$sum + $value}] }
+puts [format "HOLD clock %d registers, mean %.1f, min %.1f, max %.1f" [llength $arrivals] \
+    [expr {$sum / [llength $arrivals]}] [lindex $sorted 0] [lindex $sorted end]]
+set buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"
+            && ![string match ICG* [[$inst getMaster] getName]]} {
+            incr buffers
+            break
+        }
+    }
+}
+puts "HOLD clock buffers $buffers"
 puts "HOLD buffers $count"
 puts "HOLD DONE"
