@@ -25,6 +25,16 @@ were then taken with ``make structure-eco checks-eco``. Each script named here
 reads the sign-off folders or the hand-off folder, so the figures can be taken
 again on a later layout.
 
+The ECO's targets named in this document (``make signoff-eco``, ``gds-eco``,
+``structure-eco``, ``checks-eco`` and ``check-abstract-eco``), its
+configuration ``signoff/vdec_cluster_eco.toml`` and its sign-off folder
+``build/signoff/vdec_cluster_eco``, which the commands below read, are those
+of commit ``87d1c1f``. On the main branch ``make handoff`` takes the top's own
+layout (flow variant ``base``, GDS by ``make gds-cluster``), the top's
+sign-off runs by ``make signoff-cluster``, and the same scripts run by ``make
+structure-final`` and ``make checks`` on ``build/signoff/vdec_cluster``. The
+top of the main branch is not signed off until it has been laid out again.
+
 1.1 Changes in release 1.1
 --------------------------
 
@@ -407,7 +417,7 @@ Sign-off's ``power`` check, which takes the macros from that Liberty and each
 lane from its own run, gives 172.1 mW for the cluster at full load, an estimate
 for the same reason.
 
-The figures were taken by ``make checks-eco``, with the scripts of the commit
-of this document, on the layout of release 1.1 (sign-off record committed in
-``runs/signoff.csv``). After the next layout and its sign-off runs, the same
-target makes the activity and the table again.
+The figures were taken by ``make checks-eco`` (a target of commit
+``87d1c1f``) on the layout of release 1.1 (sign-off record committed in
+``runs/signoff.csv``). After the next layout and its sign-off runs, ``make
+checks`` makes the activity and the table again.

@@ -265,7 +265,8 @@ shows which copy a ``STALLS`` value comes from. A stall sampled at the
 snapshot edge or later is carried by the next copy, unless a core reset comes
 first and clears the count. The post-reset copy gives 0, because no input beat
 is accepted before it lands, so ``m_axis_tvalid`` stays low.
-Release 1.0 has no ``STALLS`` register and reads 0 at 0x1D.
+
+Release 1.1 introduced ``STALLS``, and release 1.0 reads 0 at 0x1D.
 
 5.3 Copy between the domains
 ----------------------------

@@ -7,6 +7,17 @@
 Gometra-VDEC releases
 ==========================
 
+The releases are listed below, the latest first. Each one is named by its
+commit, because tags may not travel with a copy of the repository. An earlier
+release is built in a fresh clone with an empty build folder (``build/``) as
+below, and ``SIGNOFF_ARGS=--release`` puts its sign-off runs under the
+release bars.
+
+.. code-block:: sh
+
+   git checkout <commit>
+   make SIGNOFF_ARGS=--release
+
 Release 1.1
 ===========
 
@@ -28,7 +39,10 @@ database. The RTL, reference model and testbench changes are the patch
 database as a scripted stage (``runs/eco_stalls.rst``). The hand-off views of
 the top are written from the ECO'd database (``doc/integration.rst``, section
 1.1). The change was reviewed before its patch was written
-(``doc/design_review.rst``, section 4).
+(``doc/design_review.rst``, section 4). Main has since taken the patch into
+``rtl/``, ``tb/`` and ``model/`` and no longer holds ``eco/``, ``flow/eco/``
+or the ECO's sign-off configuration, so these are found at the release commit
+(section 5).
 
 2 Verdicts
 ----------
@@ -91,6 +105,18 @@ section 4.2, and the ECO stage takes the changed 1.0 registers from a list in
 ``eco/``, which sign-off's equivalence checks (``runs/eco_stalls.rst``,
 section 6).
 
+5 Building
+----------
+
+Release 1.1 is commit ``87d1c1f``. There ``make`` first builds the release
+1.0 database: the lane and the top to their GDS from the 1.0 RTL. It then
+applies ``eco/stalls.patch`` to a copy under ``build/eco/src``, runs the ECO
+stage on the routed 1.0 top to its GDS, writes the hand-off views from the
+ECO'd top, and runs the sign-off of ``vdec_lane`` and ``vdec_cluster_eco``
+and the project's own checks (``make signoff-lane signoff-eco structure-eco
+checks-eco``). A fresh clone of that commit passed ``make
+SIGNOFF_ARGS=--release`` in 47 minutes (``runs/README.rst``, section 4.1).
+
 Release 1.0
 ===========
 
@@ -117,8 +143,8 @@ The verdict lines of the runs recorded in ``runs/signoff.csv`` are below.
     SIGNOFF PASS vdec_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS vdec_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
-The release bars (``make signoff SIGNOFF_ARGS=--release`` from a fresh clone
-with an empty build folder) are recorded in ``runs/README.rst``, section 4.
+The runs under the release bars are recorded in ``runs/README.rst``,
+section 4.
 
 3 Main figures
 --------------
@@ -150,3 +176,13 @@ Outlines                        lane 16,289 um2, top 121,510 um2
 - The tensor banks' stall figures are derived, not measured.
 - The hand-off SPEF is the router's extraction, about 9% above sign-off's
   in wire capacitance, and the timing models are written from it.
+
+5 Building
+----------
+
+Release 1.0 is commit ``9a7e204``. There ``make`` builds the lane and the top
+to their GDS and hand-off views, and runs the sign-off of ``vdec_lane`` and
+``vdec_cluster`` and the project's own checks (``make signoff-lane
+signoff-cluster structure-final checks``). A fresh clone of that commit
+passed ``make SIGNOFF_ARGS=--release`` in 41 minutes, and a later one in 39
+minutes (``runs/README.rst``, section 4).

@@ -610,24 +610,22 @@ No control output unknown after reset                 four-state simulation
 13 RTL freeze
 =============
 
-The RTL is frozen at commit ``72ba974``, with ``VALUES_PER_CYCLE`` of 6. Both
-outlines of section 8 are fixed with it. A later RTL change needs a reason from
-a report, a review or a failing test, and is made as a patch in ``eco/``.
+The RTL of release 1.0 was frozen at commit ``72ba974``, with
+``VALUES_PER_CYCLE`` of 6. Both outlines of section 8 are fixed with it. The
+stall counter of section 14 is the only change to the RTL since then. A later
+RTL change needs a reason from a report, a review or a failing test.
 
-14 Release 1.1
-==============
+14 Stall counter
+================
 
-Release 1.1 adds the read-only status register ``STALLS`` at ring address
-0x1D (Interface specification, section 5.2). It counts the ``clk`` cycles in
-which a row waits on ``m_axis`` with ``m_axis_tready`` low, so that the
-chip can measure how long the tensor writer holds the cluster back. Its
-snapshot and crossing follow the other status registers. No port, other
-register or cycle timing changes, and the lanes are not touched.
+The read-only status register ``STALLS`` at ring address 0x1D (Interface
+specification, section 5.2) counts the ``clk`` cycles in which a row waits on
+``m_axis`` with ``m_axis_tready`` low, so that the chip can measure how long
+the tensor writer holds the cluster back. Its snapshot and crossing follow
+the other status registers, and the lanes have no part in it.
 
-The change is made on the routed 1.0 top as an ECO, with the 1.0 RTL frozen.
-The RTL, reference model and testbench changes are a patch in ``eco/``, and
-``flow/eco/`` holds the stage that brings the patched logic into the 1.0
-database. The registers it adds are listed below.
+The unit counts of section 5 are those of the 1.0 RTL. The counter adds the
+registers below to the top.
 
 ====================  =========  ============================================================
 Unit                  Registers  Function
@@ -639,7 +637,10 @@ Ring node             32         status synchronizer (2 x 16)
 The count's carry out of its low byte is registered one stall ahead (the
 flag is set when the low byte reaches 0xFE on a stall), so that each byte's
 increment is an 8-bit carry chain. A 16-bit chain in one cycle missed setup
-at SS by 13.8 ps on the routed top. The flag holds exactly when the low byte
-is 0xFF, so the count is the same in every cycle. The ring node's read
-select gains one address. The cells of the change, its layout and its
-sign-off are recorded in ``runs/eco_stalls.rst``.
+at SS by 13.8 ps on the routed top (run X3 of ``runs/eco_stalls.rst``). The
+flag holds exactly when the low byte is 0xFF, so the count is the same in
+every cycle. The ring node's read select includes address 0x1D.
+
+Release 1.1 introduced ``STALLS`` by an ECO on the routed top of release 1.0,
+with no change to a port, another register or the cycle timing, and its
+cells, layout and sign-off are recorded in ``runs/eco_stalls.rst``.

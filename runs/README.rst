@@ -124,9 +124,11 @@ X7    ECO        +6.6      +7.2    687    298      164 taps, hold buffers on kep
 X8    ECO        +15.9     +6.6    584    298      signed off
 ====  =========  ========  ======  =====  =======  ======================================
 
-The stage runs by ``make functional-eco``, and ``make final-eco gds-eco``
-write the final database, extraction and GDS of the flow variant ``eco``. The
-1.0 top of run M reads +15.9 ps and +6.7 ps in the same report.
+The stage ran by ``make functional-eco``, and ``make final-eco gds-eco``
+wrote the final database, extraction and GDS of the flow variant ``eco``.
+These targets and ``flow/eco/`` are at commit ``87d1c1f`` and no longer on
+the main branch. The 1.0 top of run M reads +15.9 ps and +6.7 ps in the same
+report.
 
 4 Sign-off
 ==========
@@ -143,8 +145,9 @@ layout changed:
 
 The project's own checks on the ECO's netlists (``make structure-eco
 checks-eco``) all pass, with the figures of ``eco_stalls.rst``, section 4.
-The release commit was then cloned afresh and built with an empty build
-folder by ``make SIGNOFF_ARGS=--release`` (section 4.1).
+These targets and ``signoff/vdec_cluster_eco.toml`` are at commit
+``87d1c1f``. The release commit was then cloned afresh and built with an
+empty build folder by ``make SIGNOFF_ARGS=--release`` (section 4.1).
 
 4.1 Release 1.1 from a fresh clone
 ----------------------------------
@@ -168,10 +171,10 @@ beside it; the runs in the main checkout passed it. A second fresh clone of
 the same commit, with an empty ``HOME``, passed ``.ci/run`` with 13 of 13
 steps in 13.1 minutes, the ECO's step among them.
 
-Release 1.0 still builds from its tag: a fresh clone of ``v1.0`` with an
-empty build folder passed ``make SIGNOFF_ARGS=--release`` in 39 minutes, with
-``SIGNOFF PASS vdec_lane: 28 passed`` and ``SIGNOFF PASS vdec_cluster: 30
-passed`` and both records held.
+Release 1.0 still builds from its tag: a fresh clone of ``v1.0`` (commit
+``9a7e204``) with an empty build folder passed ``make SIGNOFF_ARGS=--release``
+in 39 minutes, with ``SIGNOFF PASS vdec_lane: 28 passed`` and ``SIGNOFF PASS
+vdec_cluster: 30 passed`` and both records held.
 
 Release 1.0 took both levels through the whole ``signoff run`` with ``--record``
 on the layout of run M: the lane, whose layout is that of its run 12, and

@@ -12,27 +12,34 @@ about 133,000 cells at synthesis in all.
 
 ![Routed cluster top, lanes as abstracts](runs/cluster_routed.png)
 
-Release 1.1 adds the status register `STALLS` (ring address 0x1D), which
-counts the cycles in which the tensor writer holds the output back. It is
-made as an ECO on the routed top of release 1.0: the 1.0 RTL stays frozen at
-commit `72ba974`, the change is the patch `eco/stalls.patch`, and
-`flow/eco/` brings it into the 1.0 database (`runs/eco_stalls.rst`). Both
-levels are signed off: under the release bars `signoff run` gives
+The main branch holds release 1.2, in progress, which lays out both levels
+again with the function of release 1.1. Its RTL in `rtl/` includes the status
+register `STALLS` (ring address 0x1D), which counts the cycles in which the
+tensor writer holds the output back. The top on the main branch is not
+signed off until it has been laid out again. The signed-off releases are 1.1
+(commit `87d1c1f`) and 1.0 (commit `9a7e204`), and `doc/release.rst`
+describes each and how to build it.
+
+Release 1.1 brought `STALLS` into the routed top of release 1.0 by an ECO
+(`runs/eco_stalls.rst`). Under the release bars `signoff run` gave
 **SIGNOFF PASS** for `vdec_lane` (28 checks) and for the ECO'd top,
 `vdec_cluster_eco` (32 checks), with the figures recorded in
-`runs/signoff.csv`. Release 1.1 is commit `87d1c1f` (tag `v1.1`), and a
-fresh clone of it passed `make SIGNOFF_ARGS=--release` at both levels in 47
-minutes (`runs/README.rst`, section 4.1). Release 1.0 is commit `9a7e204`
-(tag `v1.0`), which still builds from its tag. Both are described in
-`doc/release.rst`.
+`runs/signoff.csv`. A fresh clone of commit `87d1c1f` passed `make
+SIGNOFF_ARGS=--release` at both levels in 47 minutes, and one of `9a7e204`
+in 41 minutes (`runs/README.rst`, section 4).
 
 ## Targets and results
 
-Figures are from the sign-off runs of both levels (`make signoff`: the lane
-and the ECO'd top) and the project's own checks on the same routed netlists
-(`make structure-eco`, `make checks-eco`), on the layout of release 1.1: run
-M of the top (`runs/cluster_route.rst`, section 6) with the ECO of run X8
-(`runs/eco_stalls.rst`). The lane's layout is that of its run 12.
+The figures below were measured on release 1.1 and are not those of the
+main branch. They are from the sign-off runs of both levels (`make signoff`:
+the lane and the ECO'd top) and the project's own checks on the same routed
+netlists (`make structure-eco`, `make checks-eco`), on the layout of release
+1.1: run M of the top (`runs/cluster_route.rst`, section 6) with the ECO of
+run X8 (`runs/eco_stalls.rst`). The lane's layout is that of its run 12. The
+ECO targets and the configuration `vdec_cluster_eco` named here exist at
+commit `87d1c1f`. On the main branch the own checks run as `make
+structure-final` and `make checks`, without the ECO's comparison of the
+abstract with that of 1.0.
 
 | Target | Result | Run |
 |---|---|---|
@@ -91,14 +98,14 @@ Open:
 
 ## Hand-off views
 
-`make handoff` builds the views of release 1.1 into `build/handoff/`, from
-the ECO'd top: the cluster's GDS with the lanes merged, its LEF abstract,
-Liberty at SS, TT and FF, routed netlists and SPEF of both levels, the SDC of
-each mode, and the lane's abstract and timing views. `make check-views`
-compares each timing model with its routed netlist, and `make
-check-abstract-eco` shows that the abstract equals that of 1.0. Each view,
-how it is made and how it was checked are listed in `doc/integration.rst`,
-sections 1.1 and 2.
+`make handoff` builds the views into `build/handoff/` from the routed top:
+the cluster's GDS with the lanes merged, its LEF abstract, Liberty at SS, TT
+and FF, routed netlists and SPEF of both levels, the SDC of each mode, and
+the lane's abstract and timing views. `make check-views` compares each timing
+model with its routed netlist. The views of release 1.1 come from the ECO'd
+top at commit `87d1c1f`, where `make check-abstract-eco` showed that the
+abstract equals that of 1.0. Each view, how it is made and how it was checked
+are listed in `doc/integration.rst`, sections 1.1 and 2.
 
 ## Documents
 
@@ -121,14 +128,17 @@ a required tool; the project holds only its configuration (`signoff/`).
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: reference model, bench, coverage and mutants at both levels, the 1.1 patch with its model tests and the ECO configuration's lock, design and bench checks, the lane through placement with its checks and equivalence, early sign-off of both levels, and the project's own checks on their good and bad cases |
-| `make` | both levels of 1.0 to GDS, the ECO of 1.1 on the routed top, the hand-off views, the sign-off runs of the lane and the ECO'd top and the project's own checks |
+| `make ci` | the test command: reference model, bench, coverage and mutants at both levels, the lane through placement with its checks and equivalence, early sign-off of both levels, and the project's own checks on their good and bad cases |
+| `make` | both levels to GDS from `rtl/`, the hand-off views, the sign-off runs of the lane and the top and the project's own checks |
 | `make signoff SIGNOFF_ARGS=--release` | the same sign-off under the release bars |
-| `make functional-eco final-eco gds-eco` | the ECO of 1.1 on the routed 1.0 top, to its GDS |
-| `make signoff-cluster` | the sign-off run of the 1.0 top |
+| `make signoff-cluster` | the sign-off run of the top |
 | `make place-lane`, `make place-cluster` | each level through placement |
 | `make handoff` | the hand-off views into `build/handoff/` |
 | `make hold-classes-cluster` | the top's hold buffers by path class |
+
+The ECO targets of release 1.1 (`make eco-source`, `functional-eco`,
+`final-eco`, `gds-eco`, `signoff-eco`, `structure-eco`, `checks-eco` and
+`check-abstract-eco`) exist only at commit `87d1c1f`.
 
 `build/` is a working folder that is never committed. It may be a link to a
 folder elsewhere.
