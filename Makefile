@@ -42,7 +42,7 @@ LANE_RESULTS  := $(LANE_WORK)/results/asap7/vdec_lane/base
 LANE_CONFIG   := $(CURDIR)/flow/lane/config.mk
 LANE_FLOOR    := $(LANE_CONFIG) $(addprefix flow/lane/,floorplan.tcl parasitics.tcl pdn.tcl tapcell.tcl) \
                  flow/common/scan_swap.tcl
-LANE_PLACE    := flow/lane/place.mk flow/common/scan_stitch.tcl
+LANE_PLACE    := flow/lane/place.mk flow/lane/chains.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
 
 .PHONY: lane synth-lane floorplan-lane place-lane check-lane check-lane-cases equivalence-lane
 .PHONY: signoff-early-lane picture-lane FORCE
@@ -125,9 +125,10 @@ picture-lane: $(LANE_WORK)/vdec_lane.placed.def
 # that their settings leave the floorplan and placement standing
 LANE_BACKEND := $(CURDIR)/flow/lane/backend.mk
 LANE_CTS     := flow/lane/backend.mk flow/lane/cts.mk flow/lane/cts_pre.tcl flow/lane/cts_post.tcl
-LANE_ROUTE   := flow/lane/route.mk
+LANE_ROUTE   := flow/lane/route.mk flow/lane/grt_post.tcl
 LANE_FINAL   := flow/lane/report_final.tcl
 LANE_VIEWS   := $(LANE_WORK)/views
+LANE_REPORTS := $(LANE_WORK)/reports/asap7/vdec_lane/base
 LANE_CORNERS := ss tt ff
 
 lane_stage = $(call layout,$(LANE_BACKEND),$(CURDIR)/$(LANE_WORK),$(LANE_NETLIST),$(LANE_SDC),$(1))
@@ -161,12 +162,25 @@ route-lane: $(LANE_RESULTS)/5_2_route.odb
 $(LANE_WORK)/route.stamp: $(LANE_RESULTS)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(LANE_WORK)/grt.stamp
 
-$(LANE_RESULTS)/5_2_route.odb: $(LANE_WORK)/route.stamp
+$(LANE_RESULTS)/5_2_route_drt.odb: $(LANE_WORK)/route.stamp
 	$(call lane_stage,do-5_2_route)
+	mv $(LANE_RESULTS)/5_2_route.odb $@
+
+# ECO on the routed lane: hold buffers that the routed timing shows are not
+# needed come off, and the changed nets are routed again. Its result is the
+# routed stage that fill and the final report read.
+.PHONY: eco-lane
+eco-lane: $(LANE_RESULTS)/5_2_route.odb
+
+$(LANE_WORK)/eco.stamp: $(LANE_RESULTS)/5_2_route_drt.odb FORCE
+	@$(STAMP) $@ $(LANE_WORK)/route.stamp flow/lane/eco.tcl
+
+$(LANE_RESULTS)/5_2_route.odb: $(LANE_WORK)/eco.stamp
+	$(call lane_script,flow/lane/eco.tcl,5_2_eco)
+	cat $(LANE_REPORTS)/5_2_eco.rpt
 
 # Filler cells, final database and DEF, and timing at each corner on
 # extracted parasitics
-LANE_REPORTS := $(LANE_WORK)/reports/asap7/vdec_lane/base
 
 final-lane: $(LANE_CORNERS:%=$(LANE_REPORTS)/6_lane_%.rpt)
 

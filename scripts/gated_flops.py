@@ -12,6 +12,7 @@ import sys
 PLATFORM_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 FLOP = re.compile(r"^(DFF|SDF)")
 GATE = re.compile(r"^ICG")
+SPARE = re.compile(r"(^|[./])spare_")
 CLOCK_BUFFER = re.compile(r"^(BUF|HB\d|CKINV|INV)")
 TOKEN = re.compile(r"\s*(\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBdDhHoO][0-9a-fA-FxXzZ_]+|\d+|[(){}\[\]:;,.=#])")
 
@@ -329,13 +330,20 @@ def count_level(paths, top, lefs, boxes):
     check_cells(design, library)
     drivers, loads = design.connections(library)
     sources = {}
+    spares = []
     for cell, name, pins in design.cells:
         if FLOP.match(cell):
             if "CLK" not in pins:
                 raise NetlistError("flop %s has no clock connection" % name)
             source = clock_source(design, drivers, pins["CLK"])
+            if SPARE.search(name):
+                driver = drivers.get(design.find(pins["CLK"]))
+                if driver is None or not design.cells[driver[0]][0].startswith("TIE"):
+                    raise NetlistError("spare flop %s has a clock pin that no tie cell holds" % name)
+                spares.append(name)
+                continue
             sources.setdefault(source, []).append(name)
-    return sources
+    return sources, spares
 
 
 def main():
@@ -363,7 +371,7 @@ def main():
     failed = False
     cluster_gated = cluster_total = 0
     print("%-8s %6s %8s %8s %8s  %s" % ("level", "count", "flops", "gated", "share", "ungated by source"))
-    for level, count, sources in levels:
+    for level, count, (sources, spares) in levels:
         total = sum(len(names) for names in sources.values())
         gated = len(sources.get("gate", []))
         if total == 0:
@@ -375,6 +383,8 @@ def main():
         cluster_total += count * total
         detail = ", ".join("%s %d" % (key, len(names)) for key, names in sorted(sources.items()) if key != "gate")
         print("%-8s %6d %8d %8d %7.2f%%  %s" % (level, count, total, gated, share, detail or "none"))
+        if spares:
+            print("%-8s %6s %8d spare flops, clock tied, not counted" % ("", "", len(spares)))
         if options.list:
             for key, names in sorted(sources.items()):
                 if key != "gate":

@@ -18,6 +18,7 @@ KIT_FILES = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020
              "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
              "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v")
 SCAN_FLOP = re.compile(r"^SDF")
+SPARE = re.compile(r"(^|[./])spare_")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^INV")
 AND_GATE = re.compile(r"^AND2x")
@@ -85,12 +86,13 @@ def chains_of(design, library, count):
             seen[flop] = seen.get(flop, 0) + 1
         chains.append((len(flops), inversion))
 
-    # Every flop on exactly one chain
+    # Every flop on exactly one chain, and spare flops on none
     problems = []
     for cell, name, pins in design.cells:
+        spare = SPARE.search(name)
         if FLOP.match(cell) and not SCAN_FLOP.match(cell):
             problems.append("%s (%s) is not a scan flop" % (name, cell))
-        elif SCAN_FLOP.match(cell) and seen.get(name, 0) != 1:
+        elif SCAN_FLOP.match(cell) and seen.get(name, 0) != (0 if spare else 1):
             problems.append("%s is on %d chains" % (name, seen.get(name, 0)))
     if problems:
         raise NetlistError("%d flops off the rule, such as: %s" % (len(problems), "; ".join(problems[:5])))

@@ -16,6 +16,16 @@ synth = "build/synth/vdec_cluster/vdec_cluster.v"
 def   = "build/cluster/results/asap7/vdec_cluster/base/6_final.def"
 gds   = "build/cluster/results/asap7/vdec_cluster/base/6_final.gds"
 
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# Release 1.2 keeps the ports, pins, pin order and outline of release 1.1,
+# whose routed DEF gave the start below (scripts/abstract_def.py).
+[frozen]
+start  = "signoff/frozen/vdec_cluster_1_1.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "a base-layer revision: the chip's floorplan and its view of the cluster stay those of release 1.1"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/vdec_cluster.func.sdc"]

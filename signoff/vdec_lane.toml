@@ -17,6 +17,16 @@ gds   = "build/lane/results/asap7/vdec_lane/base/6_final.gds"
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# Release 1.2 keeps the ports, pins, pin order and outline of release 1.1,
+# whose routed DEF gave the start below (scripts/abstract_def.py).
+[frozen]
+start  = "signoff/frozen/vdec_lane_1_1.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "a base-layer revision: the chip's floorplan and its view of the lane stay those of release 1.1"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/vdec_lane.func.sdc"]

@@ -61,10 +61,14 @@ export PRE_GLOBAL_PLACE_TCL               = $(CLUSTER_FLOW)/functional_timing.tc
 export PRE_REPAIR_TIMING_POST_PLACE_TCL   = $(CLUSTER_FLOW)/functional_timing.tcl
 
 # Chains by location after the first global placement, then the lanes'
-# chains onto their ports. Each chain takes the flops of one clock gate in
-# one run, to keep shift hold off the long branches between gates.
+# chains onto their ports, each behind a band of top flops. Each chain takes
+# the flops of one clock gate in one run, to keep shift hold off the long
+# branches between gates. The spare cell groups follow.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CLUSTER_FLOW)/scan_chains.tcl
 export SCAN_ORDER = gate
+export LANE_SCAN_REPORT = $(PROJECT_ROOT)/build/lane/reports/asap7/vdec_lane/base/scan_chains.rpt
+export SPARE_PITCH_UM = 36
+export SPARE_REACH_UM = 28
 export SCAN_CHAINS = {scan_in[16] scan_out[16] clk} {scan_in[17] scan_out[17] clk} \
                      {scan_in[18] scan_out[18] clk} {scan_in[19] scan_out[19] clk} \
                      {scan_in[20] scan_out[20] ring_clk}

@@ -207,7 +207,9 @@ functional 1
 set removed_wns [worst max]
 repair_timing -setup -setup_margin $setup_target -verbose
 functional 0
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 8 -hold_missed_only -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 functional 1
 set after_wns [worst max]
@@ -284,7 +286,9 @@ foreach corner {slow fast} {
 functional 0
 set rerouted_whs [worst min]
 global_route -start_incremental
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 8 -hold_missed_only -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$route_args

@@ -7,12 +7,35 @@
 # inputs low and leaves their scan outputs open: lane k, chain j is joined
 # here to scan_in and scan_out 4k + j.
 #
+# Each lane chain carries a band of the top's clk flops ahead of the lane,
+# so that the 20 chains on clk hold the same number of flops. The lanes'
+# chain lengths come from the lane's own scan report.
+#
 # The scan ports lie in the west strip, up to 650 um from a lane's scan
 # pins. Each lane chain passes an AND gate with scan_en on its way in and on
 # its way out, so that with scan_en low (the functional mode) the lane sees
 # the same constant 0 as in the RTL and the port sees 0. The functional mode
 # then has no path from a scan port into a lane or out of it, and the shift
 # mode times them at its own period.
+
+# Lane chain lengths
+set lane_lengths {}
+set lane_report [open $::env(LANE_SCAN_REPORT)]
+foreach line [split [read $lane_report] "\n"] {
+    if {[regexp {^scan_in\[([0-9]+)\]\s+scan_out\[[0-9]+\]\s+clk\s+([0-9]+)\s} $line -> chain length]} {
+        dict set lane_lengths $chain $length
+    }
+}
+close $lane_report
+if {[dict size $lane_lengths] != 4} {
+    utl::error FLW 956 "scan_chains: [dict size $lane_lengths] lane chains in $::env(LANE_SCAN_REPORT), not 4"
+}
+
+set chains {}
+for {set port 0} {$port < 16} {incr port} {
+    lappend chains [list "scan_in\[$port\]" - clk [dict get $lane_lengths [expr {$port % 4}]]]
+}
+set ::env(SCAN_CHAINS) [concat $chains $::env(SCAN_CHAINS)]
 
 source $::env(COMMON_FLOW)/scan_stitch.tcl
 
@@ -97,7 +120,7 @@ foreach entry [lsort -integer -index 0 $lanes] {
         if {$tie_net ne "NULL"} {
             $lane_in disconnect
         }
-        set gated_in [scan_gate $block "scan_gate_in_$port" [port_net $block "scan_in\[$port\]"] $scan_en_net]
+        set gated_in [scan_gate $block "scan_gate_in_$port" $::scan_tails(scan_in\[$port\]) $scan_en_net]
         $lane_in connect $gated_in
         tie_off_unused $tie_net
 
@@ -119,3 +142,8 @@ foreach entry [lsort -integer -index 0 $lanes] {
         utl::info FLW 954 "scan_chains: lane $lane chain $chain on scan_in and scan_out $port"
     }
 }
+
+# ----------------------------------------------------------------------------
+# Spare cell groups
+# ----------------------------------------------------------------------------
+source $::env(COMMON_FLOW)/spares.tcl

@@ -6,6 +6,11 @@
 # flops of each clock are cut into horizontal bands, one for each chain, in
 # the order of the chains' scan_in pins from south to north. A chain runs
 # east along the lower half of its band and back west along the upper half.
+#
+# A fourth element counts flops that the chain holds elsewhere, in a
+# partition after its band. Bands are then cut so that every chain of the
+# clock has the same length in all. A scan_out of "-" leaves the chain's
+# last net in ::scan_tails for the caller to take on into the partition.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -80,9 +85,12 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 set chains_by_clock {}
 foreach chain $::env(SCAN_CHAINS) {
-    lassign $chain scan_in scan_out clock
+    lassign $chain scan_in scan_out clock elsewhere
+    if {$elsewhere eq ""} {
+        set elsewhere 0
+    }
     set pin_box [[lindex [[$block findBTerm $scan_in] getBPins] 0] getBBox]
-    dict lappend chains_by_clock $clock [list $scan_in $scan_out [$pin_box yMin]]
+    dict lappend chains_by_clock $clock [list $scan_in $scan_out [$pin_box yMin] $elsewhere]
 }
 
 proc serpentine {members reverse column} {
@@ -167,11 +175,30 @@ dict for {clock chains} $chains_by_clock {
     set count   [llength $chains]
     set total   [llength $members]
 
+    # Band lengths: equal chains, each counting what it holds elsewhere
+    set outside 0
+    foreach chain $chains {
+        incr outside [lindex $chain 3]
+    }
+    set lengths {}
+    set given 0
+    for {set index 0} {$index < $count} {incr index} {
+        set share [expr {($index + 1) * ($total + $outside) / $count - $index * ($total + $outside) / $count}]
+        set own [expr {max(0, $share - [lindex [lindex $chains $index] 3])}]
+        lappend lengths $own
+        incr given $own
+    }
+    lset lengths end [expr {[lindex $lengths end] + $total - $given}]
+    if {[lindex $lengths end] < 0} {
+        utl::error FLW 913 "scan_stitch: $clock has too few flops for its chains' partitions"
+    }
+
+    set first 0
     for {set index 0} {$index < $count} {incr index} {
         lassign [lindex $chains $index] scan_in scan_out
-        set first [expr {$index * $total / $count}]
-        set last  [expr {($index + 1) * $total / $count - 1}]
+        set last  [expr {$first + [lindex $lengths $index] - 1}]
         set band  [lrange $members $first $last]
+        set first [expr {$last + 1}]
 
         # Free-running flops are clocked ahead of the gated tree: they go
         # last, where a shift into them cannot break hold.
@@ -210,6 +237,13 @@ dict for {clock chains} $chains_by_clock {
         }
 
         # The RTL ties scan_out low: the port moves to the last flop
+        if {$scan_out eq "-"} {
+            set ::scan_tails($scan_in) $net
+            puts $report [format "%-12s %-12s %-8s %6d  %s .. %s" $scan_in "-" $clock \
+                [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
+            utl::info FLW 914 "scan_stitch: $scan_in into a partition, [llength $order] flops on $clock"
+            continue
+        }
         set out_term [$block findBTerm $scan_out]
         set old_net  [$out_term getNet]
         $out_term disconnect

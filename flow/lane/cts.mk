@@ -15,8 +15,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Clock tree
 # ----------------------------------------------------------------------------
 # Skew is bounded, or the tree builder spends it on data paths and the port
-# registers drift apart from the mean arrival
-export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 30
+# registers drift apart from the mean arrival. The buffers are SLVT, as at
+# the top, so that the lane's insertion is short and scales with the top's
+# from SS to FF.
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+                     -buf_list {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export PRE_CTS_TCL = $(LANE_FLOW)/cts_pre.tcl
 
 # ----------------------------------------------------------------------------

@@ -5,9 +5,12 @@
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Repair at the global route's parasitics stays on. Detailed routing starts
-# only from a global route without overflow.
+# Repair at the global route's parasitics runs in the hook, so that its
+# hold repair may use the delay cells. Detailed routing starts only from a
+# global route without overflow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(LANE_FLOW)/grt_post.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed route
