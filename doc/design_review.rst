@@ -446,3 +446,80 @@ it only when the low byte is 0xFF, which no checked count was. Run
 ``stalls`` now stops the output on a count whose low byte is 0xFF and reads
 it with the output idle, and the mutant fails there (``STALLS 7167, expected
 6911``). The probe is not part of the project's checks.
+
+5 Review of the release 1.2 revision
+====================================
+
+5.1 Findings
+------------
+
+The base-layer revision of release 1.2 was reviewed once, before any of its
+layout runs was recorded, by a review that was given only the requirements,
+the specification, the hold-class tables of the 1.0 and 1.1 tops and the
+planned changes (run record of release 1.2, sections 1 and 2). Each case was
+worked by hand from the constraints, the flow scripts of commit ``368a0ec``
+and the kit's Liberty tables, read at 20 ps of input slew and 1 fF of load
+where no other figure is given. The case of F1 was also run in the timer on a
+three-cell netlist, and the figures of F4 come from a model of the top's rows
+taken from its floorplan script. The findings, their severity, the fix and the
+cover are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - blocking
+     - Each spare group's ``SDFHx1`` has its clock pin on the group's tie net. The timer reports such a pin as an unclocked register (``There is 1 unclocked register/latch pin`` and ``spare_flop/CLK``, with the kit's SS Liberty in OpenSTA, OpenROAD and the place-and-route tool). The placed-lane check runs ``check_setup`` with ``-no_clock`` and fails on any count that it prints, so the lane's groups fail ``make check-lane`` in both modes, and CI with it. Sign-off's ``constrained`` passes them, because it leaves constant pins out.
+     - The placed-block check accepts an unclocked register pin only on a spare group's flop (``spare_NN_flop``) whose clock net is its own group's tie net (``spare_NN_low``, driven by a TIELO cell), and fails on any other. The lane's bad layout case now also moves a register's clock onto a spare tie net.
+     - ``make check-lane`` in CI, and ``make check-lane-cases`` (``no spare flop``)
+   * - F2
+     - serious
+     - The plan compares the delay cells at FF alone, and its figures (11.6 to 33.8 ps, 12.8 ps for BUFx2) are the rise at the table's first point, 5 ps into 0.72 fF. Each ps of hold that a cell adds at FF (its rise) costs at SS (its fall) 1.92 ps in BUFx2, 1.95 in HB1xp67, 2.16 in HB2xp67, 2.35 in HB3xp67 and 2.49 in HB4xp67, whose fall at SS is 105.8 ps. A tensor-bank write-data pin that needs 49 ps more at FF costs 94.5 ps at SS with three BUFx2 but 137.3 ps with an HB4xp67 and a BUFx2, so a path at run M's setup slack at SS (+15.9 ps in the flow) misses by about 27 ps. An end short by 10 ps costs 31.5 ps at SS with one BUFx2 and 105.8 ps with one HB4xp67.
+     - Every hold repair keeps a setup margin (``-setup_margin``): 25 ps after the tree and at global route, where the setup margin of both levels is raised from 10 ps to 25 ps, and 20 ps in each level's ECO on the routed wires. A delay cell, like any hold buffer, then goes only where the end's setup slack at SS covers its SS delay and the margin. The four delay cells stay free for hold repair alone, and the plan gives their SS delays (22.5 to 67.1 ps at the table's first point, up to 105.8 ps in fall).
+     - ``make hold-classes-lane`` and ``make hold-classes-cluster``, which now count the delay cells of each class, and sign-off ``slack`` setup at SS at both levels
+   * - F3
+     - minor
+     - Free-running flops go to the end of their band in order of height, and the first stages of ``u_core_reset`` and of the eight bits of ``u_config_copy`` are free-running. The stitching script only swaps the last two flops, so a band whose two northmost free-running flops are ``u_config_sync.stage1[2]`` and ``u_config_sync.stage1[4]`` still ends on a first stage. On chains 16 to 19 that flop then drives ``scan_out``, which sign-off's ``crossings`` fails after layout.
+     - Where a chain or a band would end on first stages, the last flop of the band that is not a first stage is moved to its end, so that no first stage can be last however many the band ends with.
+     - sign-off ``crossings`` at both levels, and ``make scan-shift-top``
+   * - F4
+     - minor
+     - The top's grid has 22 by 5 points, and each point gets a group at the nearest free site in the rows within 5 um of its height, however far away. On the three inner lines such rows lie only in the west strip, the four logic columns between the tensor banks and the centre above them. The model puts 43 of the 110 groups more than 28 um from their own point, and 19 groups (16 of them from points over lanes 2 and 3) into the 15.1 um column between banks 6 and 7, which holds those banks' input hold buffers. The other 67 groups alone leave no row point more than 21.3 um from a group.
+     - A grid point whose nearest free site lies more than 6 um away gets no group, and the loop that adds a group at the farthest row point covers what remains.
+     - ``make spare-tables`` at both levels (groups, farthest row point), and ``make spare-table-cases`` (a lane with one group removed fails)
+   * - F5
+     - minor
+     - Since commit ``368a0ec`` the shift simulation wants flops named ``spare_`` on no chain, and the gated-flop count wants their clock held by a tie cell. Neither rule has a bad case, so a spare flop that stitching put on a chain, or one left on the clock tree, is never seen to fail either check.
+     - Four cases: a chain netlist with a tied spare flop on no chain (passes), one whose spare flop sits on a chain (fails, ``spare_00_flop is on 1 chains``), a top with a tied spare flop (passes) and one whose spare flop is on the gated clock (fails).
+     - ``make structure-cases`` (27 cases)
+   * - F6
+     - minor
+     - The plan gives about 3,440 flops for each of the top's ``clk`` chains and about 1,850 for each of the 20 chains on ``clk``. Release 1.1 has 13,657 top flops on ``clk`` (4 chains of 3,406 at release 1.0 and the 33 of the stall counter), 3,414 a chain. With the lanes' 23,248, the 20 chains hold 1,845 flops each, so 392 top flops go ahead of each lane chain.
+     - The plan's figures are corrected. The stitching script derives the lengths itself, so the layout does not change.
+     - ``make scan-shift-top`` (chain lengths)
+
+No fault could be shown in the other parts of the revision. The SLVT lane
+tree moves the enable capture and the lane's registers earlier together, so
+the root gate's enable and the lane's port budgets, which count from the mean
+arrival, keep their timing once the top is balanced to the new views. Only
+the root gate, an RVT ICGx1 whose delay falls to 0.47 of itself from SS to FF
+against 0.62 for the SLVT buffers, stays unmatched between a lane and the
+top, which leaves about 10 ps at FF in place of the 46 ps of release 1.1. The
+scan input arcs of ``SDFHx1`` apply only with SE high, so with ``scan_en`` at
+0 no functional path starts at ``scan_in[0]`` to ``scan_in[15]``, and the AND
+gates still give the lanes' scan inputs 0. The lane's 4 by 4 grid of groups
+leaves no point more than 22.2 um from a group before the macros are counted.
+The lane's ECO keeps 8 ps of hold, and sign-off's extraction (2 ps lower than
+the ECO's session) and flat timing (4 to 6 ps lower than the block alone, as
+the sign-off command's notes give) leave 0 to 2 ps of that. The SLVT clock
+buffers add about 4 points to the lane's SLVT share of 5.69% and about 0.2 mW
+of leakage at TT, and even with all 2,649 hold buffers gone the lane's
+utilization stays above 52%. The structure check judges constant and unread
+signals at the ports alone, and the four-state reset check reads only control
+outputs, so the spare cells, whose outputs are open, reach neither.

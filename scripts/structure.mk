@@ -23,12 +23,35 @@ structure: structure-cases gated-flops slvt-share check-lane-floorplan scan-shif
 # scan shift and the gate-level reset. The floorplan check stays on the
 # placed lane, since the final DEF holds filler cells.
 STRUCTURE_FINAL = STRUCTURE_LANE_DEF=build/lane/results/asap7/vdec_lane/base/6_final.def \
+                  STRUCTURE_TOP_DEF=build/cluster/results/asap7/vdec_cluster/base/6_final.def \
                   STRUCTURE_LANE_NETLIST=build/lane/results/asap7/vdec_lane/base/6_final.v \
                   STRUCTURE_TOP_NETLIST=build/cluster/results/asap7/vdec_cluster/base/6_final.v
 
 .PHONY: structure-final
 structure-final: structure-cases check-lane-floorplan reset-x-rtl
-	$(MAKE) --no-print-directory gated-flops slvt-share scan-shift-lane scan-shift-top reset-x-gates $(STRUCTURE_FINAL)
+	$(MAKE) --no-print-directory gated-flops slvt-share scan-shift-lane scan-shift-top reset-x-gates \
+	    spare-tables spare-table-cases $(STRUCTURE_FINAL)
+
+# ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+# Every row point of each routed level within 30 um of a group. The same
+# check must fail on a copy of the lane with one group taken out.
+STRUCTURE_TOP_DEF ?= build/cluster/results/asap7/vdec_cluster/base/6_final.def
+
+.PHONY: spare-tables spare-table-cases
+spare-tables: $(STRUCTURE_LANE_DEF) $(STRUCTURE_TOP_DEF)
+	mkdir -p $(STRUCTURE)/spares
+	python3 scripts/spare_table.py $(STRUCTURE_LANE_DEF) --level lane --out $(STRUCTURE)/spares/vdec_lane.rst
+	python3 scripts/spare_table.py $(STRUCTURE_TOP_DEF) --level top --out $(STRUCTURE)/spares/vdec_cluster.rst
+
+spare-table-cases: $(STRUCTURE_LANE_DEF)
+	mkdir -p $(STRUCTURE)/spares
+	grep -v ' spare_05_' $(STRUCTURE_LANE_DEF) > $(STRUCTURE)/spares/lane_missing_group.def
+	! python3 scripts/spare_table.py $(STRUCTURE)/spares/lane_missing_group.def --level lane \
+	    > $(STRUCTURE)/spares/lane_missing_group.log
+	grep -q 'FAIL: lane, .* groups, farthest row point' $(STRUCTURE)/spares/lane_missing_group.log
+	@echo "spare-table-cases: the lane without group 05 fails"
 
 # ----------------------------------------------------------------------------
 # Netlist figures
@@ -94,6 +117,8 @@ structure-cases:
 	$(call expect_fail,python3 scripts/gated_flops.py $(call STRUCTURE_NETLISTS,lane_small,top_ungated),gated_ungated,top .* 50.00%)
 	$(call expect_fail,python3 scripts/gated_flops.py $(call STRUCTURE_NETLISTS,lane_garbled,top_small),gated_garbled,cannot parse)
 	$(call expect_fail,python3 scripts/gated_flops.py $(call STRUCTURE_NETLISTS,lane_missing,top_small),gated_missing,no netlist)
+	$(call expect_pass,python3 scripts/gated_flops.py $(call STRUCTURE_NETLISTS,lane_small,top_spare),gated_spare)
+	$(call expect_fail,python3 scripts/gated_flops.py $(call STRUCTURE_NETLISTS,lane_small,top_spare_clocked),gated_spare_clocked,spare flop spare_00_flop has a clock pin that no tie cell holds)
 	$(call expect_pass,python3 scripts/slvt_share.py $(call STRUCTURE_NETLISTS,lane_small,top_small),slvt_good)
 	$(call expect_fail,python3 scripts/slvt_share.py $(call STRUCTURE_NETLISTS,lane_slvt,top_small),slvt_heavy,lane .* 83.33%)
 	$(call expect_fail,python3 scripts/slvt_share.py $(call STRUCTURE_NETLISTS,lane_garbled,top_small),slvt_garbled,cannot parse)
@@ -109,8 +134,10 @@ structure-cases:
 	$(call expect_fail,$(call STRUCTURE_SCAN,scan_se_low),scan_se_low,chain 0 length 2 checked 64 errors [1-9])
 	$(call expect_fail,$(call STRUCTURE_SCAN,scan_orphan),scan_orphan,f4 is on 0 chains)
 	$(call expect_fail,$(call STRUCTURE_SCAN,scan_gate_data),scan_gate_data,passes through gate_in_1 (AND2x2_ASAP7_75t_R))
+	$(call expect_pass,$(call STRUCTURE_SCAN,scan_spare),scan_spare)
+	$(call expect_fail,$(call STRUCTURE_SCAN,scan_spare_chained),scan_spare_chained,spare_00_flop is on 1 chains)
 	$(call expect_pass,$(call STRUCTURE_RESET,reset_lane_reset),reset_good)
 	$(call expect_fail,$(call STRUCTURE_RESET,reset_lane_unreset),reset_unreset,unknown: drain_valid)
 	$(call expect_pass,$(call STRUCTURE_RESET,reset_lane_held) --registers held=0,reset_value_good)
 	$(call expect_fail,$(call STRUCTURE_RESET,reset_lane_value) --registers held=0,reset_value_wrong,wrong: held = 1)
-	@echo "structure cases: 23 passed, 0 failed"
+	@echo "structure cases: 27 passed, 0 failed"

@@ -42,13 +42,50 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/check_setup.[file rootname [file tail $::env(CHECK_SDC)]].rpt
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock > $report
+
+# A spare flop's clock pin is held by its group's tie cell, so the timer
+# lists it as unclocked. That list passes only if every pin on it is such a
+# spare flop's.
+proc spare_clock {block pin} {
+    if {![regexp {^(spare_[0-9]+)_flop/CLK$} $pin -> prefix]} {
+        return 0
+    }
+    set net [[[$block findInst ${prefix}_flop] findITerm CLK] getNet]
+    if {$net eq "NULL" || [$net getName] ne "${prefix}_low"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set file [open $report]
+set unclocked {}
+set listing 0
 foreach line [split [read $file] \n] {
+    if {[regexp -nocase {unclocked register/latch pin} $line]} {
+        set listing 1
+        set heading $line
+        continue
+    }
+    if {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+        if {![spare_clock $block $pin]} {
+            lappend unclocked $pin
+        }
+        continue
+    }
+    set listing 0
     if {[regexp -nocase {warning|there (is|are) [1-9]} $line]} {
         fault "check_setup: $line"
     }
 }
 close $file
+if {[llength $unclocked] > 0} {
+    fault "check_setup: $heading, [llength $unclocked] of them no spare flop's: [lrange $unclocked 0 4]"
+}
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -220,8 +220,9 @@ dict for {clock chains} $chains_by_clock {
             set order  [concat [serpentine $lower 0 $column] [serpentine $upper 1 $column] $early]
         }
         set order  [lmap member $order {lindex $member 0}]
-        if {[llength $order] > 1 && [first_stage [lindex $order end]]} {
-            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        for {set last [expr {[llength $order] - 1}]} {$last >= 0 && [first_stage [lindex $order $last]]} {incr last -1} {}
+        if {$last >= 0 && $last < [llength $order] - 1} {
+            set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
         }
 
         # Stitch

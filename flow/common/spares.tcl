@@ -35,6 +35,10 @@ set reach_limit [expr {$::env(SPARE_REACH_UM) * $dbu}]
 set pitch       [expr {$::env(SPARE_PITCH_UM) * $dbu}]
 set sample      [expr {2 * $dbu}]
 
+# A grid point whose nearest free site lies further than this gets no group,
+# so that groups do not crowd the channels between macros
+set grid_reach  [expr {6 * $dbu}]
+
 set width 0
 foreach {kind name} $spare_kinds {
     set master [$db findMaster $name]
@@ -164,7 +168,7 @@ for {set j 0} {$j < $lines} {incr j} {
     for {set i 0} {$i < $columns} {incr i} {
         set x [expr {[$core xMin] + int(($i + 0.5) * ([$core xMax] - [$core xMin]) / $columns)}]
         set spot [place_near $rows $width $x $y]
-        if {$spot ne ""} {
+        if {$spot ne "" && hypot([lindex $spot 0] + $width / 2 - $x, [lindex $spot 1] - $y) <= $grid_reach} {
             lappend places $spot
             lassign $spot sx sy
             add_fixed $sx $sy [expr {$sx + $width}] [expr {$sy + $row_height}]
@@ -218,7 +222,7 @@ set index 0
 foreach place $places {
     lassign $place x y orient
     set prefix [format "spare_%02d" $index]
-    set tie_net [odb::dbNet_create $block "${prefix}_tie"]
+    set tie_net [odb::dbNet_create $block "${prefix}_low"]
     set names {}
     foreach {kind name} $spare_kinds {
         set master [$db findMaster $name]
