@@ -15,7 +15,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from activity import ROOT, CheckError, kit_libraries, tcl_list  # noqa: E402
 
 CORNERS = ("SS", "FF")
-FIELDS = ("corner", "buffer", "slack", "start", "end", "launch", "capture", "delay", "startpoint", "endpoint")
+FIELDS = ("corner", "buffer", "cell", "slack", "start", "end", "launch", "capture", "delay", "startpoint", "endpoint")
 
 
 def run(corner, arguments, out):
@@ -84,14 +84,17 @@ def main():
         for row in rows:
             if row["slack"] != "none":
                 groups[(row["start"], row["end"])].append(row)
+        cells = collections.Counter(row["cell"] for row in rows)
         report.append(f"{corner}: {len(rows)} hold buffers, {len(unmatched)} on no timed path")
+        report.append("  cells: " + ", ".join(f"{name} {count}" for name, count in cells.most_common()))
         report.extend(f"  {line}" for line in clock)
-        report.append(f"  {'Start':<12} {'End':<12} {'Buffers':>7} {'Launch':>7} {'Capture':>7} "
+        report.append(f"  {'Start':<12} {'End':<12} {'Buffers':>7} {'Delay':>6} {'Launch':>7} {'Capture':>7} "
                       f"{'Hold delay':>10} {'Slack':>6}")
         for (start, end), members in sorted(groups.items(), key=lambda item: -len(item[1])):
             def mean(field):
                 return statistics.mean(float(row[field]) for row in members)
-            report.append(f"  {start:<12} {end:<12} {len(members):>7} {mean('launch'):>7.1f} "
+            delay_cells = sum(1 for row in members if row["cell"].startswith("HB"))
+            report.append(f"  {start:<12} {end:<12} {len(members):>7} {delay_cells:>6} {mean('launch'):>7.1f} "
                           f"{mean('capture'):>7.1f} {mean('delay'):>10.1f} {mean('slack'):>6.1f}")
         report.append("")
     (out / "hold_classes.rpt").write_text("\n".join(report))

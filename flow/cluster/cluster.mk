@@ -242,9 +242,9 @@ picture-cluster-routed: $(CLUSTER_RESULTS)/6_final.odb
 # Hand-off views
 # ----------------------------------------------------------------------------
 # The abstract, one timing view a corner, each written in a session of its
-# own, and the netlists, parasitics and constraints of both levels. They come
-# from the flow variant that HANDOFF_VARIANT names: base for 1.0, eco for the
-# release 1.1 ECO.
+# own, the netlists, parasitics and constraints of both levels, and the
+# tables of spare groups and scan chains for metal fixes and the test
+# program. They come from the flow variant that HANDOFF_VARIANT names.
 HANDOFF         := build/handoff
 HANDOFF_VARIANT ?= base
 HANDOFF_RESULTS  = $(CLUSTER_WORK)/results/asap7/vdec_cluster/$(HANDOFF_VARIANT)
@@ -261,6 +261,10 @@ handoff: $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF_REPORTS) flow/cluster/write_vi
 	cp $(LANE_TIMING) $(HANDOFF)/vdec_lane_ss.lib
 	cp $(LANE_TIMING_TT) $(HANDOFF)/vdec_lane_tt.lib
 	cp $(LANE_TIMING_FAST) $(HANDOFF)/vdec_lane_ff.lib
+	python3 scripts/spare_table.py $(LANE_RESULTS)/6_final.def --level lane --out $(HANDOFF)/vdec_lane.spares.rst
+	python3 scripts/spare_table.py $(HANDOFF_RESULTS)/6_final.def --level top --out $(HANDOFF)/vdec_cluster.spares.rst
+	python3 scripts/chain_table.py --top $(CLUSTER_REPORTS)/scan_chains.rpt \
+	    --lane $(LANE_REPORTS)/scan_chains.rpt --out $(HANDOFF)/vdec_cluster.scan_chains.rst
 	for view in lef sdc $(CLUSTER_CORNERS); do \
 	    CLUSTER_VIEW=$$view VIEW_DIR=$(CURDIR)/$(HANDOFF) FLOW_VARIANT=$(HANDOFF_VARIANT) \
 	    $(call cluster_script,flow/cluster/write_views.tcl,6_views_$$view) || exit 1; \

@@ -53,14 +53,15 @@ proc end_class {pin} {
 }
 
 set out [open $::env(HOLD_OUT) w]
-puts $out "# corner buffer slack start_class end_class launch capture hold_delay startpoint endpoint"
+puts $out "# corner buffer cell slack start_class end_class launch capture hold_delay startpoint endpoint"
 set count 0
 foreach inst [get_cells hold*] {
     set name [get_full_name $inst]
     set pin  [get_pins $name/A]
     set ends [find_timing_paths -through $pin -path_delay min]
+    set cell [get_property [get_property $inst liberty_cell] name]
     if {[llength $ends] == 0} {
-        puts $out "$corner $name none - - - - - - -"
+        puts $out "$corner $name $cell none - - - - - - -"
         continue
     }
     set end    [lindex $ends 0]
@@ -79,7 +80,7 @@ foreach inst [get_cells hold*] {
     }
     set last [get_property $end endpoint]
     set capture [expr {[$end target_clk_delay] * 1e12}]
-    puts $out [format "%s %s %.1f %s %s %.1f %.1f %.1f %s %s" $corner $name \
+    puts $out [format "%s %s %s %.1f %s %s %.1f %.1f %.1f %s %s" $corner $name $cell \
         [expr {[get_property $end slack]}] [end_class $first] [end_class $last] \
         $launch $capture $delay [get_full_name $first] [get_full_name $last]]
     incr count
@@ -95,7 +96,7 @@ foreach pin [get_pins -hierarchical */CLK] {
         continue
     }
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} {
+    if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
         continue
     }
     lappend arrivals $arrival

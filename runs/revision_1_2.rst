@@ -1,0 +1,155 @@
+..
+   ===========================================================================
+   revision_1_2.rst : run record, release 1.2 base-layer revision
+   ===========================================================================
+
+===================================================
+Run record: release 1.2, base-layer revision
+===================================================
+
+Release 1.2 lays out the lane and the top again with the function of
+release 1.1. It changes no port, pin or outline. It takes away the weak
+points that the 1.0 and 1.1 records list: the hold buffers, the clock
+latency to which the top is balanced, the unequal scan chains and the lack
+of spare cells.
+
+1 Plan
+======
+
+1.1 Starting point
+------------------
+
+Release 1.1 holds 16,786 hold buffers in the cluster: 2,649 in each lane
+and 6,190 in the top. ``make hold-classes-lane`` and ``make
+hold-classes-cluster`` on the 1.1 layouts (lane run 12, top run M with the
+1.1 ECO) give the tables in section 2. The mean clock arrival at the
+registers is 328 ps at SS in the lane and 550 ps in the top by these
+reports, with the derates. Sign-off's ``clocks`` figures are 299 ps and
+520 ps. The lane's tree has 1,206 buffers of RVT, the top's 2,853 of SLVT.
+Both have about six flops per clock gate: 994 gates in the lane and 2,250
+in the top.
+
+The worst clock path of the lane at SS passes the port, the root gate, four
+RVT buffers of 46 to 57 ps each, a leaf gate and one BUFx2 after it:
+327 ps in all.
+
+1.2 Changes at the causes
+-------------------------
+
+Each change is listed with the class it is aimed at.
+
+C1. Lane tree of SLVT buffers
+    The tree builder is given SLVT buffers only, as the top's tree has.
+    The clock gates stay RVT at both levels. A faster tree shortens the
+    lanes' insertion, to which the top's registers are balanced, and the
+    lanes and the top then scale alike from SS to FF. Aimed at the top's
+    lane-output class (46 ps of scaling at FF), its input-port class (the
+    derates on a shorter tree) and its scan and SRAM classes (same reason).
+
+C2. Lane scan chains by clock gate
+    The lane's chains take each clock gate's flops in one run, as the top's
+    do since 1.0 run D. Aimed at the lane's scan class (895 buffers).
+
+C3. Hold repair with delay cells
+    The SRAMs need 50 ps of hold at every corner, and an input port path
+    needs about 50 ps at FF, which takes three to four BUFx2 (12.8 ps each
+    at FF). The kit's delay cells HB1xp67 to HB4xp67 give 11.6 to 33.8 ps
+    at FF for 0.058 to 0.102 um2. The hold repairs at both levels may use
+    them; every other repair keeps the present cell list. A delay cell
+    added by hold repair counts as a hold buffer in every table here.
+
+C4. Lane hold buffers that no path needs
+    The lane's 1,158 buffers before its SRAMs and register files keep
+    about 50 ps of hold slack at FF on the routed wires. The lane gets the
+    top's ECO step: on the routed lane, each one-load hold buffer whose
+    worst hold path keeps 8 ps at SS and at FF without its delay is taken
+    off, the changed nets are routed again, and hold is repaired again
+    where an end falls below 8 ps.
+
+C5. Top balanced to the new lanes
+    The top's tree is built against the new lanes' timing views, so its
+    registers follow the shorter lane insertion.
+
+1.3 Scan chains
+---------------
+
+The 21 scan port pairs stay: chains 0 to 15 through the lanes (lane k
+chain j on port 4k + j), 16 to 19 of top flops on clk, 20 on ring_clk. Each
+lane chain holds 1,453 flops. The top holds 13,657 flops on clk, and its
+longest clk chain at 1.1 holds 3,440 (chain 16, which took the stall
+counter's registers).
+In 1.2 each lane chain j of lane k carries a segment of top clk flops ahead
+of the lane: ``scan_in[4k+j]`` -> top flops -> AND with ``scan_en`` -> lane
+``scan_in[j]``. The segment is a band of the top's flops in the same order
+as the top's own chains (by clock gate, in a serpentine). The segment
+length is the mean of the 20 clk chains less the lane chain's length, so
+that all 20 core-clock chains are within a flop of each other: 1,845 flops,
+with 392 top flops ahead of each lane chain. Chain 20 (ring_clk) is unchanged. A chain or segment does not end on
+a synchronizer's first stage. The AND gates keep the functional mode free
+of paths from a scan port into a lane, as in 1.0.
+
+1.4 Spare cells
+---------------
+
+Each level gets groups of spare cells, each group a two-input NAND and NOR,
+two inverters, two buffers, an AOI21, an OAI21, a scan flop (SDFHx1) and a
+clock gate (ICGx1) of the design's RVT kinds, with ``spare`` in their
+names. The groups are put on a grid after the first global placement, at
+legal sites off the macros, and held in place. No point of the level's
+standard-cell area is more than 30 um from a group, which a generated table
+and its check show. Inputs are tied by a tie cell of the group, outputs
+are open, and the cells are marked so that repair, scan stitching and the
+tree builder leave them alone. The flop's clock pin is tied low, so it is
+not a sink of the tree.
+
+1.5 Abstract
+------------
+
+Ports, pins, pin order and outline of each level stay those of 1.1.
+Sign-off's ``[frozen]`` check compares them with a pins-and-outline DEF of
+each 1.1 layout, written by a committed generator.
+
+2 Classes before
+================
+
+``make hold-classes-lane`` on the 1.1 lane (run 12) and ``make
+hold-classes-cluster`` on the 1.1 top (run M with the 1.1 ECO). Arrivals are
+those of the worst hold path through each buffer, launch early and capture
+late, in ps.
+
+2.1 Lane
+--------
+
+============  ============  =======  ===========  ===========  ==========  ==========
+Start         End           Buffers  Launch, FF   Capture, FF  Launch, SS  Capture, SS
+============  ============  =======  ===========  ===========  ==========  ==========
+register      scan input    895      185.6        175.3        356.2       328.6
+register      lane SRAM     612      190.5        201.3        363.5       383.5
+input port    register      556      148.3        177.0        275.8       329.6
+register      register file 546      199.1        202.0        382.7       381.5
+register      register      35       185.9        176.4        353.0       329.9
+other                       5
+============  ============  =======  ===========  ===========  ==========  ==========
+
+2,649 buffers. Mean register arrival 328.4 ps at SS and 174.6 ps at FF;
+1,206 clock buffers. At FF the SRAM and register-file classes keep 49 to
+50 ps of hold slack on average, the scan class 26.7 ps and the input ports
+25.9 ps.
+
+2.2 Top
+-------
+
+============  ============  =======  ===========  ===========  ==========  ==========
+Start         End           Buffers  Launch, FF   Capture, FF  Launch, SS  Capture, SS
+============  ============  =======  ===========  ===========  ==========  ==========
+input port    register      2,476    309.8        350.8        479.3       540.5
+register      tensor bank   1,505    349.5        381.0        565.8       594.2
+lane output   register      876      312.9        359.8        548.2       559.9
+register      scan input    781      351.7        388.1        568.2       590.3
+register      output port   414      346.4        361.4        559.0       559.8
+register      queue         117      340.6        381.9        542.6       602.4
+other                       21
+============  ============  =======  ===========  ===========  ==========  ==========
+
+6,190 buffers. Mean register arrival 550.0 ps at SS and 353.6 ps at FF;
+2,853 clock buffers.
