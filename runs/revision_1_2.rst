@@ -153,3 +153,95 @@ other                       21
 
 6,190 buffers. Mean register arrival 550.0 ps at SS and 353.6 ps at FF;
 2,853 clock buffers.
+
+3 Lane
+======
+
+3.1 Runs
+--------
+
+Each run starts from the stage that it changes. The flow's figures are its
+final report at SS and FF on the router's extraction; run L2 was also run
+through a whole sign-off.
+
+====  ==============================================  =========  =========  ==========  ========================
+Run   Change                                          Setup, SS  Hold, FF   Hold        Outcome
+                                                      (ps)       (ps)       buffers
+====  ==============================================  =========  =========  ==========  ========================
+L1    C1 to C4 and the spare groups (16)              +39.4      +4.3       702         sign-off failed
+                                                      (sign-off) (sign-off)             ``frozen`` and
+                                                                                        ``parasitics``
+L2    L1, setup margin 25 ps, hold repair keeps it,   +46.4      +9.2       681         kept, signed off
+      spare tie nets renamed, review fixes F3, F4     (+55.9     (+4.3
+      (15 groups)                                     sign-off)  sign-off)
+====  ==============================================  =========  =========  ==========  ========================
+
+The SLVT tree of run L1 reaches the registers at 229 to 251 ps by the tree
+builder's measure, against 320 to 338 ps at 1.1, with 1,099 buffers in
+place of 1,206. The worst clock path at SS passes the port, the root gate,
+three SLVT buffers of 37 to 42 ps, a leaf gate and one BUFx2: 235 ps in all.
+Hold repair after the tree and at global route left 1,349 hold buffers, and
+the ECO took off 650 that no path needed.
+
+Sign-off of run L1 read setup +39.4 ps at SS, within 0.6 ps of the 38.8 ps
+that the revision must keep, and failed on two names. Each spare group's
+tie net was named like its tie cell (``spare_00_tie``), which the netlist
+reader refuses and which left these nets without parasitics. Run L2 names
+the nets ``spare_NN_low`` and raises the setup margin of the repairs after
+the tree and at global route from 10 to 25 ps. Hold repair keeps that
+margin, and the ECO's repairs keep 20 ps, so that a delay cell goes only
+where setup at SS covers it (review finding F2).
+
+Note that the commit message of ``368a0ec`` gives the flow's figures of
+release 1.1 (+37.5 ps and +5.2 ps) for run L1, since that run did not
+rewrite the final reports. The figures above are those of sign-off.
+
+3.2 Classes after
+-----------------
+
+``make hold-classes-lane`` on run L2 gave the table below. The column of
+delay cells counts the HB1xp67 to HB4xp67 among the buffers.
+
+============  ============  =======  ======  ===========  ===========  ==========  ==========
+Start         End           Buffers  Delay   Launch, FF   Capture, FF  Launch, SS  Capture, SS
+                                     cells
+============  ============  =======  ======  ===========  ===========  ==========  ==========
+register      lane SRAM     259      257     160.3        170.6        287.4       305.9
+register      register file 194      152     168.4        179.0        307.8       313.9
+input port    register      185      185     117.9        141.3        200.4       242.4
+register      scan input    40       40      152.3        141.9        273.3       244.5
+other                       3        3
+============  ============  =======  ======  ===========  ===========  ==========  ==========
+
+That is 681 hold buffers against 2,649 at 1.1, of which 637 are delay
+cells. The scan class fell from 895 to 40 with the chains by clock gate,
+and the SRAM and register-file classes from 1,158 to 453. The mean register
+arrival is 240.7 ps at SS and 139.3 ps at FF (328.4 ps and 174.6 ps at 1.1).
+
+3.3 Sign-off figures
+--------------------
+
+The whole sign-off of run L2 without the release bars
+(``signoff run signoff/vdec_lane.toml``) passed every check but
+``record``, whose figures are those of 1.1. Its figures are compared with
+1.1's below.
+
+==================================  ==============  ==============
+Sign-off figure                     Release 1.1     Run L2
+==================================  ==============  ==============
+Setup, func, SS / TT / FF (ps)      +43.8 / +140.1  +55.9 / +141.3
+                                    / +186.5        / +186.1
+Hold, func, SS / TT / FF (ps)       +24.1 / +13.5   +28.0 / +17.1
+                                    / +5.4          / +4.3
+Clock mean arrival, SS / FF (ps)    299 / 160       219 / 128
+Clock skew (ps)                     21              20
+Clock tree power (mW)               3.76            3.30
+Lane power at full load (mW)        26.18           25.39
+Placed cells                        31,859          30,384
+Cell area (um2)                     5,084           4,929
+Utilisation                         53.6%           52.6%
+==================================  ==============  ==============
+
+Hold at FF is 1.0 ps lower than at 1.1 and stays positive. The review
+noted that the ECO's 8 ps leaves little room in flat timing, which
+``make check-flat-timing`` judges with the top.

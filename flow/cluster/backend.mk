@@ -24,8 +24,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_LIB_FAST)
 # ----------------------------------------------------------------------------
 # Skew is bounded, or the tree builder spends it on data paths and the port
 # registers drift apart from the mean arrival. The lanes' clock pins are
-# balanced against the insertion delay in their timing view.
-export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 30
+# balanced against the insertion delay in their timing view. The buffers are
+# SLVT, as in the lanes, so that both levels scale alike from SS to FF; left
+# to choose, the tree builder took LVT in one run and SLVT in another.
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+                     -buf_list {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts_pre.tcl
 
 # ----------------------------------------------------------------------------
@@ -37,8 +40,22 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(CLUSTER_FLOW)/cts_post.tcl
 export CLUSTER_TREE_SDC       = $(PROJECT_ROOT)/constraints/vdec_cluster.budgets.sdc
 
+# Delay cells for hold repair. The tensor banks' write data is setup-critical
+# at SS and needs hold at FF, and HB3xp67 and HB4xp67 cost 2.35 and 2.49 ps
+# at SS for each ps that they give at FF, against 1.92 for BUFx2, so only
+# the two smaller ones serve here.
+export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+
+# ECO on the routed top: setup below the target is repaired, and a hold
+# buffer that no path needs stays where the setup through it is below the
+# first figure or its nets span more than the second (ps, um)
+export ECO_SETUP_TARGET ?= 20
+export ECO_KEEP_SETUP   ?= 50
+export ECO_KEEP_SPAN    ?= 20
+
 # Margins in ps. The SRAM inputs need about 50 ps of hold at every corner.
-export SETUP_SLACK_MARGIN = 10
+# Hold repair keeps the setup margin, which stays above what routing takes.
+export SETUP_SLACK_MARGIN ?= 25
 export HOLD_SLACK_MARGIN  = 15
 
 # ----------------------------------------------------------------------------

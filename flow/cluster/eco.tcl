@@ -30,8 +30,11 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
 }
 
-# Setup below this slack is repaired; hold must keep this much (ps)
-set setup_target 5.0
+# Setup below this slack is repaired; hold must keep this much (ps). Hold
+# repair here keeps the same setup slack, since the repairs after the tree
+# put hold buffers on the tensor banks' write data, which has none to give.
+set setup_target $::env(ECO_SETUP_TARGET)
+set delay_cells  [string trim $::env(HOLD_DELAY_CELLS)]
 set hold_margin  [expr {$::env(HOLD_SLACK_MARGIN) + 5.0}]
 
 set report [open $::env(REPORTS_DIR)/5_2_eco.rpt w]
@@ -168,11 +171,31 @@ proc spare_slack {inst corner} {
     return -1e9
 }
 
+#
+# The timer sees a joined net without wires until it is routed again, so a
+# buffer that repeats a long wire or sits on a path with little setup to give
+# stays: its nets together span at most 20 um, and the worst setup path
+# through it keeps 50 ps in the functional mode.
+proc net_span {net} {
+    set box [$net getTermBBox]
+    expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+functional 1
+set setup_through [dict create]
+foreach cell [get_cells hold*] {
+    dict set setup_through [get_full_name $cell] [get_property [get_pins [get_full_name $cell]/Y] slack_max]
+}
+
 functional 0
 set spare_margin 8.0
+set spare_setup  $::env(ECO_KEEP_SETUP)
+set spare_span   $::env(ECO_KEEP_SPAN)
 set spared {}
 foreach inst [lsort [lmap cell [get_cells hold*] {get_full_name $cell}]] {
-    set out_net [[[$block findInst $inst] findITerm Y] getNet]
+    set buffer  [$block findInst $inst]
+    set out_net [[$buffer findITerm Y] getNet]
+    set in_net  [[$buffer findITerm A] getNet]
     set loads {}
     foreach iterm [$out_net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -180,6 +203,9 @@ foreach inst [lsort [lmap cell [get_cells hold*] {get_full_name $cell}]] {
         }
     }
     if {[llength $loads] != 1 || [llength [$out_net getBTerms]] > 0} {
+        continue
+    }
+    if {[dict get $setup_through $inst] < $spare_setup || [net_span $in_net] + [net_span $out_net] > $spare_span} {
         continue
     }
     if {[spare_slack $inst slow] < $spare_margin || [spare_slack $inst fast] < $spare_margin} {
@@ -207,9 +233,13 @@ functional 1
 set removed_wns [worst max]
 repair_timing -setup -setup_margin $setup_target -verbose
 functional 0
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 8 -hold_missed_only -verbose
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+if {$delay_cells ne ""} {
+    unset_dont_use [get_lib_cells $delay_cells]
+}
+repair_timing -hold -hold_margin 8 -setup_margin $setup_target -hold_missed_only -verbose
+if {$delay_cells ne ""} {
+    set_dont_use [get_lib_cells $delay_cells]
+}
 
 functional 1
 set after_wns [worst max]
@@ -222,7 +252,7 @@ utl::info FLW 980 "eco: [llength $removed] hold buffers removed, setup [format %
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# Every port that switches meets a buffer first. Setup repair takes a
+# Every port that switches meets a buffer or delay cell first. Setup repair takes a
 # port's buffer out where the gate behind it can drive the pin, as it did
 # at the scan gates, so a buffer is put back after the port's driver on any
 # port net that reaches a cell other than a buffer. Clock ports keep their
@@ -239,7 +269,7 @@ foreach bterm [$block getBTerms] {
     }
     set bare 0
     foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
             set bare 1
         }
     }
@@ -286,9 +316,20 @@ foreach corner {slow fast} {
 functional 0
 set rerouted_whs [worst min]
 global_route -start_incremental
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 8 -hold_missed_only -verbose
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+if {$delay_cells ne ""} {
+    unset_dont_use [get_lib_cells $delay_cells]
+}
+repair_timing -hold -hold_margin 8 -setup_margin $setup_target -hold_missed_only -verbose
+if {$delay_cells ne ""} {
+    set_dont_use [get_lib_cells $delay_cells]
+}
+
+# Setup on the new wires, by sizing alone
+# The timer saw the joined nets without wires before they were routed. New
+# buffers here would move cells and break wires that are routed already.
+functional 1
+repair_timing -setup -setup_margin $setup_target -sequence "sizeup,swap" -verbose
+functional 0
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$route_args

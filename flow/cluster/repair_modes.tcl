@@ -19,12 +19,16 @@ set_false_path -from [get_ports scan_en]
 set lane_scan [get_pins -of_objects [get_cells u_lane*] -filter {name =~ scan_in* || name =~ scan_out*}]
 set_false_path -setup -through $lane_scan
 
-# Hold repair alone may use the kit's delay cells, which give two to three
-# times a BUFx2's delay for 1.4 times its area
+# Hold repair alone may use the delay cells that the settings name
 repair_timing_helper -setup
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+set delay_cells [string trim $::env(HOLD_DELAY_CELLS)]
+if {$delay_cells ne ""} {
+    unset_dont_use [get_lib_cells $delay_cells]
+}
 repair_timing_helper -hold
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+if {$delay_cells ne ""} {
+    set_dont_use [get_lib_cells $delay_cells]
+}
 
 # The exceptions must not reach the saved constraints
 unset_path_exceptions -from [get_ports scan_en]

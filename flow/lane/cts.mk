@@ -32,5 +32,6 @@ export POST_CTS_TCL           = $(LANE_FLOW)/cts_post.tcl
 export LANE_TREE_SDC          = $(PROJECT_ROOT)/constraints/vdec_lane.budgets.sdc
 
 # Margins in ps. The SRAM inputs need about 50 ps of hold at every corner.
-export SETUP_SLACK_MARGIN = 10
+# Hold repair keeps the setup margin, which stays above what routing takes.
+export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN  = 15

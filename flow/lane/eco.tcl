@@ -87,10 +87,11 @@ foreach inst [lsort [lmap cell [get_cells hold*] {get_full_name $cell}]] {
 puts $report "hold buffers before: $before_count, removed: [llength $removed]"
 
 # Setup by sizing, then hold where an end misses 8 ps
-# Delay cells serve the hold repair alone.
-repair_timing -setup -setup_margin 5 -verbose
+# Delay cells serve the hold repair alone, which keeps 20 ps of setup.
+set setup_target 20.0
+repair_timing -setup -setup_margin $setup_target -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 8 -hold_missed_only -verbose
+repair_timing -hold -hold_margin 8 -setup_margin $setup_target -hold_missed_only -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 
 foreach name $rerouted {
@@ -114,8 +115,10 @@ extract
 set rerouted_whs [worst min]
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 8 -hold_missed_only -verbose
+repair_timing -hold -hold_margin 8 -setup_margin $setup_target -hold_missed_only -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_design -verbose
+repair_timing -setup -setup_margin $setup_target -verbose
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$route_args
