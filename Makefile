@@ -104,6 +104,7 @@ check-lane-cases: $(LANE_WORK)/vdec_lane.placed.def
 	$(call layout_script,$(LANE_CONFIG),$(CURDIR)/$(LANE_WORK),$(LANE_CASES)/lane_bad_layout.tcl,case_bad_layout) > /dev/null
 	$(call check_lane_case,lane_bad_layout,constraints/vdec_lane.func.sdc,layout,is turned R180)
 	grep -q 'supply pin .* is not joined' $(LANE_WORK)/case_layout.log
+	grep -q 'unclocked register/latch pin.*no spare flop' $(LANE_WORK)/case_layout.log
 	@echo "check cases: 3 passed, 0 failed"
 
 # Placed netlist against the RTL
