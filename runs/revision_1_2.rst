@@ -245,3 +245,62 @@ Utilisation                         53.6%           52.6%
 Hold at FF is 1.0 ps lower than at 1.1 and stays positive. The review
 noted that the ECO's 8 ps leaves little room in flat timing, which
 ``make check-flat-timing`` judges with the top.
+
+4 Top
+=====
+
+4.1 Runs
+--------
+
+Every top run reads the lane views of run L2 (run T1 those of L1) and the
+RTL with ``STALLS``. Setup is the flow's final report at SS in the
+functional mode and hold its worst at FF, both on the router's extraction.
+The hold buffers are counted by ``make hold-classes-cluster``.
+
+====  ==============================================  =========  =========  ==========  =========================
+Run   Change                                          Setup, SS  Hold, FF   Hold        Outcome
+                                                      (ps)       (ps)       buffers
+====  ==============================================  =========  =========  ==========  =========================
+T1    spares (87 groups), chains behind bands, all    -78.4      +7.8       5,212       three bank pins missed;
+      four delay cells, setup margin 10 ps                                              slew after the last
+                                                                                        hold repair
+T2    setup margin 25 ps, hold repair keeps it        --         --         --          stopped: the tree
+                                                                                        builder took LVT, -196.8
+                                                                                        ps at global route
+T3    SLVT buffers given to the tree builder          --         --         --          ECO's last route did not
+                                                                                        close (5,724 faults)
+T4    T3, ECO keeps buffers on paths with under 50    --         --         --          same (6,122 faults)
+      ps of setup or over 20 um of nets
+T5    HB1xp67 and HB2xp67 only, sizing alone on the   -16.4      +8.2       7,010       kept as T6
+      rerouted wires (59 groups after F4)
+T6    T5 placed again with the same settings          -16.4      +8.2       7,010       identical to T5
+T7    all four delay cells, setup margin 10 ps        --         --         --          main detailed route did
+                                                                                        not close (5,116 faults)
+E1    T5's routed top, ECO without its two limits     -3.8       +7.9       6,484       kept, sign-off
+E2    T5 placed again, ECO keeps buffers on paths     -12.6      +3.4       --          rejected
+      with under 20 ps of setup
+====  ==============================================  =========  =========  ==========  =========================
+
+The top's critical paths are the tensor banks' write data, about 850 ps of
+logic from the drains' slot state at SS. Three causes were read from them:
+
+- The drains' flops lie behind each drain's own clock gate, whose subtree
+  is five levels deep. At the tree step they arrive with the rest (mean 455
+  ps at SS); on the global route's wires, after the repair there inserted
+  13,000 to 19,000 buffers on long wires, some drain leaves arrive up to
+  700 ps, and the banks' clocks at 470 to 550 ps. An experiment on run T5's
+  tree showed the same rise with every clock cell held by dont_touch, so it
+  comes from the repair's changes around the leaves, not from the tree.
+  The router's retuning of the tree on these wires was undone each time,
+  since it made hold worse.
+- The write-data pins need the SRAMs' 50 ps of hold at FF, and their hold
+  cells sit on the setup-critical paths. With HB3xp67 and HB4xp67 free, such
+  a cell took up to 104 ps at SS (run T3), which confirms review finding F2.
+- The ECO on the routed top removes hold buffers and first times the joined
+  nets without their wires. On T5 setup read -89.9 ps before the removal
+  and -258 ps after it. Only the sizing on the rerouted wires, added in T5,
+  brings it back, to -16.4 ps in T5 and -3.8 ps in E1.
+
+Runs T3, T4 and T7 show the other limit: the top is near what its router
+can close. The ECO's last route after repair_design with buffering did not
+converge, so the repair on the rerouted wires sizes cells only.

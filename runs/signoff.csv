@@ -53,7 +53,7 @@ vdec_cluster_eco,setup_slack_ns,0.031702
 vdec_cluster_eco,synth_cells,29410
 vdec_cluster_eco,timed_endpoints,66080
 vdec_cluster_eco,wire_length_um,825295
-vdec_lane,bench_cycles,1759
+vdec_lane,bench_cycles,1767
 vdec_lane,bench_idle_end_ns,4155.46
 vdec_lane,bench_idle_start_ns,392
 vdec_lane,bench_input_bytes_per_cycle,64
@@ -67,15 +67,15 @@ vdec_lane,bench_unequal_bound_bytes_per_cycle,32
 vdec_lane,bench_unequal_input_bytes_per_cycle,35.078
 vdec_lane,bench_window_end_ns,1049.21
 vdec_lane,bench_window_start_ns,206.079
-vdec_lane,cell_area_um2,5084.44
+vdec_lane,cell_area_um2,4928.99
 vdec_lane,core_area_um2,15742.5
 vdec_lane,die_area_um2,16289.2
 vdec_lane,excepted_endpoints,0
 vdec_lane,exceptions,2
-vdec_lane,hold_slack_ns,0.005352
+vdec_lane,hold_slack_ns,0.004304
 vdec_lane,period_ns,0.941
-vdec_lane,power_mw,26.1849
-vdec_lane,setup_slack_ns,0.043769
+vdec_lane,power_mw,25.3931
+vdec_lane,setup_slack_ns,0.055853
 vdec_lane,synth_cells,25935
 vdec_lane,timed_endpoints,26498
-vdec_lane,wire_length_um,220653
+vdec_lane,wire_length_um,224373
