@@ -304,3 +304,32 @@ logic from the drains' slot state at SS. Three causes were read from them:
 Runs T3, T4 and T7 show the other limit: the top is near what its router
 can close. The ECO's last route after repair_design with buffering did not
 converge, so the repair on the rerouted wires sizes cells only.
+
+4.2 Sign-off of run E1
+----------------------
+
+``signoff run signoff/vdec_cluster.toml --record`` on run E1 gave setup
++15.4 ps at SS and hold +3.9 ps at FF, 172.2 mW at full load, and::
+
+    SIGNOFF FAIL vdec_cluster (not signed off): 29 passed; failed: frozen, clocks
+
+``frozen`` found 1,338 pins moved and 1,233 out of order against the 1.1
+layout: the top's pins are placed again by the flow's pin placement, while
+the lane's, placed by its floorplan script, are unchanged. ``clocks`` found
+a clock slew of 120.4 ps at TT on six drain flops behind the leaf named in
+section 4.1. ``make structure-final`` passed on these layouts: 21 chains
+shift, spare tables (lane 15 groups, 23.2 um; top 59 groups, 26.3 um) and
+their bad case, four-state reset, gated flops and SLVT share. ``make
+checks`` (power ratios, flat timing, views, lane enable) was not run on
+revision 1.2.
+
+4.3 Open
+--------
+
+- The top's pins must be placed from the 1.1 pins DEF.
+- The drain leaves' clock slew and the write-data setup (+15.4 ps against
+  +26.7 ps) need the cause found in section 4.1 to be removed.
+- The cluster's 9,208 hold buffers miss the goal of 8,400. Run T1 had 5,212
+  at the top (7,936 in the cluster) but missed setup.
+- Not done: ``make checks``, the hold classes of run E1 in a table here, the
+  hand-off of revision 1.2, the release, its fresh-clone run and CI.

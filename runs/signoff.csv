@@ -1,5 +1,5 @@
 name,figure,value
-vdec_cluster,bench_cycles,1759
+vdec_cluster,bench_cycles,1767
 vdec_cluster,bench_idle_end_ns,4155.46
 vdec_cluster,bench_idle_start_ns,392
 vdec_cluster,bench_input_bytes_per_cycle,64
@@ -13,19 +13,19 @@ vdec_cluster,bench_unequal_bound_bytes_per_cycle,32
 vdec_cluster,bench_unequal_input_bytes_per_cycle,35.078
 vdec_cluster,bench_window_end_ns,1049.21
 vdec_cluster,bench_window_start_ns,206.079
-vdec_cluster,cell_area_um2,9331.7
+vdec_cluster,cell_area_um2,9641.93
 vdec_cluster,core_area_um2,119530
 vdec_cluster,die_area_um2,121510
-vdec_cluster,excepted_endpoints,876
+vdec_cluster,excepted_endpoints,940
 vdec_cluster,exceptions,18
-vdec_cluster,hold_slack_ns,0.003799
+vdec_cluster,hold_slack_ns,0.003884
 vdec_cluster,max_delays_ns,14.941
 vdec_cluster,period_ns,0.941
-vdec_cluster,power_mw,172.133
-vdec_cluster,setup_slack_ns,0.031659
-vdec_cluster,synth_cells,29433
-vdec_cluster,timed_endpoints,65806
-vdec_cluster,wire_length_um,808207
+vdec_cluster,power_mw,172.197
+vdec_cluster,setup_slack_ns,0.0154
+vdec_cluster,synth_cells,29410
+vdec_cluster,timed_endpoints,66080
+vdec_cluster,wire_length_um,855262
 vdec_cluster_eco,bench_cycles,1767
 vdec_cluster_eco,bench_idle_end_ns,4155.46
 vdec_cluster_eco,bench_idle_start_ns,392

@@ -48,10 +48,12 @@ export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 
 # ECO on the routed top: setup below the target is repaired, and a hold
 # buffer that no path needs stays where the setup through it is below the
-# first figure or its nets span more than the second (ps, um)
+# first figure or its nets span more than the second (ps, um). Both limits
+# are left open: with 50 ps and 20 um, and with 20 ps, the top kept more
+# buffers and ended with less setup after the sizing on the rerouted wires.
 export ECO_SETUP_TARGET ?= 20
-export ECO_KEEP_SETUP   ?= 50
-export ECO_KEEP_SPAN    ?= 20
+export ECO_KEEP_SETUP   ?= -1000
+export ECO_KEEP_SPAN    ?= 1000
 
 # Margins in ps. The SRAM inputs need about 50 ps of hold at every corner.
 # Hold repair keeps the setup margin, which stays above what routing takes.

@@ -123,6 +123,19 @@ def outline(box, colour, width):
     image[top:bottom, right - width:right] = colour
 
 
+# Spare cell groups, as red squares
+units = 1000.0
+with open(layout) as text:
+    for row in text:
+        if row.startswith("UNITS DISTANCE MICRONS"):
+            units = float(row.split()[3])
+        found = re.match(r"^\s*-\s+spare_\d+_nand2\s+\S+.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", row)
+        if found:
+            x = int(float(found.group(1)) / units / dbu)
+            y = int(float(found.group(2)) / units / dbu)
+            image[max(line(y) - 3, 0):line(y) + 4, max(column(x) - 3, 0):column(x) + 4] = (0.88, 0.12, 0.12)
+
+
 # ----------------------------------------------------------------------------
 # Labels
 # ----------------------------------------------------------------------------

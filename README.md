@@ -12,8 +12,15 @@ about 133,000 cells at synthesis in all.
 
 ![Routed cluster top, lanes as abstracts](runs/cluster_routed.png)
 
-The main branch holds release 1.2, in progress, which lays out both levels
-again with the function of release 1.1. Its RTL in `rtl/` includes the status
+The main branch holds revision 1.2, in progress, which lays out both levels
+again with the function of release 1.1 (`runs/revision_1_2.rst`). Its lane
+is signed off (SIGNOFF PASS, 29 checks, setup +55.9 ps at SS, 681 hold
+buffers against 2,649). Its top is not: sign-off fails `frozen` (the flow
+placed the top's pins again, away from the 1.1 abstract) and `clocks`
+(a 120 ps clock slew at six drain flops), and its setup of +15.4 ps at SS is
+below the +26.7 ps that the revision must keep. The cluster holds 9,208 hold
+buffers against 16,786 at 1.1 and a goal of 8,400. These items are listed
+in `signoff/pending`. Its RTL in `rtl/` includes the status
 register `STALLS` (ring address 0x1D), which counts the cycles in which the
 tensor writer holds the output back. The top on the main branch is not
 signed off until it has been laid out again. The signed-off releases are 1.1
