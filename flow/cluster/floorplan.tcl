@@ -92,43 +92,75 @@ foreach inst [concat $banks $queues] {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-# The input stream enters at the north centre and the output stream leaves at
-# the south centre, both on M5. The ring and every scan port are on the west
-# edge on M4. Each group is spread over its span, and the placer picks the
-# order within it.
-lassign [dict get $plan centre] centre_west centre_east
-set span_west [expr {$centre_west + 10.0}]
-set span_east [expr {$centre_east - 10.0}]
-
-proc ports_matching {pattern} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[regexp $pattern [$bterm getName]]} {
-            lappend names [$bterm getName]
+# The abstract is that of release 1.1: each signal pin is placed on the
+# layer, with the shape and at the place that it had there, as the committed
+# pins-and-outline DEF of that layout gives them (CLUSTER_PINS_DEF). Every
+# signal port must be found there once and every pin there must be a port.
+# The input stream enters at the north centre, the output stream leaves at
+# the south centre, both on M5, and the ring and every scan port are on the
+# west edge on M4.
+proc frozen_pins {path} {
+    set pins [dict create]
+    set in_pins 0
+    set name ""
+    set handle [open $path]
+    while {[gets $handle line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^PINS } $line]} {
+            set in_pins 1
+            continue
+        }
+        if {!$in_pins} {
+            continue
+        }
+        if {$line eq "END PINS"} {
+            break
+        }
+        if {[regexp {^- (\S+) \+ NET \S+ .*\+ USE (\S+)} $line -> pin use]} {
+            set name [expr {$use eq "SIGNAL" ? $pin : ""}]
+            set layer ""
+        } elseif {$name eq ""} {
+            continue
+        } elseif {[regexp {^\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)$} $line -> layer x1 y1 x2 y2]} {
+            set shape [list $x1 $y1 $x2 $y2]
+        } elseif {[regexp {^\+ PLACED \( (-?\d+) (-?\d+) \) N ;$} $line -> x y]} {
+            if {$layer eq "" || [dict exists $pins $name]} {
+                utl::error FLW 937 "floorplan: pin $name is not one placed shape in $path"
+            }
+            dict set pins $name [list $layer {*}[lmap offset $shape axis {x y x y} {expr {$offset + [set $axis]}}]]
+            set name ""
+        } elseif {$line ne "+ PORT"} {
+            utl::error FLW 938 "floorplan: line not read in $path: $line"
         }
     }
-    return $names
+    close $handle
+    return $pins
 }
 
-set north_ports [ports_matching {^(clk|rst_n|s_axis_.*)$}]
-set south_ports [ports_matching {^m_axis_}]
-set west_ports  [ports_matching {^(ring_|scan_)}]
-
-set placed [llength [concat $north_ports $south_ports $west_ports]]
-set ports  0
+set pins  [frozen_pins $::env(CLUSTER_PINS_DEF)]
+set tech  [ord::get_db_tech]
+set ports 0
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {POWER GROUND}} {
-        incr ports
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
     }
+    incr ports
+    set name [$bterm getName]
+    if {![dict exists $pins $name]} {
+        utl::error FLW 936 "floorplan: port $name has no pin in $::env(CLUSTER_PINS_DEF)"
+    }
+    lassign [dict get $pins $name] layer x1 y1 x2 y2
+    foreach old [$bterm getBPins] {
+        odb::dbBPin_destroy $old
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus PLACED
 }
-if {$placed != $ports} {
-    utl::error FLW 936 "floorplan: $placed of $ports signal ports have a side"
+if {$ports != [dict size $pins]} {
+    utl::error FLW 939 "floorplan: $ports signal ports against [dict size $pins] pins in $::env(CLUSTER_PINS_DEF)"
 }
-
-set_io_pin_constraint -pin_names $north_ports -region top:$span_west-$span_east
-set_io_pin_constraint -pin_names $south_ports -region bottom:$span_west-$span_east
-set_io_pin_constraint -pin_names $west_ports  -region left:[expr {$core_south + 2.0}]-[expr {$core_north - 2.0}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+utl::info FLW 940 "floorplan: $ports pins placed as in $::env(CLUSTER_PINS_DEF)"
 
 # ----------------------------------------------------------------------------
 # Routing layers
