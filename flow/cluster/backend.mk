@@ -55,6 +55,12 @@ export ECO_SETUP_TARGET ?= 20
 export ECO_KEEP_SETUP   ?= -1000
 export ECO_KEEP_SPAN    ?= 1000
 
+# Clock nets with a sink slew above this at SS (ps) get a stronger driver
+# and are routed again in the ECO. Sign-off allows 60 ps at TT, which is
+# about 70 ps at SS on these trees (120 ps at TT against 140 at SS in run
+# E1's worst leaf).
+export CLOCK_LEAF_SLEW ?= 68
+
 # Margins in ps. The SRAM inputs need about 50 ps of hold at every corner.
 # Hold repair keeps the setup margin, which stays above what routing takes.
 export SETUP_SLACK_MARGIN ?= 25

@@ -101,6 +101,127 @@ set removed {}
 set rerouted {}
 set block [ord::get_db_block]
 global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+# A clock net in the crowded bands can be routed round them. In run E1 a
+# drain leaf of six flops took 30 fF of wire behind a BUFx4, and its flops
+# saw 97 to 140 ps of clock slew at SS, where sign-off allows 60 ps at TT.
+# Each clock net with a register or macro clock pin above
+# CLOCK_LEAF_SLEW at SS gets a driver two sizes up, within the tree's SLVT
+# buffers or the clock gates of its kind, and is routed again. A sink that
+# the wire alone slows by more than 25 ps and that lies over 10 um from the
+# driver gets a BUFx4 of its own next to it, so that the long wire ends on
+# a buffer. This is done before the first route of the stage, so that the
+# hold repair after it times the new clock wires.
+set leaf_slew $::env(CLOCK_LEAF_SLEW)
+set clock_sizes {
+    BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+    BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+}
+# Register and macro clock pins of a clock net, as {slew pin x y}. The
+# tree's buffers and clock gates are left out: sign-off bounds the slew at
+# the registers, and a stronger driver ahead of a clock gate moves its
+# registers' arrival, which once cost hold at the tensor banks after the
+# last hold repair.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend sinks [list [get_property $pin slew_max] $pin $x $y]
+    }
+    return [lsort -real -decreasing -index 0 $sinks]
+}
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+set micron [$block getDbUnitsPerMicron]
+set leaves {}
+set leaf_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set sinks [clock_sinks $net]
+    if {![llength $sinks] || [lindex $sinks 0 0] <= $leaf_slew} {
+        continue
+    }
+    set output [clock_driver $net]
+    if {$output eq "NULL"} {
+        continue
+    }
+    set driver [$output getInst]
+    set driver_slew [get_property [get_pins [$driver getName]/[[$output getMTerm] getName]] slew_max]
+    lassign [$output getAvgXY] found driver_x driver_y
+    if {!$found} {
+        lassign [$driver getLocation] driver_x driver_y
+    }
+    # Far sinks first, while the net still has its old driver
+    set far {}
+    foreach sink $sinks {
+        lassign $sink slew pin x y
+        set reach [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}]
+        if {$slew > $leaf_slew && $slew - $driver_slew > 25.0 && $reach > 10.0} {
+            lappend far $sink
+        }
+    }
+    foreach sink $far {
+        lassign $sink slew pin x y
+        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin \
+                        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+                        -buffer_name clock_leaf -net_name clock_leaf_net]
+        set leaf_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+        $leaf_net setSigType CLOCK
+        incr leaf_buffers
+        utl::info FLW 987 [format "eco: clock sink %s, %.1f ps at SS, %.1f ps from the wire: own buffer %s" \
+                               [get_full_name $pin] $slew [expr {$slew - $driver_slew}] [get_full_name $buffer]]
+    }
+    set master [[$driver getMaster] getName]
+    set size [lsearch -exact $clock_sizes $master]
+    if {$size >= 0} {
+        set bigger [lindex $clock_sizes [expr {min($size + 2, [llength $clock_sizes] - 1)}]]
+    } elseif {[regexp {^ICGx([0-9]+)_ASAP7_75t_(\w+)$} $master -> drive vt]} {
+        set bigger $master
+        foreach step {2 3 4 5 6 8} {
+            if {$step > $drive && [get_lib_cells -quiet ICGx${step}_ASAP7_75t_$vt] ne ""} {
+                set bigger ICGx${step}_ASAP7_75t_$vt
+                break
+            }
+        }
+    } else {
+        set bigger $master
+    }
+    if {$bigger ne $master} {
+        replace_cell [get_cells [$driver getName]] [get_lib_cells $bigger]
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend leaves [$net getName]
+    utl::info FLW 985 [format "eco: clock net %s, %.1f ps at %s: %s to %s, routed again" \
+                           [$net getName] [lindex $sinks 0 0] [get_full_name [lindex $sinks 0 1]] $master $bigger]
+}
+utl::info FLW 986 "eco: [llength $leaves] clock nets over [format %.0f $leaf_slew] ps of slew at SS, $leaf_buffers sinks given a buffer"
+
 foreach endpoint $endpoints {
     functional 1
     set path [worst_to $endpoint]
@@ -316,6 +437,7 @@ foreach corner {slow fast} {
 functional 0
 set rerouted_whs [worst min]
 global_route -start_incremental
+
 if {$delay_cells ne ""} {
     unset_dont_use [get_lib_cells $delay_cells]
 }
@@ -327,13 +449,57 @@ if {$delay_cells ne ""} {
 # Setup on the new wires, by sizing alone
 # The timer saw the joined nets without wires before they were routed. New
 # buffers here would move cells and break wires that are routed already.
+# The hold buffers keep their size, and hold is mended once more after it,
+# since an upsized hold buffer left one bank input 5 ps short at FF.
 functional 1
+set_dont_touch [get_cells hold*]
 repair_timing -setup -setup_margin $setup_target -sequence "sizeup,swap" -verbose
+unset_dont_touch [get_cells hold*]
 functional 0
+if {$delay_cells ne ""} {
+    unset_dont_use [get_lib_cells $delay_cells]
+}
+repair_timing -hold -hold_margin 8 -setup_margin $setup_target -hold_missed_only -verbose
+if {$delay_cells ne ""} {
+    set_dont_use [get_lib_cells $delay_cells]
+}
 detailed_placement
 global_route -end_incremental
 detailed_route {*}$route_args
 utl::info FLW 984 "eco: hold worst [format %.1f $rerouted_whs] ps on the rerouted wires, repaired to 8 ps"
+
+# ----------------------------------------------------------------------------
+# Hold on the last wires
+# ----------------------------------------------------------------------------
+# The last route can still change a repaired net: a hold buffer ahead of a
+# tensor bank took 56.8 ps on the wires before it and 38.0 ps after, which
+# left that input 6 ps short at FF. The stage times hold once more on a
+# fresh extraction and, where an end is below 2 ps, repairs to 8 ps and
+# routes again, at most twice.
+for {set round 1} {$round <= 2} {incr round} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
+    }
+    functional 0
+    set last_whs [worst min]
+    utl::info FLW 988 "eco: hold worst [format %.1f $last_whs] ps after route $round of the last wires"
+    if {$last_whs >= 2.0} {
+        break
+    }
+    global_route -start_incremental
+    if {$delay_cells ne ""} {
+        unset_dont_use [get_lib_cells $delay_cells]
+    }
+    repair_timing -hold -hold_margin 8 -setup_margin $setup_target -hold_missed_only -verbose
+    if {$delay_cells ne ""} {
+        set_dont_use [get_lib_cells $delay_cells]
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$route_args
+}
 
 if {[repair_antennas]} {
     detailed_route {*}$route_args
