@@ -98,7 +98,8 @@ foreach inst [concat $banks $queues] {
 # signal port must be found there once and every pin there must be a port.
 # The input stream enters at the north centre, the output stream leaves at
 # the south centre, both on M5, and the ring and every scan port are on the
-# west edge on M4.
+# west edge on M4. The pins are fixed, since the flow's pin placer runs
+# again at global placement and moves any pin that is only placed.
 proc frozen_pins {path} {
     set pins [dict create]
     set in_pins 0
@@ -155,7 +156,7 @@ foreach bterm [$block getBTerms] {
     }
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin [$tech findLayer $layer] $x1 $y1 $x2 $y2
-    $bpin setPlacementStatus PLACED
+    $bpin setPlacementStatus FIRM
 }
 if {$ports != [dict size $pins]} {
     utl::error FLW 939 "floorplan: $ports signal ports against [dict size $pins] pins in $::env(CLUSTER_PINS_DEF)"
