@@ -279,6 +279,11 @@ T7    all four delay cells, setup margin 10 ps        --         --         --  
 E1    T5's routed top, ECO without its two limits     -3.8       +7.9       6,484       kept, sign-off
 E2    T5 placed again, ECO keeps buffers on paths     -12.6      +3.4       --          rejected
       with under 20 ps of setup
+F1    pins from the 1.1 DEF (placed only), clock      +16.2      +8.3       5,973       sign-off: pins moved
+      leaves and last hold round in the ECO                                             again (section 4.2)
+F2    F1 with each SRAM's clock gate moved up the     +22.6      +6.6       4,448       pins moved as in F1;
+      tree (4 threads)                                                                  shows the gate move
+F3    F2 with the pins fixed, 8 threads               +30.0      +3.1       4,910       kept, sign-off
 ====  ==============================================  =========  =========  ==========  =========================
 
 The top's critical paths are the tensor banks' write data, about 850 ps of

@@ -61,6 +61,9 @@ export ECO_KEEP_SPAN    ?= 1000
 # E1's worst leaf).
 export CLOCK_LEAF_SLEW ?= 68
 
+# Extra hold margin of the data inputs in the ECO's repairs (ps)
+export PORT_HOLD_MARGIN ?= 6
+
 # Margins in ps. The SRAM inputs need about 50 ps of hold at every corner.
 # Hold repair keeps the setup margin, which stays above what routing takes.
 export SETUP_SLACK_MARGIN ?= 25

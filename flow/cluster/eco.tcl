@@ -30,6 +30,21 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
 }
 
+# The port budgets count from the register pin nearest the mean clock
+# arrival, which the constraints pick on the wires at hand. They are read
+# again on the routed wires, as sign-off reads them on its own extraction.
+# Sign-off's extraction gives the wires about 9% less capacitance than this
+# one, and in run F3 it read the input stream's hold 1.8 ps short at FF
+# where this session read more than the 8 ps of the repairs. The data
+# inputs' minimum delay is taken PORT_HOLD_MARGIN (ps) earlier here, so that
+# their hold repair keeps that much more.
+source $::env(CLUSTER_TREE_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -from [get_ports scan_en]
+set port_margin [expr {-1.0 * $::env(PORT_HOLD_MARGIN)}]
+set_input_delay {*}$core_clock -min $port_margin [concat $stream_in $rows_in]
+set_input_delay {*}$ring_clock -min $port_margin $ring_in
+
 # Setup below this slack is repaired; hold must keep this much (ps). Hold
 # repair here keeps the same setup slack, since the repairs after the tree
 # put hold buffers on the tensor banks' write data, which has none to give.
