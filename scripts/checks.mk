@@ -99,6 +99,8 @@ check-cases:
 	python3 scripts/sram_enables.py --activity $(CASES)/good --out $(CASES)/sram_enables
 	python3 scripts/flat_timing.py $(CASE_LANE) --no-parasitics --ideal-clocks \
 	    --constraints $(CHECKS_CASES)/sdc --out $(CASES)/flat_timing
+	python3 scripts/flat_timing.py --top-netlist $(CHECKS_CASES)/top_spare.v --lane-netlist $(CHECKS_CASES)/lane.v \
+	    --no-parasitics --ideal-clocks --constraints $(CHECKS_CASES)/sdc --out $(CASES)/flat_spare
 
 	# Bad inputs
 	$(call must_fail,activity_garbled,python3 scripts/activity.py --run idle --nets $(CASES)/nets/idle.saif \
@@ -126,6 +128,9 @@ check-cases:
 	$(call must_fail,flat_port_tight,python3 scripts/flat_timing.py $(CASE_LANE) --no-parasitics \
 	    --ideal-clocks --constraints $(CHECKS_CASES)/sdc_port_tight \
 	    --out $(CASES)/flat_port_tight,negative slack on port paths)
+	$(call must_fail,flat_unclocked,python3 scripts/flat_timing.py --top-netlist $(CHECKS_CASES)/top_unclocked.v \
+	    --lane-netlist $(CHECKS_CASES)/lane.v --no-parasitics --ideal-clocks --constraints $(CHECKS_CASES)/sdc \
+	    --out $(CASES)/flat_unclocked,1 unclocked register pins)
 	$(call must_fail,flat_wires,python3 scripts/flat_timing.py $(CASE_LANE) --top-parasitics $(CASES)/none \
 	    --lane-parasitics $(CASES)/none --constraints $(CHECKS_CASES)/sdc \
 	    --out $(CASES)/flat_wires,FAIL expected one SS SPEF)

@@ -85,8 +85,20 @@ def run(mode, corner, arguments, lanes, out):
     values["unconstrained"] -= values["unread_unconstrained"]
     values["unclocked"] = sum(int(number) for number in
                               re.findall(r"There (?:are|is) (\d+) (?:register/latch pins|unclocked)", checks))
+    # Spare flops (spare_NN_flop, at the top or in a lane) have their clock
+    # pin held by their group's tie cell, which the gated-flop check proves;
+    # they are counted apart. Any other unclocked pin stays a fault.
+    listed = re.search(r"There (?:are|is) \d+ unclocked register/latch pins?\.?\n((?:  \S+\n)*)", checks)
+    clock_pins = listed.group(1).split() if listed else []
+    if values["unclocked"] and len(clock_pins) != values["unclocked"]:
+        raise CheckError(f"{mode} {corner}: {values['unclocked']} unclocked register pins but "
+                         f"{len(clock_pins)} listed in {log}")
+    values["spare_unclocked"] = len([pin for pin in clock_pins
+                                     if re.fullmatch(r"(?:u_lane\d+/)?spare_\d+_flop/CLK", pin)])
+    values["unclocked"] -= values["spare_unclocked"]
     values["warnings"] = [line for line in checks.splitlines() if line.startswith("Warning")
-                          and not re.search(r"There (?:are|is) \d+ unconstrained endpoints?", line)]
+                          and not re.search(r"There (?:are|is) \d+ unconstrained endpoints?", line)
+                          and not re.search(r"There (?:are|is) \d+ unclocked register/latch pins?", line)]
     values["split_loads"] = sum(int(number) for number in
                                 re.findall(r"STA-3192\].*: (\d+) loads? of \d+ nets?", text))
     return values
@@ -155,6 +167,9 @@ def main():
         if values["unread_unconstrained"]:
             notes.append(f"{mode} {corner}: {values['unread_unconstrained']} unread inputs left out of the "
                          f"unconstrained endpoints")
+        if values["spare_unclocked"]:
+            notes.append(f"{mode} {corner}: {values['spare_unclocked']} spare flops' clock pins, held by "
+                         f"their tie cells, left out of the unclocked register pins")
         if values["unconstrained"] or values["unclocked"]:
             faults.append(f"{mode} {corner}: {values['unconstrained']} unconstrained endpoints, "
                           f"{values['unclocked']} unclocked register pins")
