@@ -13,19 +13,19 @@ vdec_cluster,bench_unequal_bound_bytes_per_cycle,32
 vdec_cluster,bench_unequal_input_bytes_per_cycle,35.078
 vdec_cluster,bench_window_end_ns,1049.21
 vdec_cluster,bench_window_start_ns,206.079
-vdec_cluster,cell_area_um2,9641.93
+vdec_cluster,cell_area_um2,9446.13
 vdec_cluster,core_area_um2,119530
 vdec_cluster,die_area_um2,121510
 vdec_cluster,excepted_endpoints,940
 vdec_cluster,exceptions,18
-vdec_cluster,hold_slack_ns,0.003884
+vdec_cluster,hold_slack_ns,0.00512
 vdec_cluster,max_delays_ns,14.941
 vdec_cluster,period_ns,0.941
-vdec_cluster,power_mw,172.197
-vdec_cluster,setup_slack_ns,0.0154
+vdec_cluster,power_mw,170.813
+vdec_cluster,setup_slack_ns,0.040957
 vdec_cluster,synth_cells,29410
 vdec_cluster,timed_endpoints,66080
-vdec_cluster,wire_length_um,855262
+vdec_cluster,wire_length_um,810491
 vdec_cluster_eco,bench_cycles,1767
 vdec_cluster_eco,bench_idle_end_ns,4155.46
 vdec_cluster_eco,bench_idle_start_ns,392
