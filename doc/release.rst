@@ -18,6 +18,88 @@ release bars.
    git checkout <commit>
    make SIGNOFF_ARGS=--release
 
+Release 1.2
+===========
+
+1 Delivered
+-----------
+
+Release 1.2 is a base-layer revision of both levels with the function of
+release 1.1: the RTL and bench of 1.1 with ``eco/stalls.patch`` applied, now
+in ``rtl/``, ``tb/`` and ``model/``, laid out again from synthesis. For the
+chip it changes no port, pin, pin order or outline; sign-off's ``frozen``
+check compares each level with a pins-and-outline DEF of its 1.1 layout
+(``signoff/frozen/``). What changes is inside the block
+(``runs/revision_1_2.rst``):
+
+- hold buffers, from 16,786 to 8,210 in the cluster (each lane 2,649 to
+  681, the top 6,190 to 5,486), at their causes: an SLVT lane tree, lane
+  scan chains by clock gate, delay cells for hold repair, the ECO's removal
+  of the buffers that no path needs on the routed wires, and the SRAMs'
+  clock gates moved up the top's tree;
+- clock latency: mean register arrival at SS 219 ps in the lane (299 ps at
+  1.1) and 455 ps at the top (550 ps);
+- scan: the 20 core-clock chains carry 1,845 or 1,846 flops each (501 to
+  3,440 at 1.1), lane chains behind a band of top flops; a load at 100 MHz
+  takes 18.46 us against 34.40 us. The chain table is in the hand-off;
+- spare cells: 15 groups in each lane and 59 at the top, within 30 um of
+  every row point, with their table in the hand-off for metal-only fixes;
+- new timing models at three corners, within 1 ps of the routed netlists
+  (``doc/integration.rst``, section 2.3).
+
+The revision was reviewed before its first layout run
+(``doc/design_review.rst``, section 5).
+
+2 Verdicts
+----------
+
+Under the release bars (``make signoff-lane signoff-cluster
+SIGNOFF_ARGS=--release``), with the record of ``runs/signoff.csv`` renewed
+by ``--record`` runs on the same layouts:
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
+
+3 Before and after
+------------------
+
+==================================  ====================  ====================
+Figure                              1.1                   1.2
+==================================  ====================  ====================
+Setup at SS, functional, lane/top   +43.8, +31.7 ps       +55.9, +41.0 ps
+Hold at FF, lane/top                +5.4, +3.8 ps         +4.3, +5.1 ps
+Setup at SS, scan shift, top        +4.57 ns              +4.70 ns
+Hold buffers, cluster               16,786                8,210
+Clock trees (power table)           34.08 mW              32.93 mW
+Full-load power (estimate)          172.2 mW              170.8 mW
+Idle and one-lane ratios            2.8%, 25.9%           3.0%, 26.2%
+Static IR drop at full load, top    1.81%                 1.58%
+Gated flops, SLVT share             99.57%, 9.90%         99.57%, 12.17%
+Lane utilization                    53.6%                 52.6%
+==================================  ====================  ====================
+
+The SLVT share rose with the SLVT lane tree and the top's SLVT tree
+buffers, within the 32% limit.
+
+4 Open items
+------------
+
+The open items are listed in the README: mutants that the bench misses, the
+hold buffers that the SRAMs' typical-only 50 ps of hold and the ports' zero
+minimum delay still ask (2,164 at the tensor banks and 1,872 at the inputs),
+the tensor banks' 16 used addresses and the SRAM power estimate.
+
+5 Building
+----------
+
+Release 1.2 is the commit that this section first appears in; it is named
+in the commit message ("Release 1.2"). There ``make`` builds both levels
+from ``rtl/`` to their GDS, the hand-off views, the sign-off runs of
+``vdec_lane`` and ``vdec_cluster`` and the project's own checks (``make
+signoff-lane signoff-cluster structure-final checks``).
+
 Release 1.1
 ===========
 

@@ -219,3 +219,26 @@ reset at RTL and gate level, gated flops 99.57%, SLVT 9.91%, 21 scan chains,
 power ratios, SRAM enables, flat timing, the power table, both levels' timing
 models at three corners and the lane-enable paths.
 
+
+5 Release 1.2 runs
+==================
+
+Release 1.2 lays out both levels again with the function of release 1.1
+(``revision_1_2``). Its lane runs L1 and L2 and its top runs T1 to T7, E1,
+E2, F1 to F3 and G1 are listed there with their changes, figures and
+outcomes; lane run L2 and top run G1 are the signed-off layouts. Both were
+signed off with ``--record``, which renewed ``runs/signoff.csv``, and then
+under the release bars (``make signoff-lane signoff-cluster
+SIGNOFF_ARGS=--release``) in the main checkout:
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
+
+The project's own checks on the same layouts (``make structure-final`` and
+``make checks``) all pass, with the figures of ``revision_1_2``, section
+4.5. The top's flow repeats at its thread count: run G1 was first made by the
+ECO on a copy of run F3's routed folder, and then made again from placement
+in ``build/cluster`` at 8 threads, with the same final slacks (+29.8 ps at
+SS and +7.9 ps at FF in the flow's report).

@@ -120,16 +120,16 @@ late, in ps.
 2.1 Lane
 --------
 
-============  ============  =======  ===========  ===========  ==========  ==========
-Start         End           Buffers  Launch, FF   Capture, FF  Launch, SS  Capture, SS
-============  ============  =======  ===========  ===========  ==========  ==========
-register      scan input    895      185.6        175.3        356.2       328.6
-register      lane SRAM     612      190.5        201.3        363.5       383.5
-input port    register      556      148.3        177.0        275.8       329.6
-register      register file 546      199.1        202.0        382.7       381.5
-register      register      35       185.9        176.4        353.0       329.9
-other                       5
-============  ============  =======  ===========  ===========  ==========  ==========
+============  ==============  =======  ===========  ===========  ==========  ==========
+Start         End             Buffers  Launch, FF   Capture, FF  Launch, SS  Capture, SS
+============  ==============  =======  ===========  ===========  ==========  ==========
+register      scan input      895      185.6        175.3        356.2       328.6
+register      lane SRAM       612      190.5        201.3        363.5       383.5
+input port    register        556      148.3        177.0        275.8       329.6
+register      register file   546      199.1        202.0        382.7       381.5
+register      register        35       185.9        176.4        353.0       329.9
+other                         5
+============  ==============  =======  ===========  ===========  ==========  ==========
 
 2,649 buffers. Mean register arrival 328.4 ps at SS and 174.6 ps at FF;
 1,206 clock buffers. At FF the SRAM and register-file classes keep 49 to
@@ -164,17 +164,17 @@ Each run starts from the stage that it changes. The flow's figures are its
 final report at SS and FF on the router's extraction; run L2 was also run
 through a whole sign-off.
 
-====  ==============================================  =========  =========  ==========  ========================
-Run   Change                                          Setup, SS  Hold, FF   Hold        Outcome
-                                                      (ps)       (ps)       buffers
-====  ==============================================  =========  =========  ==========  ========================
-L1    C1 to C4 and the spare groups (16)              +39.4      +4.3       702         sign-off failed
-                                                      (sign-off) (sign-off)             ``frozen`` and
-                                                                                        ``parasitics``
-L2    L1, setup margin 25 ps, hold repair keeps it,   +46.4      +9.2       681         kept, signed off
-      spare tie nets renamed, review fixes F3, F4     (+55.9     (+4.3
-      (15 groups)                                     sign-off)  sign-off)
-====  ==============================================  =========  =========  ==========  ========================
+====  ==============================================  ===========  ===========  ==========  ========================
+Run   Change                                          Setup, SS    Hold, FF     Hold        Outcome
+                                                      (ps)         (ps)         buffers
+====  ==============================================  ===========  ===========  ==========  ========================
+L1    C1 to C4 and the spare groups (16)              +39.4        +4.3         702         sign-off failed
+                                                      (sign-off)   (sign-off)               ``frozen`` and
+                                                                                            ``parasitics``
+L2    L1, setup margin 25 ps, hold repair keeps it,   +46.4        +9.2         681         kept, signed off
+      spare tie nets renamed, review fixes F3, F4     (+55.9       (+4.3
+      (15 groups)                                     sign-off)    sign-off)
+====  ==============================================  ===========  ===========  ==========  ========================
 
 The SLVT tree of run L1 reaches the registers at 229 to 251 ps by the tree
 builder's measure, against 320 to 338 ps at 1.1, with 1,099 buffers in
@@ -202,16 +202,16 @@ rewrite the final reports. The figures above are those of sign-off.
 ``make hold-classes-lane`` on run L2 gave the table below. The column of
 delay cells counts the HB1xp67 to HB4xp67 among the buffers.
 
-============  ============  =======  ======  ===========  ===========  ==========  ==========
-Start         End           Buffers  Delay   Launch, FF   Capture, FF  Launch, SS  Capture, SS
-                                     cells
-============  ============  =======  ======  ===========  ===========  ==========  ==========
-register      lane SRAM     259      257     160.3        170.6        287.4       305.9
-register      register file 194      152     168.4        179.0        307.8       313.9
-input port    register      185      185     117.9        141.3        200.4       242.4
-register      scan input    40       40      152.3        141.9        273.3       244.5
-other                       3        3
-============  ============  =======  ======  ===========  ===========  ==========  ==========
+============  ==============  =======  ======  ===========  ===========  ==========  ==========
+Start         End             Buffers  Delay   Launch, FF   Capture, FF  Launch, SS  Capture, SS
+                                       cells
+============  ==============  =======  ======  ===========  ===========  ==========  ==========
+register      lane SRAM       259      257     160.3        170.6        287.4       305.9
+register      register file   194      152     168.4        179.0        307.8       313.9
+input port    register        185      185     117.9        141.3        200.4       242.4
+register      scan input      40       40      152.3        141.9        273.3       244.5
+other                         3        3
+============  ==============  =======  ======  ===========  ===========  ==========  ==========
 
 That is 681 hold buffers against 2,649 at 1.1, of which 637 are delay
 cells. The scan class fell from 895 to 40 with the chains by clock gate,
@@ -223,8 +223,14 @@ arrival is 240.7 ps at SS and 139.3 ps at FF (328.4 ps and 174.6 ps at 1.1).
 
 The whole sign-off of run L2 without the release bars
 (``signoff run signoff/vdec_lane.toml``) passed every check but
-``record``, whose figures are those of 1.1. Its figures are compared with
-1.1's below.
+``record``, whose figures are those of 1.1. With ``--record`` it gave
+``SIGNOFF PASS vdec_lane: 29 passed`` and renewed the lane's rows of
+``runs/signoff.csv``, and under the release bars (``make signoff-lane
+SIGNOFF_ARGS=--release``)::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures are compared with 1.1's below.
 
 ==================================  ==============  ==============
 Sign-off figure                     Release 1.1     Run L2
@@ -283,7 +289,10 @@ F1    pins from the 1.1 DEF (placed only), clock      +16.2      +8.3       5,97
       leaves and last hold round in the ECO                                             again (section 4.2)
 F2    F1 with each SRAM's clock gate moved up the     +22.6      +6.6       4,448       pins moved as in F1;
       tree (4 threads)                                                                  shows the gate move
-F3    F2 with the pins fixed, 8 threads               +30.0      +3.1       4,910       kept, sign-off
+F3    F2 with the pins fixed, 8 threads               +30.0      +3.1       4,910       sign-off: input hold
+                                                                                        1.8 ps short at FF
+G1    F3's routed top, ECO reads the port budgets     +29.8      +7.9       5,486       kept, sign-off
+      on the routed wires, 6 ps more input margin
 ====  ==============================================  =========  =========  ==========  =========================
 
 The top's critical paths are the tensor banks' write data, about 850 ps of
@@ -319,22 +328,193 @@ converge, so the repair on the rerouted wires sizes cells only.
     SIGNOFF FAIL vdec_cluster (not signed off): 29 passed; failed: frozen, clocks
 
 ``frozen`` found 1,338 pins moved and 1,233 out of order against the 1.1
-layout: the top's pins are placed again by the flow's pin placement, while
-the lane's, placed by its floorplan script, are unchanged. ``clocks`` found
-a clock slew of 120.4 ps at TT on six drain flops behind the leaf named in
-section 4.1. ``make structure-final`` passed on these layouts: 21 chains
-shift, spare tables (lane 15 groups, 23.2 um; top 59 groups, 26.3 um) and
-their bad case, four-state reset, gated flops and SLVT share. ``make
-checks`` (power ratios, flat timing, views, lane enable) was not run on
-revision 1.2.
+layout. ``clocks`` found a clock slew of 120.4 ps at TT on six drain flops
+behind the leaf named in section 4.1.
 
-4.3 Open
---------
+4.3 Runs F1 to G1: the causes removed
+-------------------------------------
 
-- The top's pins must be placed from the 1.1 pins DEF.
-- The drain leaves' clock slew and the write-data setup (+15.4 ps against
-  +26.7 ps) need the cause found in section 4.1 to be removed.
-- The cluster's 9,208 hold buffers miss the goal of 8,400. Run T1 had 5,212
-  at the top (7,936 in the cluster) but missed setup.
-- Not done: ``make checks``, the hold classes of run E1 in a table here, the
-  hand-off of revision 1.2, the release, its fresh-clone run and CI.
+Runs F1 to G1 take away the causes that E1 showed.
+
+Pins. The top's floorplan now places each of the 1,370 signal pins on the
+layer, with the shape and at the place that the 1.1 pins-and-outline DEF
+gives (``flow/cluster/floorplan.tcl``). In run F1 the pins were only placed,
+and the flow's pin placer, which runs again at global placement, moved
+1,229 of them (sign-off ``frozen`` of F1). From run F3 on they are fixed,
+the placer finds no pin to place, and ``frozen`` passes.
+
+Clock leaves. The drain leaf of E1 had 30 fF of wire behind a BUFx4: the
+router had taken it 45 um round the crowded south band. The ECO now gives
+any clock net with a register or macro pin over 68 ps of slew at SS a
+driver two sizes up, a far sink slowed by its wire a buffer of its own, and
+a new route, before its first route, so that its hold repair times the new
+clock wires. In F1 the step still looked at clock gates too: it sized up 16
+nets in the drains' gated trees, which made the drains' registers earlier
+after the hold repair, and hold into a tensor bank ended 5.1 ps short at
+FF. Since then it looks only at registers and macros, which is also what
+sign-off bounds; in F3 and G1 no net needed it. Sign-off's ``clocks``
+passed on F1 and F3. Clock gate pins reach 91 to 108 ps at TT in the runs
+where no net was sized, within the gates' Liberty limit.
+
+Hold on the last wires. In F1 a hold buffer ahead of a tensor bank took
+56.8 ps on the wires before the ECO's last route and 38.0 ps after it,
+which left that input 6.1 ps short at FF. The ECO now times hold after its
+last route and, where an end is below 2 ps, repairs and routes again (F1:
+-6.1 to +8.3 ps in one round). The last setup sizing leaves the hold
+buffers' sizes alone.
+
+SRAM clock gates up the tree. The hold classes of F1 showed the tensor
+banks' clock pins 64 ps after the registers' mean at SS (540.8 against
+476.8 ps) and 35 ps after the drains' registers at FF. The tree builder
+balances each SRAM's clock gate with the registers, so the SRAM pin comes a
+gate's delay later, and every write-data bit needed that much hold delay at
+FF beyond the SRAM's own 50 ps: 2,772 buffers, with 101 ps of hold delay a
+path at SS on the top's most setup-critical paths. After the tree is built,
+``flow/cluster/cts_post.tcl`` moves each SRAM gate's clock pin up the tree
+one buffer at a time, as long as it arrives no more than 10 ps ahead of what
+puts the SRAM pin at the mean; the gates moved 48 to 90 ps. The bank class
+fell to 1,180 buffers in F2 and to 2,164 in F3, whose pins differ from F2's
+and so does its placement, and the top's setup at SS rose to +22.6 and
++30.0 ps in the flow.
+
+Input hold. Sign-off of F3 passed every check it reached but ``slack``:
+22 input-stream endpoints missed hold at FF by up to 1.8 ps, where the ECO
+had read more than its 8 ps. The ECO picked the port budgets' reference
+pin before it read its extraction, and sign-off's extraction has about 9%
+less wire capacitance. Run G1 reads the budgets again on the routed wires
+and repairs the data inputs' hold with 6 ps more margin (``PORT_HOLD_MARGIN``);
+the input-port class rose from 1,297 to 1,872 buffers.
+
+4.4 Hold classes of run G1
+--------------------------
+
+``make hold-classes-cluster`` on run G1 at FF:
+
+============  ============  =======  ======  ===========  ===========  ==========  ======
+Start         End           Buffers  Delay   Launch       Capture      Hold delay  Slack
+                                     cells   (ps)         (ps)         (ps)        (ps)
+============  ============  =======  ======  ===========  ===========  ==========  ======
+register      tensor bank   2,164    953     293.5        303.6        35.5        24.3
+input port    register      1,872    1,871   256.5        295.1        59.2        23.4
+register      scan input    973      961     295.4        304.2        29.3        19.9
+lane pin      register      419      162     285.0        295.2        33.3        29.0
+register      desc. queue   42       24      298.9        293.0        31.6        22.4
+register      register      15       15      294.6        305.8        20.8        33.1
+input port    scan input    1        1       126.9        146.2        22.9        11.6
+============  ============  =======  ======  ===========  ===========  ==========  ======
+
+That is 5,486 hold buffers at the top, against 6,190 at 1.1 and 6,484 in
+run E1; 2,920 clock buffers; mean register arrival 454.5 ps at SS and
+290.6 ps at FF (550.0 and 353.6 ps at 1.1). With the lanes' 4 x 681 the
+cluster holds 8,210 hold buffers, under the goal of 8,400 and against
+16,786 at 1.1.
+
+=============  =======  ============  ========
+Class          1.1      1.2 (lane     Change
+                        L2, top G1)
+=============  =======  ============  ========
+Lane, each     2,649    681           -74%
+Top            6,190    5,486         -11%
+Cluster        16,786   8,210         -51%
+=============  =======  ============  ========
+
+4.5 Sign-off of run G1
+----------------------
+
+``signoff run signoff/vdec_cluster.toml --record`` (``make signoff-cluster
+SIGNOFF_ARGS=--record``) on run G1 ended::
+
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
+
+and renewed the top's rows of ``runs/signoff.csv``. Under the release bars
+(``make signoff-cluster SIGNOFF_ARGS=--release``), with the record compared
+and held (29 of 29 figures), it ended::
+
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
+
+Its main items:
+
+==================================  ==========================================
+Item                                Run G1
+==================================  ==========================================
+Setup, func, SS / TT / FF           +41.0 / +208.1 / +260.4 ps
+Hold, func, SS / TT / FF            +27.8 / +19.4 / +5.1 ps
+Setup, scan shift, SS               +4.70 ns
+Clock slew at the registers, TT     31.2 ps at most (limit 60 ps), 0 of 14,159
+Port registers from their mean      17.3 ps at SS (limit 47.05 ps)
+Frozen ports, pins, pin order,      0 changes each
+outline
+Static IR drop, VDD / VSS           1.58% / 1.48% (limit 2.0%)
+Power at full load                  170.8 mW
+DRC, LVS                            0 violations, connectivity traced
+==================================  ==========================================
+
+The worst setup path at SS runs from a drain's slot state into a tensor
+bank's write data, as in E1, now with +41.0 ps (excerpt of
+``timing/func/SS/setup.rpt``)::
+
+    Startpoint: g_lane[0].u_drain.slot_ready[0]$_DFF_P_
+    Endpoint: u_tensor_banks.g_group[1].g_bank[0].u_bank.u_macro
+      0.4497 ^ g_lane[0].u_drain.slot_ready[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      1.2587   data arrival time
+      1.3600 ^ u_tensor_banks.g_group[1].g_bank[0].u_bank.u_macro/clk (fakeram_256x128)
+     -0.0280   clock uncertainty
+     -0.0500   library setup time
+      0.0410   slack (MET)
+
+The path carries two delay cells (48.9 and 137.7 ps at SS) where E1's
+worst path carried five BUFx2 (175 ps), since at FF E1's SRAM pin took the
+edge 72 ps after the drains' registers; here the SRAM pin is clocked 30.7
+ps before the launching register at SS (419.0 against 449.7 ps). The same layout then passed ``make
+structure-final`` (27 structure cases, 21 chains shifted, spare tables and
+their bad case, four-state reset, gated flops and SLVT share) and ``make
+checks``: power ratios (idle 3.0%, one lane 26.6% of standard cells), SRAM
+enables, flat timing (registers +40.7 ps at SS and +3.5 ps at FF, ports
++106.2 ps and +7.4 ps), the timing models against their netlists (within
+1.0 ps) and the lane-enable paths (+183.4 ps at least). Flat timing first
+failed on the 119 spare flops, whose clock pins are held by their groups'
+tie cells: they are now counted apart, and a stray tied flop still fails
+its case.
+
+5 Before and after
+==================
+
+The figures of release 1.1 come from its record (``runs/signoff.csv`` at
+commit ``87d1c1f``) and its run records; those of 1.2 from the sign-off runs
+of lane run L2 and top run G1 and ``make checks`` on them.
+
+==================================  ======================  ======================
+Figure                              Release 1.1             Release 1.2
+==================================  ======================  ======================
+Hold buffers, lane / top /          2,649 / 6,190 / 16,786  681 / 5,486 / 8,210
+cluster
+Mean register arrival, lane / top,  299 / 550 ps            219 / 455 ps
+SS
+Setup, func, SS: lane / top         +43.8 / +31.7 ps        +55.9 / +41.0 ps
+Hold, func, FF: lane / top          +5.4 / +3.8 ps          +4.3 / +5.1 ps
+Longest / shortest clk chain        3,440 / 1,453 flops     1,846 / 1,845 flops
+Shift per load at 100 MHz           34.40 us                18.46 us
+Spare groups, lane / top            none                    15 / 59 (165 and 649
+                                                            cells, 20.1 and 79.1
+                                                            um2)
+Lane utilization                    53.6%                   52.6%
+Clock trees, cluster (power table)  34.08 mW                32.93 mW
+Standard cells at full load         122.35 mW               118.72 mW
+Full load, sign-off                 172.2 mW                170.8 mW
+Idle, cells / ratio                 3.37 mW / 2.8%          3.54 mW / 3.0%
+One lane busy, total / ratio        42.03 mW / 25.9%        41.66 mW / 26.2%
+Static IR drop, top                 1.81%                   1.58%
+Ports, pins, pin order, outline     --                      unchanged (``frozen``)
+==================================  ======================  ======================
+
+6 Open
+======
+
+- The tensor banks' write data keeps 2,164 hold buffers at the top, since
+  the SRAMs' typical-only views ask 50 ps of hold at every corner; the gate
+  move brought the SRAM pins to the registers' mean, not ahead of it.
+- The input ports keep 1,872 hold buffers, with the minimum input delays at
+  0 and the 6 ps of extra ECO margin that sign-off's extraction asks.
+- Clock gate pins in the drains' trees reach 91 to 108 ps of slew at TT on
+  some layouts (F1 to F3), within the gates' Liberty limit; sign-off bounds
+  the registers' pins only.
