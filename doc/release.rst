@@ -94,11 +94,13 @@ the tensor banks' 16 used addresses and the SRAM power estimate.
 5 Building
 ----------
 
-Release 1.2 is the commit that this section first appears in; it is named
-in the commit message ("Release 1.2"). There ``make`` builds both levels
+Release 1.2 is commit ``646c7ad``. There ``make`` builds both levels
 from ``rtl/`` to their GDS, the hand-off views, the sign-off runs of
 ``vdec_lane`` and ``vdec_cluster`` and the project's own checks (``make
-signoff-lane signoff-cluster structure-final checks``).
+signoff-lane signoff-cluster structure-final checks``). A fresh clone of
+that commit passed ``make SIGNOFF_ARGS=--release`` in 46 minutes, with its
+top DEF byte for byte that of the main checkout, and ``.ci/run`` in 13.8
+minutes (``runs/README.rst``, section 5.1).
 
 Release 1.1
 ===========

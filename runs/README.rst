@@ -242,3 +242,26 @@ The project's own checks on the same layouts (``make structure-final`` and
 ECO on a copy of run F3's routed folder, and then made again from placement
 in ``build/cluster`` at 8 threads, with the same final slacks (+29.8 ps at
 SS and +7.9 ps at FF in the flow's report).
+
+5.1 Release 1.2 from a fresh clone
+----------------------------------
+
+The release commit ``646c7ad`` (tag ``v1.2``) was cloned afresh and built
+with an empty build folder and a clean working tree by ``make
+SIGNOFF_ARGS=--release``. It rebuilt both levels from ``rtl/`` to their GDS,
+whose top DEF was byte for byte that of the main checkout, wrote the
+hand-off views, ran both sign-off runs under the release bars and every own
+check (``make structure-final checks``), and ended in 46 minutes with no
+failed step. The verdict lines, with the record compared and held at both
+levels (28 and 29 figures):
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: lock, antenna, rebuilt
+
+``lock`` had nothing to compare there, since the clone has no locked copy
+beside it; the runs in the main checkout passed it. A second fresh clone of
+the same commit, with an empty ``HOME``, passed ``.ci/run`` with 12 of 12
+steps in 13.8 minutes.
+

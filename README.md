@@ -22,8 +22,11 @@ bars `signoff run` gave **SIGNOFF PASS** for `vdec_lane` (30 checks) and
 for `vdec_cluster` (31 checks), with the figures recorded in
 `runs/signoff.csv`. The cluster holds 8,210 hold buffers against 16,786 at
 1.1 (goal 8,400), and its 20 core-clock scan chains 1,845 or 1,846 flops
-each. The earlier releases are 1.1 (commit `87d1c1f`) and 1.0 (commit
-`9a7e204`); `doc/release.rst` describes each release and how to build it.
+each. Release 1.2 is commit `646c7ad`; a fresh clone of it passed `make
+SIGNOFF_ARGS=--release` at both levels in 46 minutes (`runs/README.rst`,
+section 5.1). The earlier releases are 1.1 (commit `87d1c1f`) and 1.0
+(commit `9a7e204`); `doc/release.rst` describes each release and how to
+build it.
 
 ## Targets and results
 
@@ -109,7 +112,7 @@ checked, and what release 1.2 changes for the chip, are listed in
   covers each.
 - `doc/integration.rst`: notes for the chip integrator, hand-off views,
   lane-enable timing and power.
-- `doc/release.rst`: release notes of 1.2, 1.1 and 1.0.
+- `doc/release.rst`: release notes of 1.2 (commit `646c7ad`), 1.1 and 1.0.
 - `runs/README.rst`: the table of layout runs, with a record of each; the
   ECO of 1.1 in `runs/eco_stalls.rst`, the revision 1.2 in
   `runs/revision_1_2.rst`.
