@@ -238,7 +238,7 @@ Address    Name          Type   Reset     Function
 0x1C       ``COPIES``    ro     0         copies since the core reset, this one included
 0x1D       ``STALLS``    ro     0         ``clk`` cycles with ``m_axis_tvalid`` high and
                                           ``m_axis_tready`` low since the core reset,
-                                          modulo 65,536 (release 1.1)
+                                          held at 65,535 (release 1.2.1)
 =========  ============  =====  ========  ==========================================
 
 Only the bits named are stored, and the other bits read as zero. A write
@@ -266,7 +266,20 @@ snapshot edge or later is carried by the next copy, unless a core reset comes
 first and clears the count. The post-reset copy gives 0, because no input beat
 is accepted before it lands, so ``m_axis_tvalid`` stays low.
 
-Release 1.1 introduced ``STALLS``, and release 1.0 reads 0 at 0x1D.
+Once ``STALLS`` reaches 65,535 it holds that value, as ``ERRORS_k`` and
+``DROPS_k`` do, and every later snapshot gives 65,535 until a core reset
+clears the count.
+
+The behaviour of ``STALLS`` in each release is given below.
+
+=============  ==============================================================
+Release        ``STALLS`` at 0x1D
+=============  ==============================================================
+1.0            reads 0
+1.1 and 1.2    counts modulo 65,536, so it wraps to 0 after 65,536 stalls
+               (61.7 us of stalls at 1.0625 GHz)
+1.2.1          holds at 65,535 until a core reset
+=============  ==============================================================
 
 5.3 Copy between the domains
 ----------------------------

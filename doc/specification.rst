@@ -612,8 +612,9 @@ No control output unknown after reset                 four-state simulation
 
 The RTL of release 1.0 was frozen at commit ``72ba974``, with
 ``VALUES_PER_CYCLE`` of 6. Both outlines of section 8 are fixed with it. The
-stall counter of section 14 is the only change to the RTL since then. A later
-RTL change needs a reason from a report, a review or a failing test.
+stall counter of section 14 and its hold of release 1.2.1 (section 14.1) are
+the only changes to the RTL since then. A later RTL change needs a reason from
+a report, a review or a failing test.
 
 14 Stall counter
 ================
@@ -644,3 +645,43 @@ every cycle. The ring node's read select includes address 0x1D.
 Release 1.1 introduced ``STALLS`` by an ECO on the routed top of release 1.0,
 with no change to a port, another register or the cycle timing, and its
 cells, layout and sign-off are recorded in ``runs/eco_stalls.rst``.
+
+14.1 Hold at 65,535
+-------------------
+
+From release 1.2.1 the count holds at 65,535 until a core reset, where
+releases 1.1 and 1.2 wrap it modulo 65,536. The change is a metal-only ECO on
+the routed top of release 1.2. It lives in ``eco/stalls_hold.patch``, which
+``make eco-source`` applies to a copy of the RTL, testbench and reference
+model under ``build/eco/src``, and ``eco/stalls_hold.map`` maps it onto the
+spare cells of the top. It adds no register, and the count's clock gates and
+the path from ``m_axis_tready`` keep their 1.2 form.
+
+The count is full when ``low_full``, bit 0 of the count and all eight bits of
+the high byte are high. On a stall the low byte adds 1 unless the count is
+full, ``low_full`` is loaded with whether the new low byte is 0xFF, and the
+high byte takes the carry only while ``low_full`` is set and the count is not
+full. The loads on a stall are listed below.
+
+==============  =========================================  ========================
+Register        Count not full                             Count full
+==============  =========================================  ========================
+Low byte        low byte + 1                               its own value
+``low_full``    new low byte equal to 0xFF                 its own value (1)
+High byte       high byte + 1 when ``low_full`` is set     not loaded
+==============  =========================================  ========================
+
+A full count therefore loads the low byte and ``low_full`` with the values
+they hold and does not load the high byte, so no register of the count
+changes while it is held, however long the output stalls.
+
+``low_full`` stands for the low byte being 0xFF, so the term needs no compare
+of the low byte. Both are clear at reset, the low byte changes only on a
+stall, and each stall loads ``low_full`` with whether the new low byte is
+0xFF. From reset on the flag is therefore high exactly when the low byte is
+0xFF. Bit 0 of the count follows from the flag for the same reason and adds
+nothing in operation. It is in the term so that a full count keeps its low
+byte in every state of the flops, including states that no reset leads to,
+because the mapping onto the spare cells gives bit 0 the load !bit0 | full.
+In such a state ``low_full`` is loaded with whether the low byte is 0xFF and
+can change, which no reachable state shows.
