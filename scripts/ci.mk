@@ -8,7 +8,7 @@ CI_OUT := build/ci
 # project's own checks on their good and bad cases
 CI_STEPS := ci-model ci-function-lane ci-function-cluster ci-eco \
             check-lane check-lane-cases equivalence-lane check-lane-floorplan \
-            ci-early-lane ci-early-cluster structure-cases check-cases power-table-cases
+            ci-early-lane ci-early-cluster structure-cases check-cases power-table-cases mask-cases
 
 .PHONY: ci ci-model ci-function-lane ci-function-cluster ci-eco ci-early-lane ci-early-cluster
 
