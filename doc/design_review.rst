@@ -523,3 +523,119 @@ of leakage at TT, and even with all 2,649 hold buffers gone the lane's
 utilization stays above 52%. The structure check judges constant and unread
 signals at the ports alone, and the four-state reset check reads only control
 outputs, so the spare cells, whose outputs are open, reach neither.
+
+6 Review of the release 1.2.1 change
+====================================
+
+6.1 Findings
+------------
+
+The hold of ``STALLS`` at 65,535 (Specification, section 14.1) and its
+mapping onto the spare cells of the routed 1.2 top (``eco/stalls_hold.map``)
+were reviewed once, by a review that was given the requirements, the
+specification, the interface, the patch, the top's spare table and the
+planned mapping. It began with the first planned mapping, before the ECO
+stage had run, and its results stand for the final mapping and RTL hunk of
+release 1.2.1, which it was given again while the routing trials of
+``runs/eco_1_2_1.rst`` replaced the earlier mappings. Its cases are in
+``tests/cases/eco/review`` (their ``README.rst`` gives the command of each)
+and were run on the final mapping. The findings, their fix and the cover are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - fault
+     - Two of the mappings tried carried the count's full flag from the counter to the output register's NOR2 and back to the count's clock gates, about 500 um of wire, where the gates are clocked 102 ps before the flops. The review's forecast gave -88.5 ps at ``clockgate$_407/ENA``; the stage's own runs K3 and K5a read -52.2 and -38.1 ps.
+     - The final mapping keeps the gates' enables and makes the hold in the low byte's carry, beside the counter.
+     - review case ``bad`` (``far_timing_ss``, ``far_structure``); runs K3, K5a and M2 of ``runs/eco_1_2_1.rst``; sign-off ``slack``
+   * - R2
+     - sound
+     - The mapped cone equals the patched counter in every state of its flops, reachable or not, including the snapshot bits. A variant that matches only from reset fails the proof and passes simulation.
+     - none needed
+     - review case ``formal``; sign-off ``equiv`` and ``rtl`` of the ECO
+   * - R3
+     - sound
+     - The count goes 0xFFFE, 0xFFFF, then holds, with no byte wrapping (a hold of the high byte alone fails with ``cone stalls ff00, expected ffff``).
+     - none needed
+     - review case ``sim``; bench ``stalls`` of the patched copy
+   * - R4
+     - sound
+     - A snapshot taken on the holding edge reads the count from before that edge.
+     - none needed
+     - review cases ``sim`` and ``formal``; bench ``stalls`` (copies aimed at the edge that reaches 65,535 and at the next)
+   * - R5
+     - sound
+     - With no stall and the core out of reset, all four gates of the count are shut, in every state. While the count is full, gates 405 and 406 still open on each stall and reload the low byte with its own value, as they opened at 1.2.
+     - none needed
+     - review case ``formal``; probe bench ``idle`` in sign-off
+   * - R6
+     - sound
+     - Seven spare cells are used, every input of each leaves its tie net, every output has a load, no clock, scan or spare flop pin is touched, and no cell is added, moved or resized.
+     - none needed
+     - review case ``structure``; the ECO stage's own checks (``6_eco.rpt``); sign-off ``frozen`` and ``goals``
+   * - R7
+     - sound
+     - Setup at SS and hold at FF of the final mapping: the gates' enables keep their 1.2 slack, and the new paths into the low byte keep about 100 ps.
+     - none needed
+     - review case ``timing``; sign-off ``slack``
+   * - R8
+     - sound
+     - The existing nets whose pins change are routed on M1 to M4 at 1.2, so rerouting them on M2 to M4 leaves V4 and every layer above it as it was. In R1's mappings, nets with wires on M5 to M7 changed pins.
+     - none needed
+     - review case ``structure``; sign-off ``frozen`` (layers V4 to M9); ``make masks-eco``
+   * - R9
+     - sound
+     - Spare cells and their tie nets are dont_touch, so a pin cannot be taken off until that is cleared. The stage clears it for each mapped cell and net.
+     - none needed
+     - review case ``bad`` (``dont_touch``)
+   * - R10
+     - weakness
+     - The patch's comment and the specification said that testing bit 0 makes a full count reload its own value in every state. That is false for ``low_full`` (0xFF01 with ``low_full`` set), although function and equivalence are unaffected.
+     - The comment and section 14.1 now say that a full count keeps its low byte in every state, which is what the mapping needs.
+     - review case ``claim``, which shows the old claim false and stays in as such
+   * - R11
+     - weakness
+     - The ECO script called the router's own incremental routing command outside ``tools/``.
+     - The session is a hook of its own, ``tools/eco_route.tcl``.
+     - reading of ``flow/eco/metal_eco.tcl``
+   * - R12
+     - weakness
+     - The mapping, the RTL hunk and the bound on rerouted nets changed while the review ran, so its results hold only for the versions it names.
+     - The final versions were given to the review again, and its cases were run on them.
+     - the review's scope section, with the checksum of each version
+
+6.2 Mutants of the new logic
+----------------------------
+
+Sixteen mutants of the changed RTL lines were made by hand
+(``tests/cases/eco/mutants.rst``). Thirteen are killed by the patched bench's
+run ``stalls``, and three are equivalent: from reset on ``low_full`` is high
+exactly when the low byte is 0xFF, and that implies bit 0, so comparing the
+low byte or dropping bit 0 from the full test changes no output. CI runs the
+mutants with ``python3 tests/cases/eco/run_mutants.py``, which fails when a
+verdict differs from its listing.
+
+The sign-off of the ECO'd top draws its own 30 mutants over all modules
+and 20 in control logic (``mutants/mutants.csv`` of the run). In the
+``--record`` run the design's own bench caught 25 of the 30 and all benches
+28. Of the five that the design's bench misses, three are clock gates held
+open (``reset_seen`` of a drain engine, a bank's gate enable, a register
+file's read gate), which only the probe bench sees; one is the reset value
+of ``sum_delta``, which no port shows (section 3.5); and one, bit 71 of
+``coarse[3]`` of lane 2's compaction after its step-2 select, is
+equivalent: a valid slot 3 starts at window byte 12 or later, so it never
+takes the step-2 window, and an invalid slot's bytes are masked before
+decoding. That reading was confirmed by an induction proof of the sequencer
+and boundary finder run in a work folder, which is not one of the project's
+checks, and sign-off's own proof of the mutant did not end within its time.
+The release run's verdict on these mutants is given in the run record of
+release 1.2.1, section 6.
+

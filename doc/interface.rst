@@ -33,7 +33,7 @@ below.
 =========================  =======  ===========================================
 Name                       Value    Meaning
 =========================  =======  ===========================================
-``VALUES_PER_CYCLE``       4        varints a lane decodes per cycle (3 to 6)
+``VALUES_PER_CYCLE``       6        varints a lane decodes per cycle (3 to 6)
 ``SKID_ENTRIES``           64       16-byte beats in a lane's input buffer
 ``DESC_PER_LANE``          32       descriptors queued per lane in the top
 ``RING_VALUES``            1024     values held by a lane's four banks

@@ -18,6 +18,82 @@ release bars.
    git checkout <commit>
    make SIGNOFF_ARGS=--release
 
+Release 1.2.1
+=============
+
+1 Delivered
+-----------
+
+Release 1.2.1 holds the status register ``STALLS`` (ring address 0x1D) at
+65,535 until a core reset, where releases 1.1 and 1.2 wrap it modulo 65,536
+(Interface specification, section 5.2; Specification, section 14.1). Nothing
+else in the function changes. The change is a metal-only ECO on the routed
+1.2 top: ``make`` first rebuilds release 1.2 from its files, then maps the
+patch ``eco/stalls_hold.patch`` onto 7 spare cells of the top
+(``eco/stalls_hold.map``) and reroutes only the 19 nets that the change
+touches (``runs/eco_1_2_1.rst``). The locked ``rtl/`` and ``tb/`` stay those
+of release 1.2, and the patch is applied to a copy under ``build/eco/src``.
+
+The masks that change are V1, M2, V2, M3, V3 and M4 of the top (``make
+masks-eco``, a layer-by-layer comparison of the 1.2 and 1.2.1 GDS in
+KLayout). Every base layer, M1 and every layer from V4 up are those of 1.2,
+and each lane's GDS is that of 1.2. No cell was added, removed, moved or
+resized, and the ports, pins, pin order, outline and clock tree are those of
+1.2 (sign-off ``frozen`` and ``goals``). The change was reviewed as recorded
+in ``doc/design_review.rst``, section 6.
+
+2 Verdicts
+----------
+
+Under the release bars (``make signoff-lane signoff-eco
+SIGNOFF_ARGS=--release``) in the main checkout, with the record of
+``runs/signoff.csv`` renewed by a ``--record`` run of the ECO'd top and
+held at both levels (28 and 29 figures):
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster_eco: 32 passed; not applicable: antenna, rebuilt
+
+3 Before and after
+------------------
+
+The figures of release 1.2 and release 1.2.1 from their sign-off runs and
+own checks are listed below (``runs/eco_1_2_1.rst``, section 5).
+
+==================================  ====================  ====================
+Figure                              1.2                   1.2.1
+==================================  ====================  ====================
+Setup at SS, functional, top        +40.96 ps             +40.96 ps
+Setup at TT and FF, top             +208.1, +260.4 ps     +207.7, +260.2 ps
+From ``m_axis_tready``, flat at SS  +106.2 ps             +107.6 ps
+Hold at SS, TT and FF, top          +27.8, +19.4, +5.1    +27.8, +19.4, +5.1
+Setup at SS, scan shift, top        +4.703 ns             +4.702 ns
+Full-load power (estimate)          170.8 mW              170.8 mW
+Idle and one-lane ratios            3.0%, 26.2%           3.0%, 26.2%
+Static IR drop at full load, top    1.58%                 1.58%
+Spare cells used at the top         0 of 649              7 of 649
+Masks of the top changed            all                   V1, M2, V2, M3, V3, M4
+==================================  ====================  ====================
+
+The lane is that of release 1.2, with its figures.
+
+4 Open items
+------------
+
+The open items of release 1.2 stay open (README). The top's spare cells of
+groups 38 and 39 are partly used; 57 groups keep every kind of cell.
+
+5 Building
+----------
+
+Release 1.2.1 is the commit tagged ``v1.2.1``. There ``make`` builds release
+1.2's layouts, the ECO (``make metal-eco final-eco gds-eco``), the hand-off
+views from the ECO'd top, the sign-off runs of ``vdec_lane`` and
+``vdec_cluster_eco`` and the project's own checks (``make signoff-lane
+signoff-eco structure-eco checks-eco masks-eco``). Release 1.2 stays
+buildable from its own commit, ``646c7ad``.
+
 Release 1.2
 ===========
 

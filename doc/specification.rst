@@ -490,7 +490,9 @@ With ``VALUES_PER_CYCLE`` of 6 the lane synthesizes to 7,345 um2 of standard
 cells. With 15% of growth and the macros, 54% utilization gives a core of
 about 15,750 um2. The outline is fixed at RTL freeze as a die of 127.548 x
 127.710 um (16,289 um2) around a core of 125.388 x 125.550 um (15,742 um2).
-The routed lane fills 53.6% of its core (run 12 of the lane).
+The routed lane of release 1.2 fills 52.6% of its core with its spare cells
+(lane run L2, sign-off ``placement``), against 53.6% at release 1.1 (lane
+run 12). Release 1.2.1 keeps the lane of release 1.2.
 
 8.3 Macros and pins
 -------------------

@@ -265,3 +265,25 @@ beside it; the runs in the main checkout passed it. A second fresh clone of
 the same commit, with an empty ``HOME``, passed ``.ci/run`` with 12 of 12
 steps in 13.8 minutes.
 
+
+6 Release 1.2.1 runs
+====================
+
+Release 1.2.1 is a metal-only ECO on the routed top of release 1.2 (top run
+G1), with the lane of run L2 unchanged. Its stage runs, the routing trials
+T1 to T5 and the mappings J1, J2, K1 to K5c, M1 and M2, are listed in
+``eco_1_2_1.rst`` with what each showed; run M2 is the signed-off layout.
+It was signed off with its own configuration and ``--record``, which renewed
+the ``vdec_cluster_eco`` rows of ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS vdec_cluster_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+Under the release bars in the main checkout (``make signoff-lane signoff-eco
+SIGNOFF_ARGS=--release``), with the record held at both levels:
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster_eco: 32 passed; not applicable: antenna, rebuilt
