@@ -117,7 +117,7 @@ LAYER_DIFF     = $(PYTHON_EXE) scripts/gds_layer_diff.py --layers $(ECO_LAYER_MA
 
 .PHONY: masks-eco mask-cases
 
-masks-eco: $(ECO_RESULTS)/6_final.gds mask-cases
+masks-eco: $(CLUSTER_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds mask-cases
 	$(LAYER_DIFF) $(CLUSTER_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds --top vdec_cluster \
 	    --allow $(ECO_MASKS) --out $(ECO_WORK)/masks/vdec_cluster.txt
 	$(LAYER_DIFF) $(LANE_GDS) $(LANE_GDS) --top vdec_lane --out $(ECO_WORK)/masks/vdec_lane.txt
