@@ -87,12 +87,21 @@ groups 38 and 39 are partly used; 57 groups keep every kind of cell.
 5 Building
 ----------
 
-Release 1.2.1 is the commit tagged ``v1.2.1``. There ``make`` builds release
+Release 1.2.1 is commit ``e09645f`` (tag ``v1.2.1``). There ``make`` builds release
 1.2's layouts, the ECO (``make metal-eco final-eco gds-eco``), the hand-off
 views from the ECO'd top, the sign-off runs of ``vdec_lane`` and
 ``vdec_cluster_eco`` and the project's own checks (``make signoff-lane
 signoff-eco structure-eco checks-eco masks-eco``). Release 1.2 stays
-buildable from its own commit, ``646c7ad``.
+buildable from its own commit, ``646c7ad``. A fresh clone of ``5da00cb``
+with an empty build folder ran ``make SIGNOFF_ARGS=--release`` in 43
+minutes: both sign-off runs passed under the release bars with the records
+held, the ECO's top DEF was byte for byte that of the main checkout, and
+every own check passed but ``masks-eco``, which did not find the 1.2 top's
+GDS because nothing had asked for it. Commit ``e09645f`` makes the
+comparison build it, and ``make masks-eco`` then passed in the same clone.
+A second fresh clone of ``5da00cb`` with an empty ``HOME`` passed
+``.ci/run``, 14 of 14 steps in 13.2 minutes (``runs/README.rst``, section
+6).
 
 Release 1.2
 ===========

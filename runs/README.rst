@@ -287,3 +287,20 @@ SIGNOFF_ARGS=--release``), with the record held at both levels:
 
     SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS vdec_cluster_eco: 32 passed; not applicable: antenna, rebuilt
+
+A fresh clone of ``5da00cb`` with an empty build folder ran ``make
+SIGNOFF_ARGS=--release`` in 43 minutes, with its ECO'd top DEF byte for
+byte that of the main checkout and the records held:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster_eco: 31 passed; not applicable: lock, antenna, rebuilt
+
+``lock`` has no locked copy beside a clone. Every own check passed except
+``masks-eco``, which failed on the 1.2 top's GDS, missing because no target
+asked for it. Commit ``e09645f`` adds it as a prerequisite, and ``make
+masks-eco`` then passed in the same clone (6 layers differ: V1, M2, V2, M3,
+V3, M4; the lane's GDS equal). A second clone of ``5da00cb`` with an empty
+``HOME`` passed ``.ci/run``, 14 of 14 steps in 13.2 minutes.
+

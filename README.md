@@ -22,7 +22,7 @@ of the top are new and every other layer, each lane's GDS, the ports, pins,
 outline and clock tree are those of 1.2 (`runs/eco_1_2_1.rst`). Under the
 release bars `signoff run` gave **SIGNOFF PASS** for `vdec_lane` and for the
 ECO'd top, `vdec_cluster_eco` (30 and 32 checks in the main checkout), with the figures recorded
-in `runs/signoff.csv`. Release 1.2.1 is the commit tagged `v1.2.1` (`doc/release.rst`).
+in `runs/signoff.csv`. Release 1.2.1 is commit `e09645f` (tag `v1.2.1`); a fresh clone passed `make SIGNOFF_ARGS=--release` and `.ci/run` (`doc/release.rst`).
 
 Release 1.2, commit `646c7ad`, is a base-layer revision of both levels with
 the function of release 1.1, laid out again to cut the hold buffers and
