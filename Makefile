@@ -253,21 +253,14 @@ $(CLUSTER_NETLIST): $(CLUSTER_SYNTH)/synth.stamp
 # ============================================================================
 # Cluster top layout
 # ============================================================================
-# The hand-off views come from the release 1.2.1 ECO of the routed top
-HANDOFF_VARIANT ?= eco
 include flow/cluster/cluster.mk
-
-# ============================================================================
-# Release 1.2.1 metal-only ECO on the routed top
-# ============================================================================
-include flow/eco/eco.mk
 
 # ============================================================================
 # Sign-off of every level
 # ============================================================================
 # Lane first, since the top's run needs the lane's. Every step runs, and the
 # target fails if any of them failed.
-SIGNOFF_STEPS := signoff-lane signoff-eco structure-eco checks-eco masks-eco
+SIGNOFF_STEPS := signoff-lane signoff-cluster structure-final checks
 
 # Options of every level's run: --release for the release bars, --record to
 # renew runs/signoff.csv after a change that moves the figures

@@ -278,7 +278,7 @@ Release        ``STALLS`` at 0x1D
 1.0            reads 0
 1.1 and 1.2    counts modulo 65,536, so it wraps to 0 after 65,536 stalls
                (61.7 us of stalls at 1.0625 GHz)
-1.2.1          holds at 65,535 until a core reset
+1.2.1, 1.3     holds at 65,535 until a core reset
 =============  ==============================================================
 
 5.3 Copy between the domains

@@ -652,12 +652,12 @@ cells, layout and sign-off are recorded in ``runs/eco_stalls.rst``.
 -------------------
 
 From release 1.2.1 the count holds at 65,535 until a core reset, where
-releases 1.1 and 1.2 wrap it modulo 65,536. The change is a metal-only ECO on
-the routed top of release 1.2. It lives in ``eco/stalls_hold.patch``, which
-``make eco-source`` applies to a copy of the RTL, testbench and reference
-model under ``build/eco/src``, and ``eco/stalls_hold.map`` maps it onto the
-spare cells of the top. It adds no register, and the count's clock gates and
-the path from ``m_axis_tready`` keep their 1.2 form.
+releases 1.1 and 1.2 wrap it modulo 65,536. Release 1.2.1 made the change by
+a metal-only ECO on the routed top of release 1.2, mapped onto the top's
+spare cells (``runs/eco_1_2_1.rst``). From release 1.3 the hold is part of
+``rtl/vdec_config_copy.sv``, the testbench and the reference model, with the
+same logic. It adds no register, and the count's clock gates and the path
+from ``m_axis_tready`` keep their 1.2 form.
 
 The count is full when ``low_full``, bit 0 of the count and all eight bits of
 the high byte are high. On a stall the low byte adds 1 unless the count is
@@ -684,6 +684,7 @@ stall, and each stall loads ``low_full`` with whether the new low byte is
 0xFF. Bit 0 of the count follows from the flag for the same reason and adds
 nothing in operation. It is in the term so that a full count keeps its low
 byte in every state of the flops, including states that no reset leads to,
-because the mapping onto the spare cells gives bit 0 the load !bit0 | full.
+because the 1.2.1 mapping onto the spare cells gave bit 0 the load
+!bit0 | full, and the RTL keeps that logic.
 In such a state ``low_full`` is loaded with whether the low byte is 0xFF and
 can change, which no reachable state shows.

@@ -144,12 +144,19 @@ def test_cut_varint_counts_one_error():
     assert (result.rows[0].values, result.status()["errors"][2]) == ([], 2)
 
 
-def test_stalls_wrap_and_reset():
+def test_stalls_hold_and_reset():
     decoder = Decoder()
-    for cycle in range(65536 + 100):
+    for cycle in range(65534):
+        decoder.output_cycle(True, False)
+    assert decoder.status()["stalls"] == 65534
+    decoder.output_cycle(True, False)
+    assert decoder.status()["stalls"] == 65535
+    for cycle in range(5000):
         decoder.output_cycle(True, False)
     decoder.output_cycle(True, True)
     decoder.output_cycle(False, False)
-    assert decoder.status()["stalls"] == 100
+    assert decoder.status()["stalls"] == 65535
     decoder.reset()
     assert decoder.status()["stalls"] == 0
+    decoder.output_cycle(True, False)
+    assert decoder.status()["stalls"] == 1

@@ -218,7 +218,7 @@ class Decoder:
     def output_cycle(self, valid, ready):
         """One clk edge of the output port: a row waiting counts a stall."""
         if valid and not ready:
-            self.stalls = (self.stalls + 1) & 0xFFFF
+            self.stalls = min(self.stalls + 1, 0xFFFF)
 
     def run(self, beats):
         for beat in beats:

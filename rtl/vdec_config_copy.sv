@@ -123,17 +123,27 @@ module vdec_config_copy (
   // ------------------------------------------------------------------------
   // The low byte's carry into the high byte is registered one stall ahead,
   // so that neither half's increment takes more than a byte's carry chain.
+  // From release 1.2.1 the count holds at 65,535. low_full is high exactly
+  // when the low byte is 0xFF, so the count is full with it and the high
+  // byte all ones. A full count adds nothing to the low byte and gives the
+  // high byte no carry. Bit 0 is tested as well, so that a full count
+  // keeps its low byte in every state of the flops.
   logic [15:0] stalls;
   logic        low_full;
+  logic        stalls_full;
+  logic [7:0]  low_next;
+
+  assign stalls_full = low_full && stalls[0] && (&stalls[15:8]);
+  assign low_next    = stalls[7:0] + {7'd0, !stalls_full};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stalls   <= 16'd0;
       low_full <= 1'b0;
     end else if (output_valid && !output_ready) begin
-      stalls[7:0] <= stalls[7:0] + 8'd1;
-      low_full    <= (stalls[7:0] == 8'hFE);
-      if (low_full) begin
+      stalls[7:0] <= low_next;
+      low_full    <= (low_next == 8'hFF);
+      if (low_full && !stalls_full) begin
         stalls[15:8] <= stalls[15:8] + 8'd1;
       end
     end

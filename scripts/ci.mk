@@ -4,13 +4,13 @@
 
 CI_OUT := build/ci
 
-# Steps in order: function, the release 1.2.1 patch, layout subset of the lane, early sign-off of both levels, and the
-# project's own checks on their good and bad cases
-CI_STEPS := ci-model ci-function-lane ci-function-cluster ci-eco \
+# Steps in order: function, hand-made mutants, layout subset of the lane, early sign-off of both levels,
+# and the project's own checks on their good and bad cases
+CI_STEPS := ci-model ci-function-lane ci-function-cluster ci-mutants \
             check-lane check-lane-cases equivalence-lane check-lane-floorplan \
-            ci-early-lane ci-early-cluster structure-cases check-cases power-table-cases mask-cases
+            ci-early-lane ci-early-cluster structure-cases check-cases power-table-cases
 
-.PHONY: ci ci-model ci-function-lane ci-function-cluster ci-eco ci-early-lane ci-early-cluster
+.PHONY: ci ci-model ci-function-lane ci-function-cluster ci-mutants ci-early-lane ci-early-cluster
 
 # Every step runs, each one's log is kept, and the last line counts them
 ci:
@@ -38,13 +38,14 @@ ci-function-lane:
 ci-function-cluster:
 	signoff run signoff/vdec_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff_cluster
 
-# The patch applied to a copy of the RTL, bench and model, with the model's
-# tests, the ECO configuration's lock, design and bench checks, and the
-# hand-made mutants of the hold
-ci-eco: eco-source
-	python3 -m pytest -q $(ECO_SOURCE)/model
-	signoff run signoff/vdec_cluster_eco.toml --only lock,design,bench --out $(CI_OUT)/signoff_eco
-	python3 tests/cases/eco/run_mutants.py --work $(CI_OUT)/eco_mutants
+# Hand-made mutants of chosen RTL lines (tests/cases/mutants), each killed
+# by the bench or listed as equivalent; a list that calls an equivalent
+# mutant killed must fail
+ci-mutants:
+	python3 tests/cases/mutants/run_mutants.py --work $(CI_OUT)/mutants
+	! python3 tests/cases/mutants/run_mutants.py --list tests/cases/mutants/stalls_planted.txt \
+	    --work $(CI_OUT)/mutants_planted > $(CI_OUT)/mutants_planted.log 2>&1
+	grep -q 'run_mutants: FAIL: 1 of 1 mutants not as listed: bit0_dropped' $(CI_OUT)/mutants_planted.log
 
 # Constraints and taps before routing
 ci-early-lane: $(LANE_WORK)/vdec_lane.placed.def

@@ -7,7 +7,7 @@ cells = 50000                   # 25,000 estimated, ceiling at twice that
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.941               # core, 1.0625 GHz
+period_ns = 0.888               # core, 1.125 GHz speed grade (0.941 ns, 1.0625 GHz, up to release 1.2.1)
 uncertainty_ns = [0.008, 0.028]
 
 [[timing.clock]]

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# run_mutants.py : hand-made mutants of the STALLS hold against the bench
+# run_mutants.py : hand-made mutants of chosen RTL lines against the bench
 # ============================================================================
 
 import argparse
@@ -14,13 +14,11 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "../../.."))
-DESIGN = "designs/vdec_cluster_eco.json"
-MUTATED = "vdec_config_copy.sv"
+DESIGN = "designs/vdec_cluster.json"
 KIT = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
 KIT_FILES = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
              "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SEQ_RVT_TT_220101.v",
              "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v")
-FIRST_RUN = "+test=stalls"
 
 
 class ListError(Exception):
@@ -28,6 +26,9 @@ class ListError(Exception):
 
 
 def read_mutants(path):
+    # "file NAME" names the RTL file of the mutants after it, and "first
+    # +test=RUN" the bench run that each of them meets first
+    settings = {}
     mutants = []
     for number, line in enumerate(open(path), 1):
         line = line.rstrip("\n")
@@ -44,12 +45,18 @@ def read_mutants(path):
             hunks[-1][0 if line[0] == "-" else 1].append(line[1:])
             continue
         words = line.split()
+        if words[0] in ("file", "first") and len(words) == 2:
+            settings[words[0]] = words[1]
+            continue
         if len(words) != 2 or words[1] not in ("killed", "equivalent"):
             raise ListError("%s:%d: header is not NAME killed|equivalent: %r" % (path, number, line))
-        mutants.append({"name": words[0], "expect": words[1], "hunks": []})
+        mutants.append({"name": words[0], "expect": words[1], "hunks": [],
+                        "file": settings.get("file"), "first": settings.get("first")})
     for mutant in mutants:
         if not mutant["hunks"]:
             raise ListError("%s: mutant %s takes out no line" % (path, mutant["name"]))
+        if not mutant["file"] or not mutant["first"]:
+            raise ListError("%s: mutant %s has no file or first run above it" % (path, mutant["name"]))
     if not mutants:
         raise ListError("%s: no mutant" % path)
     return mutants
@@ -107,8 +114,9 @@ def run_bench(design, rtl_dir, plusargs, work, simulate, timeout):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--list", default=os.path.join(ROOT, "tests/cases/eco/mutants.txt"))
-    parser.add_argument("--work", default=os.path.join(ROOT, "build/eco/mutants"))
+    parser.add_argument("--list", nargs="+", default=sorted(path for path in glob.glob(os.path.join(ROOT, "tests/cases/mutants/*.txt"))
+                                                            if not path.endswith("_planted.txt")))
+    parser.add_argument("--work", default=os.path.join(ROOT, "build/mutants"))
     parser.add_argument("--all", action="store_true", help="every run on every mutant")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
     options = parser.parse_args()
@@ -117,30 +125,31 @@ def main():
     # Inputs
     try:
         design = json.load(open(os.path.join(ROOT, DESIGN)))
-        mutants = read_mutants(options.list)
+        mutants = [mutant for path in options.list for mutant in read_mutants(path)]
     except (OSError, ValueError, ListError) as error:
         print("run_mutants: FAIL: %s" % error)
         return 1
     runs = design["bench"]["plusargs"]
-    if FIRST_RUN not in runs:
-        print("run_mutants: FAIL: %s is not among the bench runs of %s" % (FIRST_RUN, DESIGN))
-        return 1
-    runs = [FIRST_RUN] + [run for run in runs if run != FIRST_RUN]
     source = os.path.join(ROOT, os.path.dirname(design["files"][0]))
-    if not os.path.isfile(os.path.join(source, MUTATED)) or "stalls_full" not in open(os.path.join(source, MUTATED)).read():
-        print("run_mutants: FAIL: %s has no patched %s (make eco-source)" % (source, MUTATED))
-        return 1
+    for mutant in mutants:
+        if mutant["first"] not in runs:
+            print("run_mutants: FAIL: %s is not among the bench runs of %s" % (mutant["first"], DESIGN))
+            return 1
+        if not os.path.isfile(os.path.join(source, mutant["file"])):
+            print("run_mutants: FAIL: %s has no %s" % (source, mutant["file"]))
+            return 1
     shutil.rmtree(options.work, ignore_errors=True)
     os.makedirs(options.work)
 
-    # Unmutated patched RTL
-    work = os.path.join(options.work, "patched")
+    # Unmutated RTL, on the first run of each list, or on every run
+    work = os.path.join(options.work, "rtl")
     os.makedirs(work)
-    for run in runs if options.all else runs[:1]:
+    firsts = sorted(set(mutant["first"] for mutant in mutants))
+    for run in runs if options.all else firsts:
         verdict, message, log = run_bench(design, source, run, work, simulate, options.timeout)
-        print("patched  %-22s %s %s" % (run, verdict, message))
+        print("rtl      %-22s %s %s" % (run, verdict, message))
         if verdict != "pass":
-            print("run_mutants: FAIL: the patched RTL fails %s (%s)" % (run, log))
+            print("run_mutants: FAIL: the RTL fails %s (%s)" % (run, log))
             return 1
 
     # Mutants
@@ -150,12 +159,12 @@ def main():
         rtl_dir = os.path.join(work, "rtl")
         shutil.copytree(source, rtl_dir)
         try:
-            apply_mutant(os.path.join(source, MUTATED), mutant, os.path.join(rtl_dir, MUTATED))
+            apply_mutant(os.path.join(source, mutant["file"]), mutant, os.path.join(rtl_dir, mutant["file"]))
         except ListError as error:
             print("run_mutants: FAIL: %s" % error)
             return 1
         killed_by = []
-        for run in runs:
+        for run in [mutant["first"]] + [run for run in runs if run != mutant["first"]]:
             verdict, message, log = run_bench(design, rtl_dir, run, work, simulate, options.timeout)
             if verdict == "error":
                 print("run_mutants: FAIL: mutant %s, run %s: %s" % (mutant["name"], run, message))

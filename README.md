@@ -150,20 +150,19 @@ a required tool; the project holds only its configuration (`signoff/`).
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: reference model, bench, coverage and mutants at both levels, the patched model, bench and hand-made mutants of release 1.2.1, the lane through placement with its checks and equivalence, early sign-off of both levels, and the project's own checks on their good and bad cases |
-| `make` | both levels to GDS from `rtl/` (release 1.2), the metal-only ECO of release 1.2.1, the hand-off views from the ECO'd top, the sign-off runs of the lane and the ECO'd top and the project's own checks |
+| `make ci` | the test command: reference model, bench, coverage and mutants at both levels, the hand-made mutants of `tests/cases/mutants`, the lane through placement with its checks and equivalence, early sign-off of both levels, and the project's own checks on their good and bad cases |
+| `make` | both levels to GDS from `rtl/`, the hand-off views, the sign-off runs of the lane and the top and the project's own checks |
 | `make signoff SIGNOFF_ARGS=--release` | the same sign-off under the release bars |
-| `make signoff-eco` | the sign-off run of the ECO'd top |
-| `make signoff-cluster` | the sign-off run of the 1.2 top, the ECO's start |
-| `make eco-source`, `make metal-eco final-eco gds-eco` | the patched copy under `build/eco/src`; the ECO on the routed 1.2 top to its GDS |
-| `make structure-eco checks-eco masks-eco` | the own checks of the ECO'd top, and its masks compared with 1.2's |
+| `make signoff-lane`, `make signoff-cluster` | the sign-off run of each level |
+| `make structure-final checks` | the own checks on the routed netlists of both levels |
 | `make place-lane`, `make place-cluster` | each level through placement |
 | `make handoff` | the hand-off views into `build/handoff/` |
 | `make hold-classes-lane`, `make hold-classes-cluster` | each level's hold buffers by path class |
 
-The ECO targets of release 1.1, which brought new cells into the 1.0 top
-(`make functional-eco` and the others of that name), exist only at commit
-`87d1c1f`; the targets of the same names here belong to release 1.2.1.
+The metal-only ECO of release 1.2.1 (`make metal-eco` and its other
+targets) exists only at commit `e09645f`, and the ECO targets of release
+1.1 only at commit `87d1c1f`. From release 1.3 the hold of `STALLS` is part
+of `rtl/`.
 
 `build/` is a working folder that is never committed. It may be a link to a
 folder elsewhere.
