@@ -190,6 +190,12 @@ The rows of one list leave in order. The order between rows of different
 lanes is free. Output backpressure stalls the drain, then the lanes, then the
 input, and loses nothing.
 
+From release 1.3 each row reaches ``m_axis`` one ``clk`` cycle later than in
+release 1.2.1, because a complete row is registered once more before the
+tensor banks (Specification, section 15.2). The rows, their order and the
+full-load rate are unchanged. No port promises a latency, and the chip's
+logic should wait on ``m_axis_tvalid`` as before.
+
 5 Register ring
 ===============
 

@@ -130,9 +130,9 @@ Descriptor queue        ``fakeregfile_128x64`` (1R1W), four queues of 32
 Drain                   four engines, each takes one pair per cycle from its lane
                         and assembles rows of eight values
 Row writer              picks a complete row from the engines, round robin, and
-                        writes it to the tensor banks
-Tensor banks            8 x ``fakeram_256x128``, a queue of 32 complete rows, and
-                        the rows' metadata
+                        hands it to the tensor banks' write stage
+Tensor banks            a write stage of one row, 8 x ``fakeram_256x128``, a
+                        queue of 32 complete rows, and the rows' metadata
 Output assembler        reads one 512-bit row per cycle and drives ``m_axis``
 Ring node               ring frames, configuration and status registers in
                         ``ring_clk``, four-phase copy into ``clk``
@@ -148,7 +148,10 @@ The tensor banks form two groups of four, A (banks 0 to 3) and B (banks 4 to
 stored in group q mod 2 at address (q / 2) mod 256, with value pair j in bank
 4g + j, so one row is one word in each bank of a group. In even cycles the row
 writer may write group A and the output assembler reads group B, and in odd
-cycles the reverse. No bank is written and read in one cycle. At full load a
+cycles the reverse. No bank is written and read in one cycle. From release
+1.3 a picked row is first registered in a write stage beside the banks
+(section 15), which takes a row whenever it is empty or writes its own in
+that cycle, and the banks are written from the stage. At full load a
 complete row is ready every cycle, consecutive rows alternate groups, and one
 row is written and one read per cycle. After a stall the writer and the reader
 lose at most one cycle each to return in step with the parity.
@@ -181,7 +184,8 @@ full load (section 4), counted from the first cycle with ``m_axis_tready`` low.
 ==========================  ==============================================  ==============
 Stage                       Room                                            Full after
 ==========================  ==============================================  ==============
-Tensor banks                32 rows, about 2 in use when the output stops   about 30 cycles
+Tensor banks                32 rows, about 2 in use when the output stops,  about 31 cycles
+                            and the write stage's row
 Drain engines               each its second row slot and its pair FIFO      about 40 cycles
                             of eight pairs, after which no grant returns
 Lane rings                  1,024 values each, filled at two values a       about 550 cycles
@@ -361,10 +365,13 @@ The clocks and modes are listed below.
 ==============  ============  ============  =========  ===============================
 Mode            Clock         Port          Period     Use
 ==============  ============  ============  =========  ===============================
-``func``        ``clk``       ``clk``       941 ps     lanes and most of the top
+``func``        ``clk``       ``clk``       888 ps     lanes and most of the top
 ``func``        ``ring_clk``  ``ring_clk``  4.0 ns     ring node, asynchronous to clk
 ``scan_shift``  both          same ports    10.0 ns    ``scan_en`` = 1
 ==============  ============  ============  =========  ===============================
+
+Release 1.3 is the 1.125 GHz speed grade (section 15). Up to release 1.2.1
+``clk`` ran at 941 ps (1.0625 GHz).
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. Setup is
 closed at SS (0.63 V, 100 C) and hold at SS, TT and FF, all with 5% OCV on
@@ -542,8 +549,9 @@ block's flop behind about 50 um of wire. In ``scan_shift`` each port has 4 ns
 
 Every lane port is registered next to its pin, and the top drives and
 captures every lane port from its own registers. Each boundary path is
-therefore one flop-to-flop cycle of 941 ps less 28 ps of setup uncertainty,
-913 ps, shared between the levels as below.
+therefore one flop-to-flop cycle of 888 ps less 28 ps of setup uncertainty,
+860 ps, shared between the levels as below (913 ps at the 941 ps of releases
+up to 1.2.1).
 
 =====================================  ==========  ===========================================
 Share                                  Time        Derivation
@@ -553,7 +561,7 @@ Repeated wire across the band          175 ps      up to 350 um at about 50 ps p
 Skew between top and lane registers    30 ps       top tree balanced to the lane's insertion
 Top's share, estimate                  about 300   sum with derate
 Budget given to the top                600 ps      twice the estimate, each way
-Lane's part                            313 ps      port buffer, short wire, setup
+Lane's part                            260 ps      port buffer, short wire, setup
 =====================================  ==========  ===========================================
 
 The lane's ports therefore carry an input and output delay of 600 ps in
@@ -614,9 +622,10 @@ No control output unknown after reset                 four-state simulation
 
 The RTL of release 1.0 was frozen at commit ``72ba974``, with
 ``VALUES_PER_CYCLE`` of 6. Both outlines of section 8 are fixed with it. The
-stall counter of section 14 and its hold of release 1.2.1 (section 14.1) are
-the only changes to the RTL since then. A later RTL change needs a reason from
-a report, a review or a failing test.
+stall counter of section 14, its hold of release 1.2.1 (section 14.1) and
+the two timing changes of release 1.3 (section 15.2) are the only changes to
+the RTL since then. A later RTL change needs a reason from a report, a review
+or a failing test.
 
 14 Stall counter
 ================
@@ -688,3 +697,51 @@ because the 1.2.1 mapping onto the spare cells gave bit 0 the load
 !bit0 | full, and the RTL keeps that logic.
 In such a state ``low_full`` is loaded with whether the low byte is 0xFF and
 can change, which no reachable state shows.
+
+15 Speed grade of 1.125 GHz
+===========================
+
+Release 1.3 runs ``clk`` at 888 ps in the functional mode at both levels,
+with the function, ports, pins and outlines of release 1.2.1. The port
+budgets stay in picoseconds (input 424 ps, output 376 ps, ring 2 ns),
+because the neighbours' own delays do not shrink with the clock. The
+block's share of an input path therefore falls from 517 to 464 ps, and of an
+output path from 565 to 512 ps.
+
+15.1 Timing plan
+----------------
+
+At 888 ps the routed layouts of release 1.2.1 leave the lane with +2.9 ps
+and the top with -12.0 ps at SS. Twelve ends of each level lie below
++15 ps. The lane's are the delta unit's output adds behind the restart
+select, its prefix sums and one bank clock-gate enable. The top's are the
+drains' slot flags into the tensor banks' write data, which carry the SRAMs'
+hold cells. The classes, their causes and the chosen fixes are recorded in
+``runs/speed_grade_1_3.rst``, section 1.
+
+15.2 RTL changes
+----------------
+
+Two changes follow from the plan. Neither changes a value or an order at a
+port.
+
+====================  ===========================  ==========================================
+Unit                  Path and slack at 888 ps     Change
+====================  ===========================  ==========================================
+Delta unit (lane)     restart flag to the output   The restart select follows the adds
+                      adds, +2.9 ps                (``base + sums[k]`` or ``sums[k]``), where
+                                                   it preceded them as a zero base. Same
+                                                   function and cycles.
+Tensor banks (top)    drain slot flags to the      A write stage of one row (512 data, 24
+                      banks' write data, -12.0 ps  metadata and one valid flop) is registered
+                                                   beside the banks. Each row reaches the
+                                                   banks, and so ``m_axis``, one ``clk``
+                                                   cycle later than in release 1.2.1.
+====================  ===========================  ==========================================
+
+The stage takes a row from the row writer when it is empty or writes its
+own row in that cycle, so a row can enter in every cycle and the full-load
+rate is kept. It writes under the same group phase and room rules as the
+row writer did. Its data flops load only when a row enters, so its clock
+gate is shut in idle.
+

@@ -88,18 +88,16 @@ module vdec_delta_unit
   // Stage 2: running base
   // ---------------------------------------------------------------------------
 
-  // Other kinds add a zero base, so the outputs need no select after the adds
+  // The restart select follows the adds, so that its flag, which reaches
+  // every adder bit, stays off the carry chains. Other kinds take the sums.
   logic [63:0] base;
-  logic [63:0] base_used;
 
-  assign base_used = sum_keep_base ? base : 64'd0;
-
-  // Base loop: one select and one add ahead of the register
+  // Base loop: one add and one select ahead of the register
   always_ff @(posedge clk) begin
     if (rst) begin
       base <= '0;
     end else if (flow && sum_valid && sum_delta) begin
-      base <= base_used + sums[VPC-1];
+      base <= sum_keep_base ? base + sums[VPC-1] : sums[VPC-1];
     end
   end
 
@@ -124,7 +122,7 @@ module vdec_delta_unit
   always_ff @(posedge clk) begin
     if (flow && sum_valid) begin
       for (int k = 0; k < VPC; k++) begin
-        out_values[k] <= base_used + sums[k];
+        out_values[k] <= sum_keep_base ? base + sums[k] : sums[k];
       end
     end
   end

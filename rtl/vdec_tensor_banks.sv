@@ -26,6 +26,34 @@ module vdec_tensor_banks (
   localparam int INDEX_BITS = $clog2(ROWS) + 1;
 
   // ------------------------------------------------------------------------
+  // Write stage
+  // ------------------------------------------------------------------------
+  // A picked row is registered beside the banks before it is written, so
+  // that the drains' pick logic and the banks' hold cells lie on separate
+  // paths. The stage takes a row whenever it is empty or writes its own.
+  logic         stage_valid;
+  logic [511:0] stage_data;
+  logic [23:0]  stage_meta;
+  logic         stage_write;
+
+  assign write_fire = write_valid && (!stage_valid || stage_write);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else if (write_fire || stage_write) begin
+      stage_valid <= write_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_fire) begin
+      stage_data <= write_data;
+      stage_meta <= write_meta;
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Phase and pointers
   // ------------------------------------------------------------------------
   logic                  phase;
@@ -40,11 +68,11 @@ module vdec_tensor_banks (
   logic                  has_room;
   logic                  has_rows;
 
-  assign write_fire = write_valid && (phase == write_index[0]) && has_room;
+  assign stage_write = stage_valid && (phase == write_index[0]) && has_room;
   assign read_fire  = has_rows && !read_held[read_index[0]] && (phase != read_index[0]);
   assign row_valid  = read_held[take_index[0]];
 
-  assign write_index_next = write_index + INDEX_BITS'(write_fire);
+  assign write_index_next = write_index + INDEX_BITS'(stage_write);
   assign read_index_next  = read_index + INDEX_BITS'(read_fire);
   assign take_index_next  = take_index + INDEX_BITS'(row_take);
 
@@ -83,8 +111,8 @@ module vdec_tensor_banks (
   logic [ROWS-1:0][23:0] meta;
 
   always_ff @(posedge clk) begin
-    if (write_fire) begin
-      meta[write_index[INDEX_BITS-2:0]] <= write_meta;
+    if (stage_write) begin
+      meta[write_index[INDEX_BITS-2:0]] <= stage_meta;
     end
   end
 
@@ -104,7 +132,7 @@ module vdec_tensor_banks (
     logic group_write;
     logic group_read;
 
-    assign group_write = write_fire && (write_index[0] == g);
+    assign group_write = stage_write && (write_index[0] == g);
     assign group_read  = read_fire && (read_index[0] == g);
 
     for (genvar j = 0; j < 4; j++) begin : g_bank
@@ -113,7 +141,7 @@ module vdec_tensor_banks (
         .enable     (group_write || group_read),
         .write      (group_write),
         .address    (group_write ? write_address : read_address),
-        .write_data (write_data[j*128 +: 128]),
+        .write_data (stage_data[j*128 +: 128]),
         .read_data  (group_data[g][j*128 +: 128])
       );
     end
