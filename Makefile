@@ -174,7 +174,7 @@ $(LANE_RESULTS)/5_2_route_drt.odb: $(LANE_WORK)/route.stamp
 eco-lane: $(LANE_RESULTS)/5_2_route.odb
 
 $(LANE_WORK)/eco.stamp: $(LANE_RESULTS)/5_2_route_drt.odb FORCE
-	@$(STAMP) $@ $(LANE_WORK)/route.stamp flow/lane/eco.tcl
+	@$(STAMP) $@ $(LANE_WORK)/route.stamp flow/lane/eco.tcl flow/lane/route.mk flow/common/clock_leaves.tcl
 
 $(LANE_RESULTS)/5_2_route.odb: $(LANE_WORK)/eco.stamp
 	$(call lane_script,flow/lane/eco.tcl,5_2_eco)

@@ -32,8 +32,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.941,
-      "target_ns": 0.941
+      "period_ns": 0.888,
+      "target_ns": 0.888
     },
     {
       "port": "ring_clk",

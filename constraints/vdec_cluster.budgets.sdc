@@ -7,7 +7,7 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-set core_period 941
+set core_period 888
 set ring_period 4000
 create_clock -name clk      -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

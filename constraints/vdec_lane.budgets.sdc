@@ -7,7 +7,7 @@ source /opt/signoff/sdc.tcl
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-set period 941
+set period 888
 create_clock -name clk -period $period [get_ports clk]
 
 source constraints/vdec_lane.common.sdc

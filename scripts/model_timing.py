@@ -17,9 +17,9 @@ from activity import ROOT, CheckError, kit_libraries, parasitics, tcl_list  # no
 # period, input and output delay. The cluster's resets are asynchronous and
 # carry no budget.
 LEVELS = {
-    "vdec_cluster": {"budgets": {"clk": (941, 424, 376), "ring_clk": (4000, 2000, 2000)},
+    "vdec_cluster": {"budgets": {"clk": (888, 424, 376), "ring_clk": (4000, 2000, 2000)},
                      "untimed": ("rst_n", "ring_rst_n")},
-    "vdec_lane":    {"budgets": {"clk": (941, 600, 600)}, "untimed": ()},
+    "vdec_lane":    {"budgets": {"clk": (888, 600, 600)}, "untimed": ()},
 }
 LOAD_FF = 5
 

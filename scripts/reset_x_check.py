@@ -32,7 +32,7 @@ LANE_REGISTERS = [("u_delta_unit.sum_valid", 0), ("u_delta_unit.sum_count", 0),
                   ("u_delta_unit.out_valid", 0), ("u_delta_unit.out_count", 0),
                   ("u_delta_unit.out_segment_end", 0)]
 
-# Clock half periods in ns; clk runs at 1 ns, near its 941 ps
+# Clock half periods in ns; clk runs at 1 ns, near its 888 ps
 CLOCKS = {"top": [("clk", "rst_n", 0.5, 0.0), ("ring_clk", "ring_rst_n", 2.0, 0.25)],
           "lane": [("clk", "rst_n", 0.5, 0.0)]}
 RESET_CYCLES = 16

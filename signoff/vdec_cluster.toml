@@ -19,12 +19,13 @@ gds   = "build/cluster/results/asap7/vdec_cluster/base/6_final.gds"
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
-# Release 1.2 keeps the ports, pins, pin order and outline of release 1.1,
-# whose routed DEF gave the start below (scripts/abstract_def.py).
+# Release 1.3 keeps the ports, pins, pin order and outline of release 1.2
+# (those of release 1.1), whose routed DEF gave the start below
+# (scripts/abstract_def.py).
 [frozen]
-start  = "signoff/frozen/vdec_cluster_1_1.def"
+start  = "signoff/frozen/vdec_cluster_1_2.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "a base-layer revision: the chip's floorplan and its view of the cluster stay those of release 1.1"
+reason = "the 1.125 GHz speed grade, laid out again: the chip's floorplan and its view of the cluster stay those of release 1.2"
 
 [[mode]]
 name = "func"

@@ -55,11 +55,11 @@ export ECO_SETUP_TARGET ?= 20
 export ECO_KEEP_SETUP   ?= -1000
 export ECO_KEEP_SPAN    ?= 1000
 
-# Clock nets with a sink slew above this at SS (ps) get a stronger driver
-# and are routed again in the ECO. Sign-off allows 60 ps at TT, which is
-# about 70 ps at SS on these trees (120 ps at TT against 140 at SS in run
-# E1's worst leaf).
-export CLOCK_LEAF_SLEW ?= 68
+# Clock nets with any clock pin above this slew at SS (ps) get a stronger
+# driver and are routed again in the ECO. Every clock pin, clock gates and
+# tree buffers included, is held to 60 ps at TT, which is about 70 ps at SS
+# on these trees (120 ps at TT against 140 at SS in run E1's worst leaf).
+export CLOCK_LEAF_SLEW ?= 62
 
 # Extra hold margin of the data inputs in the ECO's repairs (ps)
 export PORT_HOLD_MARGIN ?= 6

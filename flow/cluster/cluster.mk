@@ -9,7 +9,7 @@ CLUSTER_CONFIG  := $(CURDIR)/flow/cluster/config.mk
 CLUSTER_SDCS    := $(wildcard constraints/vdec_cluster.*.sdc)
 CLUSTER_FLOOR   := $(CLUSTER_CONFIG) flow/common/scan_swap.tcl \
                    $(addprefix flow/cluster/,geometry.tcl outline.tcl floorplan.tcl tapcell.tcl pdn.tcl write_pads.tcl parasitics.tcl) \
-                   signoff/frozen/vdec_cluster_1_1.def
+                   signoff/frozen/vdec_cluster_1_2.def
 CLUSTER_PLACE   := flow/cluster/scan_chains.tcl flow/cluster/functional_timing.tcl flow/common/scan_stitch.tcl \
                    flow/common/spares.tcl $(LANE_WORK)/reports/asap7/vdec_lane/base/scan_chains.rpt
 CLUSTER_DEF     := $(CLUSTER_WORK)/vdec_cluster.placed.def
@@ -200,7 +200,7 @@ $(CLUSTER_RESULTS)/5_2_route_drt.odb: $(CLUSTER_WORK)/route.stamp
 eco-cluster: $(CLUSTER_RESULTS)/5_2_route.odb
 
 $(CLUSTER_WORK)/eco.stamp: $(CLUSTER_RESULTS)/5_2_route_drt.odb FORCE
-	@$(STAMP) $@ $(CLUSTER_WORK)/route.stamp flow/cluster/eco.tcl
+	@$(STAMP) $@ $(CLUSTER_WORK)/route.stamp flow/cluster/eco.tcl flow/cluster/backend.mk flow/common/clock_leaves.tcl
 
 $(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_WORK)/eco.stamp
 	$(call cluster_script,flow/cluster/eco.tcl,5_2_eco)

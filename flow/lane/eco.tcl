@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : routed lane, hold buffers that no path needs
+# eco.tcl : routed lane, hold buffers and slow clock nets
 # ============================================================================
 
 # The repairs after the tree and at global route judge hold on estimated
@@ -85,6 +85,10 @@ foreach inst [lsort [lmap cell [get_cells hold*] {get_full_name $cell}]] {
     }
 }
 puts $report "hold buffers before: $before_count, removed: [llength $removed]"
+
+# Slow clock nets, routed again with the changed nets
+source $::env(PROJECT_ROOT)/flow/common/clock_leaves.tcl
+puts $report "clock nets given a stronger driver: [repair_clock_leaves $::env(CLOCK_LEAF_SLEW)]"
 
 # Setup by sizing, then hold where an end misses 8 ps
 # Delay cells serve the hold repair alone, which keeps 20 ps of setup.
