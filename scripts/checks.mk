@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : power, SRAM-enable and flat-timing checks
+# checks.mk : power, SRAM-enable, flat-timing and clock-slew checks
 # ============================================================================
 
 CHECKS         := build/checks
@@ -36,7 +36,8 @@ CHECKS_OUT      := $(CHECKS)/$(or $(CHECKS_STAGE),final)
 
 .PHONY: checks check-activity check-power check-sram-enables check-flat-timing check-cases
 
-checks: check-power check-sram-enables check-flat-timing power-table check-views lane-enable-timing
+checks: check-power check-sram-enables check-flat-timing power-table check-views lane-enable-timing \
+        clock-pin-slew clock-pin-slew-cases
 
 # ----------------------------------------------------------------------------
 # Gate-level activity of the bench runs
@@ -197,3 +198,61 @@ lane-enable-timing:
 	python3 scripts/lane_enable_timing.py --top-layout $(CHECKS_TOP_SIGNOFF)/layout/final.def \
 	    --top-parasitics $(CHECKS_TOP_SIGNOFF)/parasitics --out $(CHECKS_OUT)/lane_enable
 
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+# Slew at TT of every pin that clk or ring_clk reaches in the functional
+# mode, on both routed levels. The flow's final databases and their SPEF are
+# read rather than the sign-off run's outputs, so that the check runs as soon
+# as a level is routed, on the database and extraction that the flow's final
+# timing reports read. Both levels are run before the result is given.
+CLOCK_SLEW       ?= $(CHECKS)/clock_pin_slew
+CLOCK_SLEW_CASES ?= $(CHECKS)/clock_pin_slew_cases
+CLOCK_SLEW_LANE  ?= build/lane/results/asap7/vdec_lane/base
+CLOCK_SLEW_TOP   ?= build/cluster/results/asap7/vdec_cluster/base
+CLOCK_SLEW_VIEWS ?= build/lane/views
+
+.PHONY: clock-pin-slew clock-pin-slew-cases
+
+clock-pin-slew: $(CLOCK_SLEW_LANE)/6_final.odb $(CLOCK_SLEW_TOP)/6_final.odb $(CLOCK_SLEW_VIEWS)/vdec_lane_tt.lib
+	status=0; \
+	python3 scripts/clock_pin_slew.py --level lane --database $(CLOCK_SLEW_LANE)/6_final.odb \
+	    --parasitics $(CLOCK_SLEW_LANE)/6_final.spef --out $(CLOCK_SLEW) || status=1; \
+	python3 scripts/clock_pin_slew.py --level top --database $(CLOCK_SLEW_TOP)/6_final.odb \
+	    --parasitics $(CLOCK_SLEW_TOP)/6_final.spef --lane-views $(CLOCK_SLEW_VIEWS) --out $(CLOCK_SLEW) || status=1; \
+	exit $$status
+
+# $(call clock_slew_fails,name,command,message)
+define clock_slew_fails
+	@$(2) --out $(CLOCK_SLEW_CASES)/$(1) > $(CLOCK_SLEW_CASES)/$(1).log 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q "$(3)" $(CLOCK_SLEW_CASES)/$(1).log; then echo "case $(1): fails as it must"; \
+	    else echo "case $(1): exit $$status, expected 1 with '$(3)'"; cat $(CLOCK_SLEW_CASES)/$(1).log; exit 1; fi
+endef
+
+# The check must fail on the routed lane with its busiest clock buffer
+# swapped to the smallest one, with the worst pin behind that buffer. It
+# must also fail on a missing database, a missing corner library, a missing
+# lane view and a clock that reaches no pin.
+CLOCK_SLEW_CASE := python3 scripts/clock_pin_slew.py --level lane --parasitics $(CLOCK_SLEW_LANE)/6_final.spef
+
+clock-pin-slew-cases: $(CLOCK_SLEW_LANE)/6_final.odb
+	rm -rf $(CLOCK_SLEW_CASES) && mkdir -p $(CLOCK_SLEW_CASES)
+	CASE_DATABASE=$(CLOCK_SLEW_LANE)/6_final.odb CASE_OUT=$(CLOCK_SLEW_CASES)/weak_buffer.odb \
+	    tools/timing_shell.sh tests/cases/checks/weak_clock_buffer.tcl $(CLOCK_SLEW_CASES)/weak_buffer_made.log
+	grep 'CASE_BUFFER' $(CLOCK_SLEW_CASES)/weak_buffer_made.log
+	grep -q 'CASE DONE' $(CLOCK_SLEW_CASES)/weak_buffer_made.log
+	echo 'create_clock -name clk -period 888' > $(CLOCK_SLEW_CASES)/virtual_clock.sdc
+
+	$(call clock_slew_fails,weak_buffer,$(CLOCK_SLEW_CASE) \
+	    --database $(CLOCK_SLEW_CASES)/weak_buffer.odb,clock pins over 60.0 ps at TT$(comma) worst .* (BUFx2_ASAP7_75t_R))
+	grep -q "behind $$(sed -n 's/^CASE_BUFFER \([^ ]*\) .*/\1/p' $(CLOCK_SLEW_CASES)/weak_buffer_made.log)/Y" \
+	    $(CLOCK_SLEW_CASES)/weak_buffer.log
+	$(call clock_slew_fails,missing,$(CLOCK_SLEW_CASE) \
+	    --database $(CLOCK_SLEW_CASES)/none.odb,FAIL lane: database .*none.odb not found)
+	$(call clock_slew_fails,library,FLOW_HOME=$(CLOCK_SLEW_CASES)/no_kit $(CLOCK_SLEW_CASE) \
+	    --database $(CLOCK_SLEW_LANE)/6_final.odb,FAIL lane: no TT library of AO RVT)
+	$(call clock_slew_fails,view,python3 scripts/clock_pin_slew.py --level top \
+	    --lane-views $(CLOCK_SLEW_CASES),FAIL top: lane timing view .*vdec_lane_tt.lib not found)
+	$(call clock_slew_fails,no_clock,$(CLOCK_SLEW_CASE) --database $(CLOCK_SLEW_LANE)/6_final.odb \
+	    --constraints $(CLOCK_SLEW_CASES)/virtual_clock.sdc,FAIL lane: no pin of clock clk)
+	@echo "clock-pin-slew-cases: every bad input fails"
