@@ -242,9 +242,16 @@ CLUSTER_NETLIST := $(CLUSTER_SYNTH)/vdec_cluster.v
 synth-cluster: $(CLUSTER_NETLIST)
 
 $(CLUSTER_SYNTH)/synth.stamp: FORCE
-	@$(STAMP) $@ $(CLUSTER_RTL) $(wildcard constraints/vdec_cluster.*.sdc) tools/synth.tcl tools/tools.mk -- $(CLOCK_GATING) $(CLUSTER_MACROS)
+	@$(STAMP) $@ $(CLUSTER_RTL) $(wildcard constraints/vdec_cluster.*.sdc) tools/synth.tcl tools/tools.mk -- $(CLOCK_GATING) $(CLUSTER_MACROS) $(CLUSTER_UNGATED)
+
+# The tensor banks' write stage keeps its enable multiplexers on the register
+# tree. Behind a clock gate of its own its clock reached the stage 210 ps
+# after the drains' at FF on the first global route at 0.888 ns (run C1),
+# and hold repair ran out of buffers on its 536 inputs.
+CLUSTER_UNGATED := u_tensor_banks.stage_data* u_tensor_banks.stage_meta*
 
 # The lanes stay black boxes: each is hardened once and placed four times
+$(CLUSTER_NETLIST): export SYNTH_UNGATED := $(CLUSTER_UNGATED)
 $(CLUSTER_NETLIST): $(CLUSTER_SYNTH)/synth.stamp
 	$(call synthesize,vdec_cluster,$(CLUSTER_RTL),$(CLUSTER_SDC),$(CLUSTER_SYNTH),$(CLUSTER_MACROS),vdec_lane)
 	python3 flow/common/cell_counts.py $@ > $(CLUSTER_SYNTH)/counts.rpt
