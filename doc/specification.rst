@@ -742,6 +742,10 @@ Tensor banks (top)    drain slot flags to the      A write stage of one row (512
 The stage takes a row from the row writer when it is empty or writes its
 own row in that cycle, so a row can enter in every cycle and the full-load
 rate is kept. It writes under the same group phase and room rules as the
-row writer did. Its data flops load only when a row enters, so its clock
-gate is shut in idle.
+row writer did. Its data flops load only when a row enters. They keep their
+enable multiplexers and hang on the register tree, because behind a clock
+gate of their own their clock reached them 210 ps after the drains' at FF
+on the first global route at 888 ps, and hold repair ran out of buffers on
+their inputs (``runs/speed_grade_1_3.rst``, section 4). The 537 flops lower
+the share of gated flops by about 1.4 points.
 
