@@ -124,7 +124,7 @@ proc frozen_pins {path} {
             continue
         } elseif {[regexp {^\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)$} $line -> layer x1 y1 x2 y2]} {
             set shape [list $x1 $y1 $x2 $y2]
-        } elseif {[regexp {^\+ PLACED \( (-?\d+) (-?\d+) \) N ;$} $line -> x y]} {
+        } elseif {[regexp {^\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} $line -> x y]} {
             if {$layer eq "" || [dict exists $pins $name]} {
                 utl::error FLW 937 "floorplan: pin $name is not one placed shape in $path"
             }
