@@ -51,7 +51,7 @@ The top ports are listed by interface in the table below.
 =========================  =====  =====  ========================================
 Port                       Dir    Clock  Function
 =========================  =====  =====  ========================================
-``clk``                    in            core clock, 1.0625 GHz
+``clk``                    in            core clock, 1.125 GHz (1.0625 GHz up to release 1.2.1)
 ``rst_n``                  in     async  core reset, active low
 ``s_axis_tdata[511:0]``    in     clk    input bytes, byte i on bits 8i+7..8i
 ``s_axis_tkeep[63:0]``     in     clk    valid bytes of the beat

@@ -15,7 +15,7 @@ into 64-bit tensor values. It sits between the record reader, on its north
 edge, and the tensor writer, on its south edge, and the chip carries eight
 clusters. One cluster contains four copies of a hardened lane partition and the
 top logic that feeds and drains them, about 133,000 cells at synthesis and 33
-SRAMs in ASAP7, clocked at 1.0625 GHz.
+SRAMs in ASAP7, clocked at 1.125 GHz from release 1.3 (section 15).
 
 The top takes one 64-byte beat per cycle on a 512-bit AXI4-Stream and hands
 it, 16 bytes per cycle, to the lane named by ``s_axis_tdest``. A lane decodes

@@ -11,11 +11,16 @@
 # Each clock net with any sink above the given slew at SS gets a driver two
 # sizes up, within the tree's SLVT buffers or the clock gates of its kind.
 # A sink that the wire alone slows by more than 25 ps and that lies over
-# 10 um from the driver gets a BUFx4 of its own next to it, so that the long
-# wire ends on a buffer. Where the driver is already the largest, the far
-# half of its sinks is moved behind one BUFx12f. The changed nets lose their
-# wires, so the caller routes them again and repairs hold after that.
+# 10 um from the driver gets BUFx4 repeaters along the way, one for every
+# 40 um. A buffer at the sink left the whole wire on its own input (88.8 ps
+# at TT in top run C2), and one half way still 78.8 ps (run C3). Where the
+# driver is already the largest, the far half of its sinks is moved behind
+# one BUFx12f, and so it is where the driver's own slew is over 40 ps at
+# SS, whatever its size, since a larger driver and repeaters do not help a
+# loaded leaf enough (65.5 ps at TT behind a BUFx24 leaf in runs C4 and C5). The changed nets lose their wires, so the caller
+# routes them again and repairs hold after that.
 
+set ::clock_leaf_span 40.0
 set ::clock_sizes {
     BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
     BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
@@ -88,13 +93,21 @@ proc repair_clock_leaves {leaf_slew} {
         }
         foreach sink $far {
             lassign $sink slew pin x y
-            set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin \
-                            -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-                            -buffer_name clock_leaf -net_name clock_leaf_net]
-            [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
-            incr added
-            utl::info FLW 987 [format "clock leaves: sink %s, %.1f ps at SS, %.1f ps from the wire: own buffer %s" \
-                                   [get_full_name $pin] $slew [expr {$slew - $driver_slew}] [get_full_name $buffer]]
+            set reach [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}]
+            set count [expr {max(1, int(ceil($reach / $::clock_leaf_span)) - 1)}]
+            set load $pin
+            for {set step $count} {$step >= 1} {incr step -1} {
+                set share [expr {double($step) / ($count + 1)}]
+                set place [list [expr {($driver_x + $share * ($x - $driver_x)) / $micron}] \
+                                [expr {($driver_y + $share * ($y - $driver_y)) / $micron}]]
+                set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $load -location $place \
+                                -buffer_name clock_leaf -net_name clock_leaf_net]
+                [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+                set load [get_pins [get_full_name $buffer]/A]
+                incr added
+            }
+            utl::info FLW 997 [format "clock leaves: sink %s, %.1f ps at SS, %.1f ps from the wire, %.0f um away: %d buffers along it" \
+                                   [get_full_name $pin] $slew [expr {$slew - $driver_slew}] $reach $count]
         }
 
         # A stronger driver, or a split where there is none
@@ -117,7 +130,14 @@ proc repair_clock_leaves {leaf_slew} {
         if {$bigger ne $master} {
             replace_cell [get_cells [$driver getName]] [get_lib_cells $bigger]
             incr changed
-        } elseif {[llength $far] == 0 && [llength $sinks] >= 4} {
+        }
+        if {[llength $sinks] >= 4 && (($bigger eq $master && [llength $far] == 0) || $driver_slew > 40.0)} {
+            # The sinks left on the net, far ones now behind their repeaters
+            set reaches {}
+            foreach sink [clock_sinks $net] {
+                lassign $sink slew pin x y
+                lappend reaches [list [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($micron)}] $pin $x $y]
+            }
             set reaches [lsort -real -decreasing -index 0 $reaches]
             set half [lrange $reaches 0 [expr {[llength $reaches] / 2 - 1}]]
             set x 0
@@ -133,11 +153,11 @@ proc repair_clock_leaves {leaf_slew} {
             [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
             incr added
             incr changed
-            utl::info FLW 988 [format "clock leaves: %s drives %d sinks at %.1f ps, the far %d moved behind %s" \
+            utl::info FLW 998 [format "clock leaves: %s drives %d sinks at %.1f ps, the far %d moved behind %s" \
                                    $master [llength $sinks] [lindex $sinks 0 0] $count [get_full_name $buffer]]
         }
         if {!$changed} {
-            utl::info FLW 989 [format "clock leaves: net %s, %.1f ps at %s: %s is the largest, left as it is" \
+            utl::info FLW 999 [format "clock leaves: net %s, %.1f ps at %s: %s is the largest, left as it is" \
                                    [$net getName] [lindex $sinks 0 0] [get_full_name [lindex $sinks 0 1]] $master]
             continue
         }
@@ -145,9 +165,9 @@ proc repair_clock_leaves {leaf_slew} {
             odb::dbWire_destroy [$net getWire]
         }
         lappend leaves [$net getName]
-        utl::info FLW 985 [format "clock leaves: net %s, %.1f ps at %s: %s to %s, routed again" \
+        utl::info FLW 995 [format "clock leaves: net %s, %.1f ps at %s: %s to %s, routed again" \
                                [$net getName] [lindex $sinks 0 0] [get_full_name [lindex $sinks 0 1]] $master $bigger]
     }
-    utl::info FLW 986 "clock leaves: [llength $leaves] clock nets over [format %.0f $leaf_slew] ps of slew at SS, $added buffers added"
+    utl::info FLW 996 "clock leaves: [llength $leaves] clock nets over [format %.0f $leaf_slew] ps of slew at SS, $added buffers added"
     return [llength $leaves]
 }
