@@ -20,6 +20,7 @@ all: handoff signoff
 include tools/tools.mk
 -include scripts/structure.mk
 -include scripts/checks.mk
+-include scripts/proofs.mk
 
 STAMP := flow/common/stamp.sh
 
@@ -267,7 +268,8 @@ include flow/cluster/cluster.mk
 # ============================================================================
 # Lane first, since the top's run needs the lane's. Every step runs, and the
 # target fails if any of them failed.
-SIGNOFF_STEPS := signoff-lane signoff-cluster structure-final checks
+SIGNOFF_STEPS := signoff-lane signoff-cluster structure-final checks \
+                 proof-compaction-mutant proof-compaction-mutant-cases
 
 # Options of every level's run: --release for the release bars, --record to
 # renew runs/signoff.csv after a change that moves the figures

@@ -83,9 +83,11 @@ Bank writer           eight-value FIFO, four ``fakeram_256x64`` as a ring       
 Two loops cannot be pipelined: the running base of a delta list (one 64-bit
 add and a restart select per cycle) and the byte offset of the boundary
 finder. Each ends in one register with only its own add or select ahead of it.
-Fixed-width values bypass the boundary finder and the compaction network and
-are only realigned, because a 16-byte beat holds whole four- or eight-byte
-words.
+Fixed-width values skip the terminator search. The list sequencer marks each
+four- or eight-byte word at its last byte, so the words take the same slots
+through the boundary finder and the compaction network as varints do, and the
+decoder takes a slot's bytes as they stand, because a 16-byte beat holds
+whole words. No carry crosses a beat for them.
 
 A lane decodes one list at a time, and a segment without the restart flag
 continues the lane's previous list. The record reader must therefore never
