@@ -538,8 +538,9 @@ planned mapping. It began with the first planned mapping, before the ECO
 stage had run, and its results stand for the final mapping and RTL hunk of
 release 1.2.1, which it was given again while the routing trials of
 ``runs/eco_1_2_1.rst`` replaced the earlier mappings. Its cases are in
-``tests/cases/eco/review`` (their ``README.rst`` gives the command of each)
-and were run on the final mapping. The findings, their fix and the cover are
+``tests/cases/eco/review`` of release 1.2.1 (commit ``e09645f``; their
+``README.rst`` gives the command of each) and were run on the final mapping.
+Release 1.3 folds the change into the RTL and drops the ECO with its cases. The findings, their fix and the cover are
 listed below.
 
 .. list-table::
@@ -616,12 +617,12 @@ listed below.
 ----------------------------
 
 Sixteen mutants of the changed RTL lines were made by hand
-(``tests/cases/eco/mutants.rst``). Thirteen are killed by the patched bench's
+(``tests/cases/mutants/README.rst``, section 2). Thirteen are killed by the bench's
 run ``stalls``, and three are equivalent: from reset on ``low_full`` is high
 exactly when the low byte is 0xFF, and that implies bit 0, so comparing the
 low byte or dropping bit 0 from the full test changes no output. CI runs the
-mutants with ``python3 tests/cases/eco/run_mutants.py``, which fails when a
-verdict differs from its listing.
+mutants with ``python3 tests/cases/mutants/run_mutants.py``, which fails when a
+verdict differs from its listing. From release 1.3 they run on ``rtl/``.
 
 The sign-off of the ECO'd top draws its own 30 mutants over all modules
 and 20 in control logic (``mutants/mutants.csv`` of the run). In the
@@ -639,3 +640,120 @@ checks, and sign-off's own proof of the mutant did not end within its time.
 The release run's verdict on these mutants is given in the run record of
 release 1.2.1, section 6.
 
+
+7 Review of the release 1.3 speed grade
+=======================================
+
+7.1 Findings
+------------
+
+The timing plan of release 1.3 (``runs/speed_grade_1_3.rst``, section 1),
+its two RTL changes and the routed clock repair were reviewed once, by a
+review given the requirements, the specification, the interface, the plan
+with its path excerpts and the changes as committed. It ran while the first
+top runs were made, and it read the databases of top runs C1 to C3. Its
+cases are in ``tests/cases/review_1_3`` (their ``README.rst`` gives the
+command of each). The findings, their fix and the cover are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - sound
+     - The delta unit of 1.3 equals that of 1.2.1 register by register (1,357 points proved); a copy that selects on ``sum_delta`` in place of ``sum_keep_base`` fails with 384 unproven. The base loop keeps one add and one select ahead of its register.
+     - none needed
+     - review case ``prove_delta.sh``; sign-off ``rtl`` and ``equiv`` of the lane
+   * - R2
+     - sound
+     - The write stage keeps rows, order and metadata pairing exact and writes each accepted row once, never in the reader's phase, never over a row not yet taken, and enables nothing in idle. Full load passes 2,000 rows in 2,000 cycles; with the output stopped 34 rows are taken (33 in 1.2.1); a row reaches ``m_axis_tvalid`` one cycle later. The schedule, room and idle properties hold in every reachable state (proof by PDR in 190 s); eight mutants of the bench and four of the proof fail as they must.
+     - none needed
+     - review cases ``run_banks.py`` and ``prove_banks.py``; bench of ``rtl/``
+   * - R3
+     - sound
+     - All 12 runs of the design's bench pass on 1.3 and on 1.2.1, full load at 64.000 bytes a cycle on both; a stage that waits for its own write falls to 42.5 and fails.
+     - none needed
+     - review case ``run_bench_both.py``; sign-off ``bench``
+   * - R4
+     - fault
+     - Behind a clock gate of its own the write stage was clocked late (top run C1): the repair stage read -434.5 ps before repair and -214.7 ps after, on ``stage_data`` and ``stage_meta``. The plan had not counted the stage's own clock.
+     - The stage keeps its enable multiplexers on the register tree (commit ``59ce2a4``). Run C2 read +76.2 to +118.2 ps from the drains to the stage and 98.16% of flops gated.
+     - runs C1 and C2 of ``runs/speed_grade_1_3.rst``; ``make structure-final`` (gated flops)
+   * - R5
+     - fault
+     - The routed clock repair put a sink's own buffer at the far end of an 85.6 um wire behind a BUFx24, so the slow pin moved to the buffer's input: ``clock_pin_slew: FAIL top: ... 88.84 ps at clock_leaf36856/A`` on run C2, and 65.54 ps on run C3 after a buffer half way.
+     - Repeaters every 40 um, and a loaded leaf moves its far half behind a BUFx12f (run C6: every clock pin at most 55.5 ps at TT).
+     - review case ``clock_pin_slew.py`` on runs C2 and C3; ``make clock-pin-slew``
+   * - R6
+     - weakness
+     - The repair inserts buffers ahead of tree buffers and clock gates and upsizes drivers after the tree is built: 1,231 pins moved by more than 10 ps on run C2 (2,051 on C3), the spread of register arrivals grew from 320.9 to 333.3 ps (345.4 ps). Timing still closed, at a cost in margin and hold buffers.
+     - Kept. The stage's hold repair runs after it on the routed wires, and sign-off times the result. Run C6 splits more nets than C2 and is timed by sign-off in full.
+     - review case ``clock_repair_effect.py``; sign-off ``slack``, ``clocks``
+   * - R7
+     - weakness
+     - The repair acts above 62 ps at SS, while the limit is 60 ps at TT, so it changes nets with no pin over the limit (13 of 20 on run C2) and flags SRAM clock pins at 63 to 65 ps at SS that are 40 to 42 ps at TT; the lane's summary counted only changed nets; one message number was shared with the top's repair stage.
+     - The margin is kept on purpose. Each net left as it is now has a message of its own, and the repair's messages have numbers of their own.
+     - review case ``clock_repair_effect.py``; ``make clock-pin-slew``
+   * - R8
+     - weakness
+     - The top's repair stage times the repaired clock nets without their wires until it routes them again, so its first hold figures are off (drain 2's ``slot_data[228]`` clock at 490.1 ps there, 463.3 ps on the final database).
+     - Kept. The stage's later rounds repair hold on the routed wires (run C2: +0.6 ps on the rerouted wires, repaired to 8 ps).
+     - review case ``repair_view.tcl``; sign-off ``slack``
+   * - R9
+     - fault
+     - Documents still gave 1.0625 GHz or 941 ps (the interface's port table, the specification's section 1, the integration notes' sections 3 and 4.4, the README), and the integration notes' chain table 1,845 or 1,846 flops a chain, where the write stage's 537 flops give 1,872 or 1,873.
+     - All updated for 1.3, with the chain table regenerated by ``make handoff``.
+     - ``make structure-final`` (scan shift); integration notes of 1.3
+   * - R10
+     - sound
+     - Flat timing of run C2 passes: setup +20.4 ps at SS (the ``m_axis_tready`` port path, +51.0 ps on the 1.2.1 layouts), +30.2 ps register to register, hold +28.3 ps at SS and +8.4 ps at FF, nothing unconstrained.
+     - none needed
+     - ``make check-flat-timing``
+   * - R11
+     - sound
+     - Spare cells did not move (649 at the top, 165 in the lane), chains are balanced, no net is left unrouted, and the plan's excerpts match the timing reports but for the pick logic, about 553 ps where the plan says 540.
+     - none needed
+     - ``make structure-final`` (spares, scan shift); plan of ``runs/speed_grade_1_3.rst``
+
+7.2 Mutants of the new logic
+----------------------------
+
+Twenty-three mutants of the two RTL changes were made by hand
+(``tests/cases/mutants/README.rst``, sections 3 and 4). Of the 15 of the
+write stage, 12 are killed and 3 are equivalent: a valid flop loaded on any
+offer is loaded only when the offer is taken or the stage writes, a group
+chosen by the phase is the one that the write condition already requires,
+and stage data loaded whenever the stage is free is read only after a taken
+row has loaded it. The last of these loads the stage in idle, which changes
+no output and opens no clock gate, since the stage's flops keep their
+enable multiplexers on the register tree. Of the 8 of the delta select, 7 are killed and one is
+equivalent, since the bank writer stores only the values below the beat's
+count. ``make ci`` runs every list.
+
+7.3 The equivalent compaction mutant
+------------------------------------
+
+Section 6.2 calls lane 2's compaction mutant at bit 71 of ``coarse[3]``,
+after the step-2 select, equivalent on an induction proof that was run in a
+work folder, while sign-off's own proof did not end. From release 1.3 the
+proof is one of the project's checks (``make proof-compaction-mutant``,
+``tests/cases/proofs``). It places the list sequencer and the boundary
+finder once and feeds two copies of the compaction network and the varint
+decoder, one from ``rtl/`` and one with the mutant, with free inputs from
+a zero start, and compares every output of both copies in every cycle. An
+induction of two steps proves them equal, with the invariants that the
+terminator ranks and count agree, that the round base is 0, 6 or 12, and
+that a valid slot 3 starts at byte 12 or later. All three forms of the
+mutant (stuck at 0, stuck at 1, inverted) are proved, in 207 s on one core.
+``make proof-compaction-mutant-cases`` shows the check failing on four
+variants: the same bit of slot 0 and bit 64 of slot 3, where the outputs
+differ within five cycles, the proof without the slot-3 start invariant,
+which does not close, and a budget of 2 s, which gives no answer. The proof
+covers the cone and not the whole lane, by the argument that the rest of
+the lane reads only the compared outputs, and it starts from zero only,
+which every reset reaches.
