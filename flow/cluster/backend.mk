@@ -79,6 +79,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
 # The flow's own repair there would time scan_en at the functional period:
 # the hook repairs with scan_en held at 0 for setup, as after the tree
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(CLUSTER_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(CLUSTER_FLOW)/grt_post.tcl
 
 # ----------------------------------------------------------------------------

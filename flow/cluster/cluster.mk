@@ -146,7 +146,7 @@ CLUSTER_BACKEND := $(CURDIR)/flow/cluster/backend.mk
 CLUSTER_REPORTS := $(CLUSTER_WORK)/reports/asap7/vdec_cluster/base
 CLUSTER_CTS     := flow/cluster/backend.mk flow/cluster/cts_pre.tcl flow/cluster/cts_post.tcl \
                    flow/cluster/repair_modes.tcl
-CLUSTER_ROUTE   := flow/cluster/grt_post.tcl flow/cluster/repair_modes.tcl tools/tree_retune.tcl
+CLUSTER_ROUTE   := flow/cluster/grt_pre.tcl flow/cluster/pdn.tcl flow/cluster/grt_post.tcl flow/cluster/repair_modes.tcl tools/tree_retune.tcl
 CLUSTER_CORNERS := ss tt ff
 CLUSTER_MODES   := func scan_shift
 CLUSTER_LANE_VIEWS = $(LANE_ABSTRACT) $(LANE_TIMING) $(LANE_TIMING_TT) $(LANE_TIMING_FAST)

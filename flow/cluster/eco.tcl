@@ -341,6 +341,11 @@ functional 0
 set rerouted_whs [worst min]
 global_route -start_incremental
 
+# Slow clock nets once more, now on their routed wires. A repeater placed
+# on the placement's estimate can still end a detour (82.1 ps at TT in top
+# run C7); the hold repair and routes below take in what this changes.
+repair_clock_leaves $::env(CLOCK_LEAF_SLEW)
+
 if {$delay_cells ne ""} {
     unset_dont_use [get_lib_cells $delay_cells]
 }

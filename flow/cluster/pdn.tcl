@@ -46,7 +46,8 @@ set m8_offset [mesh_offset [expr {$bump_y - $mesh_pitch / 4}] $core_south $mesh_
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+set m5_pitch [expr {[info exists ::env(CLUSTER_M5_PITCH)] ? $::env(CLUSTER_M5_PITCH) : 5.4}]
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.0 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch \
