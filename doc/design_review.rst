@@ -756,4 +756,10 @@ differ within five cycles, the proof without the slot-3 start invariant,
 which does not close, and a budget of 2 s, which gives no answer. The proof
 covers the cone and not the whole lane, by the argument that the rest of
 the lane reads only the compared outputs, and it starts from zero only,
-which every reset reaches.
+which every reset reaches. The sign-off of release 1.3 drew the same mutant again
+(``--record`` run of top run C9), and its own proof ended this time and
+found it equivalent. The same run's design bench missed the reset value of
+``sum_delta`` and two control mutants of the drain engines, ``desc_valid``
+inverted in ``desc_inflight`` and ``head_pad`` stuck at 0 in a slot's
+upper-value select. They stay listed as misses, since the locked bench is
+not edited and their effect at a port was not worked out.

@@ -18,6 +18,71 @@ release bars.
    git checkout <commit>
    make SIGNOFF_ARGS=--release
 
+Release 1.3
+===========
+
+1 Delivered
+-----------
+
+Release 1.3 is the 1.125 GHz speed grade of the cluster: ``clk`` runs at
+0.888 ns at both levels in the functional mode, where releases up to 1.2.1
+run it at 0.941 ns. The function is that of release 1.2.1, and the hold of
+``STALLS`` at 65,535, made in metal in release 1.2.1, is part of ``rtl/``,
+the testbench and the reference model. Each row reaches ``m_axis`` one
+``clk`` cycle later than in release 1.2.1 (Interface specification, section
+4). The port budgets, uncertainty, corners, ring clock, scan shift, IR
+shares and die areas are those of the earlier releases, and the abstract of
+both levels is that of release 1.2.
+
+A timing plan made on the 1.2.1 layouts at 0.888 ns sorted every end below
++15 ps by its cause and chose the fixes (``runs/speed_grade_1_3.rst``,
+section 1), and it was reviewed with failing cases (``doc/design_review.rst``,
+section 7). Two RTL changes follow from it (Specification, section 15.2):
+the delta unit's restart select moves behind its adds, and a one-row write
+stage beside the tensor banks takes the drains' pick logic and the SRAMs'
+hold cells onto separate paths. Both levels were laid out again (lane run
+L1, top run C9). The top's core grid has M5 straps 2.7 um apart, built at
+global route, and the routed repair stage of each level keeps every clock
+pin at 60 ps of slew at TT or less, which an own check measures.
+
+2 Verdicts
+----------
+
+The ``--record`` runs of both levels in the main checkout (``make
+signoff-lane signoff-cluster SIGNOFF_ARGS=--record``), which renewed
+``runs/signoff.csv``, gave:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
+
+Every own check passed on the same routed netlists (``make structure-final
+checks``), and so did the compaction mutant's proof.
+
+3 Before and after
+------------------
+
+The figures of release 1.2.1 at 0.941 ns and of release 1.3 at 0.888 ns
+are compared in ``runs/speed_grade_1_3.rst``, section 6.
+
+4 Open
+------
+
+The open items are listed in the README. The routed clock repair moves
+register clock arrivals of the top after the tree is built, the write
+stage's flops are not behind a clock gate, and the lane's sign-off RTL
+check rests 72 compare points of the delta unit on random cycles.
+
+5 Building
+----------
+
+Release 1.3 carries the tag ``v1.3``. There ``make`` builds
+both levels from ``rtl/``, the hand-off views, the sign-off runs of
+``vdec_lane`` and ``vdec_cluster``, the project's own checks and the
+compaction mutant's proof. Release 1.2.1 stays buildable from commit
+``e09645f`` and release 1.2 from ``646c7ad``.
+
 Release 1.2.1
 =============
 

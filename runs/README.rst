@@ -304,3 +304,36 @@ masks-eco`` then passed in the same clone (6 layers differ: V1, M2, V2, M3,
 V3, M4; the lane's GDS equal). A second clone of ``5da00cb`` with an empty
 ``HOME`` passed ``.ci/run``, 14 of 14 steps in 13.2 minutes.
 
+
+7 Release 1.3 runs
+==================
+
+Release 1.3 lays out both levels again with ``clk`` at 0.888 ns. Its plan,
+runs and sign-off are recorded in ``runs/speed_grade_1_3.rst``, with the
+routed pictures ``runs/lane_routed_1_3.png`` and
+``runs/cluster_routed_1_3.png``. The runs that decided something are listed
+below. Setup is the flow's final report at SS, hold its worst at FF.
+
+====  =====  ===============================================  =========  =========  =========================
+Run   Level  Change                                           Setup SS   Hold FF    Outcome
+====  =====  ===============================================  =========  =========  =========================
+L1    lane   RTL of 1.3, flow of 1.2                          +22.8      +9.6       kept, sign-off +28.3 ps
+C1    top    write stage behind its own clock gates           --         --         stopped, -416.8 ps at
+                                                                                    global route
+C2    top    write stage ungated                              +20.4      +8.4       clock pin 88.8 ps at TT
+C6    top    clock repair with repeaters and splits           +19.9      +8.2       IR 2.24% at one point
+C7    top    C6 with large SLVT buffers padded                +5.3       +6.0       dropped
+C8    top    C6 with denser M5 from the floorplan             --         --         stopped, -199.9 ps at
+                                                                                    global route
+C9    top    C6 with denser M5 built at global route          +15.1      +8.4       kept, sign-off +19.9 ps
+====  =====  ===============================================  =========  =========  =========================
+
+Runs C3 to C5 differ from C2 only in the clock repair
+(``runs/speed_grade_1_3.rst``, section 4). The ``--record`` runs of lane run
+L1 and top run C9 in the main checkout renewed ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
+

@@ -1,31 +1,31 @@
 name,figure,value
-vdec_cluster,bench_cycles,1767
-vdec_cluster,bench_idle_end_ns,4155.46
+vdec_cluster,bench_cycles,1798
+vdec_cluster,bench_idle_end_ns,3943.61
 vdec_cluster,bench_idle_start_ns,392
 vdec_cluster,bench_input_bytes_per_cycle,64
 vdec_cluster,bench_mixed_input_bytes_per_cycle,64
 vdec_cluster,bench_one_beat_segment_bytes_per_cycle,64
 vdec_cluster,bench_one_lane_input_bytes_per_cycle,16
-vdec_cluster,bench_one_lane_window_end_ns,591.889
-vdec_cluster,bench_one_lane_window_start_ns,290.769
-vdec_cluster,bench_short_segment_bytes_per_cycle,29.7
+vdec_cluster,bench_one_lane_window_end_ns,564.768
+vdec_cluster,bench_one_lane_window_start_ns,280.608
+vdec_cluster,bench_short_segment_bytes_per_cycle,29.917
 vdec_cluster,bench_unequal_bound_bytes_per_cycle,32
 vdec_cluster,bench_unequal_input_bytes_per_cycle,35.078
-vdec_cluster,bench_window_end_ns,1049.21
-vdec_cluster,bench_window_start_ns,206.079
-vdec_cluster,cell_area_um2,9446.13
+vdec_cluster,bench_window_end_ns,996.336
+vdec_cluster,bench_window_start_ns,200.688
+vdec_cluster,cell_area_um2,9807.85
 vdec_cluster,core_area_um2,119530
 vdec_cluster,die_area_um2,121510
 vdec_cluster,excepted_endpoints,940
 vdec_cluster,exceptions,18
-vdec_cluster,hold_slack_ns,0.00512
-vdec_cluster,max_delays_ns,14.941
-vdec_cluster,period_ns,0.941
-vdec_cluster,power_mw,170.813
-vdec_cluster,setup_slack_ns,0.040957
-vdec_cluster,synth_cells,29410
-vdec_cluster,timed_endpoints,66080
-vdec_cluster,wire_length_um,810491
+vdec_cluster,hold_slack_ns,0.00726
+vdec_cluster,max_delays_ns,14.888
+vdec_cluster,period_ns,0.888
+vdec_cluster,power_mw,183.163
+vdec_cluster,setup_slack_ns,0.019869
+vdec_cluster,synth_cells,31509
+vdec_cluster,timed_endpoints,68228
+vdec_cluster,wire_length_um,888823
 vdec_cluster_eco,bench_cycles,1767
 vdec_cluster_eco,bench_idle_end_ns,4155.46
 vdec_cluster_eco,bench_idle_start_ns,392
@@ -53,29 +53,29 @@ vdec_cluster_eco,setup_slack_ns,0.040957
 vdec_cluster_eco,synth_cells,29399
 vdec_cluster_eco,timed_endpoints,66080
 vdec_cluster_eco,wire_length_um,810775
-vdec_lane,bench_cycles,1767
-vdec_lane,bench_idle_end_ns,4155.46
+vdec_lane,bench_cycles,1798
+vdec_lane,bench_idle_end_ns,3943.61
 vdec_lane,bench_idle_start_ns,392
 vdec_lane,bench_input_bytes_per_cycle,64
 vdec_lane,bench_mixed_input_bytes_per_cycle,64
 vdec_lane,bench_one_beat_segment_bytes_per_cycle,64
 vdec_lane,bench_one_lane_input_bytes_per_cycle,16
-vdec_lane,bench_one_lane_window_end_ns,591.889
-vdec_lane,bench_one_lane_window_start_ns,290.769
-vdec_lane,bench_short_segment_bytes_per_cycle,29.7
+vdec_lane,bench_one_lane_window_end_ns,564.768
+vdec_lane,bench_one_lane_window_start_ns,280.608
+vdec_lane,bench_short_segment_bytes_per_cycle,29.917
 vdec_lane,bench_unequal_bound_bytes_per_cycle,32
 vdec_lane,bench_unequal_input_bytes_per_cycle,35.078
-vdec_lane,bench_window_end_ns,1049.21
-vdec_lane,bench_window_start_ns,206.079
-vdec_lane,cell_area_um2,4928.99
+vdec_lane,bench_window_end_ns,996.336
+vdec_lane,bench_window_start_ns,200.688
+vdec_lane,cell_area_um2,4986.84
 vdec_lane,core_area_um2,15742.5
 vdec_lane,die_area_um2,16289.2
 vdec_lane,excepted_endpoints,0
 vdec_lane,exceptions,2
-vdec_lane,hold_slack_ns,0.004304
-vdec_lane,period_ns,0.941
-vdec_lane,power_mw,25.3931
-vdec_lane,setup_slack_ns,0.055853
-vdec_lane,synth_cells,25935
+vdec_lane,hold_slack_ns,0.009054
+vdec_lane,period_ns,0.888
+vdec_lane,power_mw,26.7186
+vdec_lane,setup_slack_ns,0.028345
+vdec_lane,synth_cells,27091
 vdec_lane,timed_endpoints,26498
-vdec_lane,wire_length_um,224373
+vdec_lane,wire_length_um,228796
