@@ -58,7 +58,27 @@ signoff-lane signoff-cluster SIGNOFF_ARGS=--record``), which renewed
     SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
 
 Every own check passed on the same routed netlists (``make structure-final
-checks``), and so did the compaction mutant's proof.
+checks``), and so did the compaction mutant's proof. Under the release bars
+in the main checkout the lane gave ``SIGNOFF PASS vdec_lane: 30 passed; not
+applicable: antenna, rebuilt, levels, faults``, with its 28 recorded figures
+held.
+
+A fresh clone of commit ``2d09a5a`` with an empty build folder ran ``make
+SIGNOFF_ARGS=--release`` in about 58 minutes. Both layouts came out byte for
+byte those of the main checkout (the routed DEFs of both levels), both
+records were held (28 and 29 figures), and every own check and the proof
+passed:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: lock, antenna, rebuilt
+
+``lock`` has no locked copy beside a clone; ``signoff lock`` passes in the
+main checkout. The top was not run under the release bars in the main
+checkout, since its run there would have repeated the clone's on the same
+layout. A second fresh clone with an empty ``HOME`` passed ``.ci/run``, 13
+of 13 steps in 14.6 minutes.
 
 3 Before and after
 ------------------
@@ -77,7 +97,7 @@ check rests 72 compare points of the delta unit on random cycles.
 5 Building
 ----------
 
-Release 1.3 carries the tag ``v1.3``. There ``make`` builds
+Release 1.3 is commit ``2d09a5a`` (tag ``v1.3``). There ``make`` builds
 both levels from ``rtl/``, the hand-off views, the sign-off runs of
 ``vdec_lane`` and ``vdec_cluster``, the project's own checks and the
 compaction mutant's proof. Release 1.2.1 stays buildable from commit

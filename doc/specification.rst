@@ -188,7 +188,7 @@ Stage                       Room                                            Full
 ==========================  ==============================================  ==============
 Tensor banks                32 rows, about 2 in use when the output stops,  about 31 cycles
                             and the write stage's row
-Drain engines               each its second row slot and its pair FIFO      about 40 cycles
+Drain engines               each its second row slot and its pair FIFO      about 41 cycles
                             of eight pairs, after which no grant returns
 Lane rings                  1,024 values each, filled at two values a       about 550 cycles
                             cycle
@@ -196,7 +196,7 @@ Skid buffers                64 outstanding beats a lane, then each          abou
                             gearbox and the distributor's head register
 ==========================  ==============================================  ==============
 
-The output can therefore stall for about 40 cycles without effect on the
+The output can therefore stall for about 41 cycles without effect on the
 lanes, and ``s_axis_tready`` falls about 615 cycles after ``m_axis_tready``.
 A lane also accepts no more than 32 open segments, the descriptor queue's
 depth, and a segment stays open until its end record reaches the drain. With

@@ -337,3 +337,21 @@ L1 and top run C9 in the main checkout renewed ``runs/signoff.csv``:
     SIGNOFF PASS vdec_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
 
+Under the release bars the lane gave, in the main checkout:
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A fresh clone of ``2d09a5a`` with an empty build folder ran ``make
+SIGNOFF_ARGS=--release`` in about 58 minutes, with both routed DEFs byte for
+byte those of the main checkout and both records held:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: lock, antenna, rebuilt
+
+A second clone with an empty ``HOME`` passed ``.ci/run``, 13 of 13 steps in
+14.6 minutes.
+

@@ -22,8 +22,9 @@ row reaches `m_axis` one cycle later (`runs/speed_grade_1_3.rst`, sections
 1 and 2). Both levels were laid out again, and sign-off gave **SIGNOFF
 PASS** for `vdec_lane` and `vdec_cluster` (29 and 31 checks
 in the `--record` runs of the main checkout), with the figures recorded in
-`runs/signoff.csv`. Release 1.3 carries the tag `v1.3`, and
-`doc/release.rst` gives how it was built and checked.
+`runs/signoff.csv`. Release 1.3 is commit `2d09a5a` (tag `v1.3`): a fresh clone of it passed
+`make SIGNOFF_ARGS=--release` (SIGNOFF PASS at both levels, records held)
+and `.ci/run`, as `doc/release.rst` gives.
 
 The earlier releases are 1.2.1 (commit `e09645f`, `STALLS` held by a
 metal-only ECO), 1.2 (commit `646c7ad`, a base-layer revision), 1.1 (commit
