@@ -45,15 +45,8 @@ set_design_rules -same_polarity
 # Clock gates
 # Enables of register groups become ICG cells behind the instantiated gates.
 # Their test enable is tied low here and joined to scan_en with the scan flops.
-# SYNTH_UNGATED names registers that keep their enable multiplexer and stay
-# on the register tree.
 if {$::env(SYNTH_CLOCK_GATING)} {
-    set ungated [expr {[info exists ::env(SYNTH_UNGATED)] ? $::env(SYNTH_UNGATED) : ""}]
-    if {[llength $ungated]} {
-        set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -except $ungated
-    } else {
-        set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
-    }
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
 }
 
 read_sdc -read_dir /opt/signoff $sdc_file
