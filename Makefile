@@ -126,7 +126,7 @@ picture-lane: $(LANE_WORK)/vdec_lane.placed.def
 # These stages read their own settings file, which includes config.mk, so
 # that their settings leave the floorplan and placement standing
 LANE_BACKEND := $(CURDIR)/flow/lane/backend.mk
-LANE_CTS     := flow/lane/backend.mk flow/lane/cts.mk flow/lane/cts_pre.tcl flow/lane/cts_post.tcl
+LANE_CTS     := flow/lane/backend.mk flow/lane/cts.mk flow/lane/cts_pre.tcl flow/lane/cts_post.tcl flow/common/tree_freeze.tcl flow/common/clock_skew.tcl
 LANE_ROUTE   := flow/lane/route.mk flow/lane/grt_post.tcl
 LANE_FINAL   := flow/lane/report_final.tcl
 LANE_VIEWS   := $(LANE_WORK)/views
@@ -175,7 +175,7 @@ $(LANE_RESULTS)/5_2_route_drt.odb: $(LANE_WORK)/route.stamp
 eco-lane: $(LANE_RESULTS)/5_2_route.odb
 
 $(LANE_WORK)/eco.stamp: $(LANE_RESULTS)/5_2_route_drt.odb FORCE
-	@$(STAMP) $@ $(LANE_WORK)/route.stamp flow/lane/eco.tcl flow/lane/route.mk flow/common/clock_leaves.tcl
+	@$(STAMP) $@ $(LANE_WORK)/route.stamp flow/lane/eco.tcl flow/lane/route.mk
 
 $(LANE_RESULTS)/5_2_route.odb: $(LANE_WORK)/eco.stamp
 	$(call lane_script,flow/lane/eco.tcl,5_2_eco)
@@ -243,16 +243,9 @@ CLUSTER_NETLIST := $(CLUSTER_SYNTH)/vdec_cluster.v
 synth-cluster: $(CLUSTER_NETLIST)
 
 $(CLUSTER_SYNTH)/synth.stamp: FORCE
-	@$(STAMP) $@ $(CLUSTER_RTL) $(wildcard constraints/vdec_cluster.*.sdc) tools/synth.tcl tools/tools.mk -- $(CLOCK_GATING) $(CLUSTER_MACROS) $(CLUSTER_UNGATED)
-
-# The tensor banks' write stage keeps its enable multiplexers on the register
-# tree. Behind a clock gate of its own its clock reached the stage 210 ps
-# after the drains' at FF on the first global route at 0.888 ns (run C1),
-# and hold repair ran out of buffers on its 536 inputs.
-CLUSTER_UNGATED := u_tensor_banks.stage_data* u_tensor_banks.stage_meta*
+	@$(STAMP) $@ $(CLUSTER_RTL) $(wildcard constraints/vdec_cluster.*.sdc) tools/synth.tcl tools/tools.mk -- $(CLOCK_GATING) $(CLUSTER_MACROS)
 
 # The lanes stay black boxes: each is hardened once and placed four times
-$(CLUSTER_NETLIST): export SYNTH_UNGATED := $(CLUSTER_UNGATED)
 $(CLUSTER_NETLIST): $(CLUSTER_SYNTH)/synth.stamp
 	$(call synthesize,vdec_cluster,$(CLUSTER_RTL),$(CLUSTER_SDC),$(CLUSTER_SYNTH),$(CLUSTER_MACROS),vdec_lane)
 	python3 flow/common/cell_counts.py $@ > $(CLUSTER_SYNTH)/counts.rpt

@@ -27,7 +27,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_LIB_FAST)
 # balanced against the insertion delay in their timing view. The buffers are
 # SLVT, as in the lanes, so that both levels scale alike from SS to FF; left
 # to choose, the tree builder took LVT in one run and SLVT in another.
-export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+# Register pins aim at 40 ps at SS (about 35 ps at TT), which leaves the
+# routed wires 25 ps up to the 60 ps limit at TT. No wire of the tree runs
+# more than 80 um between two of its cells, since the trunk's buffer inputs
+# read up to 74 ps at TT on the routed top with longer ones (run P2). Every
+# level above the leaves gets double width and spacing.
+export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 40 \
+                     -distance_between_buffers 80 -apply_ndr full \
                      -buf_list {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts_pre.tcl
 
@@ -54,12 +60,6 @@ export HOLD_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 export ECO_SETUP_TARGET ?= 20
 export ECO_KEEP_SETUP   ?= -1000
 export ECO_KEEP_SPAN    ?= 1000
-
-# Clock nets with any clock pin above this slew at SS (ps) get a stronger
-# driver and are routed again in the ECO. Every clock pin, clock gates and
-# tree buffers included, is held to 60 ps at TT, which is about 70 ps at SS
-# on these trees (120 ps at TT against 140 at SS in run E1's worst leaf).
-export CLOCK_LEAF_SLEW ?= 62
 
 # Extra hold margin of the data inputs in the ECO's repairs (ps)
 export PORT_HOLD_MARGIN ?= 6

@@ -145,8 +145,8 @@ picture-cluster: $(CLUSTER_DEF)
 CLUSTER_BACKEND := $(CURDIR)/flow/cluster/backend.mk
 CLUSTER_REPORTS := $(CLUSTER_WORK)/reports/asap7/vdec_cluster/base
 CLUSTER_CTS     := flow/cluster/backend.mk flow/cluster/cts_pre.tcl flow/cluster/cts_post.tcl \
-                   flow/cluster/repair_modes.tcl
-CLUSTER_ROUTE   := flow/cluster/grt_pre.tcl flow/cluster/pdn.tcl flow/cluster/grt_post.tcl flow/cluster/repair_modes.tcl tools/tree_retune.tcl
+                   flow/cluster/repair_modes.tcl flow/cluster/scan_reorder.tcl flow/common/tree_freeze.tcl flow/common/clock_skew.tcl
+CLUSTER_ROUTE   := flow/cluster/grt_pre.tcl flow/cluster/grt_post.tcl flow/cluster/repair_modes.tcl
 CLUSTER_CORNERS := ss tt ff
 CLUSTER_MODES   := func scan_shift
 CLUSTER_LANE_VIEWS = $(LANE_ABSTRACT) $(LANE_TIMING) $(LANE_TIMING_TT) $(LANE_TIMING_FAST)
@@ -200,7 +200,7 @@ $(CLUSTER_RESULTS)/5_2_route_drt.odb: $(CLUSTER_WORK)/route.stamp
 eco-cluster: $(CLUSTER_RESULTS)/5_2_route.odb
 
 $(CLUSTER_WORK)/eco.stamp: $(CLUSTER_RESULTS)/5_2_route_drt.odb FORCE
-	@$(STAMP) $@ $(CLUSTER_WORK)/route.stamp flow/cluster/eco.tcl flow/cluster/backend.mk flow/common/clock_leaves.tcl
+	@$(STAMP) $@ $(CLUSTER_WORK)/route.stamp flow/cluster/eco.tcl flow/cluster/backend.mk
 
 $(CLUSTER_RESULTS)/5_2_route.odb: $(CLUSTER_WORK)/eco.stamp
 	$(call cluster_script,flow/cluster/eco.tcl,5_2_eco)

@@ -117,14 +117,6 @@ set rerouted {}
 set block [ord::get_db_block]
 global_route -start_incremental
 
-# ----------------------------------------------------------------------------
-# Clock leaves
-# ----------------------------------------------------------------------------
-# Done before the first route of the stage, so that the hold repair after
-# it times the new clock wires.
-source $::env(PROJECT_ROOT)/flow/common/clock_leaves.tcl
-set leaves [repair_clock_leaves $::env(CLOCK_LEAF_SLEW)]
-
 foreach endpoint $endpoints {
     functional 1
     set path [worst_to $endpoint]
@@ -340,11 +332,6 @@ foreach corner {slow fast} {
 functional 0
 set rerouted_whs [worst min]
 global_route -start_incremental
-
-# Slow clock nets once more, now on their routed wires. A repeater placed
-# on the placement's estimate can still end a detour (82.1 ps at TT in top
-# run C7); the hold repair and routes below take in what this changes.
-repair_clock_leaves $::env(CLOCK_LEAF_SLEW)
 
 if {$delay_cells ne ""} {
     unset_dont_use [get_lib_cells $delay_cells]

@@ -7,13 +7,10 @@
 estimate_parasitics -global_routing
 
 # Clock tree on the global route's wires
-# The tree is balanced on the placement's wire estimate. On the global
-# route's wires the branches to the drains' row slots came out up to 90 ps
-# after the mean at SS, which cost setup into the tensor banks and hold
-# everywhere else. The tree is evened out again on these wires first, by
-# the router's own command.
-source $::env(PROJECT_ROOT)/tools/tree_retune.tcl
-estimate_parasitics -global_routing
+# The tree stands as the tree stage left it. Its skew on these wires is
+# reported ahead of the repair, since a tree that came apart here would show
+# in every class of path.
+report_clock_skew -digits 1
 repair_design_helper
 
 source $::env(CLUSTER_FLOW)/repair_modes.tcl

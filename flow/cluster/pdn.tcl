@@ -40,14 +40,16 @@ set m8_offset [mesh_offset [expr {$bump_y - $mesh_pitch / 4}] $core_south $mesh_
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# Rails on M1 and M2 follow the rows, M5 and M6 straps mesh them as in the
-# lane, M7 straps run north to south over every region and join the lanes'
-# M6 supply pins, and M8 and M9 form the bump mesh.
+# Rails on M1 and M2 follow the rows, M5 and M6 straps mesh them, M7 straps
+# run north to south over every region and join the lanes' M6 supply pins,
+# and M8 and M9 form the bump mesh. The M5 straps stand 2.7 um apart, half
+# the lane's pitch, so that no clock buffer of the trunk lies more than
+# 1.35 um of rail from a strap: at 5.4 um two trunk buffers between straps
+# drew the rails 2.24% down (run C6 of release 1.3).
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-set m5_pitch [expr {[info exists ::env(CLUSTER_M5_PITCH)] ? $::env(CLUSTER_M5_PITCH) : 5.4}]
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch $m5_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.0 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch \

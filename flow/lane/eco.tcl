@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : routed lane, hold buffers and slow clock nets
+# eco.tcl : routed lane, hold buffers
 # ============================================================================
 
 # The repairs after the tree and at global route judge hold on estimated
@@ -86,13 +86,11 @@ foreach inst [lsort [lmap cell [get_cells hold*] {get_full_name $cell}]] {
 }
 puts $report "hold buffers before: $before_count, removed: [llength $removed]"
 
-# Slow clock nets, routed again with the changed nets
-source $::env(PROJECT_ROOT)/flow/common/clock_leaves.tcl
-puts $report "clock nets given a stronger driver: [repair_clock_leaves $::env(CLOCK_LEAF_SLEW)]"
-
 # Setup by sizing, then hold where an end misses 8 ps
-# Delay cells serve the hold repair alone, which keeps 20 ps of setup.
-set setup_target 20.0
+# Delay cells serve the hold repair alone, which keeps 28 ps of setup. With
+# 20 ps the repair on the rerouted wires put a second delay cell on
+# scan_in[0]'s path, which sign-off then read at +18.2 ps (lane run L3).
+set setup_target 28.0
 repair_timing -setup -setup_margin $setup_target -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 8 -setup_margin $setup_target -hold_missed_only -verbose

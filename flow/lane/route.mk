@@ -19,11 +19,3 @@ export POST_GLOBAL_ROUTE_TCL   = $(LANE_FLOW)/grt_post.tcl
 export DETAILED_ROUTE_END_ITERATION  = 64
 export MAX_REPAIR_ANTENNAS_ITER_GRT  = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 5
-
-# ----------------------------------------------------------------------------
-# ECO on the routed lane
-# ----------------------------------------------------------------------------
-# Clock nets with any clock pin above this slew at SS (ps) get a stronger
-# driver and are routed again. The limit is 60 ps at TT at every clock pin,
-# about 70 ps at SS on these trees.
-export CLOCK_LEAF_SLEW ?= 62
