@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : power, SRAM-enable, flat-timing and clock-slew checks
+# checks.mk : power, SRAM-enable, flat-timing and clock checks
 # ============================================================================
 
 CHECKS         := build/checks
@@ -37,7 +37,8 @@ CHECKS_OUT      := $(CHECKS)/$(or $(CHECKS_STAGE),final)
 .PHONY: checks check-activity check-power check-sram-enables check-flat-timing check-cases
 
 checks: check-power check-sram-enables check-flat-timing power-table check-views lane-enable-timing \
-        clock-pin-slew clock-pin-slew-cases
+        clock-pin-slew clock-pin-slew-cases clock-arrivals clock-arrivals-cases \
+        clock-tree-diff clock-tree-diff-cases
 
 # ----------------------------------------------------------------------------
 # Gate-level activity of the bench runs
@@ -256,3 +257,138 @@ clock-pin-slew-cases: $(CLOCK_SLEW_LANE)/6_final.odb
 	$(call clock_slew_fails,no_clock,$(CLOCK_SLEW_CASE) --database $(CLOCK_SLEW_LANE)/6_final.odb \
 	    --constraints $(CLOCK_SLEW_CASES)/virtual_clock.sdc,FAIL lane: no pin of clock clk)
 	@echo "clock-pin-slew-cases: every bad input fails"
+
+# $(call clock_case_fails,folder,name,command,message)
+define clock_case_fails
+	@$(3) --out $(1)/$(2) > $(1)/$(2).log 2>&1; status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q "$(4)" $(1)/$(2).log; then echo "case $(2): fails as it must"; \
+	    else echo "case $(2): exit $$status, expected 1 with '$(4)'"; cat $(1)/$(2).log; exit 1; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# Arrival of the clocks at every clock sink of both routed levels, grouped by
+# unit, at SS and FF, on the flow's final databases and their SPEF. A plan of
+# arrival windows for the groups can be given to each level. Without one the
+# groups are reported and only the sinks are judged.
+CLOCK_ARRIVALS           ?= $(CHECKS)/clock_arrivals
+CLOCK_ARRIVALS_CASES     ?= $(CHECKS)/clock_arrivals_cases
+CLOCK_ARRIVALS_LANE      ?= build/lane/results/asap7/vdec_lane/base
+CLOCK_ARRIVALS_TOP       ?= build/cluster/results/asap7/vdec_cluster/base
+CLOCK_ARRIVALS_VIEWS     ?= build/lane/views
+CLOCK_ARRIVALS_PLAN_LANE ?=
+CLOCK_ARRIVALS_PLAN_TOP  ?=
+
+.PHONY: clock-arrivals clock-arrivals-cases
+
+clock-arrivals: $(CLOCK_ARRIVALS_LANE)/6_final.odb $(CLOCK_ARRIVALS_TOP)/6_final.odb \
+        $(CLOCK_ARRIVALS_VIEWS)/vdec_lane_ss.lib $(CLOCK_ARRIVALS_VIEWS)/vdec_lane_ff.lib
+	status=0; \
+	python3 scripts/clock_arrivals.py --level lane --database $(CLOCK_ARRIVALS_LANE)/6_final.odb \
+	    --parasitics $(CLOCK_ARRIVALS_LANE)/6_final.spef \
+	    $(if $(CLOCK_ARRIVALS_PLAN_LANE),--plan $(CLOCK_ARRIVALS_PLAN_LANE)) --out $(CLOCK_ARRIVALS) || status=1; \
+	python3 scripts/clock_arrivals.py --level top --database $(CLOCK_ARRIVALS_TOP)/6_final.odb \
+	    --parasitics $(CLOCK_ARRIVALS_TOP)/6_final.spef --lane-views $(CLOCK_ARRIVALS_VIEWS) \
+	    $(if $(CLOCK_ARRIVALS_PLAN_TOP),--plan $(CLOCK_ARRIVALS_PLAN_TOP)) --out $(CLOCK_ARRIVALS) || status=1; \
+	exit $$status
+
+# The check passes on the routed lane within one-period windows. It must
+# fail on the routed top with drain 1's clock gate taken off its clock net,
+# on a window that a group leaves, on a plan naming a group the level does
+# not have, on a missing SPEF, on a missing FF view of the lane, and on the
+# lane read as the top, whose sinks fit no group of the top.
+CLOCK_ARRIVALS_LANE_CASE := python3 scripts/clock_arrivals.py --level lane \
+    --database $(CLOCK_ARRIVALS_LANE)/6_final.odb --parasitics $(CLOCK_ARRIVALS_LANE)/6_final.spef
+
+clock-arrivals-cases: $(CLOCK_ARRIVALS_LANE)/6_final.odb $(CLOCK_ARRIVALS_TOP)/6_final.odb \
+        $(CLOCK_ARRIVALS_VIEWS)/vdec_lane_ss.lib $(CLOCK_ARRIVALS_VIEWS)/vdec_lane_ff.lib
+	rm -rf $(CLOCK_ARRIVALS_CASES) && mkdir -p $(CLOCK_ARRIVALS_CASES)/views_ss
+	CASE_LANE=1 CASE_DATABASE=$(CLOCK_ARRIVALS_TOP)/6_final.odb CASE_OUT=$(CLOCK_ARRIVALS_CASES)/open_gate.odb \
+	    tools/timing_shell.sh $(CHECKS_CASES)/open_gate_clock.tcl $(CLOCK_ARRIVALS_CASES)/open_gate_made.log
+	grep 'CASE_GATE' $(CLOCK_ARRIVALS_CASES)/open_gate_made.log
+	grep -q 'CASE DONE' $(CLOCK_ARRIVALS_CASES)/open_gate_made.log
+	ln -s $(abspath $(CLOCK_ARRIVALS_VIEWS))/vdec_lane_ss.lib $(CLOCK_ARRIVALS_CASES)/views_ss/
+
+	$(CLOCK_ARRIVALS_LANE_CASE) --plan $(CHECKS_CASES)/clock_plan_wide.txt --out $(CLOCK_ARRIVALS_CASES)/good
+
+	$(call clock_case_fails,$(CLOCK_ARRIVALS_CASES),open_gate,python3 scripts/clock_arrivals.py --level top \
+	    --database $(CLOCK_ARRIVALS_CASES)/open_gate.odb --parasitics $(CLOCK_ARRIVALS_TOP)/6_final.spef \
+	    --lane-views $(CLOCK_ARRIVALS_VIEWS),no clock arrival.* on no net$(comma) first g_lane.1..u_drain.u_gate.u_icg/CLK)
+	$(call clock_case_fails,$(CLOCK_ARRIVALS_CASES),narrow_plan,$(CLOCK_ARRIVALS_LANE_CASE) \
+	    --plan $(CHECKS_CASES)/clock_plan_narrow.txt,FAIL lane: SS: group compaction leaves its window)
+	$(call clock_case_fails,$(CLOCK_ARRIVALS_CASES),unknown_group,$(CLOCK_ARRIVALS_LANE_CASE) \
+	    --plan $(CHECKS_CASES)/clock_plan_unknown.txt,FAIL lane: .*no group drain0 at the lane level)
+	$(call clock_case_fails,$(CLOCK_ARRIVALS_CASES),no_spef,python3 scripts/clock_arrivals.py --level lane \
+	    --database $(CLOCK_ARRIVALS_LANE)/6_final.odb \
+	    --parasitics $(CLOCK_ARRIVALS_CASES)/none.spef,FAIL lane: parasitics .*none.spef not found)
+	$(call clock_case_fails,$(CLOCK_ARRIVALS_CASES),no_ff_view,python3 scripts/clock_arrivals.py --level top \
+	    --database $(CLOCK_ARRIVALS_TOP)/6_final.odb \
+	    --lane-views $(CLOCK_ARRIVALS_CASES)/views_ss,FAIL top: lane timing view .*vdec_lane_ff.lib not found)
+	$(call clock_case_fails,$(CLOCK_ARRIVALS_CASES),wrong_level,python3 scripts/clock_arrivals.py --level top \
+	    --database $(CLOCK_ARRIVALS_LANE)/6_final.odb --constraints constraints/vdec_lane.func.sdc \
+	    --lane-views $(CLOCK_ARRIVALS_VIEWS),FAIL top: SS: group lane_clk has no sinks)
+	grep -q "FAIL top: SS: .* clock sinks in no group, first u_" $(CLOCK_ARRIVALS_CASES)/wrong_level.log
+	@echo "clock-arrivals-cases: the good input passes and every bad input fails"
+
+# ----------------------------------------------------------------------------
+# Clock tree against the tree stage
+# ----------------------------------------------------------------------------
+# The clock cells of each final database against those of its tree stage:
+# any cell added, removed, moved or reconnected after the tree was built
+# fails, and so does a resize unless the cell is in the level's list.
+CLOCK_TREE            ?= $(CHECKS)/clock_tree
+CLOCK_TREE_CASES      ?= $(CHECKS)/clock_tree_cases
+CLOCK_TREE_LANE_CTS   ?= build/lane/results/asap7/vdec_lane/base/4_cts.odb
+CLOCK_TREE_LANE_FINAL ?= build/lane/results/asap7/vdec_lane/base/6_final.odb
+CLOCK_TREE_TOP_CTS    ?= build/cluster/results/asap7/vdec_cluster/base/4_cts.odb
+CLOCK_TREE_TOP_FINAL  ?= build/cluster/results/asap7/vdec_cluster/base/6_final.odb
+CLOCK_TREE_ALLOW_LANE ?=
+CLOCK_TREE_ALLOW_TOP  ?=
+
+.PHONY: clock-tree-diff clock-tree-diff-cases
+
+clock-tree-diff: $(CLOCK_TREE_LANE_CTS) $(CLOCK_TREE_LANE_FINAL) $(CLOCK_TREE_TOP_CTS) $(CLOCK_TREE_TOP_FINAL)
+	status=0; \
+	python3 scripts/clock_tree_diff.py --level lane --tree-stage $(CLOCK_TREE_LANE_CTS) \
+	    --final $(CLOCK_TREE_LANE_FINAL) $(if $(CLOCK_TREE_ALLOW_LANE),--allow-resized $(CLOCK_TREE_ALLOW_LANE)) \
+	    --out $(CLOCK_TREE) || status=1; \
+	python3 scripts/clock_tree_diff.py --level top --tree-stage $(CLOCK_TREE_TOP_CTS) \
+	    --final $(CLOCK_TREE_TOP_FINAL) $(if $(CLOCK_TREE_ALLOW_TOP),--allow-resized $(CLOCK_TREE_ALLOW_TOP)) \
+	    --out $(CLOCK_TREE) || status=1; \
+	exit $$status
+
+# The check passes on the lane's tree stage against itself and on a copy of
+# the lane's final database with its busiest clock buffer resized and listed.
+# It must fail on copies with a buffer put ahead of a clock gate, with that
+# clock buffer moved 2 um, and resized but not listed, and on a missing
+# database.
+CLOCK_TREE_CASE := python3 scripts/clock_tree_diff.py --level lane --tree-stage $(CLOCK_TREE_LANE_FINAL)
+
+clock-tree-diff-cases: $(CLOCK_TREE_LANE_CTS) $(CLOCK_TREE_LANE_FINAL)
+	rm -rf $(CLOCK_TREE_CASES) && mkdir -p $(CLOCK_TREE_CASES)
+	for edit in insert move resize; do \
+	    CASE_EDIT=$$edit CASE_DATABASE=$(CLOCK_TREE_LANE_FINAL) CASE_OUT=$(CLOCK_TREE_CASES)/$$edit.odb \
+	        tools/timing_shell.sh $(CHECKS_CASES)/clock_tree_edit.tcl $(CLOCK_TREE_CASES)/$${edit}_made.log; \
+	    grep 'CASE_CELL' $(CLOCK_TREE_CASES)/$${edit}_made.log || exit 1; \
+	    grep -q 'CASE DONE' $(CLOCK_TREE_CASES)/$${edit}_made.log || exit 1; \
+	done
+	(echo '# clock buffer resized by the case'; \
+	    sed -n 's/^CASE_CELL \([^ ]*\) .*/\1/p' $(CLOCK_TREE_CASES)/resize_made.log) > $(CLOCK_TREE_CASES)/allowed.txt
+	sed -n 's/^CASE_CELL \([^ ]*\) .*/\1/p' $(CLOCK_TREE_CASES)/move_made.log > $(CLOCK_TREE_CASES)/moved.txt
+
+	python3 scripts/clock_tree_diff.py --level lane --tree-stage $(CLOCK_TREE_LANE_CTS) \
+	    --final $(CLOCK_TREE_LANE_CTS) --out $(CLOCK_TREE_CASES)/unchanged
+	$(CLOCK_TREE_CASE) --final $(CLOCK_TREE_CASES)/resize.odb --allow-resized $(CLOCK_TREE_CASES)/allowed.txt \
+	    --out $(CLOCK_TREE_CASES)/resize_allowed
+
+	$(call clock_case_fails,$(CLOCK_TREE_CASES),inserted,$(CLOCK_TREE_CASE) \
+	    --final $(CLOCK_TREE_CASES)/insert.odb,FAIL lane: 1 clock cell added$(comma) first case_clock_buffer)
+	grep -q "FAIL lane: 2 clock cells reconnected" $(CLOCK_TREE_CASES)/inserted.log
+	$(call clock_case_fails,$(CLOCK_TREE_CASES),moved,$(CLOCK_TREE_CASE) \
+	    --final $(CLOCK_TREE_CASES)/move.odb,FAIL lane: 1 clock cell moved$(comma) first $$(cat $(CLOCK_TREE_CASES)/moved.txt))
+	$(call clock_case_fails,$(CLOCK_TREE_CASES),resized,$(CLOCK_TREE_CASE) \
+	    --final $(CLOCK_TREE_CASES)/resize.odb,FAIL lane: 1 clock cell resized and not allowed)
+	$(call clock_case_fails,$(CLOCK_TREE_CASES),missing,$(CLOCK_TREE_CASE) \
+	    --final $(CLOCK_TREE_CASES)/none.odb,FAIL lane: final database .*none.odb not found)
+	@echo "clock-tree-diff-cases: the good inputs pass and every bad input fails"
