@@ -429,7 +429,9 @@ One lane      lane 0 at full load, lanes 1 to 3 idle                at most 40% 
 The one-lane ratio is judged on total power, with SRAM power taken from the
 requirements' figures (1.2 mW per 256x64, 2.0 mW per 256x128, 0.6 mW per
 smaller macro at full access rate) scaled by each macro's access rate, and
-also on standard-cell power alone. Figures that rest on these SRAM figures are
+also on standard-cell power alone. The figures belong to the 1.0625 GHz
+clock of the releases up to 1.2.1, so from release 1.4 on they are scaled
+with the clock's frequency (by 1.059 at 1.125 GHz). Figures that rest on these SRAM figures are
 estimates.
 
 7.3 IR drop budget
@@ -751,3 +753,110 @@ on the first global route at 888 ps, and hold repair ran out of buffers on
 their inputs (``runs/speed_grade_1_3.rst``, section 4). The 537 flops lower
 the share of gated flops by about 1.4 points.
 
+
+16 Clock tree and grid plan
+===========================
+
+Release 1.4 keeps the function, ports, pins, outlines and 888 ps clock of
+release 1.3. The top's clock tree and core grid are built once, as planned
+here, and no stage after the tree changes a clock cell. The arrivals that
+release 1.3 reached by group, and the runs behind the plan, are recorded in
+``runs/clock_plan_1_4.rst``.
+
+16.1 Tree structure
+-------------------
+
+``clk`` enters at the north centre of the 5:1 outline. The tree builder
+forms the trunk from the pin along the long axis, with SLVT buffers of
+BUFx2 to BUFx24, and no wire of the tree runs more than 80 um between two
+of its cells, so the trunk is cut into taps about every 80 um. The levels
+below the taps are clusters of sinks. The table lists where each kind of
+sink sits in the tree.
+
+==========================  ===================================================
+Sink                        Place in the tree
+==========================  ===================================================
+Registers of the top        leaf buffers, or a clock gate at the last level
+Clock gates (2,357)         last level, each ahead of its own registers; a
+                            gate whose enable has less than 80 ps at SS after
+                            the tree, and whose registers lie within 30 um,
+                            drives them itself, with its buffer chain put
+                            ahead of it and the gate sized to the chain's
+                            last buffer
+Write stage (537 flops)     behind 90 gates of its own at the last level, as
+                            synthesis infers them; each gate whose registers
+                            come more than 8 ps after the drains' mean less
+                            15 ps moves up the tree
+SRAM clock gates (10)       ICGx5 beside each SRAM clock pin, off the tree
+                            while it is built, then moved up the tree until
+                            the SRAM pin comes 40 ps before the registers
+                            that write it; a gate more than 25 um from its
+                            new driver gets a BUFx8 of its own there
+Lane clock pins (4)         balanced by the tree builder against each lane's
+                            insertion delay from its timing view, then one
+                            BUFx4 ahead of each pin
+``ring_clk``                a small tree of its own in the west strip
+==========================  ===================================================
+
+The lane's own tree is built as in release 1.3, with each SRAM clock gate
+moved up the tree until its SRAM pin comes 30 ps before the lane
+registers' mean.
+
+16.2 Routing rule
+-----------------
+
+Clock nets are routed on M4 to M7. Every level above the leaves gets twice
+the width and twice the spacing of the layer, and the leaf nets the layer's
+own rule. Every clock net carries a length bound of 1.3 times its expected
+Steiner length plus 10 um, so that the router lays the clock nets before the
+signal nets and does not take them round the crowded bands.
+
+16.3 Targets of the tree builder
+--------------------------------
+
+The tree builder is given a skew limit of 30 ps and a slew aim of 40 ps at
+the register pins at SS, which is about 35 ps at TT and leaves 25 ps up to
+the 60 ps limit at TT for what routing adds. Capacitance is held by the
+Liberty limits of the clock buffers and by the 80 um distance between the
+tree's cells. No stage after the tree changes a clock cell: each buffer,
+inverter and gate of both clocks is fixed and marked dont_touch once the
+tree stage's own repair ends, and ``make clock-tree-diff`` compares the
+tree stage's database with the final one.
+
+16.4 Planned arrivals
+---------------------
+
+The skew below is wanted on purpose. Each SRAM clock pin comes ahead of the
+registers that write it, so that its 50 ps of hold needs no delay cells.
+The write stage comes ahead of the drains that feed it, for the same
+reason. The lanes come after the top's registers, since their outputs into
+the drains have setup to spare and the top's paths into the lanes have
+hold to spare. The windows are the plan that ``make clock-arrivals`` checks
+(``flow/cluster/clock_plan.txt``, ``flow/lane/clock_plan.txt``), in ps of
+late arrival on the routed top.
+
+PLAN_TABLE
+
+16.5 Grid
+---------
+
+The core grid is built once, at the floorplan. Its M5 straps stand 2.7 um
+apart, half the lane's pitch, so that no cell of the trunk lies more than
+1.35 um of M1 and M2 rail from a strap. At 5.4 um, two trunk buffers
+(BUFx24 and BUFx12f, 2.6 um apart on one rail) halfway between straps drew
+VSS 2.24% down at full load in release 1.3's run C6.
+
+16.6 Why the timing swung in release 1.3
+----------------------------------------
+
+Run C8 of release 1.3 built the same denser grid at the floorplan and lost
+200 ps at global route. The placer reads the grid, so the placement and
+with it the tree came out different, and the tree was balanced on the
+placement's wire estimate. At global route the router took the clock nets
+round the crowded bands: the clock's skew, 25 ps after the tree, read
+195 ps on the global route's wires, and the retune of the tree at global
+route then changed 409 clock cells and made it worse (258 ps), so that it
+was undone. The timing of every class of path moved with the tree. In
+release 1.4 the clock nets are routed first, with their length bounds and
+wide rules, the tree is not retuned after the tree stage, and its balance
+is judged at the tree stage on the placement, where repair still follows.

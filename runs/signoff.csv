@@ -26,33 +26,6 @@ vdec_cluster,setup_slack_ns,0.019869
 vdec_cluster,synth_cells,31509
 vdec_cluster,timed_endpoints,68228
 vdec_cluster,wire_length_um,888823
-vdec_cluster_eco,bench_cycles,1767
-vdec_cluster_eco,bench_idle_end_ns,4155.46
-vdec_cluster_eco,bench_idle_start_ns,392
-vdec_cluster_eco,bench_input_bytes_per_cycle,64
-vdec_cluster_eco,bench_mixed_input_bytes_per_cycle,64
-vdec_cluster_eco,bench_one_beat_segment_bytes_per_cycle,64
-vdec_cluster_eco,bench_one_lane_input_bytes_per_cycle,16
-vdec_cluster_eco,bench_one_lane_window_end_ns,591.889
-vdec_cluster_eco,bench_one_lane_window_start_ns,290.769
-vdec_cluster_eco,bench_short_segment_bytes_per_cycle,29.7
-vdec_cluster_eco,bench_unequal_bound_bytes_per_cycle,32
-vdec_cluster_eco,bench_unequal_input_bytes_per_cycle,35.078
-vdec_cluster_eco,bench_window_end_ns,1049.21
-vdec_cluster_eco,bench_window_start_ns,206.079
-vdec_cluster_eco,cell_area_um2,9446.13
-vdec_cluster_eco,core_area_um2,119530
-vdec_cluster_eco,die_area_um2,121510
-vdec_cluster_eco,excepted_endpoints,940
-vdec_cluster_eco,exceptions,18
-vdec_cluster_eco,hold_slack_ns,0.005119
-vdec_cluster_eco,max_delays_ns,14.941
-vdec_cluster_eco,period_ns,0.941
-vdec_cluster_eco,power_mw,170.814
-vdec_cluster_eco,setup_slack_ns,0.040957
-vdec_cluster_eco,synth_cells,29399
-vdec_cluster_eco,timed_endpoints,66080
-vdec_cluster_eco,wire_length_um,810775
 vdec_lane,bench_cycles,1798
 vdec_lane,bench_idle_end_ns,3943.61
 vdec_lane,bench_idle_start_ns,392

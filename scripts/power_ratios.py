@@ -14,7 +14,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from activity import MACROS, ROOT, CheckError, kit_libraries, lane_instances, parasitics, parse_netlists, tcl_list  # noqa: E402
 
-# SRAM power at full access rate, in mW (estimates)
+# SRAM power at full access rate, in mW (estimates). The requirements give
+# these figures for the 1.0625 GHz clock of releases up to 1.2.1, so they
+# are scaled with the clock's frequency.
+SRAM_FIGURE_PERIOD_NS = 0.941
 SRAM_MW = {
     "fakeram_256x64":     1.2,
     "fakeram_256x128":    2.0,
@@ -36,6 +39,10 @@ def duty(values, duration):
     return (values[1] + values[2]) / duration
 
 
+def sram_scale(summary):
+    return SRAM_FIGURE_PERIOD_NS / summary["period_ns"]
+
+
 def sram_power(summary):
     total = 0.0
     rates = {}
@@ -43,7 +50,7 @@ def sram_power(summary):
         enables = [duty(macro["pins"].get(pin), summary["duration"]) for pin in MACROS[macro["cell"]]["enables"]]
         rate = sum(enables) / len(enables)
         rates[macro["path"]] = rate
-        total += SRAM_MW[macro["cell"]] * rate
+        total += SRAM_MW[macro["cell"]] * rate * sram_scale(summary)
     return total, rates
 
 

@@ -13,7 +13,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from activity import MACROS, ROOT, CheckError, kit_libraries, lane_instances, parasitics, parse_netlists, tcl_list  # noqa: E402
-from power_ratios import IDLE_TARGET, ONE_LANE_TARGET, RUNS, SRAM_MW, duty  # noqa: E402
+from power_ratios import IDLE_TARGET, ONE_LANE_TARGET, RUNS, SRAM_MW, duty, sram_scale  # noqa: E402
 
 GROUPS = ("clock", "sequential", "combinational", "macro")
 TOOL_GROUPS = {"clock": "Clock", "sequential": "Sequential", "combinational": "Combinational", "macro": "Macro"}
@@ -63,7 +63,7 @@ def sram_by_level(summary, lanes):
         enables = MACROS[macro["cell"]]["enables"]
         rate = sum(duty(macro["pins"].get(pin), summary["duration"]) for pin in enables) / len(enables)
         level = next((lane for lane in lanes if macro["path"].startswith(f"{lane}/")), "top")
-        power[level] += SRAM_MW[macro["cell"]] * rate
+        power[level] += SRAM_MW[macro["cell"]] * rate * sram_scale(summary)
         count[level] += 1
     if not sum(count.values()):
         raise CheckError("no SRAM macro in the activity summary")
@@ -233,8 +233,9 @@ def main():
                "Clock, Regs and Logic are the timer's clock network, sequential and combinational groups;",
                "Cells is their sum and Leakage the part of it that is leakage.",
                "* Estimate. SRAM is each macro's figure at full access rate (1.2 mW per 256x64, 2.0 mW per",
-               "  256x128, 0.6 mW per register file) times its enable duty in the window. Lib SRAM is the",
-               "  macros' power from their typical-only Liberty, for comparison, and is in no total."]
+               "  256x128, 0.6 mW per register file, given for 1.0625 GHz and scaled with the clock) times its",
+               "  enable duty in the window. Lib SRAM is the macros' power from their typical-only Liberty,",
+               "  for comparison, and is in no total."]
     (out / "power_table.rpt").write_text("\n".join(report) + "\n")
 
     figures = []
