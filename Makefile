@@ -262,7 +262,8 @@ include flow/cluster/cluster.mk
 # Lane first, since the top's run needs the lane's. Every step runs, and the
 # target fails if any of them failed.
 SIGNOFF_STEPS := signoff-lane signoff-cluster structure-final checks \
-                 proof-compaction-mutant proof-compaction-mutant-cases
+                 proof-compaction-mutant proof-compaction-mutant-cases \
+                 proof-drain-pad-mutant proof-drain-pad-mutant-cases
 
 # Options of every level's run: --release for the release bars, --record to
 # renew runs/signoff.csv after a change that moves the figures

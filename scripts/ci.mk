@@ -4,13 +4,14 @@
 
 CI_OUT := build/ci
 
-# Steps in order: function, hand-made mutants, layout subset of the lane, early sign-off of both levels,
-# and the project's own checks on their good and bad cases
-CI_STEPS := ci-model ci-function-lane ci-function-cluster ci-mutants \
+# Steps in order: function, hand-made mutants, directed cases and proof,
+# layout subset of the lane, early sign-off of both levels, and the
+# project's own checks on their good and bad cases
+CI_STEPS := ci-model ci-function-lane ci-function-cluster ci-mutants ci-directed \
             check-lane check-lane-cases equivalence-lane check-lane-floorplan \
             ci-early-lane ci-early-cluster structure-cases check-cases power-table-cases
 
-.PHONY: ci ci-model ci-function-lane ci-function-cluster ci-mutants ci-early-lane ci-early-cluster
+.PHONY: ci ci-model ci-function-lane ci-function-cluster ci-mutants ci-directed ci-early-lane ci-early-cluster
 
 # Every step runs, each one's log is kept, and the last line counts them
 ci:
@@ -46,6 +47,15 @@ ci-mutants:
 	! python3 tests/cases/mutants/run_mutants.py --list tests/cases/mutants/stalls_planted.txt \
 	    --work $(CI_OUT)/mutants_planted > $(CI_OUT)/mutants_planted.log 2>&1
 	grep -q 'run_mutants: FAIL: 1 of 1 mutants not as listed: bit0_dropped' $(CI_OUT)/mutants_planted.log
+
+# Drain engine mutants on directed cases (tests/cases/directed), the
+# equivalent one also by proof; a list that calls it killed must fail
+ci-directed:
+	python3 tests/cases/directed/run_directed.py --work $(CI_OUT)/directed
+	! python3 tests/cases/directed/run_directed.py --list tests/cases/directed/planted.txt \
+	    --work $(CI_OUT)/directed_planted > $(CI_OUT)/directed_planted.log 2>&1
+	grep -q 'run_directed: FAIL: 1 of 1 mutants not as listed: pad_position_5_stuck0' $(CI_OUT)/directed_planted.log
+	$(MAKE) --no-print-directory proof-drain-pad-mutant proof-drain-pad-mutant-cases PROOFS=$(CI_OUT)/proofs
 
 # Constraints and taps before routing
 ci-early-lane: $(LANE_WORK)/vdec_lane.placed.def

@@ -1,0 +1,14 @@
+// ============================================================================
+// clock_gate_model.sv : clock gate of the proof, always open
+// ============================================================================
+
+module vdec_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  assign gated_clk = clk;
+
+endmodule

@@ -85,14 +85,25 @@ abstract kept. Closed in release 1.1: the `STALLS` register
 
 Open:
 
-- Mutants that the bench misses stay in as listed misses, since no port
-  shows them (`doc/design_review.rst`, sections 3 and 7.2). At the 1.3 sign-off the
+- Mutants that the design's bench misses stay in the sign-off's count as
+  listed misses (`doc/design_review.rst`, sections 3 and 7.2). At the 1.3 sign-off the
   top's bench missed one of its 30 mutants over all modules (the reset
   value of `sum_delta`, which no port shows) and 2 of its 20 control
-  mutants (`desc_valid` inverted in a drain's `desc_inflight`, and
-  `head_pad` stuck at 0 in a drain slot's upper-value select), and the
-  lane's 2 of 30 and 1 of 20; the compaction mutant at bit 71 of
+  mutants, and the lane's 2 of 30 and 1 of 20. The compaction mutant at bit 71 of
   `coarse[3]` was drawn again and sign-off's own proof found it equivalent.
+  The top's two control mutants are now checked outside the sign-off
+  (`tests/cases/directed`), which still counts them as misses, because it
+  runs the design's bench alone. With `desc_valid` inverted in drain 0's
+  `desc_inflight` the drain asks for its next descriptor one cycle late
+  whenever it holds only one, and only the timing changes. One-value segments on lane 0 then pass at one
+  in every two cycles instead of two in every three, and 64 of them end
+  150 cycles after the first beat instead of 120. The directed case
+  `descriptor_rate` kills it by a limit of 128 cycles, a figure of the
+  drain's design that the interface does not promise. With `head_pad`
+  stuck at 0 in slot 0, position 5 of drain 3's upper-value select, only
+  value 5 of a last row of five values changes, where `tkeep` is clear.
+  `make proof-drain-pad-mutant` proves the drain's outputs equal in every
+  value that a row holds.
 - The input ports have no hold budget, so 1,703 of the top's 3,484 hold
   buffers stay on them, and 1,314 on scan paths. The tensor banks' write
   data, whose SRAMs ask 50 ps of hold at every corner in their typical-only
@@ -152,7 +163,7 @@ a required tool; the project holds only its configuration (`signoff/`).
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: reference model, bench, coverage and mutants at both levels, the hand-made mutants of `tests/cases/mutants`, the lane through placement with its checks and equivalence, early sign-off of both levels, and the project's own checks on their good and bad cases |
+| `make ci` | the test command: reference model, bench, coverage and mutants at both levels, the hand-made mutants of `tests/cases/mutants`, the drain engine's directed cases of `tests/cases/directed` with the pad mutant's proof, the lane through placement with its checks and equivalence, early sign-off of both levels, and the project's own checks on their good and bad cases |
 | `make` | both levels to GDS from `rtl/`, the hand-off views, the sign-off runs of the lane and the top, the project's own checks and the compaction mutant's proof |
 | `make signoff SIGNOFF_ARGS=--release` | the same sign-off under the release bars |
 | `make signoff-lane`, `make signoff-cluster` | the sign-off run of each level |
@@ -161,6 +172,8 @@ a required tool; the project holds only its configuration (`signoff/`).
 | `make handoff` | the hand-off views into `build/handoff/` |
 | `make hold-classes-lane`, `make hold-classes-cluster` | each level's hold buffers by path class |
 | `make proof-compaction-mutant proof-compaction-mutant-cases` | the proof that lane 2's compaction mutant is equivalent, and its failing variants |
+| `make ci-directed` | the drain engine's mutants on the directed cases of `tests/cases/directed`, a list that must fail, and the pad mutant's proof |
+| `make proof-drain-pad-mutant proof-drain-pad-mutant-cases` | the proof that drain 3's pad mutant gives the same values in every row, and its failing variants |
 
 The metal-only ECO of release 1.2.1 (`make metal-eco` and its other
 targets) exists only at commit `e09645f`, and the ECO targets of release
