@@ -37,6 +37,10 @@ export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 30 -ma
                      -buf_list {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts_pre.tcl
 
+# Clock gates whose enable has less setup slack than this after the tree
+# (ps, SS) drive their registers directly (cts_post.tcl)
+export CLUSTER_PUSH_LIMIT ?= 80
+
 # ----------------------------------------------------------------------------
 # Post-tree repair
 # ----------------------------------------------------------------------------

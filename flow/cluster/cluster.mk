@@ -8,7 +8,7 @@ CLUSTER_RESULTS := $(CLUSTER_WORK)/results/asap7/vdec_cluster/base
 CLUSTER_CONFIG  := $(CURDIR)/flow/cluster/config.mk
 CLUSTER_SDCS    := $(wildcard constraints/vdec_cluster.*.sdc)
 CLUSTER_FLOOR   := $(CLUSTER_CONFIG) flow/common/scan_swap.tcl \
-                   $(addprefix flow/cluster/,geometry.tcl outline.tcl floorplan.tcl tapcell.tcl pdn.tcl write_pads.tcl parasitics.tcl) \
+                   $(addprefix flow/cluster/,geometry.tcl outline.tcl floorplan.tcl stall_region.tcl tapcell.tcl pdn.tcl write_pads.tcl parasitics.tcl) \
                    signoff/frozen/vdec_cluster_1_2.def
 CLUSTER_PLACE   := flow/cluster/scan_chains.tcl flow/cluster/functional_timing.tcl flow/common/scan_stitch.tcl \
                    flow/common/spares.tcl $(LANE_WORK)/reports/asap7/vdec_lane/base/scan_chains.rpt

@@ -38,6 +38,8 @@ export LAYER_PARASITICS_FILE = $(CLUSTER_FLOW)/parasitics.tcl
 # is made, so they are not set here.
 export PRE_FLOORPLAN_TCL = $(CLUSTER_FLOW)/outline.tcl
 export FOOTPRINT_TCL     = $(CLUSTER_FLOW)/floorplan.tcl
+# The stall counter is held beside m_axis_tready (stall_region.tcl)
+export CLUSTER_STALL_REGION ?= 1
 # The pins stay where releases 1.1 and 1.2 had them
 export CLUSTER_PINS_DEF  = $(PROJECT_ROOT)/signoff/frozen/vdec_cluster_1_2.def
 export TAPCELL_TCL       = $(CLUSTER_FLOW)/tapcell.tcl

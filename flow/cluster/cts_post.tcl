@@ -16,7 +16,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Write stage and SRAM clock gates up the tree
+# SRAM clock gates up the tree
 # ----------------------------------------------------------------------------
 # The tree builder balances each SRAM's clock gate with the registers, so
 # the SRAM's own clock pin comes a gate's delay later: 64 ps after the
@@ -25,10 +25,8 @@ estimate_parasitics -placement
 # the tree, one buffer at a time, as long as it arrives no more than 10 ps
 # ahead of its aim (SS, placement wires). Each SRAM aims 40 ps ahead of the
 # registers that drive its inputs (the descriptor queue's own, and the
-# tensor banks' write stage), and the stage itself 15 ps ahead of the
-# drains that feed it. With all of them on the registers' mean, the stage's
-# 537 inputs took 915 hold buffers, the banks' write data 195 and the
-# queue's 45 (top run P1).
+# tensor banks' write stage). With the SRAMs on the registers' mean, the
+# banks' write data took 195 hold buffers and the queue's 45 (top run P1).
 source $::env(COMMON_FLOW)/clock_skew.tcl
 set block [ord::get_db_block]
 
@@ -37,53 +35,6 @@ set drain_mean   [mean_arrival_of g_lane*.u_drain.*]
 set stage_mean   [mean_arrival_of u_tensor_banks.stage_*]
 utl::info FLW 974 [format "cts_post: mean clock arrival %.1f ps, drains %.1f ps, write stage %.1f ps" \
                        $mean_arrival $drain_mean $stage_mean]
-
-# Write stage
-# Each of the stage's gates is judged by its own registers, since the stage
-# spreads along the banks and its arrivals over 80 ps (run P3).
-set stage_gates [dict create]
-foreach inst [$block getInsts] {
-    if {[string match u_tensor_banks.stage_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-        set gate [gate_of $inst]
-        if {$gate ne ""} {
-            dict lappend stage_gates [$gate getName] [rise_arrival [get_pins [$inst getName]/CLK]]
-        }
-    }
-}
-dict for {name arrivals} $stage_gates {
-    set gate [$block findInst $name]
-    set late [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - ($drain_mean - 15.0)}]
-    if {$late <= 0.0} {
-        continue
-    }
-    lassign [move_gate_up $gate $late 5.0] advance net
-    if {$net eq "" && $late > 8.0} {
-        # A whole buffer level is more than the gate needs: it goes up one
-        # level behind a small buffer of its own, which takes part of it back
-        set at     [rise_arrival [get_pins $name/CLK]]
-        set clock  [$gate findITerm CLK]
-        set old    [$clock getNet]
-        set driver [$old getFirstOutput]
-        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            set net [[[$driver getInst] findITerm A] getNet]
-            $clock disconnect
-            $clock connect $net
-            remove_unloaded_buffers $old
-            lassign [$gate getLocation] x y
-            set unit [$block getDbUnitsPerMicron]
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $name/CLK] \
-                -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
-                -buffer_name stage_clock_pad -net_name stage_clock_pad
-            [$clock getNet] setSigType CLOCK
-            estimate_parasitics -placement
-            set advance [expr {$at - [rise_arrival [get_pins $name/CLK]]}]
-        }
-    }
-    utl::info FLW 979 [format "cts_post: write stage gate %s, %d registers %.1f ps late, moved %.1f ps up the tree%s" \
-                           $name [llength $arrivals] $late $advance [expr {$net eq "" ? "" : " onto [$net getName]"}]]
-}
-estimate_parasitics -placement
-set stage_mean [mean_arrival_of u_tensor_banks.stage_*]
 set queue_mean [mean_arrival_of u_desc_queue.*]
 
 # A gate far from the new net's driver gets a buffer of its own beside that
@@ -125,27 +76,87 @@ foreach {pin net} $::sram_clock_pins {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Lane clock pins
+# Clock gates down their buffer chains
 # ----------------------------------------------------------------------------
-# The tree builder puts each lane's clock pin where the pin's arrival and
-# the lane's own insertion meet the registers' mean. The lanes' outputs into
-# the drains then took 552 hold buffers at the top (run P2), while they had
-# 58 ps of setup and the top's paths into the lanes 222 ps of hold. A buffer
-# ahead of each lane's pin makes the lanes that much later on purpose.
-foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-    set pin  [get_pins $lane/clk]
-    set box  [[[$block findInst $lane] findITerm clk] getBBox]
-    set unit [$block getDbUnitsPerMicron]
-    set at   [rise_arrival $pin]
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $pin \
-                    -location [list [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}]] \
-                    -buffer_name lane_clock_delay -net_name lane_clock_delay]
-    [[[$block findInst $lane] findITerm clk] getNet] setSigType CLOCK
-    estimate_parasitics -placement
-    utl::info FLW 1016 [format "cts_post: %s clock pin %.1f ps, %.1f ps behind its buffer" \
-                           $lane $at [rise_arrival $pin]]
+# The tree builder hangs a small gate high in the tree and balances its
+# registers with a chain of buffers behind it, so that the gate's clock pin
+# comes up to 140 ps before its registers' (m_axis_tready into the output
+# registers' gates, top run P1). Where a gate's enable has less setup slack
+# than CLUSTER_PUSH_LIMIT (ps), its registers lie within 30 um and the chain
+# has no branch, the chain is put ahead of the gate: the gate then drives
+# its registers directly, sized to the chain's last buffer, and its clock
+# pin comes about as much later as the chain's delay.
+set push_limit $::env(CLUSTER_PUSH_LIMIT)
+set_case_analysis 0 [get_ports scan_en]
+proc chain_below {gate} {
+    set chain {}
+    set net [[$gate findITerm GCLK] getNet]
+    while {$net ne "NULL"} {
+        set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            break
+        }
+        lappend chain $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+    return $chain
 }
+set pushed 0
+foreach gate [$block getInsts] {
+    # Gates held in a region already sit by their enable's source
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match spare_* [$gate getName]]
+        || [$gate getGroup] ne "NULL"} {
+        continue
+    }
+    set slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+    if {![string is double -strict $slack] || $slack >= $push_limit} {
+        continue
+    }
+    set chain [chain_below $gate]
+    if {[llength $chain] == 0} {
+        continue
+    }
+    set sink_net [[[lindex $chain end] findITerm Y] getNet]
+    set box      [$sink_net getTermBBox]
+    if {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) > 30 * [$block getDbUnitsPerMicron]} {
+        continue
+    }
+    set before [rise_arrival [get_pins [$gate getName]/CLK]]
+    set above  [[$gate findITerm CLK] getNet]
+    set gated  [[$gate findITerm GCLK] getNet]
+    set first  [lindex $chain 0]
+    set sinks  [lsearch -all -inline -not [lmap iterm [$sink_net getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+    [$gate findITerm CLK] disconnect
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $above
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $gated
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    [$gate findITerm CLK] connect $sink_net
+    set strength [regsub {^BUFx([0-9]+).*$} [[[lindex $chain end] getMaster] getName] {\1}]
+    $gate swapMaster [[ord::get_db] findMaster [expr {$strength >= 8 ? "ICGx5_ASAP7_75t_R" : $strength >= 4 ? "ICGx3_ASAP7_75t_R" : "ICGx2_ASAP7_75t_R"}]]
+    $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    incr pushed
+    utl::info FLW 976 [format "cts_post: %s enable slack %.1f ps, %d buffers put ahead of it, clock pin %.1f ps before" \
+                           [$gate getName] $slack [llength $chain] $before]
+}
+unset_case_analysis [get_ports scan_en]
+utl::info FLW 977 "cts_post: $pushed clock gates put below their buffer chains"
 detailed_placement
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Scan chains by clock leaf

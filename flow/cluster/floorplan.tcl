@@ -168,3 +168,10 @@ utl::info FLW 940 "floorplan: $ports pins placed as in $::env(CLUSTER_PINS_DEF)"
 # ----------------------------------------------------------------------------
 # M8 and M9 carry only the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+if {$::env(CLUSTER_STALL_REGION)} {
+    source $::env(CLUSTER_FLOW)/stall_region.tcl
+}

@@ -212,7 +212,20 @@ dict for {clock chains} $chains_by_clock {
             }
         }
         if {$by_gate} {
-            set order [concat [gate_order $gated $column] $early]
+            # The run starts at the end of the band nearer its scan input,
+            # so that the port's wire does not cross the band
+            set run [gate_order $gated $column]
+            if {[llength $run] > 1} {
+                set pin_box [[lindex [[$block findBTerm $scan_in] getBPins] 0] getBBox]
+                set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+                set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+                lassign [lrange [lindex $run 0] 1 2] head_x head_y
+                lassign [lrange [lindex $run end] 1 2] tail_x tail_y
+                if {abs($tail_x - $pin_x) + abs($tail_y - $pin_y) < abs($head_x - $pin_x) + abs($head_y - $pin_y)} {
+                    set run [lreverse $run]
+                }
+            }
+            set order [concat $run $early]
         } else {
             set half   [expr {[llength $gated] / 2}]
             set lower  [lrange $gated 0 [expr {$half - 1}]]
