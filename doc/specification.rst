@@ -779,24 +779,26 @@ Sink                        Place in the tree
 Registers of the top        leaf buffers, or a clock gate at the last level
 Clock gates (2,357)         last level, each ahead of its own registers; a
                             gate whose enable has less than 80 ps at SS after
-                            the tree, and whose registers lie within 30 um,
-                            drives them itself, with its buffer chain put
-                            ahead of it and the gate sized to the chain's
-                            last buffer
-Write stage (537 flops)     behind 90 gates of its own at the last level, as
-                            synthesis infers them; each gate whose registers
-                            come more than 8 ps after the drains' mean less
-                            15 ps moves up the tree
+                            the tree, whose registers lie within 30 um and
+                            whose buffer chain has no branch drives them
+                            itself, with the chain put ahead of it and the
+                            gate sized to the chain's last buffer
+Write stage (537 flops)     behind the 90 gates that synthesis infers for it,
+                            at the last level, balanced by the tree builder
+                            with the drains
 SRAM clock gates (10)       ICGx5 beside each SRAM clock pin, off the tree
                             while it is built, then moved up the tree until
                             the SRAM pin comes 40 ps before the registers
                             that write it; a gate more than 25 um from its
                             new driver gets a BUFx8 of its own there
 Lane clock pins (4)         balanced by the tree builder against each lane's
-                            insertion delay from its timing view, then one
-                            BUFx4 ahead of each pin
+                            insertion delay from its timing view
 ``ring_clk``                a small tree of its own in the west strip
 ==========================  ===================================================
+
+The stall counter and its clock gates are held to a region 40 um wide and
+30 um high above the ``m_axis_tready`` pin, so that the ready input reaches
+their enables over a short wire.
 
 The lane's own tree is built as in release 1.3, with each SRAM clock gate
 moved up the tree until its SRAM pin comes 30 ps before the lane
@@ -828,14 +830,28 @@ tree stage's database with the final one.
 
 The skew below is wanted on purpose. Each SRAM clock pin comes ahead of the
 registers that write it, so that its 50 ps of hold needs no delay cells.
-The write stage comes ahead of the drains that feed it, for the same
-reason. The lanes come after the top's registers, since their outputs into
-the drains have setup to spare and the top's paths into the lanes have
-hold to spare. The windows are the plan that ``make clock-arrivals`` checks
-(``flow/cluster/clock_plan.txt``, ``flow/lane/clock_plan.txt``), in ps of
-late arrival on the routed top.
+The lanes' registers meet the top registers' mean through their pins'
+balance against the lanes' insertion. The windows are the plan that
+``make clock-arrivals`` checks (``flow/cluster/clock_plan.txt`` and
+``flow/lane/clock_plan.txt``), in ps of late arrival on the routed levels.
 
-PLAN_TABLE
+==========================================  =============  =============
+Group                                       SS (ps)        FF (ps)
+==========================================  =============  =============
+Top registers, each unit (``clk``)          380 to 460     240 to 295
+Lane clock pins                             170 to 230     110 to 150
+Tensor bank SRAM clock pins                 380 to 445     240 to 285
+Descriptor queue SRAM clock pins            360 to 430     230 to 275
+Ring node and its reset (``ring_clk``)      260 to 320     160 to 200
+Lane registers, each unit                   225 to 275     125 to 165
+Lane SRAM clock pins                        210 to 250     115 to 145
+==========================================  =============  =============
+
+The clock gates are not held
+to a window, since each comes one gate's delay or more ahead of its own
+registers by construction. Release 1.3's top leaves the plan in sixteen
+places (drain 1 up to 538.4 ps at SS, the write stage up to 303.9 ps at
+FF).
 
 16.5 Grid
 ---------

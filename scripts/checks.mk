@@ -277,8 +277,8 @@ CLOCK_ARRIVALS_CASES     ?= $(CHECKS)/clock_arrivals_cases
 CLOCK_ARRIVALS_LANE      ?= build/lane/results/asap7/vdec_lane/base
 CLOCK_ARRIVALS_TOP       ?= build/cluster/results/asap7/vdec_cluster/base
 CLOCK_ARRIVALS_VIEWS     ?= build/lane/views
-CLOCK_ARRIVALS_PLAN_LANE ?=
-CLOCK_ARRIVALS_PLAN_TOP  ?=
+CLOCK_ARRIVALS_PLAN_LANE ?= flow/lane/clock_plan.txt
+CLOCK_ARRIVALS_PLAN_TOP  ?= flow/cluster/clock_plan.txt
 
 .PHONY: clock-arrivals clock-arrivals-cases
 

@@ -234,6 +234,15 @@ hold-classes-cluster: $(CLUSTER_RESULTS)/6_final.odb
 	    --parasitics $(CLUSTER_RESULTS)/6_final.spef --lane-views $(dir $(LANE_TIMING)) \
 	    --platform $(ASAP7) --out $(CLUSTER_WORK)/hold_classes
 
+# The clock tree alone over the outline: clock nets, clock cells, lanes and
+# SRAMs, with the wires drawn five times stronger
+.PHONY: picture-cluster-clock
+picture-cluster-clock: $(CLUSTER_RESULTS)/6_final.odb
+	python3 flow/cluster/clock_def.py $(CLUSTER_RESULTS)/6_final.def $(CLUSTER_WORK)/vdec_cluster.clock.def
+	klayout -zz -r flow/cluster/picture.py -rd layout=$(CLUSTER_WORK)/vdec_cluster.clock.def \
+	    -rd picture=$(CLUSTER_WORK)/vdec_cluster.clock.png -rd gain=5 \
+	    -rd lefs="$(ASAP7_LEFS) $(call macro_lefs,$(CLUSTER_MACROS)) $(abspath $(LANE_ABSTRACT))"
+
 picture-cluster-routed: $(CLUSTER_RESULTS)/6_final.odb
 	klayout -zz -r flow/cluster/picture.py -rd layout=$(CLUSTER_RESULTS)/6_final.def \
 	    -rd picture=$(CLUSTER_WORK)/vdec_cluster.routed.png \

@@ -9,6 +9,10 @@ import numpy
 import pya
 
 WIDTH = 1600
+
+# Optional -rd gain=N multiplies the wires' gain, for a picture of a few
+# nets such as the clock tree
+WIRE_GAIN = float(globals().get("gain", 1.0))
 SKIPPED = re.compile(r"^(VIA|FILLER|DECAP|TAPCELL)")
 
 # Colour, gain on the covered share of a pixel, and opacity, drawn in order
@@ -111,7 +115,8 @@ for box in lanes.values():
 for name, colour, gain, opacity in LAYERS:
     if regions[name].is_empty():
         continue
-    alpha = (numpy.clip(coverage(regions[name]) * gain, 0.0, 1.0) * opacity)[:, :, None]
+    scale = gain * (WIRE_GAIN if name.startswith("M") else 1.0)
+    alpha = (numpy.clip(coverage(regions[name]) * scale, 0.0, 1.0) * opacity)[:, :, None]
     image = image * (1 - alpha) + numpy.array(colour) * alpha
 
 
