@@ -40,15 +40,15 @@ vdec_lane,bench_unequal_bound_bytes_per_cycle,32
 vdec_lane,bench_unequal_input_bytes_per_cycle,35.078
 vdec_lane,bench_window_end_ns,996.336
 vdec_lane,bench_window_start_ns,200.688
-vdec_lane,cell_area_um2,4986.84
+vdec_lane,cell_area_um2,4975.54
 vdec_lane,core_area_um2,15742.5
 vdec_lane,die_area_um2,16289.2
 vdec_lane,excepted_endpoints,0
 vdec_lane,exceptions,2
-vdec_lane,hold_slack_ns,0.009054
+vdec_lane,hold_slack_ns,0.008475
 vdec_lane,period_ns,0.888
-vdec_lane,power_mw,26.7186
-vdec_lane,setup_slack_ns,0.028345
+vdec_lane,power_mw,26.5288
+vdec_lane,setup_slack_ns,0.029253
 vdec_lane,synth_cells,27091
 vdec_lane,timed_endpoints,26498
-vdec_lane,wire_length_um,228796
+vdec_lane,wire_length_um,230313
