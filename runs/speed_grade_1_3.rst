@@ -325,7 +325,7 @@ Hold TT, top / lane                 +19.4 / -- ps          +19.7 / +15.7 ps
 Hold FF, top / lane                 +5.1 / +4.3 ps         +7.3 / +9.1 ps
 Scan shift setup, top               +4.70 ns               +4.61 ns
 Full-load power, sign-off           170.8 mW               183.2 mW
-Full-load power, own check          170.8 mW               171.1 mW
+Full-load power, own check          158.9 mW (1.2)         171.1 mW
 IR drop, top / lane                 1.58% / 0.26%          1.35% / 0.27%
 Idle / one lane of full load        3.0% / 26.2%           3.6% / 27.6%
 Hold buffers, cluster               8,210                  5,204
@@ -338,6 +338,12 @@ Spare reach, lane / top             23.2 / 26.3 um         23.2 / 26.3 um
 Worst clock pin at TT, lane / top   60.8 / 186.9 ps        43.0 / 49.5 ps
 ==================================  =====================  =====================
 
-The 1.2.1 clock-pin figures were measured by ``make clock-pin-slew`` on the
+This table first gave 170.8 mW as release 1.2.1's own-check power, which
+is sign-off's figure. The own power table gives 158.9 mW on release 1.2
+(the integration notes of release 1.3, section 6), whose cells are 1.2.1's
+but for the ECO's seven reconnected spare cells, and that figure now stands
+in the row. Both columns take the SRAMs from the requirements' figures
+unscaled, as the power check did up to release 1.3. The 1.2.1 clock-pin
+figures were measured by ``make clock-pin-slew`` on the
 1.2.1 layouts built again from commit ``e09645f``; the lane's setup and hold
 at TT and FF of release 1.2.1 were not recorded and are not given.
