@@ -763,3 +763,103 @@ found it equivalent. The same run's design bench missed the reset value of
 inverted in ``desc_inflight`` and ``head_pad`` stuck at 0 in a slot's
 upper-value select. They stay listed as misses, since the locked bench is
 not edited and their effect at a port was not worked out.
+
+8 Review of the release 1.4 clock and grid plan
+===============================================
+
+8.1 Findings
+------------
+
+The clock and grid plan of release 1.4 (specification, section 16), the
+flow that builds it and its two new checks were reviewed once, with the
+clock figures of release 1.3, on the routed layouts of top run P11 and lane
+run L5. The review's cases are in ``tests/cases/review_1_4`` (its
+``README.rst`` gives the command of each). The findings, what was done and
+what stays open are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - fault
+     - The stall counter's region holds its four clock gates but none of its 17 registers: the scan swap after the floorplan makes the registers anew, outside the region's group, and they stand up to 259 um from it (``stall_gates.tcl``). The gain of runs P8 and P11 came from the gates and their enable logic by the pin.
+     - open: the specification's text now says the gates are held; the registers are to join the group after the scan swap in the next layout
+     - review case ``stall_gates.tcl``
+   * - R2
+     - fault
+     - The tensor banks' SRAM pins come 6.7 ps after the write stage's mean at SS rather than 40 ps ahead, the queue's 21.4 ps and the lane's 11.2 ps ahead rather than 40 and 30, and ``make clock-arrivals`` passes, since each window judges a group alone (``sram_aim.py``).
+     - open: a lead window between groups is to be added to the check; hold buffers on the SRAM inputs stand at 299 (record, section 4.2)
+     - review case ``sram_aim.py``
+   * - R3
+     - fault
+     - A moved SRAM gate hangs 30 to 105 um from the BUFx8 that isolates it, longer than the 80 um the plan allows between tree cells (``sram_gate_nets.tcl``, ``clock_rules.tcl``).
+     - open: the isolating buffer is to stand by the gate, timed in the move
+     - review cases
+   * - R4
+     - weakness
+     - The lane's SRAM gates moved up the tree hang 24 to 55 um from mid-tree buffers on nets of 109 to 125 um; its clock-pin slew reaches 67.0 ps at TT.
+     - open, in the pending list with the clock-pin slew
+     - review case ``sram_gate_nets.tcl``; ``make clock-pin-slew``
+   * - R5
+     - fault
+     - The clock rule doubles the spacing only (``CTS_NDR_0`` keeps each layer's width), and the gate pushes leave 42 nets above the leaves without the rule and 46 leaf nets with it (``clock_rules.tcl``).
+     - the specification gives the rule as built; the width and the pushed nets' rules are open
+     - review case ``clock_rules.tcl``
+   * - R6
+     - weakness
+     - The tree builder reports 52.2 ps of skew against its 30 ps limit, which it counts as met, and the top's register groups span 62.8 ps at SS; the plan's windows are 80 ps wide and do not see it (``register_spread.py``).
+     - open
+     - review case ``register_spread.py``
+   * - R7
+     - weakness
+     - The freeze takes clock cells by name (BUF, INV, ICG), while the comparison takes Liberty's buffers, delay cells included; a delay cell in the tree would leave it and the 107 cells below it free (``freeze_kinds.tcl``). No layout of 1.4 has one.
+     - open
+     - review case ``freeze_kinds.tcl``
+   * - R8
+     - weakness
+     - The tree comparison does not see sinks move: 1,098 registers moved after the tree stage, 352 by more than 1 um, and ``make clock-tree-diff`` passes (``sink_moves.py``).
+     - open
+     - review case ``sink_moves.py``
+   * - R9
+     - sound
+     - Every one of 5,539 clock nets carries its length bound, and two routed nets exceed it by 1 um or less. Whether the router lays them first was not shown.
+     - none
+     - review case ``clock_rules.tcl``
+   * - R10
+     - weakness
+     - Four of the sixteen places where release 1.3 leaves the plan are the ``ring_clk`` groups, whose window follows release 1.4's arrivals rather than a reason, since the plan does not change the ring's tree.
+     - the specification counts the twelve ``clk`` places apart
+     - command output in the review's ``README.rst``
+   * - R11
+     - fault
+     - The run record lacked its sign-off and comparison sections when read.
+     - sections 5 and 6 of ``runs/clock_plan_1_4.rst`` written from the sign-off runs
+     - the record
+   * - R12
+     - sound
+     - No clock cell is added, removed, moved, resized or reconnected after the tree stage at either level; the freeze's 5,547 cells equal the comparison's 3,190 buffers and 2,357 gates; the M5 straps step 2.7 um with no wider gap.
+     - none needed
+     - ``make clock-tree-diff``; review case ``grid_pitch.tcl``
+
+8.2 The two control mutants
+---------------------------
+
+The two control mutants that the top's bench misses were worked out at the
+ports (``tests/cases/directed``). With ``desc_valid`` inverted in a drain's
+``desc_inflight`` the drain asks for its next descriptor one cycle late when
+it holds one, so rows come later but equal: 64 one-value segments on lane 0
+end 150 cycles after the first beat against 120, and a directed case with a
+bound of 128 cycles kills it (``make ci-directed``). The bound is a property
+of this design, not of the interface. With ``head_pad`` stuck at 0 in slot
+0, position 5, only bytes that ``tkeep`` marks null differ; a proof on the
+drain engine (``tests/cases/proofs/drain_pad``, ``make
+proof-drain-pad-mutant``) shows it equal elsewhere by a one-step induction,
+and fails on its stuck-at-1, position-0, no-invariant and 2 s variants. The
+step from the drain to the ports is argued, not proved, and sign-off's
+mutant score is unchanged, since it runs the locked bench alone.

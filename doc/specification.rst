@@ -796,9 +796,10 @@ Lane clock pins (4)         balanced by the tree builder against each lane's
 ``ring_clk``                a small tree of its own in the west strip
 ==========================  ===================================================
 
-The stall counter and its clock gates are held to a region 40 um wide and
+The stall counter's four clock gates are held to a region 40 um wide and
 30 um high above the ``m_axis_tready`` pin, so that the ready input reaches
-their enables over a short wire.
+their enables over a short wire. Its registers are made anew by the scan
+swap after the floorplan and are not held.
 
 The lane's own tree is built as in release 1.3, with each SRAM clock gate
 moved up the tree until its SRAM pin comes 30 ps before the lane
@@ -808,8 +809,9 @@ registers' mean.
 -----------------
 
 Clock nets are routed on M4 to M7. Every level above the leaves gets twice
-the width and twice the spacing of the layer, and the leaf nets the layer's
-own rule. Every clock net carries a length bound of 1.3 times its expected
+the layer's spacing at its own width, and the leaf nets the layer's own
+rule. Gates pushed below their buffer chains keep their nets' rules, so a
+few nets of each kind carry the other rule. Every clock net carries a length bound of 1.3 times its expected
 Steiner length plus 10 um, so that the router lays the clock nets before the
 signal nets and does not take them round the crowded bands.
 
@@ -849,9 +851,10 @@ Lane SRAM clock pins                        210 to 250     115 to 145
 
 The clock gates are not held
 to a window, since each comes one gate's delay or more ahead of its own
-registers by construction. Release 1.3's top leaves the plan in sixteen
-places (drain 1 up to 538.4 ps at SS, the write stage up to 303.9 ps at
-FF).
+registers by construction. Release 1.3's top leaves the ``clk`` windows
+in twelve places (drain 1 up to 538.4 ps at SS, the write stage up to
+303.9 ps at FF). The ``ring_clk`` window follows release 1.4's ring tree,
+which the plan does not change, and release 1.3's ring comes 40 ps earlier.
 
 16.5 Grid
 ---------
@@ -873,6 +876,9 @@ round the crowded bands: the clock's skew, 25 ps after the tree, read
 195 ps on the global route's wires, and the retune of the tree at global
 route then changed 409 clock cells and made it worse (258 ps), so that it
 was undone. The timing of every class of path moved with the tree. In
-release 1.4 the clock nets are routed first, with their length bounds and
-wide rules, the tree is not retuned after the tree stage, and its balance
-is judged at the tree stage on the placement, where repair still follows.
+release 1.4 the clock nets carry length bounds, which the routers take
+first and keep to (two of 5,539 routed nets exceed theirs by 1 um or less),
+and a wider spacing above the leaves, the tree is not retuned after the tree
+stage, and its balance is judged at the tree stage on the placement, where
+repair still follows. The tree builder still reports 52 ps of skew against
+its 30 ps limit, which it counts as met with its reserve for routing.

@@ -1,0 +1,203 @@
+..
+   ===========================================================================
+   clock_plan_1_4.rst : release 1.4, clock tree and grid built as planned
+   ===========================================================================
+
+==========================================
+Release 1.4: clock tree and grid as planned
+==========================================
+
+Release 1.4 keeps the function, pins, outlines and 888 ps clock of release
+1.3. Its top builds the clock tree and the core grid once, as the
+specification's section 16 plans them, the write stage is gated again, and
+no stage after the tree changes a clock cell at either level. This record
+gives the clock figures of release 1.3 that the plan started from, the runs
+that decided it, the sign-off and the comparison with release 1.3.
+
+1 Release 1.3 clock figures
+===========================
+
+``make clock-arrivals`` (``scripts/clock_arrivals.py``) was run on the
+routed databases of release 1.3 (lane run L1, top run C9) with the flow's
+extraction. The table gives the late rise arrival of each sink group at SS
+and FF, in ps.
+
+========================  ======  =========================  =========================
+Group (top)               Sinks   SS min / mean / max        FF min / mean / max
+========================  ======  =========================  =========================
+Lane clock pins           4       191.5 / 200.7 / 208.5      122.9 / 129.7 / 135.0
+Tensor bank SRAM gates    8       345.7 / 347.6 / 349.7      224.8 / 227.6 / 230.2
+Tensor bank SRAM pins     8       418.7 / 422.4 / 426.9      260.9 / 264.3 / 266.8
+Queue SRAM gates          2       354.4 / 354.4 / 354.4      233.5 / 233.5 / 233.5
+Queue SRAM pins           2       429.9 / 429.9 / 429.9      270.1 / 270.1 / 270.1
+Distributor               3,031   411.0 / 430.7 / 452.6      257.4 / 270.2 / 288.1
+Descriptor queue          121     430.7 / 438.0 / 448.2      275.8 / 281.9 / 285.6
+Drain 0                   2,200   402.4 / 428.4 / 452.2      256.4 / 269.3 / 291.2
+Drain 1                   2,200   422.8 / 456.6 / 538.4      265.2 / 285.2 / 339.0
+Drain 2                   2,200   414.9 / 448.9 / 500.8      267.0 / 286.2 / 319.6
+Drain 3                   2,200   425.8 / 440.0 / 462.3      267.9 / 275.8 / 301.7
+Row writer                2       462.9 / 463.0 / 463.2      301.7 / 301.8 / 301.9
+Write stage               537     422.2 / 439.4 / 465.2      270.7 / 284.2 / 303.9
+Tensor banks, other       791     409.2 / 442.5 / 455.4      259.3 / 283.4 / 291.7
+Output assembler          618     414.2 / 444.9 / 469.5      265.8 / 282.4 / 296.7
+Ring node (``ring_clk``)  499     220.8 / 224.4 / 233.0      138.5 / 143.1 / 149.5
+Config copy               288     426.0 / 433.4 / 444.4      271.7 / 279.1 / 289.6
+Clock gates (``clk``)     2,248   187.0 / 387.1 / 472.1      125.3 / 249.6 / 301.7
+========================  ======  =========================  =========================
+
+The lane's view adds its own insertion to each lane pin (259.2 ps at SS for
+lane 0), so that the lanes' registers come 450.7 to 468.5 ps after ``clk`` at
+SS, against the top registers' 430 to 457 ps. Drain 1 spreads over 115.5 ps
+at SS, 399 of its flops after 480 ps, behind the routed clock repair's
+repeaters. In the lane every unit lies within 231.5 and 252.5 ps at SS, and
+the SRAM pins at 288.4 to 295.8 ps, a gate's delay after the registers.
+
+``make clock-tree-diff`` on the same layouts fails at both levels. At the
+top 10 clock cells were added after the tree stage, 446 moved (up to
+4.75 um), 639 resized and 92 reconnected, by the retune at global route and
+the routed clock repair. In the lane 5 cells moved by one site in
+legalization and one was resized.
+
+2 Plan
+======
+
+The plan is the specification's section 16. Its parts and the run that
+decided each are listed below.
+
+==========================================  =============================================
+Part                                        Reason and run
+==========================================  =============================================
+Every clock cell fixed and dont_touch       no later stage may change the tree; lane run
+after the tree stage                        L1 moved five; lane run L4 and top run P3
+                                            pass ``make clock-tree-diff``
+No routed clock repair, no retune at        both changed the tree after its stage in
+global route                                release 1.3
+Clock nets first, under length bounds,      the global route's detours took 1.3's skew
+double spacing above the leaves            from 25 to 131 ps (run C9)
+Slew aim 40 ps at SS, 80 um between tree    trunk buffer inputs at 62 to 74 ps at TT with
+cells                                       longer wires (run P2)
+M5 straps 2.7 um apart from the floorplan   IR of release 1.3's run C6
+Write stage behind its own gates            balanced with the drains by the tree builder
+                                            in every run (run P1: 405 to 455 ps at SS,
+                                            drains 403 to 453 ps)
+SRAM gates 40 ps (top) and 30 ps (lane)     hold buffers on the SRAM inputs: banks 195 to
+ahead of their writers                      76, queue 45 to 0 (runs P1, P3); lane 240 to
+                                            about 20 (lane runs L2, L3)
+Small gates below their buffer chains       gates hung high in the tree gave
+                                            ``m_axis_tready`` 140 ps less (run P1); an
+                                            ICGx1 left driving registers across the die
+                                            read 167 ps of slew (run P3), so only chains
+                                            with registers within 30 um, gate sized up
+Scan segments reordered by clock leaf       shift hold buffers; the pure tree order grew
+                                            the scan wire by half and the top overflowed
+                                            (run P4), leaves within 1% go by location
+Stall counter held by ``m_axis_tready``     its gates' enables 7 ps late, 300 um from the
+                                            pin (run P6)
+==========================================  =============================================
+
+3 Lane
+======
+
+The lane keeps the function and abstract of release 1.3. Its flow changes
+in three ways: the tree is fixed once its stage ends, each SRAM clock gate
+moves up the tree until its SRAM pin comes 30 ps ahead of the registers'
+mean, and each chain starts at the end of its band nearer its scan input.
+The routed ECO keeps 28 ps of setup in its last hold repair. The runs are
+listed below, with setup and hold from the flow's final reports.
+
+====  ==========================================  ========  ========  =======  ================================
+Run   Change                                      Setup SS  Hold FF   Hold     Outcome
+                                                  (ps)      (ps)      buffers
+====  ==========================================  ========  ========  =======  ================================
+L1    tree fixed after its stage                  +21.4     +9.4      --       sign-off setup +24.6 ps, below
+                                                                               1.3's +28.3 (``scan_in[0]``)
+L2    L1, chains start near their scan inputs     +38.8     --        709      SRAM pins 34 ps after their
+                                                  (ECO)                        writers: 240 SRAM hold buffers
+L3    L2, SRAM gates 30 ps ahead                  +15.2     +8.8      303      the ECO's last hold repair put a
+                                                                               second delay cell on
+                                                                               ``scan_in[0]``: sign-off +18.2
+L4    L3 without L2's chain change, ECO keeps     +33.3     +9.4      282      sign-off +38.0 ps; the tops on
+      28 ps                                                                    its views missed setup
+L5    L4 with L2's chain change                   +24.7     +8.8      304      kept
+====  ==========================================  ========  ========  =======  ================================
+
+4 Top
+=====
+
+4.1 Runs
+--------
+
+Every run builds the tree as planned, with the write stage behind its own
+gates. Setup is the flow's final report at SS in the functional mode, hold
+its worst at FF, the hold buffers those of ``make hold-classes-cluster``
+and the clock-pin slew ``make clock-pin-slew`` at TT, where they were
+measured (--: not run). Runs P4 and P10 were stopped at global route.
+
+====  ===========================================  ========  =======  =======  ==========  ================================
+Run   Change                                       Setup SS  Hold FF  Hold     Clock pin   Outcome
+      (lane views)                                 (ps)      (ps)     buffers  TT (ps)
+====  ===========================================  ========  =======  =======  ==========  ================================
+P1    plan's tree, grid and routing rule (L1)      +8.9      +8.2     4,607    --          ``m_axis_tready`` into gates
+                                                                                           hung high in the tree
+P2    P1, chains start near their inputs (L2)      +20.8     --       4,445    76.3        SRAM gates moved onto far
+                                                                                           nets; stage 660, lanes 552
+P3    SRAM gates 40 ps ahead, lane pin buffers,    +21.6     +8.2     4,122    166.8       gates pushed below chains
+      small gates below their chains (L3)                                                  across the stage; stage 719
+P4    P3 with pushes within 30 um, SRAM gates      -296.1    --       --       --          scan wire +50%, 2,743 tracks
+      isolated, scan by tree order (L3)            (GRT)                                   over, a drain clock at 130 ps
+P5    no pushes, stage gates ahead of the drains,  -72.3     +8.3     4,233    --          lane outputs into a drain's gate
+      scan by leaf within 1% (L4)                                                          and stall gates
+P6    P5 without stage moves and lane buffers,     -7.3      +8.2     --       --          stall counter's gates, 300 um
+      pushes within 30 um (L4)                                                             from ``m_axis_tready``
+P7    P6 without pushes (L4)                       +0.3      --       4,128    --          same
+P10   P6, stall counter held by the pin (L4)       -220.9    --       --       --          stall counter's clock at 511 ps
+                                                   (GRT)                                   slew, a pushed gate in the region
+P8    P10 on lane run L5                           +29.7     +8.2     5,332    285.6       same gates, 285.6 ps
+P11   P8, no pushes of gates held in a region      +34.9     +8.1     4,642    68.9        kept, sign-off
+====  ===========================================  ========  =======  =======  ==========  ================================
+
+Run P11 is the release layout. Its lane views are those of lane run L5.
+The runs between P3 and P11 show that the top's timing still moves by tens
+of ps with the lane's views and the tree's details: the same flow gave
+-72.3 ps (P5) and the stall counter's region alone took -7.3 ps (P6) to
++29.7 ps (P8). The classes that moved were always the same two, the
+enables of clock gates fed from far ports or lanes and the drains' paths
+into the write stage, and the plan now holds the first by placement.
+
+4.2 Hold buffers by class
+-------------------------
+
+``make hold-classes-cluster`` on release 1.3's top (run C9) and on run
+P11 counts the top's hold buffers by the class of path that they serve, at
+FF.
+
+==========================  =======  =======  ==========================================================
+Class                       1.3      1.4      Cause
+==========================  =======  =======  ==========================================================
+Input port to register      1,703    1,952    no input hold budget in the requirements, so each input
+                                              waits for its register's clock from a zero minimum delay;
+                                              the top's registers come 41 ps after the ports' reference
+                                              at FF; kept, with no budget invented
+Register to scan input      1,315    1,285    segments reordered by clock leaf within 1% of arrival;
+                                              the strict tree order cut 1.3's scan class to 72 in a
+                                              trial but grew the scan wire by half and overflowed at
+                                              global route (run P4)
+Drains to the write stage   --       931      the stage is gated again and its 90 gates sit at the last
+                                              level, so its registers come 3 to 8 ps after the drains'
+                                              at FF; moving its gates up the tree cost the same paths
+                                              60 to 300 ps of setup (runs P4, P5)
+Other register paths        77       17       distributor's gearbox stores
+Register to tensor bank     20       299      the SRAM pins came at the stage's mean (423.7 against
+                                              417.0 ps at SS), not 40 ps ahead: gates move by whole
+                                              buffer levels within 10 ps, and the isolating buffers
+                                              add their own delay
+Lane pin to register        338      68       lanes balanced on their new views
+Register to output port     0        64       not analysed
+Register to queue SRAM      30       21       queue SRAM 20 ps ahead of its registers
+Input port to scan input    1        5        --
+Total                       3,484    4,642
+==========================  =======  =======  ==========================================================
+
+The cluster carries 4 x 304 + 4,642 = 5,858 hold buffers (1.3: 5,204),
+within the limit of 8,400 and above the release's aim of 4,600, and the top
+above its aim of 2,800. Both stand in the pending list.
