@@ -297,6 +297,83 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 982 "eco: buffers put back on [llength $port_buffers] ports: $port_buffers"
 
 # ----------------------------------------------------------------------------
+# Lone clock sinks
+# ----------------------------------------------------------------------------
+# A leaf buffer that drives a single register far away clocks it late: in
+# run P11 u_tensor_banks.meta[387] stood 55 um from its leaf buffer and came
+# 47.0 ps after the port registers' mean at SS in sign-off, where 44.4 ps
+# is the limit. Such a register moves beside its leaf buffer, which stays
+# where the tree put it, and its nets are routed again, if it is a port
+# register, or if its clock comes more than 35 ps after the registers' mean
+# at SS and its data keeps 60 ps of setup. Moving every lone register cost a
+# stage register 61 ps of setup.
+set port_inputs  {}
+set port_outputs {}
+foreach port [all_inputs] {
+    if {![regexp {^(scan_|clk$|ring_clk$)} [get_full_name $port]]} {
+        lappend port_inputs $port
+    }
+}
+foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+        lappend port_outputs $port
+    }
+}
+functional 1
+set arrivals {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+set lone 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+        continue
+    }
+    set sinks 0
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr sinks
+        }
+    }
+    set driver [$clock_net getFirstOutput]
+    if {$sinks != 1 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance <= 20.0} {
+        continue
+    }
+    set name [$inst getName]
+    set port_register [expr {[llength [find_timing_paths -from [get_pins $name/CLK] -to $port_outputs -path_delay max]]
+                             || [llength [find_timing_paths -from $port_inputs -to [get_pins $name/D] -path_delay max]]}]
+    set late [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean_arrival}]
+    set data_slack [expr {min([get_property [get_pins $name/D] slack_max], [get_property [get_pins $name/QN] slack_max])}]
+    if {!$port_register && ($late < 35.0 || $data_slack < 60.0)} {
+        continue
+    }
+    $inst setLocation $x $y
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $rerouted [$net getName]] < 0} {
+            lappend rerouted [$net getName]
+        }
+    }
+    incr lone
+    utl::info FLW 1020 [format "eco: %s moved %.1f um to its leaf buffer %s" \
+                            [$inst getName] $distance [[$driver getInst] getName]]
+}
+utl::info FLW 1021 "eco: $lone lone registers moved to their leaf buffers"
+
+# ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 # The repair takes the wires off the nets that it changes. Any other net
