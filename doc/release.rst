@@ -18,6 +18,49 @@ release bars.
    git checkout <commit>
    make SIGNOFF_ARGS=--release
 
+Release 1.4
+===========
+
+1 Delivered
+-----------
+
+Release 1.4 keeps the function, ports, pins, outlines, abstract and 888 ps
+clock of release 1.3, and the locked testbench and limits. It builds the
+top's clock tree and core grid once, as the specification's section 16
+plans them: no stage after the tree stage adds, removes, moves, resizes or
+reconnects a clock cell at either level (``make clock-tree-diff``), the
+routed clock repair and the retune at global route left the flow, and the
+core grid's M5 straps stand 2.7 um apart from the floorplan on. The write
+stage's 537 flops are gated again (99.57% of the cluster's flops behind
+clock gates). Clock nets carry length bounds and a wider spacing above the
+leaves, SRAM clock gates move up the tree, small gates with critical
+enables sit below their buffer chains, the stall counter's gates are held
+by ``m_axis_tready``, and the top's scan segments are reordered by clock
+leaf. A routed ECO step moves lone late port registers beside their leaf
+buffers. The record is ``runs/clock_plan_1_4.rst``, the review
+``doc/design_review.rst``, section 8.
+
+The top bench's two surviving control mutants were worked out at the ports:
+a directed case kills one in CI, and a proof shows the other equal outside
+the null bytes of a row (``doc/design_review.rst``, section 8.2).
+
+2 Verdicts
+----------
+
+@RELEASE_VERDICTS@
+
+3 Not met
+---------
+
+The top's hold at FF is +4.6 ps by sign-off, 0.4 ps short of the release's
++5 ps (the flow's report read +8.3 ps). Four targets of the release were
+missed after three or more runs at their
+cause and stand in ``signoff/pending`` and the README: every clock pin at
+60 ps of slew at TT (top 68.9 ps, lane 67.0 ps), the write stage's hold
+closed without a buffer on each input (931 buffers), and the hold buffers
+of the top (4,642 against 2,800) and of the cluster (5,858
+against 4,600). The review's findings R1 to R8 are open.
+
 Release 1.3
 ===========
 

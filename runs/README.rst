@@ -355,3 +355,14 @@ byte those of the main checkout and both records held:
 A second clone with an empty ``HOME`` passed ``.ci/run``, 13 of 13 steps in
 14.6 minutes.
 
+8 Release 1.4 runs
+==================
+
+``clock_plan_1_4.rst`` records release 1.4: the clock figures of release
+1.3 by sink group, the plan's parts and the run that decided each, lane
+runs L1 to L5, top runs P1 to P11 with the routed ECO, hold buffers by class
+before and after, the sign-off and release 1.3 against release 1.4. The
+pictures are ``cluster_routed_1_4.png`` (the routed top) and
+``cluster_clock_1_4.png`` (its clock nets and cells over the outline).
+
+@RUNS_VERDICTS@

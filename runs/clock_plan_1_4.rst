@@ -3,9 +3,9 @@
    clock_plan_1_4.rst : release 1.4, clock tree and grid built as planned
    ===========================================================================
 
-==========================================
+===========================================
 Release 1.4: clock tree and grid as planned
-==========================================
+===========================================
 
 Release 1.4 keeps the function, pins, outlines and 888 ps clock of release
 1.3. Its top builds the clock tree and the core grid once, as the
@@ -201,3 +201,79 @@ Total                       3,484    4,642
 The cluster carries 4 x 304 + 4,642 = 5,858 hold buffers (1.3: 5,204),
 within the limit of 8,400 and above the release's aim of 4,600, and the top
 above its aim of 2,800. Both stand in the pending list.
+
+4.3 Routed ECO
+--------------
+
+Sign-off of run P11 failed one item of ``clocks``: the port register
+``u_tensor_banks.meta[387]`` came 47.0 ps after the port registers' mean at
+SS, against a limit of 44.4 ps, behind a leaf buffer that drove it alone
+from 55 um away. The routed ECO stage now moves such a lone register beside
+its leaf buffer, which keeps its place, if it is a port register or comes
+more than 35 ps late with 60 ps of setup to spare on its data, and routes
+its nets again. Moving every lone register cost a stage register 61 ps of
+setup in a trial; with the rule, five registers moved and the flow's
+reports gave +26.6 ps of setup at SS and +8.3 ps of hold at FF. No clock
+cell changed (``make clock-tree-diff`` passes).
+
+5 Sign-off
+==========
+
+``signoff run --record`` of lane run L5 and of the top after the ECO in the
+main checkout renewed ``runs/signoff.csv``, and the lane also passed under
+``--release`` there:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
+
+6 Release 1.3 against release 1.4
+=================================
+
+The figures of both releases are listed below, from each release's
+sign-off runs and own checks (1.4: lane run L5, top run P11 with the ECO).
+
+==================================  =====================  =====================
+Figure                              1.3                    1.4
+==================================  =====================  =====================
+Setup SS, top / lane                +19.9 / +28.3 ps       +31.9 ps / +29.3 ps
+Setup TT, top / lane                +130.3 / +110.1 ps     +149.2 ps / +108.6 ps
+Setup FF, top / lane                +189.3 / +155.4 ps     +211.3 ps / +147.9 ps
+Hold SS, top / lane                 +30.9 / +27.7 ps       +27.1 ps / +27.3 ps
+Hold TT, top / lane                 +19.7 / +15.7 ps       +16.6 ps / +16.1 ps
+Hold FF, top / lane                 +7.3 / +9.1 ps         +4.6 ps / +8.5 ps
+Clock cells changed after the tree  top 1,187, lane 6      0 at both levels
+Worst clock pin at TT, top / lane   49.5 / 43.0 ps         68.9 ps / 67.0 ps
+Top registers' clock at SS          402 to 538 ps          392.1 to 453.6 ps
+Lane pins' clock at SS              191.5 to 208.5 ps      185.4 to 208.7 ps
+Hold buffers, top / cluster         3,484 / 5,204          4,642 / 5,858
+Gated flops, cluster                98.16%                 99.57%
+IR drop, top / lane                 1.35% / 0.27%          1.34% / 0.27%
+Full-load power, sign-off           183.2 mW               182.2 mW
+Clock network power, top / lane     12.2 / 5.8 mW            @NEW_CLOCK@
+Lane utilization, routed            52.98%                 52.91%
+SLVT share, cluster                 14.44%                 14.66%
+Core-clock chains                   1,872 or 1,873 flops   1,872 or 1,873 flops
+Spare reach, lane / top             23.2 / 26.3 um         @SPARES@
+==================================  =====================  =====================
+
+The clock cells changed after the tree stage in release 1.3 are the
+comparison's count of added, moved, resized and reconnected cells (10, 446,
+639 and 92 at the top). The top's registers' clock range at SS excludes the
+ring's.
+
+7 Not met and not run
+=====================
+
+The pending list (``signoff/pending``) and the README name the targets of
+this release that were not met: the top's hold at FF, +4.6 ps by sign-off
+against +5 ps, on a scan path from drain 0 into the write stage, where the
+flow's extraction read +8.3 ps; clock-pin slew at most 60 ps at TT (top
+68.9 ps, lane 67.0 ps), the write stage's hold closed without buffers
+(931 buffers on its inputs), and the hold buffers of the top (4,642
+against 2,800) and of the cluster (5,858 against 4,600). Each had
+three or more runs at its cause (section 4). The review's findings R1 to R8
+are open (``doc/design_review.rst``, section 8). The top was not run under
+``--release`` in the main checkout.

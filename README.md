@@ -10,58 +10,58 @@ tensor values on a 512-bit AXI4-Stream to the tensor writer. The top
 engines, eight tensor banks and the configuration ring node: 33 SRAMs and
 about 135,000 cells at synthesis in all.
 
-![Routed cluster top of release 1.3, lanes as abstracts](runs/cluster_routed_1_3.png)
+![Routed cluster top of release 1.4, lanes as abstracts](runs/cluster_routed_1_4.png)
 
-Release 1.3 is the 1.125 GHz speed grade: `clk` runs at 0.888 ns at both
-levels, with the function of release 1.2.1 and the abstract of release 1.2.
-The hold of `STALLS` at 65,535, a metal-only ECO in 1.2.1, is now part of
-the RTL. Two RTL changes follow from the timing plan made on the 1.2.1
-layouts at 0.888 ns: the delta unit's restart select moves behind its adds,
-and the tensor banks take each row into a write stage first, so that every
-row reaches `m_axis` one cycle later (`runs/speed_grade_1_3.rst`, sections
-1 and 2). Both levels were laid out again, and sign-off gave **SIGNOFF
-PASS** for `vdec_lane` and `vdec_cluster` (29 and 31 checks
-in the `--record` runs of the main checkout), with the figures recorded in
-`runs/signoff.csv`. Release 1.3 is commit `2d09a5a` (tag `v1.3`): a fresh clone of it passed
-`make SIGNOFF_ARGS=--release` (SIGNOFF PASS at both levels, records held)
-and `.ci/run`, as `doc/release.rst` gives.
+![Clock tree of the release 1.4 top over its outline](runs/cluster_clock_1_4.png)
 
-The earlier releases are 1.2.1 (commit `e09645f`, `STALLS` held by a
+Release 1.4 keeps the function, abstract and 888 ps clock of release 1.3
+and builds the top's clock tree and core grid once, as the specification's
+section 16 plans them: no clock cell changes after the tree stage at either
+level, the write stage is gated again, and the grid's M5 straps are dense
+from the floorplan on (`runs/clock_plan_1_4.rst`). @README_VERDICT@
+
+Release 1.3 (commit `2d09a5a`, tag `v1.3`) is the 1.125 GHz speed grade
+with the function of release 1.2.1 and a one-row write stage ahead of the
+tensor banks.
+
+The earlier releases are 1.3 (commit `2d09a5a`), 1.2.1 (commit `e09645f`, `STALLS` held by a
 metal-only ECO), 1.2 (commit `646c7ad`, a base-layer revision), 1.1 (commit
 `87d1c1f`) and 1.0 (commit `9a7e204`); `doc/release.rst` describes each
 release and how to build it.
 
 ## Targets and results
 
-The figures below are those of release 1.3: the sign-off runs of both levels
-(`make signoff-lane signoff-cluster`, lane run L1 and top run C9 of
-`runs/speed_grade_1_3.rst`) and the project's own checks on the same routed
-netlists (`make structure-final checks`).
+The figures below are those of release 1.4: the sign-off runs of both levels
+(`make signoff-lane signoff-cluster`, lane run L5 and top run P11 with its
+routed ECO, `runs/clock_plan_1_4.rst`) and the project's own checks on the
+same routed netlists (`make structure-final checks`).
 
 | Target | Result | Run |
 |---|---|---|
 | Full-load throughput, 64 input bytes per cycle | 64.000 bytes per cycle | bench `workload`, sign-off `goals` |
 | Lane size, about 25,000 cells | 27,091 cells at synthesis, 30,922 placed (`VALUES_PER_CYCLE` = 6) | sign-off `size` |
 | Top's own logic, 29,433 cells at 1.0 (corrected from the 14,000 estimate) | 31,509 cells at synthesis, with the write stage's 537 flops | sign-off `size` |
-| Setup closed at SS, 0.888 ns, both modes | lane +28.3 ps, top +19.9 ps (func); scan shift +4.61 ns at the top and +5.74 ns in the lane | sign-off `slack` |
-| Hold closed at SS, TT and FF | lane +27.7, +15.7 and +9.1 ps; top +30.9, +19.7 and +7.3 ps | sign-off `slack` |
+| Setup closed at SS, 0.888 ns, both modes | lane +29.3 ps, top +31.9 ps (func); scan shift +5.74 ns in the lane, +4.73 ns at the top | sign-off `slack` |
+| Hold closed at SS, TT and FF | lane +27.3, +16.1 and +8.5 ps; top +27.1 ps, +16.6 ps and +4.6 ps | sign-off `slack` |
 | Flat timing across the hierarchy | registers +33.4 ps at SS and +7.2 ps at FF; ports +19.6 ps and +14.0 ps | `make checks` |
 | Lane-enable timing | at least +201.8 ps of setup at SS and +149.7 ps of hold at FF at the top | `make checks` |
-| Every clock pin at most 60 ps of slew at TT | lane 43.0 ps, top 49.5 ps (buffer inputs), clock gates 46.5 ps or less | `make checks` (`clock-pin-slew`) |
-| Static IR drop within 2.0% (top) and 0.4% (lane) at full load | top 1.35%, lane 0.27% | sign-off `ir` at both levels |
+| Every clock pin at most 60 ps of slew at TT | not met: top 36 pins over, worst 68.9 ps; lane 14 over, worst 67.0 ps (pending) | `make checks` (`clock-pin-slew`) |
+| Static IR drop within 2.0% (top) and 0.4% (lane) at full load | top 1.34%, lane 0.27% | sign-off `ir` at both levels |
 | Idle standard-cell power at most 15% of full load | 3.6% | `make checks` |
 | One lane busy at most 40% of full load | 27.6% (cells alone 28.3%) | `make checks` |
 | No SRAM enable in idle; one lane: only its own and the top's | none in idle; lane 0 and top only | `make checks` |
-| At least 90% of flops behind clock gates | 98.16% over the cluster (the write stage's 537 flops are not) | `make structure-final` |
-| SLVT at most 32% of cells | 14.44% over the cluster | `make structure-final` |
-| Lane utilization 54%, channels at most 10 um | lane 52.98% routed with its spares; channels as at 1.2 | sign-off `placement`, `make check-cluster-floorplan` |
+| At least 90% of flops behind clock gates (99.5% for release 1.4) | 99.57% over the cluster, the write stage gated | `make structure-final` |
+| SLVT at most 32% of cells | 14.66% over the cluster | `make structure-final` |
+| Lane utilization 54%, channels at most 10 um | lane 52.91% routed with its spares; channels as at 1.2 | sign-off `placement`, `make check-cluster-floorplan` |
 | Outlines fixed at RTL freeze, abstract kept | lane 16,289 um2 (limit 16,290), top 121,510 um2 (limit 121,520); ports, pins, pin order and outline of both levels as at 1.2 | sign-off `goals`, `frozen` |
-| Hold buffers at most 8,400 in the cluster | 5,204: lanes 4 x 430, top 3,484 (1.2.1: 8,210) | `make hold-classes-lane hold-classes-cluster` |
+| Hold buffers at most 8,400 in the cluster (release aims: top 2,800, cluster 4,600) | 5,858: lanes 4 x 304, top 4,642 (1.3: 5,204); the release aims not met (pending) | `make hold-classes-lane hold-classes-cluster` |
+| No clock cell added, removed, moved, resized or reconnected after the tree stage | none at either level | `make checks` (`clock-tree-diff`) |
+| Clock arrivals within the planned windows at SS and FF | both levels within (release 1.3's top left them in twelve places) | `make checks` (`clock-arrivals`) |
 | Scan chains shift end to end, longest core-clock chain at most 1.1 times the mean | 21 chains; core-clock chains 1,872 or 1,873 flops (1.000 of the mean), ring chain 501 | `make structure-final` |
 | Spare cells within 30 um of every standard-cell point | lane 15 groups (23.2 um at most), top 59 groups (26.3 um) | `make structure-final` |
 | No control output unknown after reset | none, RTL and gate level | `make structure-final` |
 | DRC and LVS clean | 0 violations, connectivity traced, both levels | sign-off `drc`, `lvs` |
-| Full-load power | 183.2 mW for the cluster at 1.125 GHz (1.2.1: 170.8 mW at 1.0625 GHz); 171.1 mW by the project's power check | sign-off `power`, `make checks` |
+| Full-load power, not above 183.2 mW | 182.2 mW for the cluster at 1.125 GHz by sign-off | sign-off `power` |
 | Bench: coverage and mutants (85% of all, 70% of control) | lines 100%, branches 100% (lane) and 99.8% (top); by the design's own bench alone, mutants 93.3% and 95% (lane) and 86.7% and 90% (top) | sign-off `coverage`, `mutants` |
 
 Die areas: lane 127.548 x 127.710 um, top 758.916 x 160.110 um, as derived
@@ -69,7 +69,12 @@ in the specification's floorplan section.
 
 ## Closed and open
 
-Closed in release 1.3 (`runs/speed_grade_1_3.rst`): the 1.125 GHz speed
+Closed in release 1.4 (`runs/clock_plan_1_4.rst`): the top's clock tree
+and grid built once as planned, with no clock cell changed after the tree
+stage at either level and the write stage gated again; two own checks of
+the clock network (arrivals against planned windows, tree stage against
+final); the top bench's two surviving control mutants worked out at the
+ports. Closed in release 1.3 (`runs/speed_grade_1_3.rst`): the 1.125 GHz speed
 grade at both levels, planned from the 1.2.1 layouts at 0.888 ns with every
 end below +15 ps sorted by cause, and reviewed with failing cases
 (`doc/design_review.rst`, section 7); the 1.2.1 hold of `STALLS` folded into
@@ -104,24 +109,27 @@ Open:
   value 5 of a last row of five values changes, where `tkeep` is clear.
   `make proof-drain-pad-mutant` proves the drain's outputs equal in every
   value that a row holds.
-- The input ports have no hold budget, so 1,703 of the top's 3,484 hold
-  buffers stay on them, and 1,314 on scan paths. The tensor banks' write
-  data, whose SRAMs ask 50 ps of hold at every corner in their typical-only
-  views, now needs 20 (2,164 at 1.2), since the write stage drives it
-  (`make hold-classes-cluster`).
+- Release 1.4's top holds +4.6 ps at FF by sign-off, 0.4 ps short of the
+  release's +5 ps, on a scan path from a drain into the write stage; the
+  flow's own report read +8.3 ps (`signoff/pending`).
+- Release 1.4 misses four of its own targets after three or more runs at
+  each cause (`signoff/pending`, `runs/clock_plan_1_4.rst`, section 7): every
+  clock pin at 60 ps of slew at TT (top 68.9 ps at 36 pins, lane 67.0 ps at
+  14), the write stage's hold without a buffer on each input (931 buffers),
+  and the hold buffers of the top (4,642 against 2,800) and of the cluster
+  (5,858 against 4,600). The input ports keep 1,952 of the top's, because the
+  requirements give no input hold budget, and none is invented here.
+- The review of the 1.4 plan left faults open (`doc/design_review.rst`,
+  section 8): the stall counter's region holds its gates but not its
+  registers, the SRAM pins miss their planned lead while the window check
+  passes, isolated SRAM gates hang up to 105 um from their buffer, and the
+  clock rule doubles spacing only.
 - The tensor banks use 16 of their 256 addresses (a queue of 32 rows, set by
   the rows' metadata flops). At full load the output can stall about 41
   cycles before the drains stop and about 615 before `s_axis_tready` falls;
   these figures are derived, not measured (specification, section 3.4).
 - SRAM power in the power figures and ratios is an estimate from the
   macros' access rates, since their Liberty is typical only.
-- The routed clock repair of both levels changes the tree after it is
-  built, so about 1,200 to 2,000 register clock arrivals of the top move by
-  more than 10 ps; timing closes, but at some cost in margin and hold buffers
-  (`doc/design_review.rst`, section 7.1, R6 to R8).
-- The write stage's 537 flops keep their enable multiplexers on the register
-  tree and are clocked in every cycle, since behind a gate of their own
-  their clock came late and hold could not be repaired (run C1).
 - The sign-off's RTL check of the lane rests 72 of 18,232 compare points,
   all in the delta unit's prefix sums, on 20,000 random cycles rather than a
   proof.
