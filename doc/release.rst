@@ -47,7 +47,35 @@ the null bytes of a row (``doc/design_review.rst``, section 8.2).
 2 Verdicts
 ----------
 
-@RELEASE_VERDICTS@
+``signoff run --record`` of lane run L5 and of top run P11 with its routed
+ECO in the main checkout renewed ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
+
+Under the release bars the lane gave, in the main checkout, with the lock
+beside it:
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The top was not run under the release bars in the main checkout, since one
+top sign-off fits in memory at a time and the fresh clone's took that
+place. A fresh clone of ``4407b1c`` with an empty build folder ran ``make
+SIGNOFF_ARGS=--release``; both routed DEFs came out byte for byte those of
+the main checkout, and the lane gave:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+@CLONE_TOP@
+
+A second clone with an empty ``HOME`` passed ``.ci/run``, 14 of 14 steps
+(about 20 minutes of steps).
 
 3 Not met
 ---------

@@ -252,11 +252,11 @@ Hold buffers, top / cluster         3,484 / 5,204          4,642 / 5,858
 Gated flops, cluster                98.16%                 99.57%
 IR drop, top / lane                 1.35% / 0.27%          1.34% / 0.27%
 Full-load power, sign-off           183.2 mW               182.2 mW
-Clock network power, top / lane     12.2 / 5.8 mW            @NEW_CLOCK@
+Clock network power, top / lane     12.2 / 5.8 mW            13.6 / 5.5 mW
 Lane utilization, routed            52.98%                 52.91%
 SLVT share, cluster                 14.44%                 14.66%
 Core-clock chains                   1,872 or 1,873 flops   1,872 or 1,873 flops
-Spare reach, lane / top             23.2 / 26.3 um         @SPARES@
+Spare reach, lane / top             23.2 / 26.3 um         23.2 / 26.3 um
 ==================================  =====================  =====================
 
 The clock cells changed after the tree stage in release 1.3 are the

@@ -18,7 +18,12 @@ Release 1.4 keeps the function, abstract and 888 ps clock of release 1.3
 and builds the top's clock tree and core grid once, as the specification's
 section 16 plans them: no clock cell changes after the tree stage at either
 level, the write stage is gated again, and the grid's M5 straps are dense
-from the floorplan on (`runs/clock_plan_1_4.rst`). @README_VERDICT@
+from the floorplan on (`runs/clock_plan_1_4.rst`). Sign-off gave **SIGNOFF PASS** for `vdec_lane` and `vdec_cluster` (29 and
+31 checks in the `--record` runs of the main checkout), with the figures in
+`runs/signoff.csv`. Release 1.4 is commit `4407b1c` (tag `v1.4`); its
+fresh-clone and CI runs are given in `doc/release.rst`. Four of the
+release's own targets and the top's hold at FF by 0.4 ps were not met
+(`signoff/pending`).
 
 Release 1.3 (commit `2d09a5a`, tag `v1.3`) is the 1.125 GHz speed grade
 with the function of release 1.2.1 and a one-row write stage ahead of the
@@ -39,16 +44,16 @@ same routed netlists (`make structure-final checks`).
 | Target | Result | Run |
 |---|---|---|
 | Full-load throughput, 64 input bytes per cycle | 64.000 bytes per cycle | bench `workload`, sign-off `goals` |
-| Lane size, about 25,000 cells | 27,091 cells at synthesis, 30,922 placed (`VALUES_PER_CYCLE` = 6) | sign-off `size` |
-| Top's own logic, 29,433 cells at 1.0 (corrected from the 14,000 estimate) | 31,509 cells at synthesis, with the write stage's 537 flops | sign-off `size` |
+| Lane size, about 25,000 cells | 27,091 cells at synthesis, 30,959 placed (`VALUES_PER_CYCLE` = 6) | sign-off `size` |
+| Top's own logic, 29,433 cells at 1.0 (corrected from the 14,000 estimate) | 30,734 cells at synthesis, with the write stage's 537 flops gated | sign-off `size` |
 | Setup closed at SS, 0.888 ns, both modes | lane +29.3 ps, top +31.9 ps (func); scan shift +5.74 ns in the lane, +4.73 ns at the top | sign-off `slack` |
 | Hold closed at SS, TT and FF | lane +27.3, +16.1 and +8.5 ps; top +27.1 ps, +16.6 ps and +4.6 ps | sign-off `slack` |
-| Flat timing across the hierarchy | registers +33.4 ps at SS and +7.2 ps at FF; ports +19.6 ps and +14.0 ps | `make checks` |
-| Lane-enable timing | at least +201.8 ps of setup at SS and +149.7 ps of hold at FF at the top | `make checks` |
+| Flat timing across the hierarchy | registers +41.3 ps at SS and +4.5 ps at FF; ports +30.3 ps and +11.5 ps | `make checks` |
+| Lane-enable timing | at least +201.8 ps of setup at SS and +136.8 ps of hold at FF at the top | `make checks` |
 | Every clock pin at most 60 ps of slew at TT | not met: top 36 pins over, worst 68.9 ps; lane 14 over, worst 67.0 ps (pending) | `make checks` (`clock-pin-slew`) |
 | Static IR drop within 2.0% (top) and 0.4% (lane) at full load | top 1.34%, lane 0.27% | sign-off `ir` at both levels |
-| Idle standard-cell power at most 15% of full load | 3.6% | `make checks` |
-| One lane busy at most 40% of full load | 27.6% (cells alone 28.3%) | `make checks` |
+| Idle standard-cell power at most 15% of full load | 3.0% | `make checks` |
+| One lane busy at most 40% of full load | 26.9% (cells alone 27.5%) | `make checks` |
 | No SRAM enable in idle; one lane: only its own and the top's | none in idle; lane 0 and top only | `make checks` |
 | At least 90% of flops behind clock gates (99.5% for release 1.4) | 99.57% over the cluster, the write stage gated | `make structure-final` |
 | SLVT at most 32% of cells | 14.66% over the cluster | `make structure-final` |
@@ -61,7 +66,7 @@ same routed netlists (`make structure-final checks`).
 | Spare cells within 30 um of every standard-cell point | lane 15 groups (23.2 um at most), top 59 groups (26.3 um) | `make structure-final` |
 | No control output unknown after reset | none, RTL and gate level | `make structure-final` |
 | DRC and LVS clean | 0 violations, connectivity traced, both levels | sign-off `drc`, `lvs` |
-| Full-load power, not above 183.2 mW | 182.2 mW for the cluster at 1.125 GHz by sign-off | sign-off `power` |
+| Full-load power, not above 183.2 mW | 182.2 mW for the cluster at 1.125 GHz by sign-off (1.3: 183.2 mW); 172.0 mW by the project's power check, clock trees 35.5 mW | sign-off `power`, `make checks` |
 | Bench: coverage and mutants (85% of all, 70% of control) | lines 100%, branches 100% (lane) and 99.8% (top); by the design's own bench alone, mutants 93.3% and 95% (lane) and 86.7% and 90% (top) | sign-off `coverage`, `mutants` |
 
 Die areas: lane 127.548 x 127.710 um, top 758.916 x 160.110 um, as derived
