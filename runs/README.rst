@@ -390,7 +390,17 @@ the main checkout, and the lane gave:
 
     SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-@CLONE_TOP@
+and the top gave:
+
+::
+
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: lock, antenna, rebuilt
+
+Of the clone's own checks, ``checks`` failed, on the clock-pin slew that the
+pending list names and on the three case scripts of the clock checks, which
+edited clock cells without first clearing the flow's dont_touch and FIRM
+marks; the scripts were mended after the release commit and their cases
+then passed in the main checkout.
 
 A second clone with an empty ``HOME`` passed ``.ci/run``, 14 of 14 steps
 (about 20 minutes of steps).

@@ -3,6 +3,14 @@
 # ============================================================================
 
 read_db $::env(CASE_DATABASE)
+
+# The flow marks every clock cell dont_touch and FIRM once its tree is built
+foreach inst [[ord::get_db_block] getInsts] {
+    $inst setDoNotTouch 0
+    if {[$inst getPlacementStatus] eq "FIRM" && ![$inst isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 

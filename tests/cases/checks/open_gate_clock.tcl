@@ -3,6 +3,11 @@
 # ============================================================================
 
 read_db $::env(CASE_DATABASE)
+
+# The flow marks every clock cell dont_touch once its tree is built
+foreach inst [[ord::get_db_block] getInsts] {
+    $inst setDoNotTouch 0
+}
 set block [ord::get_db_block]
 
 # Drain clock gate, found by its name without the escapes
