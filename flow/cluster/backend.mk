@@ -68,6 +68,11 @@ export ECO_KEEP_SPAN    ?= 1000
 # Extra hold margin of the data inputs in the ECO's repairs (ps)
 export PORT_HOLD_MARGIN ?= 6
 
+# Hold slack that the ECO's last repair on the routed wires keeps (ps): the
+# 8 ps of the earlier repairs and the up to 5.1 ps by which sign-off's
+# extraction read hold at FF lower than the flow's on run P11
+export ECO_HOLD_FINAL ?= 13
+
 # Margins in ps. The SRAM inputs need about 50 ps of hold at every corner.
 # Hold repair keeps the setup margin, which stays above what routing takes.
 export SETUP_SLACK_MARGIN ?= 25

@@ -446,8 +446,16 @@ utl::info FLW 984 "eco: hold worst [format %.1f $rerouted_whs] ps on the reroute
 # The last route can still change a repaired net: a hold buffer ahead of a
 # tensor bank took 56.8 ps on the wires before it and 38.0 ps after, which
 # left that input 6 ps short at FF. The stage times hold once more on a
-# fresh extraction and, where an end is below 2 ps, repairs to 8 ps and
-# routes again, at most twice.
+# fresh extraction and, where an end is below ECO_HOLD_FINAL (ps), repairs
+# it to that slack and routes again, at most twice.
+#
+# Sign-off's extraction reads hold at FF lower than this one: on run P11,
+# timed in the functional mode on both extractions of the same routed top,
+# the 204 ends below 12 ps in both lost up to 5.1 ps (median 1.1 ps), and
+# the scan input of u_tensor_banks.stage_data[176] read +8.6 ps here and
+# +4.6 ps at sign-off, below the release's +5 ps. The last repair therefore
+# aims above the 8 ps of the earlier ones by that gap.
+set final_hold $::env(ECO_HOLD_FINAL)
 for {set round 1} {$round <= 2} {incr round} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/5_2_eco.spef
@@ -457,14 +465,14 @@ for {set round 1} {$round <= 2} {incr round} {
     functional 0
     set last_whs [worst min]
     utl::info FLW 988 "eco: hold worst [format %.1f $last_whs] ps after route $round of the last wires"
-    if {$last_whs >= 2.0} {
+    if {$last_whs >= $final_hold} {
         break
     }
     global_route -start_incremental
     if {$delay_cells ne ""} {
         unset_dont_use [get_lib_cells $delay_cells]
     }
-    repair_timing -hold -hold_margin 8 -setup_margin $setup_target -hold_missed_only -verbose
+    repair_timing -hold -hold_margin $final_hold -setup_margin $setup_target -hold_missed_only -verbose
     if {$delay_cells ne ""} {
         set_dont_use [get_lib_cells $delay_cells]
     }
