@@ -849,6 +849,16 @@ Lane registers, each unit                   225 to 275     125 to 165
 Lane SRAM clock pins                        210 to 250     115 to 145
 ==========================================  =============  =============
 
+The SRAM clock pins are also planned ahead of the registers that write
+them, by the lead that the tree stage aims at less the 10 ps within which
+it moves a gate by whole buffer levels: the latest tensor-bank pin at
+least 30 ps before the write stage's mean at SS, the latest queue pin 30 ps
+before the queue logic's mean, and the lane's latest SRAM pin 20 ps before
+the mean of the lane's registers. The plan files give these as ``lead``
+lines, which ``make clock-arrivals`` judges beside the windows, since a
+window judges each group alone and cannot see a lead. Release 1.4 misses
+all three (its run record, section 7).
+
 The clock gates are not held
 to a window, since each comes one gate's delay or more ahead of its own
 registers by construction. Release 1.3's top leaves the ``clk`` windows

@@ -293,10 +293,11 @@ clock-arrivals: $(CLOCK_ARRIVALS_LANE)/6_final.odb $(CLOCK_ARRIVALS_TOP)/6_final
 	    $(if $(CLOCK_ARRIVALS_PLAN_TOP),--plan $(CLOCK_ARRIVALS_PLAN_TOP)) --out $(CLOCK_ARRIVALS) || status=1; \
 	exit $$status
 
-# The check passes on the routed lane within one-period windows. It must
-# fail on the routed top with drain 1's clock gate taken off its clock net,
-# on a window that a group leaves, on a plan naming a group the level does
-# not have, on a missing SPEF, on a missing FF view of the lane, and on the
+# The check passes on the routed lane within one-period windows and leads.
+# It must fail on the routed top with drain 1's clock gate taken off its
+# clock net, on a window that a group leaves, on a lead that the SRAM pins
+# miss, on a plan naming a group the level does not have, in a window or as
+# a lead's writers, on a missing SPEF, on a missing FF view of the lane, and on the
 # lane read as the top, whose sinks fit no group of the top.
 CLOCK_ARRIVALS_LANE_CASE := python3 scripts/clock_arrivals.py --level lane \
     --database $(CLOCK_ARRIVALS_LANE)/6_final.odb --parasitics $(CLOCK_ARRIVALS_LANE)/6_final.spef
@@ -319,6 +320,10 @@ clock-arrivals-cases: $(CLOCK_ARRIVALS_LANE)/6_final.odb $(CLOCK_ARRIVALS_TOP)/6
 	    --plan $(CHECKS_CASES)/clock_plan_narrow.txt,FAIL lane: SS: group compaction leaves its window)
 	$(call clock_case_fails,$(CLOCK_ARRIVALS_CASES),unknown_group,$(CLOCK_ARRIVALS_LANE_CASE) \
 	    --plan $(CHECKS_CASES)/clock_plan_unknown.txt,FAIL lane: .*no group drain0 at the lane level)
+	$(call clock_case_fails,$(CLOCK_ARRIVALS_CASES),short_lead,$(CLOCK_ARRIVALS_LANE_CASE) \
+	    --plan $(CHECKS_CASES)/clock_plan_lead.txt,FAIL lane: FF: the latest pin of group sram_pins comes .* planned at least 200.0 ps ahead)
+	$(call clock_case_fails,$(CLOCK_ARRIVALS_CASES),unknown_writers,$(CLOCK_ARRIVALS_LANE_CASE) \
+	    --plan $(CHECKS_CASES)/clock_plan_lead_unknown.txt,FAIL lane: .*no group bank_write_stage at the lane level)
 	$(call clock_case_fails,$(CLOCK_ARRIVALS_CASES),no_spef,python3 scripts/clock_arrivals.py --level lane \
 	    --database $(CLOCK_ARRIVALS_LANE)/6_final.odb \
 	    --parasitics $(CLOCK_ARRIVALS_CASES)/none.spef,FAIL lane: parasitics .*none.spef not found)

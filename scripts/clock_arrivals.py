@@ -103,6 +103,14 @@ plan file:
   arrival at that corner is below LOW_PS or its latest is above HIGH_PS,
   and when a line names a group or corner that the run does not have.
   Groups without a line are reported but not judged.
+
+  A lead of one group over others is a line of five words:
+      lead  GROUP  WRITERS  CORNER  MIN_PS
+  WRITERS is a comma-separated list of groups, or 'registers' for every
+  register group of the level. The check fails when the writers' mean
+  late arrival, weighted by their sinks, comes less than MIN_PS after the
+  latest late arrival in GROUP, so that each pin of GROUP is judged, and
+  when a group has no timed sink.
 """
 
 
@@ -304,12 +312,27 @@ def statistics_of(sinks):
 
 def read_plan(path, level, corners):
     if not path:
-        return []
-    windows = []
+        return [], []
+    windows, leads = [], []
     names = {name for name, title, kinds, pattern, clock in LEVELS[level]["groups"]}
     for number, line in enumerate(Path(existing(path, "plan")).read_text().splitlines(), 1):
         words = line.split("#")[0].split()
         if not words:
+            continue
+        if words[0] == "lead":
+            try:
+                keyword, group, writers, corner, least = words
+                least = float(least)
+            except ValueError:
+                raise CheckError(f"{path}, line {number}: expected lead GROUP WRITERS CORNER MIN_PS, "
+                                 f"found '{line.strip()}'")
+            writers = register_groups(level) if writers == "registers" else writers.split(",")
+            for name in [group] + writers:
+                if name not in names:
+                    raise CheckError(f"{path}, line {number}: no group {name} at the {level} level")
+            if corner not in corners:
+                raise CheckError(f"{path}, line {number}: corner {corner} is not run")
+            leads.append((group, tuple(writers), corner, least))
             continue
         try:
             group, corner, low, high = words
@@ -321,7 +344,20 @@ def read_plan(path, level, corners):
         if corner not in corners:
             raise CheckError(f"{path}, line {number}: corner {corner} is not run")
         windows.append((group, corner, low, high))
-    return windows
+    return windows, leads
+
+
+def register_groups(level):
+    return [name for name, title, kinds, pattern, clock in LEVELS[level]["groups"] if kinds == ("register",)]
+
+
+def lead_of(figures, group, writers):
+    """Writers' mean late arrival less the group's latest, or None where a group has no timed sink."""
+    timed = sum(figures[name]["timed"] for name in writers)
+    if not figures[group]["timed"] or not timed:
+        return None, None
+    mean = sum(figures[name]["mean"] * figures[name]["timed"] for name in writers if figures[name]["timed"]) / timed
+    return mean, mean - figures[group]["max"]
 
 
 def faults_of(level, corner, result, groups, loose):
@@ -460,7 +496,7 @@ def main():
         arguments.database = existing(arguments.database, "database")
         arguments.parasitics = existing(arguments.parasitics, "parasitics")
         arguments.constraints = existing(arguments.constraints, "constraints")
-        windows = read_plan(arguments.plan, level, arguments.corners)
+        windows, leads = read_plan(arguments.plan, level, arguments.corners)
         corners = {corner: inputs(arguments, level, corner) for corner in arguments.corners}
         for corner, (libraries, view) in corners.items():
             results[corner] = session(arguments, level, corner, libraries, out)
@@ -483,6 +519,21 @@ def main():
                 if figures[group]["min"] < low or figures[group]["max"] > high:
                     faults.append(f"{corner}: group {group} leaves its window of {low:.1f} to {high:.1f} ps "
                                   f"({figures[group]['min']:.1f} to {figures[group]['max']:.1f} ps)")
+        lead_lines = []
+        for group, writers, lead_corner, least in leads:
+            if lead_corner != corner:
+                continue
+            mean, lead = lead_of(figures, group, writers)
+            if lead is None:
+                faults.append(f"{corner}: lead of {group} over {','.join(writers)} has no timed sink to judge")
+                continue
+            writer_text = "registers" if list(writers) == register_groups(level) else ",".join(writers)
+            lead_lines.append(f"{group:<17} {writer_text[:24]:<24} {mean:>8.1f} {figures[group]['max']:>8.1f} "
+                              f"{lead:>+8.1f} {least:>8.1f}")
+            if lead < least:
+                faults.append(f"{corner}: the latest pin of group {group} comes {abs(lead):.1f} ps "
+                              f"{'ahead of' if lead >= 0 else 'after'} its writers' mean ({writer_text}), "
+                              f"planned at least {least:.1f} ps ahead")
 
         insertion = result["insertion"]
         if level == "top" and insertion and {"min", "max"} <= set(insertion):
@@ -496,6 +547,10 @@ def main():
         heading = f"{arguments.corners.index(corner) + 1} Corner {corner}"
         tables += ["", heading, "=" * len(heading)]
         tables += corner_table(level, corner, groups, lanes, srams, view_note, windows)
+        if lead_lines:
+            tables += ["", f"Planned leads at {corner}: writers' mean against the group's latest pin (ps):",
+                       f"{'Group':<17} {'Writers':<24} {'Mean':>8} {'Latest':>8} {'Lead':>8} {'Least':>8}"]
+            tables += lead_lines
         record[corner] = {"groups": figures, "lanes": lanes, "srams": srams,
                           "loose": [sink["pin"] for sink in loose]}
 
