@@ -37,7 +37,8 @@ leaves, SRAM clock gates move up the tree, small gates with critical
 enables sit below their buffer chains, the stall counter's gates are held
 by ``m_axis_tready``, and the top's scan segments are reordered by clock
 leaf. A routed ECO step moves lone late port registers beside their leaf
-buffers. The record is ``runs/clock_plan_1_4.rst``, the review
+buffers, and its last hold repair on the routed wires keeps 13 ps, since
+sign-off's extraction reads hold at FF up to 5.1 ps below the flow's. The record is ``runs/clock_plan_1_4.rst``, the review
 ``doc/design_review.rst``, section 8.
 
 The top bench's two surviving control mutants were worked out at the ports:
@@ -47,57 +48,44 @@ the null bytes of a row (``doc/design_review.rst``, section 8.2).
 2 Verdicts
 ----------
 
-``signoff run --record`` of lane run L5 and of top run P11 with its routed
-ECO in the main checkout renewed ``runs/signoff.csv``:
+The release layout is lane run L5 and top run P11E: run P11's placement,
+tree and routing, with the routed ECO's last hold repair aimed at 13 ps
+(run record, section 4.3). ``signoff run --record`` of both in the main
+checkout renewed ``runs/signoff.csv``:
 
 ::
 
     SIGNOFF PASS vdec_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
 
-Under the release bars the lane gave, in the main checkout, with the lock
-beside it:
+Under the release bars, in the main checkout with the lock beside it:
 
 ::
 
     SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
 
-The top was not run under the release bars in the main checkout, since one
-top sign-off fits in memory at a time and the fresh clone's took that
-place. A fresh clone of ``4407b1c`` with an empty build folder ran ``make
-SIGNOFF_ARGS=--release``; both routed DEFs came out byte for byte those of
-the main checkout, and the lane gave:
+A fresh clone of the release commit and CI are run on the commit itself and recorded in the commit that follows it.
 
-::
-
-    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-
-and the top gave:
-
-::
-
-    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: lock, antenna, rebuilt
-
-Of the clone's own checks, ``checks`` failed, on the clock-pin slew that the
-pending list names and on the three case scripts of the clock checks, which
-edited clock cells without first clearing the flow's dont_touch and FIRM
-marks; the scripts were mended after the release commit and their cases
-then passed in the main checkout.
-
-A second clone with an empty ``HOME`` passed ``.ci/run``, 14 of 14 steps
-(about 20 minutes of steps).
+Top by corner, functional mode: setup +31.7, +147.9 and +211.7 ps at SS,
+TT and FF, hold +33.2, +20.2 and +9.2 ps; lane setup +29.3, +108.6 and
++147.9 ps, hold +27.3, +16.1 and +8.5 ps. The first release candidate,
+commit ``4407b1c``, had the same layout without the 13 ps repair, and its
+top held only +4.6 ps at FF by sign-off; the tag ``v1.4`` was moved from it
+to the release commit.
 
 3 Not met
 ---------
 
-The top's hold at FF is +4.6 ps by sign-off, 0.4 ps short of the release's
-+5 ps (the flow's report read +8.3 ps). Four targets of the release were
-missed after three or more runs at their
+Four targets of the release were missed after three or more runs at their
 cause and stand in ``signoff/pending`` and the README: every clock pin at
 60 ps of slew at TT (top 68.9 ps, lane 67.0 ps), the write stage's hold
-closed without a buffer on each input (931 buffers), and the hold buffers
-of the top (4,642 against 2,800) and of the cluster (5,858
-against 4,600). The review's findings R1 to R8 are open.
+closed without a buffer on each input (1,110 buffers), and the hold buffers
+of the top (5,253 against 2,800) and of the cluster (6,469 against 4,600).
+The SRAM clock pins miss their planned lead over their writers, which
+``make clock-arrivals`` now judges (review finding R2): the latest
+tensor-bank pin comes 22.4 ps after the write stage's mean at SS, against
+30 ps ahead. The review's findings R1 and R3 to R8 are open.
 
 Release 1.3
 ===========

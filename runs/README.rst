@@ -360,47 +360,25 @@ A second clone with an empty ``HOME`` passed ``.ci/run``, 13 of 13 steps in
 
 ``clock_plan_1_4.rst`` records release 1.4: the clock figures of release
 1.3 by sink group, the plan's parts and the run that decided each, lane
-runs L1 to L5, top runs P1 to P11 with the routed ECO, hold buffers by class
-before and after, the sign-off and release 1.3 against release 1.4. The
-pictures are ``cluster_routed_1_4.png`` (the routed top) and
-``cluster_clock_1_4.png`` (its clock nets and cells over the outline).
+runs L1 to L5, top runs P1 to P11 and P11E (P11 with the routed ECO's last
+hold repair at 13 ps), hold buffers by class before and after, the
+sign-off and release 1.3 against release 1.4. The pictures are
+``cluster_routed_1_4.png`` (the routed top) and ``cluster_clock_1_4.png``
+(its clock nets and cells over the outline).
 
-``signoff run --record`` of lane run L5 and of top run P11 with its routed
-ECO in the main checkout renewed ``runs/signoff.csv``:
+``signoff run --record`` of lane run L5 and of top run P11E in the main
+checkout renewed ``runs/signoff.csv``:
 
 ::
 
     SIGNOFF PASS vdec_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
 
-Under the release bars the lane gave, in the main checkout, with the lock
-beside it:
+Under the release bars, in the main checkout with the lock beside it:
 
 ::
 
     SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
 
-The top was not run under the release bars in the main checkout, since one
-top sign-off fits in memory at a time and the fresh clone's took that
-place. A fresh clone of ``4407b1c`` with an empty build folder ran ``make
-SIGNOFF_ARGS=--release``; both routed DEFs came out byte for byte those of
-the main checkout, and the lane gave:
-
-::
-
-    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-
-and the top gave:
-
-::
-
-    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: lock, antenna, rebuilt
-
-Of the clone's own checks, ``checks`` failed, on the clock-pin slew that the
-pending list names and on the three case scripts of the clock checks, which
-edited clock cells without first clearing the flow's dont_touch and FIRM
-marks; the scripts were mended after the release commit and their cases
-then passed in the main checkout.
-
-A second clone with an empty ``HOME`` passed ``.ci/run``, 14 of 14 steps
-(about 20 minutes of steps).
+A fresh clone of the release commit and CI are run on the commit itself and recorded in the commit that follows it.

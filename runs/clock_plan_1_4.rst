@@ -153,10 +153,13 @@ P7    P6 without pushes (L4)                       +0.3      --       4,128    -
 P10   P6, stall counter held by the pin (L4)       -220.9    --       --       --          stall counter's clock at 511 ps
                                                    (GRT)                                   slew, a pushed gate in the region
 P8    P10 on lane run L5                           +29.7     +8.2     5,332    285.6       same gates, 285.6 ps
-P11   P8, no pushes of gates held in a region      +34.9     +8.1     4,642    68.9        kept, sign-off
+P11   P8, no pushes of gates held in a region      +34.9     +8.1     4,642    68.9        sign-off hold FF +4.6 ps
+P11E  P11, the ECO's last hold repair at 13 ps       +34.9     +12.9    5,253    68.9        kept, sign-off
 ====  ===========================================  ========  =======  =======  ==========  ================================
 
-Run P11 is the release layout. Its lane views are those of lane run L5.
+Run P11E is the release layout: run P11's placement, tree and routing with
+the routed ECO's last hold repair aimed at 13 ps (section 4.3). Its lane
+views are those of lane run L5.
 The runs between P3 and P11 show that the top's timing still moves by tens
 of ps with the lane's views and the tree's details: the same flow gave
 -72.3 ps (P5) and the stall counter's region alone took -7.3 ps (P6) to
@@ -168,37 +171,40 @@ into the write stage, and the plan now holds the first by placement.
 -------------------------
 
 ``make hold-classes-cluster`` on release 1.3's top (run C9) and on run
-P11 counts the top's hold buffers by the class of path that they serve, at
-FF.
+P11E counts the top's hold buffers by the class of path that they serve, at
+FF. Run P11 had 4,642 before the ECO's last repair moved to 13 ps (section
+4.3), which added 611: 311 on scan paths, 179 into the write stage, 66 from
+input ports, 23 on other register paths, 20 into the tensor banks, 11 from
+lane pins and 1 into the queue SRAM.
 
 ==========================  =======  =======  ==========================================================
 Class                       1.3      1.4      Cause
 ==========================  =======  =======  ==========================================================
-Input port to register      1,703    1,952    no input hold budget in the requirements, so each input
+Input port to register      1,703    2,018    no input hold budget in the requirements, so each input
                                               waits for its register's clock from a zero minimum delay;
                                               the top's registers come 41 ps after the ports' reference
                                               at FF; kept, with no budget invented
-Register to scan input      1,315    1,285    segments reordered by clock leaf within 1% of arrival;
+Register to scan input      1,315    1,596    segments reordered by clock leaf within 1% of arrival;
                                               the strict tree order cut 1.3's scan class to 72 in a
                                               trial but grew the scan wire by half and overflowed at
                                               global route (run P4)
-Drains to the write stage   --       931      the stage is gated again and its 90 gates sit at the last
+Drains to the write stage   --       1,110    the stage is gated again and its 90 gates sit at the last
                                               level, so its registers come 3 to 8 ps after the drains'
                                               at FF; moving its gates up the tree cost the same paths
                                               60 to 300 ps of setup (runs P4, P5)
-Other register paths        77       17       distributor's gearbox stores
-Register to tensor bank     20       299      the SRAM pins came at the stage's mean (423.7 against
+Other register paths        77       40       distributor's gearbox stores
+Register to tensor bank     20       319      the SRAM pins came at the stage's mean (423.7 against
                                               417.0 ps at SS), not 40 ps ahead: gates move by whole
                                               buffer levels within 10 ps, and the isolating buffers
                                               add their own delay
-Lane pin to register        338      68       lanes balanced on their new views
+Lane pin to register        338      79       lanes balanced on their new views
 Register to output port     0        64       not analysed
-Register to queue SRAM      30       21       queue SRAM 20 ps ahead of its registers
+Register to queue SRAM      30       22       queue SRAM 20 ps ahead of its registers
 Input port to scan input    1        5        --
-Total                       3,484    4,642
+Total                       3,484    5,253
 ==========================  =======  =======  ==========================================================
 
-The cluster carries 4 x 304 + 4,642 = 5,858 hold buffers (1.3: 5,204),
+The cluster carries 4 x 304 + 5,253 = 6,469 hold buffers (1.3: 5,204),
 within the limit of 8,400 and above the release's aim of 4,600, and the top
 above its aim of 2,800. Both stand in the pending list.
 
@@ -216,45 +222,64 @@ setup in a trial; with the rule, five registers moved and the flow's
 reports gave +26.6 ps of setup at SS and +8.3 ps of hold at FF. No clock
 cell changed (``make clock-tree-diff`` passes).
 
+Sign-off of that database read the top's hold at FF as +4.6 ps, below the
+release's +5 ps, on the scan input of ``u_tensor_banks.stage_data[176]``
+from drain 0, where the flow's extraction read +8.6 ps. Both extractions of
+the same routed top were timed in the functional mode at FF: 204 ends lay
+below 12 ps in both, and sign-off's read them lower by up to 5.1 ps (median
+1.1 ps; 42 ends below 8 ps against none in the flow's). The ECO's last hold
+repair on the routed wires (``ECO_HOLD_FINAL``) now aims at 13 ps, the 8 ps
+of the earlier repairs and that gap, instead of repairing below 2 ps to
+8 ps. Its first round found 744 ends below 13 ps with ``scan_en`` free and
+added 606 delay cells, the second 5; setup stayed at +34.9 ps in the flow's
+report. This is run P11E, and sign-off then read +9.2 ps of hold at FF
+and +31.7 ps of setup at SS.
+
 5 Sign-off
 ==========
 
-``signoff run --record`` of lane run L5 and of the top after the ECO in the
-main checkout renewed ``runs/signoff.csv``, and the lane also passed under
-``--release`` there:
+``signoff run --record`` of lane run L5 and of top run P11E in the main
+checkout renewed ``runs/signoff.csv``; both then passed under
+``--release`` there, with the locked files beside the checkout:
 
 ::
 
     SIGNOFF PASS vdec_lane: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
+
+Top by corner, functional mode (run P11E): setup +31.7, +147.9 and
++211.7 ps at SS, TT and FF, hold +33.2, +20.2 and +9.2 ps; scan shift
++4.73 ns at SS. Run P11 before the last repair read +31.9, +149.2 and
++211.3 ps of setup and +27.1, +16.6 and +4.6 ps of hold.
 
 6 Release 1.3 against release 1.4
 =================================
 
 The figures of both releases are listed below, from each release's
-sign-off runs and own checks (1.4: lane run L5, top run P11 with the ECO).
+sign-off runs and own checks (1.4: lane run L5, top run P11E).
 
 ==================================  =====================  =====================
 Figure                              1.3                    1.4
 ==================================  =====================  =====================
-Setup SS, top / lane                +19.9 / +28.3 ps       +31.9 ps / +29.3 ps
-Setup TT, top / lane                +130.3 / +110.1 ps     +149.2 ps / +108.6 ps
-Setup FF, top / lane                +189.3 / +155.4 ps     +211.3 ps / +147.9 ps
-Hold SS, top / lane                 +30.9 / +27.7 ps       +27.1 ps / +27.3 ps
-Hold TT, top / lane                 +19.7 / +15.7 ps       +16.6 ps / +16.1 ps
-Hold FF, top / lane                 +7.3 / +9.1 ps         +4.6 ps / +8.5 ps
+Setup SS, top / lane                +19.9 / +28.3 ps       +31.7 ps / +29.3 ps
+Setup TT, top / lane                +130.3 / +110.1 ps     +147.9 ps / +108.6 ps
+Setup FF, top / lane                +189.3 / +155.4 ps     +211.7 ps / +147.9 ps
+Hold SS, top / lane                 +30.9 / +27.7 ps       +33.2 ps / +27.3 ps
+Hold TT, top / lane                 +19.7 / +15.7 ps       +20.2 ps / +16.1 ps
+Hold FF, top / lane                 +7.3 / +9.1 ps         +9.2 ps / +8.5 ps
 Clock cells changed after the tree  top 1,187, lane 6      0 at both levels
 Worst clock pin at TT, top / lane   49.5 / 43.0 ps         68.9 ps / 67.0 ps
 Top registers' clock at SS          402 to 538 ps          392.1 to 453.6 ps
 Lane pins' clock at SS              191.5 to 208.5 ps      185.4 to 208.7 ps
-Hold buffers, top / cluster         3,484 / 5,204          4,642 / 5,858
+Hold buffers, top / cluster         3,484 / 5,204          5,253 / 6,469
 Gated flops, cluster                98.16%                 99.57%
 IR drop, top / lane                 1.35% / 0.27%          1.34% / 0.27%
 Full-load power, sign-off           183.2 mW               182.2 mW
 Clock network power, top / lane     12.2 / 5.8 mW            13.6 / 5.5 mW
 Lane utilization, routed            52.98%                 52.91%
-SLVT share, cluster                 14.44%                 14.66%
+SLVT share, cluster                 14.44%                 14.61%
 Core-clock chains                   1,872 or 1,873 flops   1,872 or 1,873 flops
 Spare reach, lane / top             23.2 / 26.3 um         23.2 / 26.3 um
 ==================================  =====================  =====================
@@ -268,12 +293,21 @@ ring's.
 =====================
 
 The pending list (``signoff/pending``) and the README name the targets of
-this release that were not met: the top's hold at FF, +4.6 ps by sign-off
-against +5 ps, on a scan path from drain 0 into the write stage, where the
-flow's extraction read +8.3 ps; clock-pin slew at most 60 ps at TT (top
-68.9 ps, lane 67.0 ps), the write stage's hold closed without buffers
-(931 buffers on its inputs), and the hold buffers of the top (4,642
-against 2,800) and of the cluster (5,858 against 4,600). Each had
-three or more runs at its cause (section 4). The review's findings R1 to R8
-are open (``doc/design_review.rst``, section 8). The top was not run under
-``--release`` in the main checkout.
+this release that were not met, each after three or more runs at its cause
+(section 4): clock-pin slew at most 60 ps at TT (top 68.9 ps, lane
+67.0 ps), the write stage's hold closed without buffers (1,110 buffers on
+its inputs), and the hold buffers of the top (5,253 against 2,800) and of
+the cluster (6,469 against 4,600). The ECO's last repair at 13 ps, which
+brought the top's hold at FF from +4.6 to +9.2 ps by sign-off, added 611 of
+them.
+
+The SRAM clock pins miss their planned lead over their writers (review
+finding R2). ``make clock-arrivals`` now judges the leads that the plan
+files give (specification, section 16.4) and fails on both 1.4 levels: at
+SS the latest tensor-bank pin comes 22.4 ps after the write stage's mean,
+the latest queue pin 21.4 ps ahead of the queue logic's and the lane's
+latest SRAM pin 2.7 ps ahead of its registers' mean, against at least 30,
+30 and 20 ps. This is in the pending list; no layout was run against it.
+
+The review's findings R1 and R3 to R8 are open (``doc/design_review.rst``,
+section 8).

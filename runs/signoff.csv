@@ -13,19 +13,19 @@ vdec_cluster,bench_unequal_bound_bytes_per_cycle,32
 vdec_cluster,bench_unequal_input_bytes_per_cycle,35.078
 vdec_cluster,bench_window_end_ns,996.336
 vdec_cluster,bench_window_start_ns,200.688
-vdec_cluster,cell_area_um2,9728.2
+vdec_cluster,cell_area_um2,9763.83
 vdec_cluster,core_area_um2,119530
 vdec_cluster,die_area_um2,121510
 vdec_cluster,excepted_endpoints,940
 vdec_cluster,exceptions,18
-vdec_cluster,hold_slack_ns,0.004563
+vdec_cluster,hold_slack_ns,0.00924
 vdec_cluster,max_delays_ns,14.888
 vdec_cluster,period_ns,0.888
-vdec_cluster,power_mw,182.205
-vdec_cluster,setup_slack_ns,0.031866
+vdec_cluster,power_mw,182.249
+vdec_cluster,setup_slack_ns,0.03174
 vdec_cluster,synth_cells,30734
 vdec_cluster,timed_endpoints,68408
-vdec_cluster,wire_length_um,854784
+vdec_cluster,wire_length_um,855143
 vdec_lane,bench_cycles,1798
 vdec_lane,bench_idle_end_ns,3943.61
 vdec_lane,bench_idle_start_ns,392

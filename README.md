@@ -19,11 +19,11 @@ and builds the top's clock tree and core grid once, as the specification's
 section 16 plans them: no clock cell changes after the tree stage at either
 level, the write stage is gated again, and the grid's M5 straps are dense
 from the floorplan on (`runs/clock_plan_1_4.rst`). Sign-off gave **SIGNOFF PASS** for `vdec_lane` and `vdec_cluster` (29 and
-31 checks in the `--record` runs of the main checkout), with the figures in
-`runs/signoff.csv`. Release 1.4 is commit `4407b1c` (tag `v1.4`); its
-fresh-clone and CI runs are given in `doc/release.rst`. Four of the
-release's own targets and the top's hold at FF by 0.4 ps were not met
-(`signoff/pending`).
+31 checks in the `--record` runs of the main checkout, 30 and 31 under the
+release bars there), with the figures in `runs/signoff.csv`. The release
+commit is tagged `v1.4`; its fresh-clone and CI runs are given in
+`doc/release.rst`. Four of the release's own targets and the SRAM clock
+pins' planned lead were not met (`signoff/pending`).
 
 Release 1.3 (commit `2d09a5a`, tag `v1.3`) is the 1.125 GHz speed grade
 with the function of release 1.2.1 and a one-row write stage ahead of the
@@ -37,8 +37,8 @@ release and how to build it.
 ## Targets and results
 
 The figures below are those of release 1.4: the sign-off runs of both levels
-(`make signoff-lane signoff-cluster`, lane run L5 and top run P11 with its
-routed ECO, `runs/clock_plan_1_4.rst`) and the project's own checks on the
+(`make signoff-lane signoff-cluster`, lane run L5 and top run P11E,
+`runs/clock_plan_1_4.rst`) and the project's own checks on the
 same routed netlists (`make structure-final checks`).
 
 | Target | Result | Run |
@@ -46,9 +46,9 @@ same routed netlists (`make structure-final checks`).
 | Full-load throughput, 64 input bytes per cycle | 64.000 bytes per cycle | bench `workload`, sign-off `goals` |
 | Lane size, about 25,000 cells | 27,091 cells at synthesis, 30,959 placed (`VALUES_PER_CYCLE` = 6) | sign-off `size` |
 | Top's own logic, 29,433 cells at 1.0 (corrected from the 14,000 estimate) | 30,734 cells at synthesis, with the write stage's 537 flops gated | sign-off `size` |
-| Setup closed at SS, 0.888 ns, both modes | lane +29.3 ps, top +31.9 ps (func); scan shift +5.74 ns in the lane, +4.73 ns at the top | sign-off `slack` |
-| Hold closed at SS, TT and FF | lane +27.3, +16.1 and +8.5 ps; top +27.1 ps, +16.6 ps and +4.6 ps | sign-off `slack` |
-| Flat timing across the hierarchy | registers +41.3 ps at SS and +4.5 ps at FF; ports +30.3 ps and +11.5 ps | `make checks` |
+| Setup closed at SS, 0.888 ns, both modes | lane +29.3 ps, top +31.7 ps (func); scan shift +5.74 ns in the lane, +4.73 ns at the top | sign-off `slack` |
+| Hold closed at SS, TT and FF | lane +27.3, +16.1 and +8.5 ps; top +33.2, +20.2 and +9.2 ps (release 1.4 aims at +5 ps at FF) | sign-off `slack` |
+| Flat timing across the hierarchy | registers +41.2 ps at SS and +8.4 ps at FF; ports +30.8 ps and +15.8 ps | `make checks` |
 | Lane-enable timing | at least +201.8 ps of setup at SS and +136.8 ps of hold at FF at the top | `make checks` |
 | Every clock pin at most 60 ps of slew at TT | not met: top 36 pins over, worst 68.9 ps; lane 14 over, worst 67.0 ps (pending) | `make checks` (`clock-pin-slew`) |
 | Static IR drop within 2.0% (top) and 0.4% (lane) at full load | top 1.34%, lane 0.27% | sign-off `ir` at both levels |
@@ -56,12 +56,12 @@ same routed netlists (`make structure-final checks`).
 | One lane busy at most 40% of full load | 26.9% (cells alone 27.5%) | `make checks` |
 | No SRAM enable in idle; one lane: only its own and the top's | none in idle; lane 0 and top only | `make checks` |
 | At least 90% of flops behind clock gates (99.5% for release 1.4) | 99.57% over the cluster, the write stage gated | `make structure-final` |
-| SLVT at most 32% of cells | 14.66% over the cluster | `make structure-final` |
+| SLVT at most 32% of cells | 14.61% over the cluster | `make structure-final` |
 | Lane utilization 54%, channels at most 10 um | lane 52.91% routed with its spares; channels as at 1.2 | sign-off `placement`, `make check-cluster-floorplan` |
 | Outlines fixed at RTL freeze, abstract kept | lane 16,289 um2 (limit 16,290), top 121,510 um2 (limit 121,520); ports, pins, pin order and outline of both levels as at 1.2 | sign-off `goals`, `frozen` |
-| Hold buffers at most 8,400 in the cluster (release aims: top 2,800, cluster 4,600) | 5,858: lanes 4 x 304, top 4,642 (1.3: 5,204); the release aims not met (pending) | `make hold-classes-lane hold-classes-cluster` |
+| Hold buffers at most 8,400 in the cluster (release aims: top 2,800, cluster 4,600) | 6,469: lanes 4 x 304, top 5,253 (1.3: 5,204); the release aims not met (pending) | `make hold-classes-lane hold-classes-cluster` |
 | No clock cell added, removed, moved, resized or reconnected after the tree stage | none at either level | `make checks` (`clock-tree-diff`) |
-| Clock arrivals within the planned windows at SS and FF | both levels within (release 1.3's top left them in twelve places) | `make checks` (`clock-arrivals`) |
+| Clock arrivals within the planned windows at SS and FF, SRAM pins ahead of their writers by the planned lead | windows: both levels within (release 1.3's top left them in twelve places); leads not met: latest tensor-bank pin 22.4 ps after the write stage, queue 21.4 ps and lane 2.7 ps ahead, against 30, 30 and 20 ps (pending) | `make checks` (`clock-arrivals`) |
 | Scan chains shift end to end, longest core-clock chain at most 1.1 times the mean | 21 chains; core-clock chains 1,872 or 1,873 flops (1.000 of the mean), ring chain 501 | `make structure-final` |
 | Spare cells within 30 um of every standard-cell point | lane 15 groups (23.2 um at most), top 59 groups (26.3 um) | `make structure-final` |
 | No control output unknown after reset | none, RTL and gate level | `make structure-final` |
@@ -114,20 +114,22 @@ Open:
   value 5 of a last row of five values changes, where `tkeep` is clear.
   `make proof-drain-pad-mutant` proves the drain's outputs equal in every
   value that a row holds.
-- Release 1.4's top holds +4.6 ps at FF by sign-off, 0.4 ps short of the
-  release's +5 ps, on a scan path from a drain into the write stage; the
-  flow's own report read +8.3 ps (`signoff/pending`).
 - Release 1.4 misses four of its own targets after three or more runs at
   each cause (`signoff/pending`, `runs/clock_plan_1_4.rst`, section 7): every
   clock pin at 60 ps of slew at TT (top 68.9 ps at 36 pins, lane 67.0 ps at
-  14), the write stage's hold without a buffer on each input (931 buffers),
-  and the hold buffers of the top (4,642 against 2,800) and of the cluster
-  (5,858 against 4,600). The input ports keep 1,952 of the top's, because the
-  requirements give no input hold budget, and none is invented here.
+  14), the write stage's hold without a buffer on each input (1,110 buffers),
+  and the hold buffers of the top (5,253 against 2,800) and of the cluster
+  (6,469 against 4,600). The input ports keep 2,018 of the top's, because the
+  requirements give no input hold budget, and none is invented here. The
+  routed ECO's last hold repair aims at 13 ps, since sign-off's extraction
+  reads hold at FF up to 5.1 ps below the flow's; that took the top's hold
+  at FF from +4.6 ps to +9.2 ps by sign-off and added 611 of the buffers.
+- The SRAM clock pins miss their planned lead over the registers that
+  write them at both levels (figures above); `make clock-arrivals` fails on
+  it, and it is in `signoff/pending`.
 - The review of the 1.4 plan left faults open (`doc/design_review.rst`,
   section 8): the stall counter's region holds its gates but not its
-  registers, the SRAM pins miss their planned lead while the window check
-  passes, isolated SRAM gates hang up to 105 um from their buffer, and the
+  registers, isolated SRAM gates hang up to 105 um from their buffer, and the
   clock rule doubles spacing only.
 - The tensor banks use 16 of their 256 addresses (a queue of 32 rows, set by
   the rows' metadata flops). At full load the output can stall about 41
@@ -142,15 +144,15 @@ Open:
 ## Hand-off views
 
 `make handoff` builds the views into `build/handoff/` from the routed top
-of release 1.3:
+of release 1.4:
 the cluster's GDS with the lanes merged, its LEF abstract, Liberty at SS, TT
 and FF, routed netlists and SPEF of both levels, the SDC of each mode, the
 lane's abstract and timing views, and the generated tables of spare groups
 (`vdec_lane.spares.rst`, `vdec_cluster.spares.rst`) and scan chains
 (`vdec_cluster.scan_chains.rst`). `make check-views` compares each timing
 model with its routed netlist. Each view, how it is made and how it was
-checked, and what releases 1.2, 1.2.1 and 1.3 change for the chip, are
-listed in `doc/integration.rst`, sections 1.2 to 1.4 and 2.
+checked, and what releases 1.2, 1.2.1, 1.3 and 1.4 change for the chip,
+are listed in `doc/integration.rst`, sections 1.2 to 1.5 and 2.
 
 ## Documents
 
@@ -160,12 +162,13 @@ listed in `doc/integration.rst`, sections 1.2 to 1.4 and 2.
   covers each.
 - `doc/integration.rst`: notes for the chip integrator, hand-off views,
   lane-enable timing and power.
-- `doc/release.rst`: release notes of 1.3, 1.2.1 (commit `e09645f`), 1.2
+- `doc/release.rst`: release notes of 1.4, 1.3, 1.2.1 (commit `e09645f`), 1.2
   (commit `646c7ad`), 1.1 and 1.0.
 - `runs/README.rst`: the table of layout runs, with a record of each; the
   ECO of 1.1 in `runs/eco_stalls.rst`, the revision 1.2 in
   `runs/revision_1_2.rst`, the metal-only ECO of 1.2.1 in
-  `runs/eco_1_2_1.rst`, the speed grade of 1.3 in `runs/speed_grade_1_3.rst`.
+  `runs/eco_1_2_1.rst`, the speed grade of 1.3 in `runs/speed_grade_1_3.rst`,
+  the clock and grid plan of 1.4 in `runs/clock_plan_1_4.rst`.
 
 ## Building and testing
 
@@ -187,6 +190,11 @@ a required tool; the project holds only its configuration (`signoff/`).
 | `make proof-compaction-mutant proof-compaction-mutant-cases` | the proof that lane 2's compaction mutant is equivalent, and its failing variants |
 | `make ci-directed` | the drain engine's mutants on the directed cases of `tests/cases/directed`, a list that must fail, and the pad mutant's proof |
 | `make proof-drain-pad-mutant proof-drain-pad-mutant-cases` | the proof that drain 3's pad mutant gives the same values in every row, and its failing variants |
+
+While release 1.4's listed misses stand, `make` and `make signoff` end with
+a failure after running every step: in `checks`, `clock-pin-slew` and
+`clock-arrivals` fail on the clock-pin slew and the SRAM clock pins' lead
+that `signoff/pending` names. Their cases and every other step pass.
 
 The metal-only ECO of release 1.2.1 (`make metal-eco` and its other
 targets) exists only at commit `e09645f`, and the ECO targets of release
