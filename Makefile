@@ -126,7 +126,8 @@ picture-lane: $(LANE_WORK)/vdec_lane.placed.def
 # These stages read their own settings file, which includes config.mk, so
 # that their settings leave the floorplan and placement standing
 LANE_BACKEND := $(CURDIR)/flow/lane/backend.mk
-LANE_CTS     := flow/lane/backend.mk flow/lane/cts.mk flow/lane/cts_pre.tcl flow/lane/cts_post.tcl flow/common/tree_freeze.tcl flow/common/clock_skew.tcl
+LANE_CTS     := flow/lane/backend.mk flow/lane/cts.mk flow/lane/cts_pre.tcl flow/lane/cts_post.tcl flow/common/tree_freeze.tcl flow/common/clock_skew.tcl \
+                flow/common/clock_slew.tcl
 LANE_ROUTE   := flow/lane/route.mk flow/lane/grt_post.tcl
 LANE_FINAL   := flow/lane/report_final.tcl
 LANE_VIEWS   := $(LANE_WORK)/views

@@ -11,6 +11,7 @@ CLUSTER_FLOOR   := $(CLUSTER_CONFIG) flow/common/scan_swap.tcl \
                    $(addprefix flow/cluster/,geometry.tcl outline.tcl floorplan.tcl stall_region.tcl tapcell.tcl pdn.tcl write_pads.tcl parasitics.tcl) \
                    signoff/frozen/vdec_cluster_1_2.def
 CLUSTER_PLACE   := flow/cluster/scan_chains.tcl flow/cluster/functional_timing.tcl flow/common/scan_stitch.tcl \
+                   flow/cluster/place_dp_pre.tcl \
                    flow/common/spares.tcl $(LANE_WORK)/reports/asap7/vdec_lane/base/scan_chains.rpt
 CLUSTER_DEF     := $(CLUSTER_WORK)/vdec_cluster.placed.def
 
@@ -145,7 +146,8 @@ picture-cluster: $(CLUSTER_DEF)
 CLUSTER_BACKEND := $(CURDIR)/flow/cluster/backend.mk
 CLUSTER_REPORTS := $(CLUSTER_WORK)/reports/asap7/vdec_cluster/base
 CLUSTER_CTS     := flow/cluster/backend.mk flow/cluster/cts_pre.tcl flow/cluster/cts_post.tcl \
-                   flow/cluster/repair_modes.tcl flow/cluster/scan_reorder.tcl flow/common/tree_freeze.tcl flow/common/clock_skew.tcl
+                   flow/cluster/repair_modes.tcl flow/cluster/scan_reorder.tcl flow/common/tree_freeze.tcl flow/common/clock_skew.tcl \
+                   flow/common/clock_slew.tcl
 CLUSTER_ROUTE   := flow/cluster/grt_pre.tcl flow/cluster/grt_post.tcl flow/cluster/repair_modes.tcl
 CLUSTER_CORNERS := ss tt ff
 CLUSTER_MODES   := func scan_shift

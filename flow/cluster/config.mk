@@ -64,6 +64,9 @@ export TNS_END_PERCENT   = 100
 export PRE_GLOBAL_PLACE_TCL               = $(CLUSTER_FLOW)/functional_timing.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL   = $(CLUSTER_FLOW)/functional_timing.tcl
 
+# The south band's partial blockages hold global placement alone
+export PRE_DETAIL_PLACE_TCL = $(CLUSTER_FLOW)/place_dp_pre.tcl
+
 # Chains by location after the first global placement, then the lanes'
 # chains onto their ports, each behind a band of top flops. Each chain takes
 # the flops of one clock gate in one run, to keep shift hold off the long

@@ -168,6 +168,13 @@ estimate_parasitics -placement
 source $::env(CLUSTER_FLOW)/scan_reorder.tcl
 
 # ----------------------------------------------------------------------------
+# Clock-net slew
+# ----------------------------------------------------------------------------
+# After every move of the tree's cells and before the repair times it
+source $::env(COMMON_FLOW)/clock_slew.tcl
+repair_clock_slew {clk ring_clk} $::env(CLOCK_SLEW_LIMIT)
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Setup and hold of the functional and shift paths

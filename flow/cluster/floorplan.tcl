@@ -83,6 +83,20 @@ foreach {west_lane east_lane} {0 1 2 3} {
 }
 create_blockage -region [list [expr {[lindex $places 3 0] + $lane_width}] $lane_south $core_east $lane_north]
 
+# The south band under each back-to-back pair of banks has no logic column
+# above it, and the wires between the columns and to the m_axis pins pass
+# through it under the banks. Where the placer filled it to 44 and 52% of
+# its rows, 1,932 nets crossed 14 um of it under banks 1 and 2 and global
+# routing failed on the overflow (run P13); run P11 had 38 and 42% and
+# routed. Placement there is held to 35%.
+lassign [dict get $plan bank_size] bank_width bank_height
+lassign [dict get $plan south_band] band_south band_north
+foreach first {1 3 5} {
+    set west [lindex [dict get $plan banks] $first 0]
+    set east [expr {[lindex [dict get $plan banks] [expr {$first + 1}] 0] + $bank_width}]
+    create_blockage -region [list $west $band_south $east $band_north] -max_density 35
+}
+
 # Halos around the SRAMs leave room for the hold buffers on their inputs in
 # the logic columns, which are 15 um of rows wide.
 foreach inst [concat $banks $queues] {

@@ -22,6 +22,13 @@ export CTS_ARGS    = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
                      -buf_list {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export PRE_CTS_TCL = $(LANE_FLOW)/cts_pre.tcl
 
+# Clock nets whose loads the placement's wires give more than this slew at
+# SS (ps) get a larger driver, or a second one, before the tree is fixed
+# (flow/common/clock_slew.tcl). On the layouts of release 1.4's first
+# candidate every clock pin that the estimate read at 60 ps or less stayed
+# at 54 ps or less at TT on the routed wires.
+export CLOCK_SLEW_LIMIT ?= 60
+
 # ----------------------------------------------------------------------------
 # Post-tree repair
 # ----------------------------------------------------------------------------

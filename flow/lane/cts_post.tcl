@@ -35,6 +35,10 @@ foreach {pin net} $::sram_clock_pins {
 }
 estimate_parasitics -placement
 
+# Clock-net slew, before the repair times the tree
+source $::env(PROJECT_ROOT)/flow/common/clock_slew.tcl
+repair_clock_slew clk $::env(CLOCK_SLEW_LIMIT)
+
 # Setup, then hold with the delay cells
 # The kit's delay cells give two to three times a BUFx2's delay for 1.4 times
 # its area, so hold repair alone may use them.
