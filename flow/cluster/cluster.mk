@@ -115,7 +115,7 @@ check-cluster-floorplan: $(CLUSTER_DEF)
 	$(CHECK_FLOORPLAN) --def $(CLUSTER_DEF)
 
 # The check must fail on copies of the placed top with lane 1 moved 20 um
-# east and one tensor bank turned R90
+# east (the 6.0 um channel then reads 26.0 um) and one tensor bank turned R90
 check-cluster-floorplan-cases: $(CLUSTER_DEF)
 	mkdir -p $(CLUSTER_WORK)/cases
 	awk '$$3 == "vdec_lane" && $$2 ~ /lane[^0-9]*1[^0-9]*$$/ { match($$0, /\( [0-9]+ /); \
@@ -124,7 +124,7 @@ check-cluster-floorplan-cases: $(CLUSTER_DEF)
 	sed '/g_bank\\\[2\\\]\.u_bank\.u_macro fakeram_256x128/ s/ FN + HALO/ W + HALO/' \
 	    $(CLUSTER_DEF) > $(CLUSTER_WORK)/cases/turned_bank.def
 	! $(CHECK_FLOORPLAN) --def $(CLUSTER_WORK)/cases/moved_lane.def > $(CLUSTER_WORK)/cases/moved_lane.log
-	grep -q 'channel u_lane0 to u_lane1 is 26.048 um' $(CLUSTER_WORK)/cases/moved_lane.log
+	grep -q 'channel u_lane0 to u_lane1 is 26\.0[0-9]* um, over 10\.0' $(CLUSTER_WORK)/cases/moved_lane.log
 	! $(CHECK_FLOORPLAN) --def $(CLUSTER_WORK)/cases/turned_bank.def > $(CLUSTER_WORK)/cases/turned_bank.log
 	grep -q 'g_bank\[2\].u_bank.u_macro is R90, not R0 or MY' $(CLUSTER_WORK)/cases/turned_bank.log
 	@echo "check-cluster-floorplan-cases: both bad copies fail"
