@@ -804,8 +804,8 @@ what stays open are listed below.
    * - R4
      - weakness
      - The lane's SRAM gates moved up the tree hang 24 to 55 um from mid-tree buffers on nets of 109 to 125 um; its clock-pin slew reaches 67.0 ps at TT.
-     - open, in the pending list with the clock-pin slew
-     - review case ``sram_gate_nets.tcl``; ``make clock-pin-slew``
+     - the tree stage's clock-slew repair gives gates that hang on a trunk net a BUFx12f of their own beside the trunk buffer; the lane's SRAM gates now hang on it, and every lane clock pin comes at 53.6 ps or less at TT (lane run L6; the run record, section 4.4)
+     - review case ``sram_gate_nets.tcl`` (read on lane run L5); ``make clock-pin-slew``
    * - R5
      - fault
      - The clock rule doubles the spacing only (``CTS_NDR_0`` keeps each layer's width), and the gate pushes leave 42 nets above the leaves without the rule and 46 leaf nets with it (``clock_rules.tcl``).
@@ -846,6 +846,10 @@ what stays open are listed below.
      - No clock cell is added, removed, moved, resized or reconnected after the tree stage at either level; the freeze's 5,547 cells equal the comparison's 3,190 buffers and 2,357 gates; the M5 straps step 2.7 um with no wider gap.
      - none needed
      - ``make clock-tree-diff``; review case ``grid_pitch.tcl``
+
+The review's cases were read on lane run L5 and top run P11. They were not
+run again on the release layout (lane run L6, top run P14); R4 is judged
+there by ``make clock-pin-slew`` alone.
 
 8.2 The two control mutants
 ---------------------------

@@ -30,16 +30,21 @@ top's clock tree and core grid once, as the specification's section 16
 plans them: no stage after the tree stage adds, removes, moves, resizes or
 reconnects a clock cell at either level (``make clock-tree-diff``), the
 routed clock repair and the retune at global route left the flow, and the
-core grid's M5 straps stand 2.7 um apart from the floorplan on. The write
-stage's 537 flops are gated again (99.57% of the cluster's flops behind
-clock gates). Clock nets carry length bounds and a wider spacing above the
-leaves, SRAM clock gates move up the tree, small gates with critical
-enables sit below their buffer chains, the stall counter's gates are held
-by ``m_axis_tready``, and the top's scan segments are reordered by clock
-leaf. A routed ECO step moves lone late port registers beside their leaf
-buffers, and its last hold repair on the routed wires keeps 13 ps, since
-sign-off's extraction reads hold at FF up to 5.1 ps below the flow's. The record is ``runs/clock_plan_1_4.rst``, the review
-``doc/design_review.rst``, section 8.
+core grid's M5 straps stand 2.7 um apart from the floorplan on. The tree
+stage repairs its own clock-net slew before the tree is fixed, so every
+clock pin of both trees stays at 60 ps or less at TT (``make
+clock-pin-slew``: top 51.6 ps, lane 53.6 ps). The write stage's 537 flops
+are gated again (99.57% of the cluster's flops behind clock gates). Clock
+nets carry length bounds and a wider spacing above the leaves, SRAM clock
+gates move up the tree, small gates with critical enables sit below their
+buffer chains, the stall counter's gates are held by ``m_axis_tready``, the
+top's scan segments are reordered by clock leaf, and the south band under
+the back-to-back tensor banks is held to 35% at global placement. A routed
+ECO step moves lone late port registers beside their leaf buffers, and its
+last hold repair on the routed wires keeps 13 ps, since sign-off's
+extraction reads hold at FF up to 5.1 ps below the flow's. The record is
+``runs/clock_plan_1_4.rst``, the review ``doc/design_review.rst``, section
+8.
 
 The top bench's two surviving control mutants were worked out at the ports:
 a directed case kills one in CI, and a proof shows the other equal outside
@@ -48,10 +53,9 @@ the null bytes of a row (``doc/design_review.rst``, section 8.2).
 2 Verdicts
 ----------
 
-The release layout is lane run L5 and top run P11E: run P11's placement,
-tree and routing, with the routed ECO's last hold repair aimed at 13 ps
-(run record, section 4.3). ``signoff run --record`` of both in the main
-checkout renewed ``runs/signoff.csv``:
+The release layout is lane run L6 and top run P14 (run record, sections
+4.4 and 5). ``signoff run --record`` of both in the main checkout renewed
+``runs/signoff.csv``:
 
 ::
 
@@ -67,25 +71,29 @@ Under the release bars, in the main checkout with the lock beside it:
 
 A fresh clone of the release commit and CI are run on the commit itself and recorded in the commit that follows it.
 
-Top by corner, functional mode: setup +31.7, +147.9 and +211.7 ps at SS,
-TT and FF, hold +33.2, +20.2 and +9.2 ps; lane setup +29.3, +108.6 and
-+147.9 ps, hold +27.3, +16.1 and +8.5 ps. The first release candidate,
-commit ``4407b1c``, had the same layout without the 13 ps repair, and its
-top held only +4.6 ps at FF by sign-off; the tag ``v1.4`` was moved from it
-to the release commit.
+Top by corner, functional mode: setup +26.4, +159.2 and +223.3 ps at SS,
+TT and FF, hold +23.6, +19.6 and +8.6 ps; lane setup +44.9, +115.2 and
++146.1 ps, hold +23.0, +15.9 and +8.9 ps. IR drop 1.35% at the top and
+0.27% in the lane; full-load power by sign-off 181.5 mW. The first release
+candidates, commits ``4407b1c`` and ``396db5d`` (lane run L5, top runs P11
+and P11E), passed sign-off with clock pins up to 68.9 ps at TT and 5,253
+hold buffers at the top; the tag ``v1.4`` was moved from them to the
+release commit.
 
 3 Not met
 ---------
 
-Four targets of the release were missed after three or more runs at their
-cause and stand in ``signoff/pending`` and the README: every clock pin at
-60 ps of slew at TT (top 68.9 ps, lane 67.0 ps), the write stage's hold
-closed without a buffer on each input (1,110 buffers), and the hold buffers
-of the top (5,253 against 2,800) and of the cluster (6,469 against 4,600).
-The SRAM clock pins miss their planned lead over their writers, which
-``make clock-arrivals`` now judges (review finding R2): the latest
-tensor-bank pin comes 22.4 ps after the write stage's mean at SS, against
-30 ps ahead. The review's findings R1 and R3 to R8 are open.
+Three targets of the release were missed after three or more runs at their
+cause and stand in ``signoff/pending`` and the README: the write stage's
+hold closed without a buffer on each input (414 buffers on 328 of its
+inputs), and the hold buffers of the top (3,588 against 2,800, 1,964 of
+them on the input ports, which have no hold budget) and of the cluster
+(4,644 against 4,600). The SRAM clock pins miss their planned lead over
+their writers, which ``make clock-arrivals`` judges (review finding R2):
+the latest tensor-bank pin comes 6.7 ps after the write stage's mean at SS,
+against 30 ps ahead; and four groups left their planned windows by 0.2 to
+5.9 ps with the slew repair. The review's findings R1, R3 and R5 to R8 are
+open.
 
 Release 1.3
 ===========

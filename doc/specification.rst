@@ -805,6 +805,18 @@ The lane's own tree is built as in release 1.3, with each SRAM clock gate
 moved up the tree until its SRAM pin comes 30 ps before the lane
 registers' mean.
 
+At both levels the tree stage then repairs the clock nets' slew before the
+tree is fixed (section 16.3). Most leaves of both trees drive clock gates,
+whose clock pins take 1.5 to 2.2 fF against a register's 0.5 fF, so most
+of the lane's leaves and the top's leaves of gates become BUFx24. Gates and
+registers that hang on a trunk net (the lane's SRAM gates once moved up)
+get a BUFx12f of their own beside the trunk buffer, on its input net.
+
+The south band under each of the three back-to-back pairs of tensor banks
+is held to 35% at global placement by partial blockages, which detailed
+placement removes: it has no logic column above it and carries the wires
+between the columns and to the ``m_axis`` pins.
+
 16.2 Routing rule
 -----------------
 
@@ -822,7 +834,18 @@ The tree builder is given a skew limit of 30 ps and a slew aim of 40 ps at
 the register pins at SS, which is about 35 ps at TT and leaves 25 ps up to
 the 60 ps limit at TT for what routing adds. Capacitance is held by the
 Liberty limits of the clock buffers and by the 80 um distance between the
-tree's cells. No stage after the tree changes a clock cell: each buffer,
+tree's cells. The tree builder does not meet the slew aim on leaves of
+clock gates: on release 1.4's first layouts they reached 60 to 69 ps at TT
+on the routed wires. The tree stage's own repair therefore reads every
+clock pin's slew at SS on the placement's wire estimate and repairs each
+net over 60 ps (``CLOCK_SLEW_LIMIT``): its driver is made one size larger,
+a leaf net whose driver is already a BUFx24 is split in two at the middle
+of its loads, and the gates and registers on a trunk net get a buffer of
+their own beside the trunk buffer. On those layouts every pin that the
+estimate read at 60 ps or less came at 54 ps or less at TT on the routed
+wires, which is the margin to the 60 ps limit. SRAM and lane clock pins are
+left to the routed check (``make clock-pin-slew``), since the estimate reads
+the SRAM pins about 1.5 times their routed slew. No stage after the tree changes a clock cell: each buffer,
 inverter and gate of both clocks is fixed and marked dont_touch once the
 tree stage's own repair ends, and ``make clock-tree-diff`` compares the
 tree stage's database with the final one.
@@ -857,7 +880,11 @@ before the queue logic's mean, and the lane's latest SRAM pin 20 ps before
 the mean of the lane's registers. The plan files give these as ``lead``
 lines, which ``make clock-arrivals`` judges beside the windows, since a
 window judges each group alone and cannot see a lead. Release 1.4 misses
-all three (its run record, section 7).
+all three (its run record, section 7). The windows above were set on
+release 1.4's first candidate; the tree stage's slew repair of the release
+layout moved four groups out of them by 0.2 to 5.9 ps (the lane's list
+sequencer, boundary finder and bank writer late at FF, the ring node early
+at SS, the queue's SRAM pins early at FF), and the windows were kept.
 
 The clock gates are not held
 to a window, since each comes one gate's delay or more ahead of its own

@@ -360,13 +360,14 @@ A second clone with an empty ``HOME`` passed ``.ci/run``, 13 of 13 steps in
 
 ``clock_plan_1_4.rst`` records release 1.4: the clock figures of release
 1.3 by sink group, the plan's parts and the run that decided each, lane
-runs L1 to L5, top runs P1 to P11 and P11E (P11 with the routed ECO's last
-hold repair at 13 ps), hold buffers by class before and after, the
-sign-off and release 1.3 against release 1.4. The pictures are
-``cluster_routed_1_4.png`` (the routed top) and ``cluster_clock_1_4.png``
-(its clock nets and cells over the outline).
+runs L1 to L6, top runs P1 to P14 (P11E is P11 with the routed ECO's last
+hold repair at 13 ps, the first candidate), hold buffers by class before
+and after, the clock-slew repair of the tree stage, the sign-off and
+release 1.3 against release 1.4. The pictures are ``cluster_routed_1_4.png``
+(the routed top of run P14) and ``cluster_clock_1_4.png`` (its clock nets
+and cells over the outline).
 
-``signoff run --record`` of lane run L5 and of top run P11E in the main
+``signoff run --record`` of lane run L6 and of top run P14 in the main
 checkout renewed ``runs/signoff.csv``:
 
 ::
@@ -380,5 +381,13 @@ Under the release bars, in the main checkout with the lock beside it:
 
     SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
+
+The first candidates, commits ``4407b1c`` and ``396db5d`` (lane run L5, top
+runs P11 and P11E), were signed off the same way; a fresh clone of
+``396db5d`` with an empty build folder gave ``SIGNOFF PASS`` at both levels
+(29 and 31 passed, not applicable: lock, antenna, rebuilt, and levels and
+faults in the lane) with both records held, and its ``make`` failed only in
+``checks`` at ``clock-pin-slew``; a second clone with an empty ``HOME``
+passed ``.ci/run``, 14 of 14 steps in 18.8 minutes.
 
 A fresh clone of the release commit and CI are run on the commit itself and recorded in the commit that follows it.

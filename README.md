@@ -17,13 +17,16 @@ about 135,000 cells at synthesis in all.
 Release 1.4 keeps the function, abstract and 888 ps clock of release 1.3
 and builds the top's clock tree and core grid once, as the specification's
 section 16 plans them: no clock cell changes after the tree stage at either
-level, the write stage is gated again, and the grid's M5 straps are dense
-from the floorplan on (`runs/clock_plan_1_4.rst`). Sign-off gave **SIGNOFF PASS** for `vdec_lane` and `vdec_cluster` (29 and
-31 checks in the `--record` runs of the main checkout, 30 and 31 under the
-release bars there), with the figures in `runs/signoff.csv`. The release
-commit is tagged `v1.4`; its fresh-clone and CI runs are given in
-`doc/release.rst`. Four of the release's own targets and the SRAM clock
-pins' planned lead were not met (`signoff/pending`).
+level, the tree stage repairs its own clock-net slew so that every clock
+pin stays at 60 ps or less at TT, the write stage is gated again, and the
+grid's M5 straps are dense from the floorplan on
+(`runs/clock_plan_1_4.rst`). Sign-off gave **SIGNOFF PASS** for `vdec_lane`
+and `vdec_cluster` (29 and 31 checks in the `--record` runs of the main
+checkout, 30 and 32 under the release bars there), with the figures in
+`runs/signoff.csv`. The release commit is tagged `v1.4`; its fresh-clone and
+CI runs are given in `doc/release.rst`. Three of the release's own targets
+(hold buffers) and the SRAM clock pins' planned lead were not met
+(`signoff/pending`).
 
 Release 1.3 (commit `2d09a5a`, tag `v1.3`) is the 1.125 GHz speed grade
 with the function of release 1.2.1 and a one-row write stage ahead of the
@@ -37,36 +40,36 @@ release and how to build it.
 ## Targets and results
 
 The figures below are those of release 1.4: the sign-off runs of both levels
-(`make signoff-lane signoff-cluster`, lane run L5 and top run P11E,
+(`make signoff-lane signoff-cluster`, lane run L6 and top run P14,
 `runs/clock_plan_1_4.rst`) and the project's own checks on the
 same routed netlists (`make structure-final checks`).
 
 | Target | Result | Run |
 |---|---|---|
 | Full-load throughput, 64 input bytes per cycle | 64.000 bytes per cycle | bench `workload`, sign-off `goals` |
-| Lane size, about 25,000 cells | 27,091 cells at synthesis, 30,959 placed (`VALUES_PER_CYCLE` = 6) | sign-off `size` |
+| Lane size, about 25,000 cells | 27,091 cells at synthesis, 30,889 placed (`VALUES_PER_CYCLE` = 6) | sign-off `size` |
 | Top's own logic, 29,433 cells at 1.0 (corrected from the 14,000 estimate) | 30,734 cells at synthesis, with the write stage's 537 flops gated | sign-off `size` |
-| Setup closed at SS, 0.888 ns, both modes | lane +29.3 ps, top +31.7 ps (func); scan shift +5.74 ns in the lane, +4.73 ns at the top | sign-off `slack` |
-| Hold closed at SS, TT and FF | lane +27.3, +16.1 and +8.5 ps; top +33.2, +20.2 and +9.2 ps (release 1.4 aims at +5 ps at FF) | sign-off `slack` |
-| Flat timing across the hierarchy | registers +41.2 ps at SS and +8.4 ps at FF; ports +30.8 ps and +15.8 ps | `make checks` |
-| Lane-enable timing | at least +201.8 ps of setup at SS and +136.8 ps of hold at FF at the top | `make checks` |
-| Every clock pin at most 60 ps of slew at TT | not met: top 36 pins over, worst 68.9 ps; lane 14 over, worst 67.0 ps (pending) | `make checks` (`clock-pin-slew`) |
-| Static IR drop within 2.0% (top) and 0.4% (lane) at full load | top 1.34%, lane 0.27% | sign-off `ir` at both levels |
-| Idle standard-cell power at most 15% of full load | 3.0% | `make checks` |
-| One lane busy at most 40% of full load | 26.9% (cells alone 27.5%) | `make checks` |
+| Setup closed at SS, 0.888 ns, both modes | lane +44.9 ps, top +26.4 ps (func); scan shift +5.76 ns in the lane, +4.89 ns at the top | sign-off `slack` |
+| Hold closed at SS, TT and FF | lane +23.0, +15.9 and +8.9 ps; top +23.6, +19.6 and +8.6 ps (release 1.4 aims at +5 ps at FF) | sign-off `slack` |
+| Flat timing across the hierarchy | registers +57.4 ps at SS and +8.6 ps at FF; ports +26.7 ps and +14.4 ps | `make checks` |
+| Lane-enable timing | at least +236.3 ps of setup at SS and +116.3 ps of hold at FF at the top | `make checks` |
+| Every clock pin at most 60 ps of slew at TT | top 51.6 ps, lane 53.6 ps at the worst pin (first candidate: 68.9 and 67.0 ps) | `make checks` (`clock-pin-slew`) |
+| Static IR drop within 2.0% (top) and 0.4% (lane) at full load | top 1.35%, lane 0.27% | sign-off `ir` at both levels |
+| Idle standard-cell power at most 15% of full load | 3.1% | `make checks` |
+| One lane busy at most 40% of full load | 27.0% (cells alone 27.6%) | `make checks` |
 | No SRAM enable in idle; one lane: only its own and the top's | none in idle; lane 0 and top only | `make checks` |
 | At least 90% of flops behind clock gates (99.5% for release 1.4) | 99.57% over the cluster, the write stage gated | `make structure-final` |
-| SLVT at most 32% of cells | 14.61% over the cluster | `make structure-final` |
-| Lane utilization 54%, channels at most 10 um | lane 52.91% routed with its spares; channels as at 1.2 | sign-off `placement`, `make check-cluster-floorplan` |
+| SLVT at most 32% of cells | 14.42% over the cluster | `make structure-final` |
+| Lane utilization 54%, channels at most 10 um | lane 52.94% routed with its spares; channels as at 1.2 | sign-off `placement`, `make check-cluster-floorplan` |
 | Outlines fixed at RTL freeze, abstract kept | lane 16,289 um2 (limit 16,290), top 121,510 um2 (limit 121,520); ports, pins, pin order and outline of both levels as at 1.2 | sign-off `goals`, `frozen` |
-| Hold buffers at most 8,400 in the cluster (release aims: top 2,800, cluster 4,600) | 6,469: lanes 4 x 304, top 5,253 (1.3: 5,204); the release aims not met (pending) | `make hold-classes-lane hold-classes-cluster` |
+| Hold buffers at most 8,400 in the cluster (release aims: top 2,800, cluster 4,600) | 4,644: lanes 4 x 264, top 3,588 (1.3: 5,204); the release aims not met (pending) | `make hold-classes-lane hold-classes-cluster` |
 | No clock cell added, removed, moved, resized or reconnected after the tree stage | none at either level | `make checks` (`clock-tree-diff`) |
-| Clock arrivals within the planned windows at SS and FF, SRAM pins ahead of their writers by the planned lead | windows: both levels within (release 1.3's top left them in twelve places); leads not met: latest tensor-bank pin 22.4 ps after the write stage, queue 21.4 ps and lane 2.7 ps ahead, against 30, 30 and 20 ps (pending) | `make checks` (`clock-arrivals`) |
+| Clock arrivals within the planned windows at SS and FF, SRAM pins ahead of their writers by the planned lead | not met (pending): leads: latest tensor-bank pin 6.7 ps after the write stage, queue 11.3 ps and lane 17.7 ps ahead, against 30, 30 and 20 ps; windows: four groups outside by 0.2 to 5.9 ps after the slew repair (release 1.3's top left them in twelve places) | `make checks` (`clock-arrivals`) |
 | Scan chains shift end to end, longest core-clock chain at most 1.1 times the mean | 21 chains; core-clock chains 1,872 or 1,873 flops (1.000 of the mean), ring chain 501 | `make structure-final` |
 | Spare cells within 30 um of every standard-cell point | lane 15 groups (23.2 um at most), top 59 groups (26.3 um) | `make structure-final` |
 | No control output unknown after reset | none, RTL and gate level | `make structure-final` |
 | DRC and LVS clean | 0 violations, connectivity traced, both levels | sign-off `drc`, `lvs` |
-| Full-load power, not above 183.2 mW | 182.2 mW for the cluster at 1.125 GHz by sign-off (1.3: 183.2 mW); 172.0 mW by the project's power check, clock trees 35.5 mW | sign-off `power`, `make checks` |
+| Full-load power, not above 183.2 mW | 181.5 mW for the cluster at 1.125 GHz by sign-off (1.3: 183.2 mW); 171.9 mW by the project's power check, clock trees 36.5 mW | sign-off `power`, `make checks` |
 | Bench: coverage and mutants (85% of all, 70% of control) | lines 100%, branches 100% (lane) and 99.8% (top); by the design's own bench alone, mutants 93.3% and 95% (lane) and 86.7% and 90% (top) | sign-off `coverage`, `mutants` |
 
 Die areas: lane 127.548 x 127.710 um, top 758.916 x 160.110 um, as derived
@@ -76,10 +79,11 @@ in the specification's floorplan section.
 
 Closed in release 1.4 (`runs/clock_plan_1_4.rst`): the top's clock tree
 and grid built once as planned, with no clock cell changed after the tree
-stage at either level and the write stage gated again; two own checks of
-the clock network (arrivals against planned windows, tree stage against
-final); the top bench's two surviving control mutants worked out at the
-ports. Closed in release 1.3 (`runs/speed_grade_1_3.rst`): the 1.125 GHz speed
+stage at either level and the write stage gated again; every clock pin of
+both trees at 60 ps or less at TT, by the tree stage's own slew repair; two
+own checks of the clock network (arrivals against planned windows, tree
+stage against final); the top bench's two surviving control mutants worked
+out at the ports. Closed in release 1.3 (`runs/speed_grade_1_3.rst`): the 1.125 GHz speed
 grade at both levels, planned from the 1.2.1 layouts at 0.888 ns with every
 end below +15 ps sorted by cause, and reviewed with failing cases
 (`doc/design_review.rst`, section 7); the 1.2.1 hold of `STALLS` folded into
@@ -114,19 +118,20 @@ Open:
   value 5 of a last row of five values changes, where `tkeep` is clear.
   `make proof-drain-pad-mutant` proves the drain's outputs equal in every
   value that a row holds.
-- Release 1.4 misses four of its own targets after three or more runs at
-  each cause (`signoff/pending`, `runs/clock_plan_1_4.rst`, section 7): every
-  clock pin at 60 ps of slew at TT (top 68.9 ps at 36 pins, lane 67.0 ps at
-  14), the write stage's hold without a buffer on each input (1,110 buffers),
-  and the hold buffers of the top (5,253 against 2,800) and of the cluster
-  (6,469 against 4,600). The input ports keep 2,018 of the top's, because the
-  requirements give no input hold budget, and none is invented here. The
-  routed ECO's last hold repair aims at 13 ps, since sign-off's extraction
-  reads hold at FF up to 5.1 ps below the flow's; that took the top's hold
-  at FF from +4.6 ps to +9.2 ps by sign-off and added 611 of the buffers.
+- Release 1.4 misses three of its own targets after three or more runs at
+  each cause (`signoff/pending`, `runs/clock_plan_1_4.rst`, section 7): the
+  write stage's hold without a buffer on each input (414 buffers on 328 of
+  its 537 inputs), and the hold buffers of the top (3,588 against 2,800) and
+  of the cluster (4,644 against 4,600). The input ports keep 1,964 of the
+  top's, because the requirements give no input hold budget, and none is
+  invented here. The routed ECO's last hold repair aims at 13 ps, since
+  sign-off's extraction reads hold at FF up to 5.1 ps below the flow's.
+  The first candidate of the release (top run P11E) missed the clock-pin
+  slew as well (68.9 ps) and carried 5,253 hold buffers at the top.
 - The SRAM clock pins miss their planned lead over the registers that
-  write them at both levels (figures above); `make clock-arrivals` fails on
-  it, and it is in `signoff/pending`.
+  write them at both levels, and four groups leave their planned windows
+  by 0.2 to 5.9 ps since the slew repair (figures above); `make
+  clock-arrivals` fails on both, and they are in `signoff/pending`.
 - The review of the 1.4 plan left faults open (`doc/design_review.rst`,
   section 8): the stall counter's region holds its gates but not its
   registers, isolated SRAM gates hang up to 105 um from their buffer, and the
@@ -192,9 +197,9 @@ a required tool; the project holds only its configuration (`signoff/`).
 | `make proof-drain-pad-mutant proof-drain-pad-mutant-cases` | the proof that drain 3's pad mutant gives the same values in every row, and its failing variants |
 
 While release 1.4's listed misses stand, `make` and `make signoff` end with
-a failure after running every step: in `checks`, `clock-pin-slew` and
-`clock-arrivals` fail on the clock-pin slew and the SRAM clock pins' lead
-that `signoff/pending` names. Their cases and every other step pass.
+a failure after running every step: in `checks`, `clock-arrivals`, which
+runs last, fails on the SRAM clock pins' leads and the four windows that
+`signoff/pending` names. Its cases and every other check pass.
 
 The metal-only ECO of release 1.2.1 (`make metal-eco` and its other
 targets) exists only at commit `e09645f`, and the ECO targets of release
