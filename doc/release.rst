@@ -69,7 +69,22 @@ Under the release bars, in the main checkout with the lock beside it:
     SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
 
-A fresh clone of the release commit and CI are run on the commit itself and recorded in the commit that follows it.
+A fresh clone of the release commit ``8d708cc`` with an empty build folder
+ran ``make SIGNOFF_ARGS=--release`` in 57 minutes. Both routed DEFs came
+out byte for byte those of the main checkout, both records were held (28
+and 29 figures), and both sign-off runs passed:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: lock, antenna, rebuilt
+
+``lock`` has no locked copy beside a clone; the runs in the main checkout
+passed it. The ``make`` ended with a failure in ``checks`` alone, at
+``clock-arrivals``, on the SRAM leads and the four windows that
+``signoff/pending`` names; every other own check, every case and both
+mutant proofs passed. A second clone with an empty ``HOME`` passed
+``.ci/run``, 14 of 14 steps in 17.4 minutes.
 
 Top by corner, functional mode: setup +26.4, +159.2 and +223.3 ps at SS,
 TT and FF, hold +23.6, +19.6 and +8.6 ps; lane setup +44.9, +115.2 and
