@@ -62,8 +62,10 @@ module vdec_cluster
   // Configuration and status
   // ------------------------------------------------------------------------
   logic             copy_request;
+  logic             copy_abandon;
   logic [223:0]     copy_status;
   logic             copy_acknowledge;
+  logic             abandon_acknowledge;
   logic             apply_pending;
   logic [4:0]       copy_config;
   logic             config_landed;
@@ -76,37 +78,41 @@ module vdec_cluster
   logic             input_enable;
 
   vdec_ring_node u_ring_node (
-    .ring_clk         (ring_clk),
-    .ring_rst_n       (ring_sync_rst_n),
-    .scan_en          (scan_en),
-    .ring_in_valid    (ring_in_valid),
-    .ring_in_data     (ring_in_data),
-    .ring_out_valid   (ring_out_valid),
-    .ring_out_data    (ring_out_data),
-    .copy_request     (copy_request),
-    .copy_status      (copy_status),
-    .copy_acknowledge (copy_acknowledge),
-    .apply_pending    (apply_pending),
-    .copy_config      (copy_config)
+    .ring_clk            (ring_clk),
+    .ring_rst_n          (ring_sync_rst_n),
+    .scan_en             (scan_en),
+    .ring_in_valid       (ring_in_valid),
+    .ring_in_data        (ring_in_data),
+    .ring_out_valid      (ring_out_valid),
+    .ring_out_data       (ring_out_data),
+    .copy_request        (copy_request),
+    .copy_abandon        (copy_abandon),
+    .copy_status         (copy_status),
+    .copy_acknowledge    (copy_acknowledge),
+    .abandon_acknowledge (abandon_acknowledge),
+    .apply_pending       (apply_pending),
+    .copy_config         (copy_config)
   );
 
   vdec_config_copy u_config_copy (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .ring_running     (ring_sync_rst_n),
-    .copy_acknowledge (copy_acknowledge),
-    .apply_pending    (apply_pending),
-    .copy_config      (copy_config),
-    .copy_request     (copy_request),
-    .copy_status      (copy_status),
-    .lane_values      (lane_values),
-    .lane_errors      (lane_errors),
-    .lane_drops       (lane_drops),
-    .output_valid     (m_axis_tvalid),
-    .output_ready     (m_axis_tready),
-    .config_landed    (config_landed),
-    .config_enable    (config_enable),
-    .config_limit     (config_limit)
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .ring_running        (ring_sync_rst_n),
+    .copy_acknowledge    (copy_acknowledge),
+    .abandon_acknowledge (abandon_acknowledge),
+    .apply_pending       (apply_pending),
+    .copy_config         (copy_config),
+    .copy_request        (copy_request),
+    .copy_abandon        (copy_abandon),
+    .copy_status         (copy_status),
+    .lane_values         (lane_values),
+    .lane_errors         (lane_errors),
+    .lane_drops          (lane_drops),
+    .output_valid        (m_axis_tvalid),
+    .output_ready        (m_axis_tready),
+    .config_landed       (config_landed),
+    .config_enable       (config_enable),
+    .config_limit        (config_limit)
   );
 
   // A limit of 0 or above 10 acts as 10

@@ -8,9 +8,11 @@ module vdec_config_copy (
 
   input  logic             ring_running,
   input  logic             copy_acknowledge,
+  input  logic             abandon_acknowledge,
   input  logic             apply_pending,
   input  logic [4:0]       copy_config,
   output logic             copy_request,
+  output logic             copy_abandon,
   output logic [223:0]     copy_status,
 
   input  logic [3:0][15:0] lane_values,
@@ -29,14 +31,15 @@ module vdec_config_copy (
   // ------------------------------------------------------------------------
   logic       running_seen;
   logic       acknowledge_seen;
+  logic       abandon_seen;
   logic       pending_seen;
   logic [4:0] config_seen;
 
-  vdec_sync #(.WIDTH(3)) u_control_sync (
+  vdec_sync #(.WIDTH(4)) u_control_sync (
     .clk      (clk),
     .rst_n    (rst_n),
-    .async_in ({ring_running, copy_acknowledge, apply_pending}),
-    .sync_out ({running_seen, acknowledge_seen, pending_seen})
+    .async_in ({ring_running, copy_acknowledge, abandon_acknowledge, apply_pending}),
+    .sync_out ({running_seen, acknowledge_seen, abandon_seen, pending_seen})
   );
 
   vdec_sync #(.WIDTH(5)) u_config_sync (
@@ -49,10 +52,18 @@ module vdec_config_copy (
   // ------------------------------------------------------------------------
   // Handshake
   // ------------------------------------------------------------------------
+  // A core reset can cut a copy at any phase, and the ring side may still
+  // take or answer the old request afterwards. The core therefore leaves
+  // reset holding copy_abandon, which makes the ring side drop any copy,
+  // and requests only once the ring side has seen copy_abandon rise and
+  // fall. Every acknowledge it then sees answers its own request.
+  //
   // The configuration is taken at the acknowledge and used only once the
   // acknowledge falls. A ring reset seen before then abandons the copy,
   // and the ring's reset reaches this side ahead of its acknowledge.
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
+    COPY_ABANDON,
+    COPY_RESUME,
     COPY_IDLE,
     COPY_LEAD,
     COPY_REQUEST,
@@ -66,7 +77,8 @@ module vdec_config_copy (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      copy_state    <= COPY_IDLE;
+      copy_state    <= COPY_ABANDON;
+      copy_abandon  <= 1'b1;
       copy_request  <= 1'b0;
       after_reset   <= 1'b1;
       config_landed <= 1'b0;
@@ -75,6 +87,17 @@ module vdec_config_copy (
       copies        <= 16'd0;
     end else begin
       case (copy_state)
+        COPY_ABANDON: begin
+          if (abandon_seen) begin
+            copy_state   <= COPY_RESUME;
+            copy_abandon <= 1'b0;
+          end
+        end
+        COPY_RESUME: begin
+          if (!abandon_seen) begin
+            copy_state <= COPY_IDLE;
+          end
+        end
         COPY_IDLE: begin
           if (running_seen && !acknowledge_seen && (after_reset || pending_seen)) begin
             copy_state <= COPY_LEAD;
@@ -150,9 +173,9 @@ module vdec_config_copy (
   end
 
   // The snapshot counts the copy it travels with, and the stalls sampled
-  // before its own edge.
+  // before its own edge. A core reset leaves it unchanged.
   always_ff @(posedge clk) begin
-    if (copy_state == COPY_IDLE && running_seen && !acknowledge_seen && (after_reset || pending_seen)) begin
+    if (rst_n && copy_state == COPY_IDLE && running_seen && !acknowledge_seen && (after_reset || pending_seen)) begin
       copy_status <= {stalls, copies + 16'd1, lane_drops, lane_errors, lane_values};
     end
   end

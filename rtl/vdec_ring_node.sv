@@ -13,8 +13,10 @@ module vdec_ring_node (
   output logic [31:0]  ring_out_data,
 
   input  logic         copy_request,
+  input  logic         copy_abandon,
   input  logic [223:0] copy_status,
   output logic         copy_acknowledge,
+  output logic         abandon_acknowledge,
   output logic         apply_pending,
   output logic [4:0]   copy_config
 );
@@ -131,17 +133,29 @@ module vdec_ring_node (
 
   copy_state_t copy_state;
   logic        request_seen;
+  logic        abandon_seen;
   logic [1:0]  take_wait;
   logic        status_clk;
   logic        status_enable;
   logic [223:0] status_seen;
 
-  vdec_sync u_request_sync (
+  vdec_sync #(.WIDTH(2)) u_request_sync (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
-    .async_in (copy_request),
-    .sync_out (request_seen)
+    .async_in ({copy_abandon, copy_request}),
+    .sync_out ({abandon_seen, request_seen})
   );
+
+  // A core reset ends any copy here: the old request may still be seen, or
+  // be answered, after the core has reset. The core waits for this echo of
+  // copy_abandon, rising and falling, before it asks again.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      abandon_acknowledge <= 1'b0;
+    end else begin
+      abandon_acknowledge <= abandon_seen;
+    end
+  end
 
   // The status words are stable while the request is high. Their
   // synchronizer runs only during a copy and then holds the status
@@ -163,13 +177,20 @@ module vdec_ring_node (
   );
 
   // The pending apply is cleared when the configuration is taken, and an
-  // apply during the copy is merged with it.
+  // apply during the copy is merged with it. An apply while the core is in
+  // reset stays pending for its post-reset copy.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       copy_state       <= COPY_IDLE;
       copy_acknowledge <= 1'b0;
       apply_pending    <= 1'b0;
       take_wait        <= 2'd0;
+    end else if (abandon_seen) begin
+      copy_state       <= COPY_IDLE;
+      copy_acknowledge <= 1'b0;
+      if (do_apply) begin
+        apply_pending <= 1'b1;
+      end
     end else begin
       case (copy_state)
         COPY_IDLE: begin
@@ -183,7 +204,9 @@ module vdec_ring_node (
         end
         COPY_TAKE: begin
           take_wait <= take_wait + 2'd1;
-          if (take_wait == 2'd2) begin
+          if (!request_seen) begin
+            copy_state <= COPY_IDLE;
+          end else if (take_wait == 2'd2) begin
             copy_state       <= COPY_ACK;
             copy_acknowledge <= 1'b1;
           end
@@ -204,7 +227,7 @@ module vdec_ring_node (
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       copy_config <= 5'd0;
-    end else if (copy_state == COPY_IDLE && request_seen) begin
+    end else if (copy_state == COPY_IDLE && request_seen && !abandon_seen) begin
       copy_config <= {limit, ctrl_enable};
     end
   end

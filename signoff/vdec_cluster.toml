@@ -110,24 +110,24 @@ reason = "the ring's sampled reset is ring_running on the core side, read only a
 # Copy handshake, ring to core
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.copy_acknowledge", "u_ring_node.apply_pending"]
-reason = "handshake levels of the ring node, each held until the core's request changes, sampled by the two clk flops of u_config_copy.u_control_sync"
+from   = ["u_ring_node.copy_acknowledge", "u_ring_node.abandon_acknowledge", "u_ring_node.apply_pending"]
+reason = "handshake levels of the ring node, sampled by the two clk flops of u_config_copy.u_control_sync; the acknowledge is held until the ring side sees the request fall or copy_abandon rise, and abandon_acknowledge follows the sampled copy_abandon; after each core reset the core requests nothing until it has seen abandon_acknowledge rise and fall, so every acknowledge it takes answers a request made since that reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_node.copy_config"]
-reason = "configuration word, loaded by the ring node when it sees the request and held until the next request; it passes the two clk flops of u_config_copy.u_config_sync, and the core takes it only once the sampled acknowledge is high, three ring cycles after the load"
+reason = "configuration word, loaded by the ring node when it sees a request while copy_abandon is low and held until the next request; it passes the two clk flops of u_config_copy.u_config_sync, and the core takes it only once the sampled acknowledge of its own request is high, three ring cycles after the load"
 
 # Copy handshake, core to ring
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_config_copy.copy_request"]
-reason = "request level, held until the sampled acknowledge, taken by the two ring_clk flops of u_ring_node.u_request_sync"
+from   = ["u_config_copy.copy_request", "u_config_copy.copy_abandon"]
+reason = "request and abandon levels, taken by the two ring_clk flops of u_ring_node.u_request_sync; the request is held until the sampled acknowledge or a core reset, and copy_abandon rises at a core reset and is held until the sampled abandon_acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config_copy.copy_status"]
-reason = "status words, loaded one cycle before the request rises and unchanged while it is high; the clock of u_ring_node.u_status_sync is gated by the sampled request, and the acknowledge waits three ring cycles more, so the words are taken only once stable"
+reason = "status words, loaded one cycle before the request rises and unchanged until the core has seen the acknowledge fall; a core reset does not change them, and they are loaded again only after the ring side has seen copy_abandon rise and fall and stands idle; the clock of u_ring_node.u_status_sync runs only while the sampled request is high or a copy is in progress, and the acknowledge waits three ring cycles more, so the words are taken only while stable"
 
 # ----------------------------------------------------------------------------
 # Macros
