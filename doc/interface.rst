@@ -114,7 +114,8 @@ varint without counting an error, and the drain starts the new tensor and row
 numbers but fills the partly assembled row of the old list with the new
 list's values. Kind, fixed width and tensor must be the same in
 every segment of a list. The lane takes them from each segment's descriptor,
-and the drain takes the tensor from the restart segment.
+and the drain takes the tensor from the restart segment. Lists open at the
+same time on different lanes must have different tensors.
 
 A varint may continue from one segment into the next segment of its list.
 It belongs to the segment that holds its last byte. A fixed-width segment
@@ -145,7 +146,8 @@ Bits         Field             Meaning
 
 The beats, not ``byte_length``, mark where a segment ends. A segment whose
 beats hold a different number of bytes than ``byte_length`` is decoded as sent
-and counted once in the lane's error count.
+and counted once in the lane's error count. Each cause counts one error, also
+in one segment.
 
 3.3 Decoding
 ------------
@@ -184,11 +186,13 @@ holds its values 8n to 8n + 7, and ``m_axis_tuser[15:0]`` is n (modulo
 remaining one to seven values in value positions 0 upward and has ``tkeep``
 set only for them. ``m_axis_tlast`` is set on the last row of each list. A
 list whose values end exactly on a full row gets ``tlast`` on that row. A list
-with no values at all gives one row with ``tkeep`` all zero and ``tlast`` set.
+with no values at all gives one row, row 0, with ``tkeep`` all zero and
+``tlast`` set.
 
-The rows of one list leave in order. The order between rows of different
-lanes is free. Output backpressure stalls the drain, then the lanes, then the
-input, and loses nothing.
+The rows of one list leave in order, and the rows of one lane leave in the
+order of its lists. The order between rows of different lanes is free. Output
+backpressure stalls the drain, then the lanes, then the input, and loses
+nothing.
 
 From release 1.3 each row reaches ``m_axis`` one ``clk`` cycle later than in
 release 1.2.1, because a complete row is registered once more before the
@@ -218,13 +222,17 @@ Bits       Field       Meaning
 
 A node passes a response unchanged. A request with ``hops`` above zero leaves
 with ``hops`` one lower. A request with ``hops`` of zero is for this node: it
-is carried out, and leaves as a response with the same ``addr`` and with
-``data`` set to the register's value after the request (read and write), or to
-1 (apply).
+is carried out, and leaves as a response with ``hops`` 0 and the same
+``addr``, and with ``data`` set to the register's value after the request
+(read and write), or to 1 (apply).
 
 An apply starts a copy of the configuration registers into the core and a copy
-of the core's status back into the status registers. An apply made while a
-copy is already pending or in progress is merged with it.
+of the core's status back into the status registers (section 5.3). An apply
+sampled one to nine ``ring_clk`` edges after the one that started a copy is
+merged with it, and a later one starts a new copy. The window is that of RTL
+simulation with ideal clocks. When synchronizers take a cycle more it can end
+as late as the twelfth edge. An apply made during a core reset is merged with
+the post-reset copy.
 
 5.2 Registers
 -------------
@@ -241,21 +249,24 @@ Address    Name          Type   Reset     Function
 0x14+k     ``ERRORS_k``  ro     0         errors of lane k, held at 65,535
 0x18+k     ``DROPS_k``   ro     0         beats of lane k dropped after a core reset,
                                           held at 65,535
-0x1C       ``COPIES``    ro     0         copies since the core reset, this one included
+0x1C       ``COPIES``    ro     0         copies since the core reset, this one included,
+                                          modulo 65,536
 0x1D       ``STALLS``    ro     0         ``clk`` cycles with ``m_axis_tvalid`` high and
                                           ``m_axis_tready`` low since the core reset,
                                           held at 65,535 (release 1.2.1)
 =========  ============  =====  ========  ==========================================
 
 Only the bits named are stored, and the other bits read as zero. A write
-response returns the stored value. A ``LIMIT`` of 0 or above 10 acts as 10.
-With ``CTRL`` bit 0 clear in the core's copy, ``s_axis_tready`` stays low.
-Status registers show the core's counts in the snapshot of the last copy. The
-snapshot counts the copy that carries it, so the first ``COPIES`` read after
-the post-reset copy gives 1. A lane counts a value in ``VALUES_k`` when it
-enters the lane's writer FIFO and an error in ``ERRORS_k`` when the malformed
-varint is found, so both counts can run a few cycles ahead of the values that
-leave on ``m_axis``.
+response returns the stored value. A ``LIMIT`` of 0 or above 10 acts as 10. A
+``LIMIT`` that lands while lists are in flight applies in each lane from one
+point of its byte stream on. With ``CTRL`` bit 0 clear in the core's copy,
+``s_axis_tready`` stays low. Status registers show the core's counts in the
+snapshot of the last copy. A read sampled at the edge at which a copy's status
+lands returns the earlier value. The snapshot counts the copy that carries
+it, so the first ``COPIES`` read after the post-reset copy gives 1. A lane
+counts a value in ``VALUES_k`` when it enters the lane's writer FIFO and an
+error in ``ERRORS_k`` when the malformed varint is found, so both counts can
+run a few cycles ahead of the values that leave on ``m_axis``.
 
 ``STALLS`` counts a cycle at the rising ``clk`` edge that samples
 ``m_axis_tvalid`` high and ``m_axis_tready`` low. The core takes a copy's
@@ -291,14 +302,50 @@ Release        ``STALLS`` at 0x1D
 ----------------------------
 
 The copy is a four-phase handshake. The core raises a request when an apply is
-pending, or once after a core reset. The ring side answers with an
-acknowledge. While the acknowledge is high the ring side holds the
-configuration it sends, and the core holds the status snapshot it sends. Each
-side takes the other's words when it sees the other's signal through a
-two-flop synchronizer. The core then drops its request, and the ring side drops
-its acknowledge and clears the pending apply. A ring write that lands before
-the ring side takes the configuration for a copy is carried by that copy, and
-a later one by the next copy.
+pending, or once after a core reset. The ring side takes the configuration
+when it sees the request, clears the pending apply, and raises its acknowledge
+three ``ring_clk`` cycles later. While the acknowledge is high the ring side
+holds the configuration it sends, and the core holds the status snapshot it
+sends. Each side takes the other's words when it sees the other's signal
+through a two-flop synchronizer. The core then drops its request, and the ring
+side drops its acknowledge. The core's copy lands when it sees the
+acknowledge fall.
+
+The ring side takes the configuration at the ``ring_clk`` edge before the one
+at which that copy's status lands, so a write sampled at that edge or later
+goes with the next copy. An apply merged with a copy does not carry a write
+sampled after that copy took the configuration. Such a write needs an apply
+after the merge window.
+
+The times of a copy started by an apply are listed below, counted from the
+``ring_clk`` edge that raises the apply's response. The first column is that
+of RTL simulation with ideal clocks (``clk`` 0.888 ns, ``ring_clk`` 4.0 ns).
+The second is derived from the RTL for the case in which each synchronizer on
+the way takes one cycle more.
+
+==================================  =========================  ==========================
+Event                               Ideal clocks               Synchronizers a cycle late
+==================================  =========================  ==========================
+Core takes the snapshot             third ``clk`` edge         fourth ``clk`` edge
+Ring side takes the configuration   third ``ring_clk`` edge    fifth ``ring_clk`` edge
+Status lands in the registers       fourth ``ring_clk`` edge   sixth ``ring_clk`` edge
+Core's copy lands                   9.4 to 9.7 ``ring_clk``    within 13 ``ring_clk``
+                                    cycles                     cycles
+Last apply merged with the copy     ninth ``ring_clk`` edge    twelfth ``ring_clk`` edge
+==================================  =========================  ==========================
+
+A core reset can cut a copy in any phase, and the ring side can still take or
+answer the request made before it. The core therefore leaves its reset with a
+second signal, ``copy_abandon``, raised. While the ring side sees it, the ring
+side holds its part of the copy idle with the acknowledge low, takes no
+configuration and keeps an apply pending, and it echoes the signal back as
+``abandon_acknowledge``. The core drops ``copy_abandon`` when it sees the echo
+and raises its post-reset request only after it has seen the echo fall. Every
+acknowledge that the core takes after a reset therefore answers a request made
+since that reset, and the post-reset copy carries the ring registers as they
+stand after the reset and the core's own post-reset snapshot. A copy cut by
+the reset may already have moved its status into the status registers, which
+the post-reset copy then replaces.
 
 6 Resets
 ========
@@ -311,13 +358,16 @@ must be held low for at least eight cycles of its clock.
 --------------------
 
 ``rst_n`` clears every ``clk`` register of the top and the lanes. Beats and
-values in flight are lost. ``s_axis_tready`` and ``m_axis_tvalid`` are low
-during the reset. After it, the core requests one copy of the ring registers
-as they stand, and ``s_axis_tready`` stays low until that copy lands.
+values in flight are lost. ``s_axis_tready`` and ``m_axis_tvalid`` fall at the
+third ``clk`` edge that samples ``rst_n`` low, and a beat accepted up to that
+edge is lost. After the reset, the core requests one copy of the ring
+registers as they stand, and ``s_axis_tready`` stays low until that copy lands
+in the core, after its status has reached the ring's registers.
 
 Each lane then drops its input beats until one carries a descriptor with the
 restart flag set. Dropped beats are accepted on ``s_axis`` and counted in
-``DROPS_k``. The record reader must then send every list that was cut by the
+``DROPS_k``. A dropped beat is counted at the ``clk`` edge after the one that
+accepts it. The record reader must then send every list that was cut by the
 reset again from its start. A ring write made during a core reset is kept and
 reaches the core with the post-reset copy.
 
@@ -325,17 +375,19 @@ reaches the core with the post-reset copy.
 --------------------
 
 ``ring_rst_n`` returns the configuration registers to their reset values and
-clears the status registers and any pending apply. ``ring_out_valid`` is low
-during the reset, and a frame in the node is lost. The core keeps its copy of
-the configuration until the next apply. A copy in progress when the ring reset
-comes ends without changing the core's copy or its ``COPIES`` count. If that copy was the core's
-post-reset copy, the core asks again and receives the reset values.
+clears the status registers and any pending apply. ``ring_out_valid`` falls at
+the third ``ring_clk`` edge that samples ``ring_rst_n`` low, and a frame in the
+node is lost. The core keeps its copy of the configuration until the next
+apply. A copy in progress when the ring reset comes ends without changing the
+core's copy or its ``COPIES`` count. If that copy was the core's post-reset
+copy, the core asks again and receives the reset values.
 
 6.3 First cycle after a reset
 -----------------------------
 
 A ring frame presented in the first ``ring_clk`` cycle after the ring
-synchronizer releases is carried out. An input beat offered in the first
+synchronizer releases (the frame sampled at the third ``ring_clk`` edge that
+samples ``ring_rst_n`` high) is carried out. An input beat offered in the first
 ``clk`` cycle after the core reset ends waits, with ``s_axis_tready`` low, until
 the post-reset copy lands, and is then accepted.
 

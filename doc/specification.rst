@@ -206,10 +206,10 @@ stopped. ``s_axis_tready`` then falls after about 500 cycles at 32 values a
 segment and about 150 cycles at 8 values.
 
 These figures are derived from the RTL and the rates of section 4. They are
-not measured, because no bench run reports them. The bench's
-``backpressure`` run ends with lists at full load while the output stops for
-700 of every 820 cycles, and it checks every row, but it does not time the
-stages.
+estimates, and no port promises them. They are not measured, because no bench
+run reports them. The bench's ``backpressure`` run ends with lists at full
+load while the output stops for 700 of every 820 cycles, and it checks every
+row, but it does not time the stages.
 
 4 Throughput
 ============

@@ -139,7 +139,8 @@ Open:
 - The tensor banks use 16 of their 256 addresses (a queue of 32 rows, set by
   the rows' metadata flops). At full load the output can stall about 41
   cycles before the drains stop and about 615 before `s_axis_tready` falls;
-  these figures are derived, not measured (specification, section 3.4).
+  these figures are estimates, derived and not measured, and no port
+  promises them (specification, section 3.4).
 - SRAM power in the power figures and ratios is an estimate from the
   macros' access rates, since their Liberty is typical only.
 - The sign-off's RTL check of the lane rests 72 of 18,232 compare points,
