@@ -76,7 +76,8 @@
       "+test=ring_reset",
       "+test=ring_config",
       "+test=mixed +seed=3",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=copy_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1945,6 +1945,185 @@ module vdec_tb;
   endtask
 
   // ==========================================================================
+  // Core reset during a copy
+  // ==========================================================================
+
+  int          copy_reset_points = 0;
+  int          copy_reset_failures = 0;
+  string       copy_reset_first = "";
+
+  // Core reset from delay ns on, with a ring write sampled at the first ring
+  // edge inside it. The release comes at the falling clk edge after cycles
+  // whole cycles, so the reset is up to one cycle longer.
+  task automatic reset_with_write(input real delay, input int cycles, input logic [7:0] addr, input int value);
+    logic [31:0] request = frame(OP_WRITE, 0, addr, value);
+    int tag;
+    #(delay);
+    rst_n = 1'b0;
+    in_core_reset = 1'b1;
+    core_reset_cycle = cycle + 1;
+    fork
+      begin
+        repeat (cycles) @(negedge clk);
+        core_reset_release();
+      end
+      begin
+        // Queued 1 ps after the fall, which then never meets a ring_clk edge
+        // at the sign-off's clk period, so that the edge that samples the
+        // write does not depend on the simulator's order of events
+        #0.001;
+        ring_send(request, 1'b0, tag);
+        do @(posedge ring_clk); while (ring_in_valid !== 1'b1 || ring_in_data !== request);
+        if (rst_n !== 1'b0) fail($sformatf("ring write %08h sampled outside the core reset", request));
+      end
+    join
+  endtask
+
+  function automatic string status_name(input logic [7:0] addr);
+    if (addr == REG_COPIES) return "COPIES";
+    if (addr == REG_STALLS) return "STALLS";
+    if (addr >= REG_DROPS) return $sformatf("DROPS_%0d", addr - REG_DROPS);
+    if (addr >= REG_ERRORS) return $sformatf("ERRORS_%0d", addr - REG_ERRORS);
+    return $sformatf("VALUES_%0d", addr - REG_VALUES);
+  endfunction
+
+  // Status of the post-reset copy: COPIES 1 and every count 0
+  task automatic check_cleared_status(inout string problem);
+    logic [7:0] addresses[$];
+    int tags[$];
+    int tag;
+    int value;
+    addresses.push_back(REG_COPIES);
+    addresses.push_back(REG_STALLS);
+    for (int k = 0; k < 4; k++) begin
+      addresses.push_back(REG_VALUES + 8'(k));
+      addresses.push_back(REG_ERRORS + 8'(k));
+      addresses.push_back(REG_DROPS + 8'(k));
+    end
+    foreach (addresses[i]) begin
+      ring_send(frame(OP_READ, 0, addresses[i], 0), 1'b0, tag);
+      tags.push_back(tag);
+    end
+    wait (ring_result.exists(tags[tags.size() - 1]) || failed);
+    foreach (addresses[i]) begin
+      value = int'(ring_result[tags[i]][15:0]);
+      if (value != (addresses[i] == REG_COPIES ? 1 : 0)) begin
+        if (problem != "") problem = {problem, ", "};
+        problem = {problem, $sformatf("%s %0d, expected %0d", status_name(addresses[i]), value,
+                                      addresses[i] == REG_COPIES)};
+      end
+    end
+  endtask
+
+  // One point of the sweep. The core reset begins offset ns after the ring
+  // edge that samples an apply, or after the release of an earlier core
+  // reset of eight cycles, whose post-reset copy is then the one cut. CTRL 0
+  // or LIMIT 4 is written inside the reset and must reach the core with the
+  // post-reset copy.
+  task automatic copy_reset_point(input real offset, input int cycles, input bit write_limit,
+                                  input bit after_reset);
+    logic [31:0] apply = frame(OP_APPLY, 0, 8'h00, 0);
+    int lane = copy_reset_points % 4;
+    int tag;
+    int limit;
+    longint released;
+    string what;
+    string problem = "";
+
+    what = $sformatf("written in a core reset of %0d cycles from %0.1f ns after the", cycles, offset);
+    if (write_limit) what = {"LIMIT 4 ", what};
+    else what = {"CTRL 0 ", what};
+    if (after_reset) what = {what, " release of a first reset"};
+    else what = {what, " apply"};
+    copy_reset_points++;
+    wait (ring_tx_frame.size() == 0 && ring_wait_expect.size() == 0);
+
+    // apply, or the first reset
+    if (after_reset) begin
+      core_reset_pulse(7);
+      core_reset_release();
+    end else begin
+      @(posedge ring_clk);
+      ring_send(apply, 1'b0, tag);
+      @(posedge ring_clk);
+      if (ring_in_valid !== 1'b1 || ring_in_data !== apply) fail("copy reset: apply not sampled at the reference edge");
+    end
+
+    reset_with_write(offset, cycles, write_limit ? REG_LIMIT : REG_CTRL, write_limit ? 4 : 0);
+    released = ring_cycle;
+
+    // input closed, or LIMIT 4 in the lanes
+    if (write_limit) begin
+      while (!s_axis_tready && ring_cycle - released < 60) @(negedge clk);
+      if (!s_axis_tready) begin
+        problem = "s_axis_tready still low 60 ring cycles after the release";
+      end else begin
+        probe_limit(lane, limit);
+        core_limit = limit;
+        if (limit != 4) problem = $sformatf("the lanes keep LIMIT %0d", limit);
+      end
+    end else begin
+      varint_list(lane, 0, 8, 1, 4, CUT_WHOLE, 8);
+    end
+    while (ring_cycle - released < 60 && !failed) begin
+      @(negedge clk);
+      if (!write_limit && s_axis_tready && problem == "")
+        problem = $sformatf("s_axis_tready high %0d ring cycles after the release", ring_cycle - released);
+    end
+    check_cleared_status(problem);
+
+    // A failed point can leave the handshake out of step, so the next one
+    // starts after a plain core reset
+    if (problem != "") begin
+      copy_reset_failures++;
+      if (copy_reset_first == "") copy_reset_first = {what, ": ", problem};
+      $display("copy reset failed, %s: %s", what, problem);
+      core_reset_pulse(10);
+      core_reset_release();
+      repeat (64) @(negedge ring_clk);
+    end
+
+    // ring and core back at CTRL 1 and LIMIT 10, traffic decoded
+    if (write_limit) ring_write(REG_LIMIT, 10);
+    else ring_write(REG_CTRL, 1);
+    apply_and_wait();
+    wait_drained(what, 2000);
+  endtask
+
+  task automatic test_copy_reset();
+    int lengths_ctrl[3] = '{12, 16, 20};
+    int lengths_limit[4] = '{10, 14, 17, 20};
+    real offset;
+
+    // counts for the snapshot that a cut copy would leave
+    for (int k = 0; k < 4; k++) varint_list(k, k % 3, 30, 1, 10, CUT_RANDOM, 60);
+    wait_drained("traffic ahead of the copy resets");
+    apply_and_wait();
+
+    // reset after an apply, 0 to 25 ns
+    for (int step = 0; step <= 50; step++) begin
+      offset = 0.5 * step;
+      copy_reset_point(offset, 8, 1'b0, 1'b0);
+      copy_reset_point(offset, lengths_ctrl[step % 3], 1'b0, 1'b0);
+      copy_reset_point(offset, 8, 1'b1, 1'b0);
+      copy_reset_point(offset, lengths_limit[step % 4], 1'b1, 1'b0);
+    end
+
+    // reset during the post-reset copy of an earlier one, 8 to 22 ns
+    for (int step = 0; step <= 28; step++) begin
+      offset = 8.0 + 0.5 * step;
+      copy_reset_point(offset, 8, 1'b0, 1'b1);
+      copy_reset_point(offset, lengths_ctrl[step % 3], 1'b0, 1'b1);
+    end
+
+    $display("copy reset: %0d of %0d points failed", copy_reset_failures, copy_reset_points);
+    if (copy_reset_failures != 0)
+      fail($sformatf("copy reset: %0d of %0d points failed, the first with %s", copy_reset_failures,
+                     copy_reset_points, copy_reset_first));
+    check_status("after the copy resets");
+  endtask
+
+  // ==========================================================================
   // Output stall count
   // ==========================================================================
 
@@ -2350,6 +2529,7 @@ module vdec_tb;
       "ring_config":  test_ring_config();
       "mixed":        test_mixed();
       "stalls":       test_stalls();
+      "copy_reset":   test_copy_reset();
       default:        fail({"unknown run ", test_name});
     endcase
 
