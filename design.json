@@ -72,12 +72,11 @@
       "+test=framing",
       "+test=malformed",
       "+test=backpressure",
-      "+test=core_reset",
+      "+test=core_reset +copy_reset",
       "+test=ring_reset",
       "+test=ring_config",
       "+test=mixed +seed=3",
-      "+test=stalls",
-      "+test=copy_reset"
+      "+test=stalls"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2524,7 +2524,10 @@ module vdec_tb;
       "framing":      test_framing();
       "malformed":    test_malformed();
       "backpressure": test_backpressure();
-      "core_reset":   test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        if ($test$plusargs("copy_reset")) test_copy_reset();
+      end
       "ring_reset":   test_ring_reset();
       "ring_config":  test_ring_config();
       "mixed":        test_mixed();
