@@ -204,9 +204,7 @@ module vdec_ring_node (
         end
         COPY_TAKE: begin
           take_wait <= take_wait + 2'd1;
-          if (!request_seen) begin
-            copy_state <= COPY_IDLE;
-          end else if (take_wait == 2'd2) begin
+          if (take_wait == 2'd2) begin
             copy_state       <= COPY_ACK;
             copy_acknowledge <= 1'b1;
           end

@@ -175,6 +175,11 @@ module = "vdec_ring_node"
 text   = ["default: begin"]
 reason = "the ring side's copy_state holds three codes in two bits, reset and every transition load one of them, so no input reaches the arm of the fourth code"
 
+[[coverage.exclude]]
+module = "vdec_config_copy"
+text   = ["default: begin"]
+reason = "the core side's copy_state holds six codes in three bits, reset and every transition load one of them, so no input reaches the arm of the other two codes"
+
 # ----------------------------------------------------------------------------
 # Testbench probes
 # ----------------------------------------------------------------------------
