@@ -1949,14 +1949,18 @@ module vdec_tb;
   // ==========================================================================
 
   int          copy_reset_points = 0;
+  int          copy_reset_long = 0;
   int          copy_reset_failures = 0;
   string       copy_reset_first = "";
 
   // Core reset from delay ns on, with a ring write sampled at the first ring
-  // edge inside it. The release comes at the falling clk edge after cycles
-  // whole cycles, so the reset is up to one cycle longer.
-  task automatic reset_with_write(input real delay, input int cycles, input logic [7:0] addr, input int value);
+  // edge inside it, and an apply at the next one if asked. The release comes
+  // at the falling clk edge after cycles whole cycles, so the reset is up to
+  // one cycle longer.
+  task automatic reset_with_write(input real delay, input int cycles, input logic [7:0] addr, input int value,
+                                  input bit with_apply);
     logic [31:0] request = frame(OP_WRITE, 0, addr, value);
+    logic [31:0] apply = frame(OP_APPLY, 0, 8'h00, 0);
     int tag;
     #(delay);
     rst_n = 1'b0;
@@ -1973,8 +1977,14 @@ module vdec_tb;
         // write does not depend on the simulator's order of events
         #0.001;
         ring_send(request, 1'b0, tag);
+        if (with_apply) ring_send(apply, 1'b0, tag);
         do @(posedge ring_clk); while (ring_in_valid !== 1'b1 || ring_in_data !== request);
         if (rst_n !== 1'b0) fail($sformatf("ring write %08h sampled outside the core reset", request));
+        if (with_apply) begin
+          @(posedge ring_clk);
+          if (ring_in_valid !== 1'b1 || ring_in_data !== apply) fail("apply in the core reset not sampled after the write");
+          if (rst_n !== 1'b0) fail("apply sampled outside the core reset");
+        end
       end
     join
   endtask
@@ -2026,15 +2036,24 @@ module vdec_tb;
     int lane = copy_reset_points % 4;
     int tag;
     int limit;
+    bit with_apply;
     longint released;
     string what;
     string problem = "";
 
+    // every other reset of 12 cycles or more also takes an apply, which
+    // must merge with the post-reset copy
+    with_apply = 1'b0;
+    if (cycles >= 12) begin
+      with_apply = copy_reset_long % 2 == 1;
+      copy_reset_long++;
+    end
     what = $sformatf("written in a core reset of %0d cycles from %0.1f ns after the", cycles, offset);
     if (write_limit) what = {"LIMIT 4 ", what};
     else what = {"CTRL 0 ", what};
     if (after_reset) what = {what, " release of a first reset"};
     else what = {what, " apply"};
+    if (with_apply) what = {what, ", an apply inside the reset"};
     copy_reset_points++;
     wait (ring_tx_frame.size() == 0 && ring_wait_expect.size() == 0);
 
@@ -2049,7 +2068,7 @@ module vdec_tb;
       if (ring_in_valid !== 1'b1 || ring_in_data !== apply) fail("copy reset: apply not sampled at the reference edge");
     end
 
-    reset_with_write(offset, cycles, write_limit ? REG_LIMIT : REG_CTRL, write_limit ? 4 : 0);
+    reset_with_write(offset, cycles, write_limit ? REG_LIMIT : REG_CTRL, write_limit ? 4 : 0, with_apply);
     released = ring_cycle;
 
     // input closed, or LIMIT 4 in the lanes
