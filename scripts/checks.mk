@@ -36,11 +36,12 @@ CHECKS_OUT      := $(CHECKS)/$(or $(CHECKS_STAGE),final)
 
 .PHONY: checks check-activity check-power check-sram-enables check-flat-timing check-cases
 
-# clock-arrivals comes last: release 1.4 misses the SRAM clock pins' planned
-# leads (signoff/pending), and make stops at the first failing check
+# clock-pin-slew and clock-arrivals come last: release 1.4.1 misses the
+# top's clock-pin slew and the SRAM clock pins' planned leads
+# (signoff/pending), and make stops at the first failing check
 checks: check-power check-sram-enables check-flat-timing power-table check-views lane-enable-timing \
-        clock-pin-slew clock-pin-slew-cases clock-tree-diff clock-tree-diff-cases \
-        clock-arrivals-cases clock-arrivals
+        clock-tree-diff clock-tree-diff-cases clock-pin-slew-cases clock-arrivals-cases \
+        clock-pin-slew clock-arrivals
 
 # ----------------------------------------------------------------------------
 # Gate-level activity of the bench runs
