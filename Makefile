@@ -260,8 +260,8 @@ include flow/cluster/cluster.mk
 # ============================================================================
 # Sign-off of every level
 # ============================================================================
-# Lane first, since the top's run needs the lane's. Every step runs, and the
-# target fails if any of them failed.
+# Lane first, since the top's run needs the lane's. Every step runs, each
+# with all of its own checks, and the target fails if any of them failed.
 SIGNOFF_STEPS := signoff-lane signoff-cluster structure-final checks \
                  proof-compaction-mutant proof-compaction-mutant-cases \
                  proof-drain-pad-mutant proof-drain-pad-mutant-cases
@@ -274,7 +274,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	    $(MAKE) --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL $$step"; }; \
+	    $(MAKE) -k --no-print-directory $$step || { failed=$$((failed + 1)); echo "FAIL $$step"; }; \
 	done; \
 	test $$failed -eq 0
 
