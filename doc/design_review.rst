@@ -60,8 +60,8 @@ The findings, their severity, the fix and the cover are listed below.
    * - R6
      - serious
      - With a toggle-based apply, the effect of a ring reset depends on how many applies came before.
-     - Four-phase copy, idle after either reset. A ring reset leaves the core's copy.
-     - bench ``ring_reset`` and ``core_reset``
+     - Four-phase copy, idle after either reset. After a core reset the core's abandon exchange idles the ring side before the post-reset request. A ring reset leaves the core's copy.
+     - bench ``ring_reset`` and ``core_reset`` (with its sweep of core resets across a copy)
    * - R7
      - serious
      - Bumps alternate VDD and VSS, so a top fed at bump points reads about 3.7% against a share of 1.8%.

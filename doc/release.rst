@@ -18,6 +18,71 @@ release bars.
    git checkout <commit>
    make SIGNOFF_ARGS=--release
 
+Release 1.4.1
+=============
+
+1 Delivered
+-----------
+
+Release 1.4.1 mends the configuration copy for a core reset alone that cuts
+a copy in progress. Before it, the core could take the acknowledge of the
+request made before its reset as the answer to its post-reset request, and
+then land the configuration taken before the reset (a ``CTRL`` or ``LIMIT``
+written during the reset was lost) or leave the cut copy's status in the
+status registers. The core now leaves its reset with ``copy_abandon``
+raised and requests its post-reset copy only after the ring side has echoed
+it, rising and falling, and the ring side holds its part of the copy idle
+while it sees it (Interface specification, section 5.3). After a core reset
+``s_axis_tready`` therefore rises about 27 ``clk`` cycles later than in
+release 1.4. A copy started by an apply is timed as before. The top bench's
+``core_reset`` run ends with a sweep of 262 core resets across a copy, which
+fails 66 of them on release 1.4's RTL and passes on this one.
+
+The Interface specification also gives the rules that a reader had to
+guess: the copy's times and merge window, the edges at which the ports fall
+and the first frame is carried after a reset, when a dropped beat is
+counted, and the rules for rows and errors in sections 3 and 4.
+
+The ports, pins, outlines, abstract, clock and lanes are those of release
+1.4. The top was laid out again with release 1.4's flow (run P16), and the
+lane's layout is release 1.4's run L6. The record is
+``runs/copy_abandon_1_4_1.rst``.
+
+2 Verdicts
+----------
+
+The release layout is lane run L6 and top run P16 (run record, sections 4
+and 5). ``signoff run --record`` of both levels in the main checkout renewed
+``runs/signoff.csv``; the top's record run failed ``levels`` alone, on a
+lane report older than the last RTL change, and the lane was signed off
+again. Under the release bars, in the main checkout with the lock beside
+it, both records held:
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
+
+Top by corner, functional mode: setup +54.6, +176.1 and +233.7 ps at SS,
+TT and FF, hold +22.8, +15.2 and +10.8 ps, scan shift +4.61 ns; lane as in
+release 1.4. IR drop 1.33% at the top; full-load power by sign-off
+178.9 mW. Release 1.4 stays buildable from commit ``8d708cc`` (tag
+``v1.4``).
+
+3 Not met
+---------
+
+The top's clock-pin slew, met in release 1.4, is missed on run P16: 14
+clock pins over 60 ps at TT, the worst at 74.2 ps, on trunk nets behind
+BUFx24 drivers that the tree stage's repair cannot split (``make
+clock-pin-slew``). The tensor banks' SRAM pins come 29.6 ps after the write
+stage's mean at SS against 30 ps ahead, and six top groups leave their
+planned windows by 0.8 to 11.8 ps (``make clock-arrivals``). The top's hold
+buffers (3,344 against 2,800) and the write stage's (246 buffers on 174 of
+its inputs) stay missed, and the cluster's aim of 4,600 is met (4,400).
+Each is in ``signoff/pending``. The review's findings R1, R3 and R5 to R8
+are open.
+
 Release 1.4
 ===========
 

@@ -406,3 +406,25 @@ passed it. The ``make`` ended with a failure in ``checks`` alone, at
 ``signoff/pending`` names; every other own check, every case and both
 mutant proofs passed. A second clone with an empty ``HOME`` passed
 ``.ci/run``, 14 of 14 steps in 17.4 minutes.
+
+9 Release 1.4.1 runs
+====================
+
+``copy_abandon_1_4_1.rst`` records release 1.4.1: the copy handshake's
+fault across a core reset alone and its mend, the bench sweep that fails on
+release 1.4's RTL, top runs P15 to P17 (P15 on the first form of the mend,
+P16 the release layout, P17 a split of buffer nets in the tree stage's
+repair, not kept), the sign-off and what was not met. Lane run L6 is
+release 1.4's, built again from the same files. The pictures are
+``cluster_routed_1_4_1.png`` (the routed top of run P16) and
+``cluster_clock_1_4_1.png`` (its clock nets and cells over the outline).
+
+``signoff run --record`` of lane run L6 and of top run P16 in the main
+checkout renewed ``runs/signoff.csv`` (the top's record run failed
+``levels`` alone, on a lane report older than the last RTL change). Under
+the release bars, in the main checkout with the lock beside it:
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
