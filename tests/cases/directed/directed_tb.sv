@@ -86,6 +86,7 @@ module directed_tb;
   string  case_path = "";
   int     ready_low = 0;
   int     ready_high = 0;
+  int     ready_phase = 0;
   int     cycle_limit = 0;
   beat_t  beats [MAX_BEATS];
   row_t   rows  [MAX_ROWS];
@@ -178,7 +179,11 @@ module directed_tb;
     if (hold_valid && (!m_axis_tvalid || m_axis_tdata !== hold_data || m_axis_tkeep !== hold_keep ||
                        m_axis_tuser !== hold_user || m_axis_tlast !== hold_last))
       fail("m_axis changed or dropped a row before it was taken");
-    if (ready_low > 0) ready_now = (cycle % longint'(ready_low + ready_high)) >= longint'(ready_low);
+    // the pattern counts from the first accepted beat, so that it meets the
+    // rows at the same point whatever the post-reset copy takes
+    if (ready_low > 0 && first_accept >= 0)
+      ready_now = ((cycle - first_accept + ready_phase) % longint'(ready_low + ready_high)) >= longint'(ready_low);
+    else if (ready_low > 0) ready_now = 1'b0;
     else ready_now = 1'b1;
     m_axis_tready <= ready_now;
     if (rst_n && m_axis_tvalid && ready_now) check_row();
@@ -197,6 +202,7 @@ module directed_tb;
     void'($value$plusargs("case=%s", case_path));
     void'($value$plusargs("ready_low=%d", ready_low));
     void'($value$plusargs("ready_high=%d", ready_high));
+    void'($value$plusargs("ready_phase=%d", ready_phase));
     void'($value$plusargs("cycles=%d", cycle_limit));
     $display("run %s, clk %0.3f ns, ring_clk 4.0 ns", case_path, period_ns);
     load_case();
