@@ -25,8 +25,8 @@ again with release 1.4's flow (top run P16, lane run L6). Sign-off gave
 **SIGNOFF PASS** for `vdec_lane` and `vdec_cluster`, with the figures in
 `runs/signoff.csv`; the runs and the fresh-clone and CI runs are given in
 `doc/release.rst`. The new layout misses the top's clock-pin slew, which
-release 1.4 met, and two of release 1.4's own targets stay missed
-(`signoff/pending`).
+release 1.4 met, and the top's hold buffers, the write stage's hold and the
+SRAM clock pins' planned leads stay missed (`signoff/pending`).
 
 Release 1.4 (commit `8d708cc`, tag `v1.4`) builds the top's clock tree and
 core grid once, as the specification's section 16 plans them
@@ -34,10 +34,10 @@ core grid once, as the specification's section 16 plans them
 the 1.125 GHz speed grade with the function of release 1.2.1 and a one-row
 write stage ahead of the tensor banks.
 
-The earlier releases are 1.4 (commit `8d708cc`), 1.3 (commit `2d09a5a`), 1.2.1 (commit `e09645f`, `STALLS` held by a
-metal-only ECO), 1.2 (commit `646c7ad`, a base-layer revision), 1.1 (commit
-`87d1c1f`) and 1.0 (commit `9a7e204`); `doc/release.rst` describes each
-release and how to build it.
+The earlier releases are 1.4 (commit `8d708cc`), 1.3 (commit `2d09a5a`),
+1.2.1 (commit `e09645f`, `STALLS` held by a metal-only ECO), 1.2 (commit
+`646c7ad`, a base-layer revision), 1.1 (commit `87d1c1f`) and 1.0 (commit
+`9a7e204`); `doc/release.rst` describes each release and how to build it.
 
 ## Targets and results
 
@@ -118,7 +118,7 @@ Open:
   `desc_inflight` the drain asks for its next descriptor one cycle late
   whenever it holds only one, and only the timing changes. One-value segments on lane 0 then pass at one
   in every two cycles instead of two in every three, and 64 of them end
-  150 cycles after the first beat instead of 120. The directed case
+  about 150 cycles after the first beat instead of about 120. The directed case
   `descriptor_rate` kills it by a limit of 128 cycles, a figure of the
   drain's design that the interface does not promise. With `head_pad`
   stuck at 0 in slot 0, position 5 of drain 3's upper-value select, only
