@@ -428,3 +428,24 @@ the release bars, in the main checkout with the lock beside it:
 
     SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
+
+A fresh clone of commit ``727d805`` with an empty build folder ran ``make
+SIGNOFF_ARGS=--release`` in 74 minutes on a loaded machine. Both routed
+DEFs came out byte for byte those of the main checkout, both records were
+held (28 and 29 figures), and both sign-off runs passed:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: lock, antenna, rebuilt
+
+``lock`` has no locked copy beside a clone. The ``make`` ended with a
+failure in ``checks`` at ``clock-pin-slew`` on the listed slew of the top;
+every structure check and both mutant proofs passed. The later commits put
+``clock-pin-slew`` after the other checks and run each step of ``make
+signoff`` with ``-k``, and the main checkout's ``make -k checks`` failed at
+``clock-pin-slew`` and ``clock-arrivals`` alone. A first ``.ci/run`` on
+commit ``2ffb5c6`` failed ``ci-directed``, because the directed pad case's
+output pattern no longer met a waiting row (commit ``01526af``); a clone of
+commit ``5f3d7c8`` with an empty ``HOME`` then passed ``.ci/run``, 14 of 14
+steps in 17.4 minutes.

@@ -160,12 +160,33 @@ SS. Lane (run L6): setup +44.9, +115.2 and +146.1 ps, hold +23.0, +15.9 and
 30,734). IR drop 1.33% at the top. Full-load power by sign-off 178.9 mW
 (release 1.4: 181.5 mW), with each lane at the 26.38 mW of its own run.
 
+A fresh clone of commit ``727d805`` with an empty build folder ran ``make
+SIGNOFF_ARGS=--release`` in 74 minutes on a loaded machine. Both routed
+DEFs came out byte for byte those of the main checkout, both records were
+held (28 and 29 figures), and both sign-off runs passed:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: lock, antenna, rebuilt
+
+``lock`` has no locked copy beside a clone. The ``make`` ended with a
+failure in ``checks`` at ``clock-pin-slew`` on the listed slew of the top;
+every structure check and both mutant proofs passed. The later commits put
+``clock-pin-slew`` after the other checks and run each step of ``make
+signoff`` with ``-k``, and the main checkout's ``make -k checks`` failed at
+``clock-pin-slew`` and ``clock-arrivals`` alone. A first ``.ci/run`` on
+commit ``2ffb5c6`` failed ``ci-directed``, because the directed pad case's
+output pattern no longer met a waiting row (commit ``01526af``); a clone of
+commit ``5f3d7c8`` with an empty ``HOME`` then passed ``.ci/run``, 14 of 14
+steps in 17.4 minutes.
+
 The project's own checks on the same routed netlists (``make
 structure-final checks``) passed but for two, listed below: flat timing
 +53.9 ps at SS and +8.8 ps at FF on the registers, +55.6 ps and +11.5 ps
 on the ports; lane-enable timing at least +215.8 ps of setup at SS and
 +124.1 ps of hold at FF; idle 2.9% of full load (cells) and one lane 27.0%;
-no stray SRAM enable; 99.55% of the cluster's flops gated, 14.07% SLVT; 21
+no stray SRAM enable; 99.55% of the cluster's flops gated, 13.84% SLVT; 21
 chains shift, core-clock chains of 1,872 or 1,873 flops and the ring chain
 of 504; spare cells within 23.2 um (lane) and 26.3 um (top); no control
 output unknown after reset; no clock cell changed after the tree stage at

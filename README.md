@@ -61,7 +61,7 @@ routed netlists (`make structure-final checks`).
 | One lane busy at most 40% of full load | 27.0% (cells alone 27.7%) | `make checks` |
 | No SRAM enable in idle; one lane: only its own and the top's | none in idle; lane 0 and top only | `make checks` |
 | At least 90% of flops behind clock gates (99.5% for release 1.4) | 99.55% over the cluster, the write stage gated | `make structure-final` |
-| SLVT at most 32% of cells | 14.07% over the cluster | `make structure-final` |
+| SLVT at most 32% of cells | 13.84% over the cluster | `make structure-final` |
 | Lane utilization 54%, channels at most 10 um | lane 52.94% routed with its spares; channels as at 1.2 | sign-off `placement`, `make check-cluster-floorplan` |
 | Outlines fixed at RTL freeze, abstract kept | lane 16,289 um2 (limit 16,290), top 121,510 um2 (limit 121,520); ports, pins, pin order and outline of both levels as at 1.2 | sign-off `goals`, `frozen` |
 | Hold buffers at most 8,400 in the cluster (release aims: top 2,800, cluster 4,600) | 4,400: lanes 4 x 264, top 3,344 (1.4: 4,644); the top's aim not met (pending) | `make hold-classes-lane hold-classes-cluster` |
@@ -167,8 +167,8 @@ lane's abstract and timing views, and the generated tables of spare groups
 (`vdec_lane.spares.rst`, `vdec_cluster.spares.rst`) and scan chains
 (`vdec_cluster.scan_chains.rst`). `make check-views` compares each timing
 model with its routed netlist. Each view, how it is made and how it was
-checked, and what releases 1.2, 1.2.1, 1.3 and 1.4 change for the chip,
-are listed in `doc/integration.rst`, sections 1.2 to 1.5 and 2.
+checked, and what releases 1.2, 1.2.1, 1.3, 1.4 and 1.4.1 change for the
+chip, are listed in `doc/integration.rst`, sections 1.2 to 1.6 and 2.
 
 ## Documents
 
