@@ -363,6 +363,7 @@ third ``clk`` edge that samples ``rst_n`` low, and a beat accepted up to that
 edge is lost. After the reset, the core requests one copy of the ring
 registers as they stand, and ``s_axis_tready`` stays low until that copy lands
 in the core, after its status has reached the ring's registers.
+``s_axis_tready`` rises at the second ``clk`` edge after the landing.
 
 Each lane then drops its input beats until one carries a descriptor with the
 restart flag set. Dropped beats are accepted on ``s_axis`` and counted in
@@ -370,6 +371,22 @@ restart flag set. Dropped beats are accepted on ``s_axis`` and counted in
 accepts it. The record reader must then send every list that was cut by the
 reset again from its start. A ring write made during a core reset is kept and
 reaches the core with the post-reset copy.
+
+The times of the post-reset copy are listed below, counted from the third
+``clk`` edge that samples ``rst_n`` high. The first column is that of RTL
+simulation with ideal clocks (``clk`` 0.888 ns, ``ring_clk`` 3.84 to 4.16 ns,
+resets of 8 to 40 cycles released at 37 phases 0.111 ns apart). The second is that of the
+same simulation with a third flop in each handshake synchronizer, the
+synchronizers of the configuration and status words left as they are.
+
+===============================  ===========================  ===========================
+Event                            Ideal clocks                 Synchronizers a cycle late
+===============================  ===========================  ===========================
+Status lands in the registers    7th to 10th ``ring_clk``     10th to 13th ``ring_clk``
+                                 edge                         edge
+Core's copy lands                12.0 to 14.7 ``ring_clk``    16.4 to 19.0 ``ring_clk``
+                                 cycles                       cycles
+===============================  ===========================  ===========================
 
 6.2 Ring reset alone
 --------------------
