@@ -240,6 +240,7 @@ module vdec_tb;
   longint      ring_wait_cycle[$];
   int          ring_next_tag = 0;
   logic [31:0] ring_result[int];
+  int          ring_settled = -1;
   longint      ring_raise_rise[int];
   longint      ring_raise_clk_edge[int];
   int          ring_dropped = 0;
@@ -851,10 +852,17 @@ module vdec_tb;
     ring_tx_tag.push_back(tag);
   endtask
 
+  // Frames settle in tag order, so the wait compares tags instead of looking
+  // the tag up in ring_result. The simulator evaluates every inlined wait at
+  // each event, and that lookup took most of the run time.
+  task automatic wait_response(input int tag);
+    wait (ring_settled >= tag || failed);
+  endtask
+
   task automatic ring_transfer(input logic [31:0] request, output logic [31:0] response);
     int tag;
     ring_send(request, 1'b0, tag);
-    wait (ring_result.exists(tag) || failed);
+    wait_response(tag);
     response = ring_result[tag];
   endtask
 
@@ -874,7 +882,7 @@ module vdec_tb;
   task automatic apply_and_wait();
     int tag;
     ring_send(frame(OP_APPLY, 0, 8'h00, 0), 1'b0, tag);
-    wait (ring_result.exists(tag) || failed);
+    wait_response(tag);
     copies_expected++;
     repeat (64) @(negedge ring_clk);
     snapshot_window(ring_raise_clk_edge[tag], copy_window);
@@ -926,7 +934,7 @@ module vdec_tb;
         void'(ring_wait_expect.pop_front());
         void'(ring_wait_mask.pop_front());
         void'(ring_wait_may_drop.pop_front());
-        void'(ring_wait_tag.pop_front());
+        ring_settled = ring_wait_tag.pop_front();
         void'(ring_wait_cycle.pop_front());
         ring_dropped++;
       end
@@ -944,7 +952,7 @@ module vdec_tb;
         void'(ring_wait_expect.pop_front());
         void'(ring_wait_mask.pop_front());
         void'(ring_wait_may_drop.pop_front());
-        void'(ring_wait_tag.pop_front());
+        ring_settled = ring_wait_tag.pop_front();
         void'(ring_wait_cycle.pop_front());
       end
     end
@@ -953,7 +961,7 @@ module vdec_tb;
       void'(ring_wait_expect.pop_front());
       void'(ring_wait_mask.pop_front());
       void'(ring_wait_may_drop.pop_front());
-      void'(ring_wait_tag.pop_front());
+      ring_settled = ring_wait_tag.pop_front();
       void'(ring_wait_cycle.pop_front());
       ring_dropped++;
     end
@@ -1404,7 +1412,7 @@ module vdec_tb;
     int tags[8];
     int dropped_before = ring_dropped;
     for (int i = 0; i < 8; i++) ring_send(frame(OP_READ, 0, addresses[i], 0), i < 4, tags[i], 0);
-    wait (ring_result.exists(tags[7]) || failed);
+    wait_response(tags[7]);
     $display("ring reset: %0d of 8 frames after the release lost", ring_dropped - dropped_before);
     if (ring_dropped - dropped_before > 3) fail("more than three frames lost after ring reset");
   endtask
@@ -1513,7 +1521,7 @@ module vdec_tb;
       int tags[2];
       ring_send(frame(OP_APPLY, 0, 8'h00, 0), 1'b0, tags[0]);
       ring_send(frame(OP_APPLY, 0, 8'h01, 0), 1'b0, tags[1]);
-      wait (ring_result.exists(tags[1]) || failed);
+      wait_response(tags[1]);
       copies_expected++;
       repeat (64) @(negedge ring_clk);
       core_limit = 10;
@@ -1932,7 +1940,7 @@ module vdec_tb;
       ring_send(frame(OP_APPLY, 0, 8'h00, 0), 1'b0, tag);
       repeat (offset) @(negedge ring_clk);
       ring_write(REG_LIMIT, 9);
-      wait (ring_result.exists(tag) || failed);
+      wait_response(tag);
       repeat (64) @(negedge ring_clk);
       copies_expected++;
       expect_limit(offset % 4, 7, 9, $sformatf("ring write %0d ring cycles into a copy", offset), limit);
@@ -2014,7 +2022,7 @@ module vdec_tb;
       ring_send(frame(OP_READ, 0, addresses[i], 0), 1'b0, tag);
       tags.push_back(tag);
     end
-    wait (ring_result.exists(tags[tags.size() - 1]) || failed);
+    wait_response(tags[tags.size() - 1]);
     foreach (addresses[i]) begin
       value = int'(ring_result[tags[i]][15:0]);
       if (value != (addresses[i] == REG_COPIES ? 1 : 0)) begin
@@ -2262,11 +2270,11 @@ module vdec_tb;
 
       ring_send(frame(OP_APPLY, 0, 8'h00, 0), 1'b0, tags[0]);
       if (gaps[g] > 0) begin
-        wait (ring_result.exists(tags[0]) || failed);
+        wait_response(tags[0]);
         repeat (gaps[g] - 1) @(negedge ring_clk);
       end
       ring_send(frame(OP_APPLY, 0, 8'h01, 0), 1'b0, tags[1]);
-      wait (ring_result.exists(tags[1]) || failed);
+      wait_response(tags[1]);
       repeat (64) @(negedge ring_clk);
       snapshot_window(ring_raise_clk_edge[tags[0]], first_window);
       snapshot_window(ring_raise_clk_edge[tags[1]], second_window);
@@ -2319,7 +2327,7 @@ module vdec_tb;
     aim_state = AIM_WAIT;
     wait (aim_state == AIM_PAUSE || failed);
     ring_send(frame(OP_APPLY, 0, 8'h00, 0), 1'b0, tag);
-    wait (ring_result.exists(tag) || failed);
+    wait_response(tag);
     copies_expected++;
     repeat (64) @(negedge ring_clk);
     snapshot_window(ring_raise_clk_edge[tag], copy_window);
@@ -2444,7 +2452,7 @@ module vdec_tb;
     core_reset_release();
     release_rise = ring_rises;
     stall_hold = 0;
-    wait (ring_result.exists(tags[tags.size() - 1]) || failed);
+    wait_response(tags[tags.size() - 1]);
     foreach (tags[i]) begin
       value = int'(ring_result[tags[i]][15:0]);
       if (first_after < 0 && ring_raise_rise[tags[i]] > release_rise) begin
@@ -2504,7 +2512,7 @@ module vdec_tb;
     dropped_before = ring_dropped;
     for (int i = 0; i < 8; i++) ring_send(frame(OP_READ, 0, REG_STALLS, 0), i < 4, tags[i], 0);
     ring_send(frame(OP_READ, 0, REG_COPIES, 0), 1'b0, tags[8], 0);
-    wait (ring_result.exists(tags[8]) || failed);
+    wait_response(tags[8]);
     for (int i = 0; i < 8 && first_carried < 0; i++) if (ring_result.exists(tags[i])) first_carried = i;
     $display("ring reset: STALLS reads after the release, %0d lost, first carried read %0d gives 0",
              ring_dropped - dropped_before, first_carried);
