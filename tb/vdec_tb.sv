@@ -852,11 +852,12 @@ module vdec_tb;
     ring_tx_tag.push_back(tag);
   endtask
 
-  // Frames settle in tag order, so the wait compares tags instead of looking
-  // the tag up in ring_result. The simulator evaluates every inlined wait at
-  // each event, and that lookup took most of the run time.
+  // Frames settle in tag order, so a tag compare stands for a lookup in
+  // ring_result. The loop waits on ring_settled alone because the simulator
+  // gives every inlined wait with its own condition a trigger of its own and
+  // evaluates all of them at each event, which took most of the run time.
   task automatic wait_response(input int tag);
-    wait (ring_settled >= tag || failed);
+    while (ring_settled < tag && !failed) @(ring_settled or failed);
   endtask
 
   task automatic ring_transfer(input logic [31:0] request, output logic [31:0] response);
