@@ -858,6 +858,7 @@ module vdec_tb;
   // evaluates all of them at each event, which took most of the run time.
   task automatic wait_response(input int tag);
     while (ring_settled < tag && !failed) @(ring_settled or failed);
+    if (!failed && !ring_result.exists(tag)) fail($sformatf("awaited ring frame %0d lost", tag));
   endtask
 
   task automatic ring_transfer(input logic [31:0] request, output logic [31:0] response);
