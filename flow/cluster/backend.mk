@@ -41,12 +41,18 @@ export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts_pre.tcl
 # (ps, SS) drive their registers directly (cts_post.tcl)
 export CLUSTER_PUSH_LIMIT ?= 80
 
-# Clock nets whose loads the placement's wires give more than this slew at
-# SS (ps) get a larger driver, or a second one, before the tree is fixed
-# (flow/common/clock_slew.tcl). On the layouts of release 1.4's first
-# candidate every clock pin that the estimate read at 60 ps or less stayed
-# at 54 ps or less at TT on the routed wires.
-export CLOCK_SLEW_LIMIT ?= 60
+# Clock nets whose loads the placement's wires give more than the first
+# slew at SS (ps) get a larger driver before the tree is fixed, or at the
+# largest size a second driver at the same level, and those that stay over
+# the second get a repeater (flow/common/clock_slew.tcl). The estimate is
+# optimistic on the crowded channels along the lanes, where the router takes
+# clock nets partly at the default width and on M2 and M3. There a leaf of
+# clock gates that it read at 56 ps came at 65 ps at TT on the routed wires,
+# and with drivers made larger from 50 ps on, the worst routed pin came at
+# 55 ps. Repeaters add a buffer's delay to their branch, so they are kept
+# for the nets that the largest driver leaves over 58 ps.
+export CLOCK_SLEW_LIMIT       ?= 50
+export CLOCK_SLEW_SPLIT_LIMIT ?= 58
 
 # ----------------------------------------------------------------------------
 # Post-tree repair

@@ -33,11 +33,15 @@ proc mean_arrival_of {pattern} {
 # and the new net. Buffers that the move leaves without a load are removed,
 # since they would load the tree and draw power for nothing.
 proc move_gate_up {gate late allowance} {
-    set gate_clk [$gate findITerm CLK]
-    set at       [rise_arrival [get_pins [$gate getName]/CLK]]
-    set best     ""
-    set advance  0.0
-    set up       [$gate_clk getNet]
+    move_pin_up [$gate findITerm CLK] $late $allowance
+}
+
+# The same for any clock input pin, a buffer's among them
+proc move_pin_up {iterm late allowance} {
+    set at      [rise_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    set best    ""
+    set advance 0.0
+    set up      [$iterm getNet]
     for {set level 1} {$level <= 4} {incr level} {
         set driver [$up getFirstOutput]
         if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -53,9 +57,9 @@ proc move_gate_up {gate late allowance} {
         set up      $best
     }
     if {$best ne ""} {
-        set old [$gate_clk getNet]
-        $gate_clk disconnect
-        $gate_clk connect $best
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $best
         remove_unloaded_buffers $old
     }
     return [list $advance $best]
