@@ -18,6 +18,65 @@ release bars.
    git checkout <commit>
    make SIGNOFF_ARGS=--release
 
+Release 1.4.2
+=============
+
+1 Delivered
+-----------
+
+Release 1.4.2 lays the top out again with a tree stage that repairs the
+slew of every clock net, whatever drives it and whatever its loads are. A
+long net at the largest driver, which release 1.4.1's repair could neither
+enlarge nor split, now takes a repeater at a point clear of the lanes, the
+SRAMs and the channel blockages, and the top repairs from 50 ps at SS in
+the placement's estimate, which reads the channels along the lanes low.
+The tensor banks' SRAM gates aim 30 ps ahead of the write stage, the branch
+buffer of a far gate moves up the tree in its turn, and late and early
+clock gates are trimmed towards the registers' mean (specification, section
+16). Every clock pin of both levels comes at 60 ps or less at TT again, the
+worst at 57.4 ps at the top (release 1.4.1: 74.2 ps).
+
+The top bench's twelve runs take about 3 s in all instead of 42 to 45 s,
+since a wait for a ring response no longer puts a condition of its own on
+every simulator event. No point of the copy-reset sweep was dropped, and
+every run's log is unchanged. The Interface specification, section 6.1,
+gives the times of the post-reset copy from the release of a core reset.
+
+The RTL, ports, pins, outlines, abstract, clock and lanes are those of
+release 1.4.1. The top's release layout is run P26, and the lane's layout
+is run L6, built again with the same DEF. The record is
+``runs/clock_slew_1_4_2.rst``.
+
+2 Verdicts
+----------
+
+The release layout is lane run L6 and top run P26 (run record, sections 3
+and 5). Both levels were signed off in the main checkout, and ``signoff run
+--record`` of the top renewed ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
+
+Top by corner, functional mode: setup +56.6, +173.2 and +228.1 ps at SS,
+TT and FF, hold +33.1, +20.6 and +10.1 ps, scan shift +4.57 ns; lane as in
+release 1.4. IR drop 1.33% at the top; full-load power by sign-off
+179.8 mW. Release 1.4.1 stays buildable from commit ``8e102bd`` (tag
+``v1.4.1``).
+
+3 Not met
+---------
+
+The top's hold buffers (3,510 against 2,800) and the write stage's (377 on
+211 of its inputs) stay missed, below release 1.4's figures and above
+release 1.4.1's; the cluster's aim of 4,600 is met (4,566). The tensor
+banks' SRAM pins lead the write stage by 12.4 ps against a plan of 30 ps
+(release 1.4.1: 29.6 ps after it), and five top groups leave their planned
+windows, four by 4.0 ps or less and the configuration copy by 7.4 ps at
+FF, which is 1.5 ps beyond release 1.4's worst group. ``make
+clock-arrivals`` fails on both levels (``signoff/pending``).
+
 Release 1.4.1
 =============
 

@@ -761,7 +761,9 @@ Release 1.4 keeps the function, ports, pins, outlines and 888 ps clock of
 release 1.3. The top's clock tree and core grid are built once, as planned
 here, and no stage after the tree changes a clock cell. The arrivals that
 release 1.3 reached by group, and the runs behind the plan, are recorded in
-``runs/clock_plan_1_4.rst``.
+``runs/clock_plan_1_4.rst``. The figures below are those of release 1.4.2
+(lane run L6, top run P26, ``runs/clock_slew_1_4_2.rst``), whose tree stage
+repairs the slew of every clock net.
 
 16.1 Tree structure
 -------------------
@@ -788,9 +790,12 @@ Write stage (537 flops)     behind the 90 gates that synthesis infers for it,
                             with the drains
 SRAM clock gates (10)       ICGx5 beside each SRAM clock pin, off the tree
                             while it is built, then moved up the tree until
-                            the SRAM pin comes 40 ps before the registers
-                            that write it; a gate more than 25 um from its
-                            new driver gets a BUFx8 of its own there
+                            the SRAM pin comes 30 ps (tensor banks) or 40 ps
+                            (queue) before the registers that write it; a
+                            gate more than 25 um from its new driver gets a
+                            BUFx8 of its own there, which is moved up the
+                            tree in its turn, and a pin left more than 6 ps
+                            early a delay buffer ahead of its gate
 Lane clock pins (4)         balanced by the tree builder against each lane's
                             insertion delay from its timing view
 ``ring_clk``                a small tree of its own in the west strip
@@ -810,7 +815,13 @@ tree is fixed (section 16.3). Most leaves of both trees drive clock gates,
 whose clock pins take 1.5 to 2.2 fF against a register's 0.5 fF, so most
 of the lane's leaves and the top's leaves of gates become BUFx24. Gates and
 registers that hang on a trunk net (the lane's SRAM gates once moved up)
-get a BUFx12f of their own beside the trunk buffer, on its input net.
+get a BUFx12f of their own beside the trunk buffer, on its input net. At
+the top, 15 long nets at the largest driver take a repeater. After the
+slew repair, a top clock gate whose registers arrive more than 20 ps after
+the core registers' mean at SS is moved up the tree as far as its enable
+keeps 10 ps of setup slack, and a gate whose registers come more than 30 ps
+before it gets a delay buffer. The top's tree of release 1.4.2 holds 2,962
+buffers.
 
 The south band under each of the three back-to-back pairs of tensor banks
 is held to 35% at global placement by partial blockages, which detailed
@@ -823,7 +834,9 @@ between the columns and to the ``m_axis`` pins.
 Clock nets are routed on M4 to M7. Every level above the leaves gets twice
 the layer's spacing at its own width, and the leaf nets the layer's own
 rule. Gates pushed below their buffer chains keep their nets' rules, so a
-few nets of each kind carry the other rule. Every clock net carries a length bound of 1.3 times its expected
+few nets of each kind carry the other rule. A net with buffers among its
+loads that the slew repair finds over its limit, and each repeater's net,
+take the wider rule. Every clock net carries a length bound of 1.3 times its expected
 Steiner length plus 10 um, so that the router lays the clock nets before the
 signal nets and does not take them round the crowded bands.
 
@@ -837,15 +850,23 @@ Liberty limits of the clock buffers and by the 80 um distance between the
 tree's cells. The tree builder does not meet the slew aim on leaves of
 clock gates: on release 1.4's first layouts they reached 60 to 69 ps at TT
 on the routed wires. The tree stage's own repair therefore reads every
-clock pin's slew at SS on the placement's wire estimate and repairs each
-net over 60 ps (``CLOCK_SLEW_LIMIT``): its driver is made one size larger,
-a leaf net whose driver is already a BUFx24 is split in two at the middle
-of its loads, and the gates and registers on a trunk net get a buffer of
-their own beside the trunk buffer. On those layouts every pin that the
-estimate read at 60 ps or less came at 54 ps or less at TT on the routed
-wires, which is the margin to the 60 ps limit. SRAM and lane clock pins are
-left to the routed check (``make clock-pin-slew``), since the estimate reads
-the SRAM pins about 1.5 times their routed slew. No stage after the tree changes a clock cell: each buffer,
+clock pin's slew at SS on the placement's wire estimate. A net over the
+first limit (``CLOCK_SLEW_LIMIT``) gets a driver one size larger, or, at
+the largest driver, a leaf net is split in two at the middle of its loads
+and the gates and registers on a trunk net get a buffer of their own beside
+the trunk buffer. A net that these leave over the second limit
+(``CLOCK_SLEW_SPLIT_LIMIT``), whose loads are buffers or which a clock gate
+drives, takes a repeater halfway to its far loads at a point that no macro
+or channel blockage covers. A net whose far loads lie across a lane on
+every route is left to the routed check, and any other net left over the
+limit stops the stage. The lane repairs from 60 ps for both. The top makes
+drivers larger from 50 ps and adds repeaters from 58 ps, since the estimate
+is optimistic on the channels along the lanes, where a leaf that it read
+at 56 ps came at 65 ps at TT on the routed wires. The worst clock pin of
+release 1.4.2 comes at 57.4 ps at TT at the top and 53.6 ps in the lane.
+SRAM and lane clock pins are left to the routed check (``make
+clock-pin-slew``), since the estimate reads the SRAM pins about 1.5 times
+their routed slew. No stage after the tree changes a clock cell: each buffer,
 inverter and gate of both clocks is fixed and marked dont_touch once the
 tree stage's own repair ends, and ``make clock-tree-diff`` compares the
 tree stage's database with the final one.
@@ -879,12 +900,33 @@ least 30 ps before the write stage's mean at SS, the latest queue pin 30 ps
 before the queue logic's mean, and the lane's latest SRAM pin 20 ps before
 the mean of the lane's registers. The plan files give these as ``lead``
 lines, which ``make clock-arrivals`` judges beside the windows, since a
-window judges each group alone and cannot see a lead. Release 1.4 misses
-all three (its run record, section 7). The windows above were set on
-release 1.4's first candidate; the tree stage's slew repair of the release
-layout moved four groups out of them by 0.2 to 5.9 ps (the lane's list
-sequencer, boundary finder and bank writer late at FF, the ring node early
-at SS, the queue's SRAM pins early at FF), and the windows were kept.
+window judges each group alone and cannot see a lead. The windows above
+were set on release 1.4's first candidate and were kept. The table gives
+what release 1.4.2 reaches where it misses the plan.
+
+==========================================  ============================  =========
+Group or lead                               Release 1.4.2                 Plan
+==========================================  ============================  =========
+Latest tensor-bank SRAM pin, SS             12.4 ps before the write      30 ps
+                                            stage's mean                  before
+Latest queue SRAM pin, SS                   42.8 ps before the queue's    30 ps
+                                            mean                          before
+Latest lane SRAM pin, SS                    17.7 ps before the lane's     20 ps
+                                            mean                          before
+Configuration copy, FF                      up to 302.4 ps                295 ps
+Write stage, SS and FF                      up to 464.0 and 296.5 ps      460, 295
+Row writer, SS                              378.9 ps                      380 ps
+Ring node, SS                               from 257.1 ps                 260 ps
+Tensor bank SRAM pins, FF                   from 237.2 ps                 240 ps
+Lane list sequencer, boundary finder and    up to 168.5 ps                165 ps
+bank writer, FF
+==========================================  ============================  =========
+
+The configuration copy's status registers lie 160 um from the root along
+the top channel, behind a repeater, and their wires gain less than the
+cells from SS to FF. The tensor banks' SRAM pins cannot come 30 ps ahead
+of the write stage without leaving their window at FF, where the earliest
+already comes 2.8 ps before it.
 
 The clock gates are not held
 to a window, since each comes one gate's delay or more ahead of its own

@@ -449,3 +449,23 @@ commit ``2ffb5c6`` failed ``ci-directed``, because the directed pad case's
 output pattern no longer met a waiting row (commit ``01526af``); a clone of
 commit ``5f3d7c8`` with an empty ``HOME`` then passed ``.ci/run``, 14 of 14
 steps in 17.4 minutes.
+
+10 Release 1.4.2 runs
+=====================
+
+``clock_slew_1_4_2.rst`` records release 1.4.2: the top's clock-pin slew
+lost in release 1.4.1 and the tree stage's repair of any clock net, top
+runs P18 to P32 from run P16's placement (P26 the release layout, made
+again in the main checkout from the committed files with the same
+figures), the bench's run time, the sign-off and what was not met. Lane run
+L6 is built again with the same DEF. The pictures are
+``cluster_routed_1_4_2.png`` (the routed top of run P26) and
+``cluster_clock_1_4_2.png`` (its clock nets and cells over the outline).
+
+Both levels were signed off in the main checkout after ``make``, and
+``signoff run --record`` of top run P26 renewed ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record

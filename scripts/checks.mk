@@ -36,9 +36,9 @@ CHECKS_OUT      := $(CHECKS)/$(or $(CHECKS_STAGE),final)
 
 .PHONY: checks check-activity check-power check-sram-enables check-flat-timing check-cases
 
-# clock-pin-slew and clock-arrivals come last: release 1.4.1 misses the
-# top's clock-pin slew and the SRAM clock pins' planned leads
-# (signoff/pending), and a make without -k stops at the first failing check
+# clock-pin-slew and clock-arrivals come last: release 1.4.2 misses the
+# SRAM clock pins' planned leads and some planned windows (signoff/pending),
+# and a make without -k stops at the first failing check
 checks: check-power check-sram-enables check-flat-timing power-table check-views lane-enable-timing \
         clock-tree-diff clock-tree-diff-cases clock-pin-slew-cases clock-arrivals-cases \
         clock-pin-slew clock-arrivals
