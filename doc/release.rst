@@ -59,11 +59,36 @@ and 5). Both levels were signed off in the main checkout, and ``signoff run
     SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
 
+Under the release bars, in the main checkout with the lock beside it, both
+records held (28 and 29 figures):
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
+
 Top by corner, functional mode: setup +56.6, +173.2 and +228.1 ps at SS,
 TT and FF, hold +33.1, +20.6 and +10.1 ps, scan shift +4.57 ns; lane as in
 release 1.4. IR drop 1.33% at the top; full-load power by sign-off
 179.8 mW. Release 1.4.1 stays buildable from commit ``8e102bd`` (tag
 ``v1.4.1``).
+
+A fresh clone of commit ``aacf88d`` with an empty build folder ran ``make
+SIGNOFF_ARGS=--release`` in 66 minutes on a loaded machine. Both routed
+DEFs came out byte for byte those of the main checkout, both records were
+held (28 and 29 figures), and both sign-off runs passed:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: lock, antenna, rebuilt
+
+``lock`` has no locked copy beside a clone. The ``make`` ended with a
+failure in ``checks`` alone, at ``clock-arrivals``, on the SRAM leads and
+the windows that ``signoff/pending`` names; every other own check, every
+case and both mutant proofs passed. A second clone of the same commit with
+an empty ``HOME`` passed ``.ci/run``, 14 of 14 steps in 22.2 minutes on a
+loaded machine.
 
 3 Not met
 ---------

@@ -142,6 +142,14 @@ lane's figures did not change):
     SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
     SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
 
+Under the release bars, in the main checkout with the lock beside it and
+in folders of their own, both records held (28 and 29 figures):
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
+
 The worst paths of the top's sign-off timing, functional mode:
 
 ::
@@ -190,6 +198,23 @@ ring chain of 504; spare cells within 23.2 um (lane) and 26.3 um (top); no
 control output unknown after reset; no clock cell changed after the tree
 stage at either level; the own power table 171.7 mW at full load, with
 clock trees of 12.7 mW at the top and 5.9 mW in each lane.
+
+A fresh clone of commit ``aacf88d`` with an empty build folder ran ``make
+SIGNOFF_ARGS=--release`` in 66 minutes on a loaded machine. Both routed
+DEFs came out byte for byte those of the main checkout, both records were
+held (28 and 29 figures), and both sign-off runs passed:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: lock, antenna, rebuilt
+
+``lock`` has no locked copy beside a clone. The ``make`` ended with a
+failure in ``checks`` alone, at ``clock-arrivals``, on the SRAM leads and
+the windows that ``signoff/pending`` names; every other own check, every
+case and both mutant proofs passed. A second clone of the same commit with
+an empty ``HOME`` passed ``.ci/run``, 14 of 14 steps in 22.2 minutes on a
+loaded machine.
 
 6 Not met and not run
 =====================
