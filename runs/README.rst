@@ -455,7 +455,7 @@ steps in 17.4 minutes.
 
 ``clock_slew_1_4_2.rst`` records release 1.4.2: the top's clock-pin slew
 lost in release 1.4.1 and the tree stage's repair of any clock net, top
-runs P18 to P32 from run P16's placement (P26 the release layout, made
+runs P18 to P33 from run P16's placement (P26 the release layout, made
 again in the main checkout from the committed files with the same
 figures), the bench's run time, the sign-off and what was not met. Lane run
 L6 is built again with the same DEF. The pictures are

@@ -64,7 +64,7 @@ now works as below.
 3 Runs
 ======
 
-Runs P18 to P32 take the top from its placement of run P16 through the
+Runs P18 to P33 take the top from its placement of run P16 through the
 tree, routing, the ECO and the final report. Run P26's flow was committed,
 and the main checkout then made the same layout again from those files,
 with the same figures, as the release run. The table gives the flow's
@@ -92,6 +92,7 @@ P29    P26 with late drivers one size larger        +58.6    57.1      +11.8    
 P30    P29 with long clock nets widened             +52.4    56.3      +12.0      7.1 config copy FF
 P31    P29 with gates moved past their aim          +29.1    77.9      +14.5      30.5 tensor banks SS
 P32    P29 from 10 ps, three levels                 +25.0    56.9      +12.1      8.6 config copy FF
+P33    P26 with late subtrees moved up              +37.2    55.2      +10.5      6.5 tensor banks SS
 =====  ===========================================  =======  ========  =========  ====================
 
 A negative lead is a pin after the write stage's mean. Three runs between
@@ -102,12 +103,14 @@ last figures were read from its group table.
 Each repeater adds a buffer's delay to its branch, and a branch of long
 wires gains less than the cells from SS to FF. The configuration copy's
 status registers lie 160 um from the root along the top channel, behind a
-repeater, and came 301.6 to 304.7 ps after ``clk`` at FF in every run from
-P23 on, against a window that ends at 295 ps. Moving gates up the tree past
+repeater, and came 301.2 to 304.7 ps after ``clk`` at FF in every run from
+P23 on but P28, against a window that ends at 295 ps. Moving gates up the tree past
 their aim (runs P28, P31) loaded the trunk nets above them, broke the
 slew limit and made other groups late. Larger drivers (P29) gained 0.8 ps
 there, and with more of them (P32) the top took 3,641 hold buffers, over
-release 1.4's 3,588. Run P26 is kept as the release layout. It meets the
+release 1.4's 3,588. Moving a whole late subtree up at its highest cell
+(P33) brought the configuration copy to 301.2 ps and the top's hold
+buffers to 3,308, but took the tensor banks' registers to 466.5 ps at SS. Run P26 is kept as the release layout. It meets the
 slew limit and every figure that release 1.4 listed, except the
 configuration copy's window, and its 3,510 hold buffers stay below release
 1.4's. Run P29's hold buffers were not counted.

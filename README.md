@@ -152,7 +152,7 @@ Open:
   clock-arrivals` fails on both, and they are in `signoff/pending`. The
   configuration copy's status registers, 160 um from the root along the
   top channel behind a repeater, come up to 302.4 ps at FF against a window
-  that ends at 295 ps, 1.5 ps beyond release 1.4's worst group. Six runs
+  that ends at 295 ps, 1.5 ps beyond release 1.4's worst group. Seven runs
   that moved late gates or subtrees up the tree, made their drivers larger
   or widened long clock nets left them at 301.2 to 304.7 ps or pushed other
   groups out (`runs/clock_slew_1_4_2.rst`, section 3).
