@@ -41,6 +41,11 @@ export PRE_CTS_TCL = $(CLUSTER_FLOW)/cts_pre.tcl
 # (ps, SS) drive their registers directly (cts_post.tcl)
 export CLUSTER_PUSH_LIMIT ?= 80
 
+# Clock gates whose registers arrive more than this after the mean of the
+# core's registers after the tree (ps, SS, placement wires) and that reach
+# them through one buffer of their own drive them directly (cts_post.tcl)
+export CLUSTER_COLLAPSE_LATE ?= 10
+
 # Clock nets whose loads the placement's wires give more than the first
 # slew at SS (ps) get a larger driver before the tree is fixed, or at the
 # largest size a second driver at the same level, and those that stay over

@@ -302,6 +302,75 @@ utl::info FLW 991 "cts_post: $moved late clock gates moved up the tree"
 detailed_placement
 estimate_parasitics -placement
 
+# The tree builder gives most small gates a buffer of their own below them.
+# A gate whose registers still arrive more than CLUSTER_COLLAPSE_LATE ps
+# after the mean, and that reaches them through one such buffer alone,
+# drives them directly, sized to that buffer: the registers gain the
+# buffer's delay, 15 to 20 ps at FF, and the gate's clock pin and enable
+# keep their timing, which a move up the tree does not. The step starts at
+# half the move's 20 ps, since it costs the enable nothing and the
+# placement's wires read the latest registers closer to the mean than the
+# routed wires do. Without the step, long branches along the top channel
+# put registers of the configuration copy 7 ps after the end of their
+# window at FF (top run P26); from 5 ps it took so many gates that setup at
+# SS lost 27 ps (run P36 against P35).
+set collapse_late $::env(CLUSTER_COLLAPSE_LATE)
+set gate_sizes    {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set late_regs     [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]
+        || [string match u_ring_* [$inst getName]]} {
+        continue
+    }
+    set arrival [rise_arrival [get_pins [$inst getName]/CLK]]
+    if {$arrival <= $mean_arrival + $collapse_late} {
+        continue
+    }
+    set gate [gate_of $inst]
+    if {$gate eq "" || [$gate getGroup] ne "NULL" || [string match spare_* [$gate getName]]} {
+        continue
+    }
+    if {![dict exists $late_regs [$gate getName]] || [dict get $late_regs [$gate getName]] < $arrival} {
+        dict set late_regs [$gate getName] $arrival
+    }
+}
+set collapsed 0
+dict for {name arrival} $late_regs {
+    set gate  [$block findInst $name]
+    set chain [chain_below $gate]
+    if {[llength $chain] != 1} {
+        continue
+    }
+    set buffer      [lindex $chain 0]
+    set buffer_name [$buffer getName]
+    set below       [[$buffer findITerm Y] getNet]
+    set sinks       [lsearch -all -inline -not [lmap iterm [$below getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+    # Registers only: a buffer that drives other buffers heads a subtree
+    if {[lsearch -not -glob [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}] SDFH*] >= 0} {
+        continue
+    }
+    set gated    [[$gate findITerm GCLK] getNet]
+    set strength [regsub {^BUFx([0-9]+).*$} [[$buffer getMaster] getName] {\1}]
+    foreach sink $sinks {
+        $sink disconnect
+        $sink connect $gated
+    }
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $below
+    set size [expr {$strength >= 8 ? 3 : $strength >= 4 ? 2 : 1}]
+    if {$size > [lsearch $gate_sizes [[$gate getMaster] getName]]} {
+        $gate swapMaster [[ord::get_db] findMaster [lindex $gate_sizes $size]]
+    }
+    incr collapsed
+    utl::info FLW 994 [format "cts_post: %s registers up to %.1f ps after the mean, its buffer %s removed" \
+                           $name [expr {$arrival - $mean_arrival}] $buffer_name]
+}
+utl::info FLW 995 "cts_post: $collapsed late clock gates drive their registers directly"
+detailed_placement
+estimate_parasitics -placement
+
 # Each other gate whose registers arrive more than 30 ps before the mean
 # gets the delay buffer that brings its earliest register closest to 20 ps
 # before it. The SRAMs' gates are left to their own aims above.
