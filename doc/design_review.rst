@@ -794,12 +794,12 @@ what stays open are listed below.
    * - R2
      - fault
      - The tensor banks' SRAM pins come 6.7 ps after the write stage's mean at SS rather than 40 ps ahead, the queue's 21.4 ps and the lane's 11.2 ps ahead rather than 40 and 30, and ``make clock-arrivals`` passes, since each window judges a group alone (``sram_aim.py``).
-     - the check now judges planned leads between groups (``lead`` lines in both plan files, specification 16.4) and fails on release 1.4 as the case does: the latest tensor-bank pin 22.4 ps after the write stage's mean at SS, the latest queue pin 21.4 ps ahead and the lane's 2.7 ps ahead, against 30, 30 and 20 ps; the lead itself stays open, in the pending list, with 319 hold buffers on the SRAM inputs (record, section 4.2); release 1.4.2 aims the tensor banks 30 ps ahead and brings their latest pin to 12.4 ps ahead of the write stage (top run P26, ``runs/clock_slew_1_4_2.rst``)
+     - the check now judges planned leads between groups (``lead`` lines in both plan files, specification 16.4) and fails on release 1.4 as the case does: the latest tensor-bank pin 22.4 ps after the write stage's mean at SS, the latest queue pin 21.4 ps ahead and the lane's 2.7 ps ahead, against 30, 30 and 20 ps; the lead itself stays open, in the pending list, with 319 hold buffers on the SRAM inputs (record, section 4.2); from release 1.4.2 the tree stage aims the tensor banks 30 ps ahead, and release 1.4.3 brings their latest pin to 9.3 ps ahead of the write stage (top run P35, ``runs/clock_gates_1_4_3.rst``)
      - review case ``sram_aim.py``; ``make clock-arrivals`` and its cases ``short_lead`` and ``unknown_writers``
    * - R3
      - fault
      - A moved SRAM gate hangs 30 to 105 um from the BUFx8 that isolates it, longer than the 80 um the plan allows between tree cells (``sram_gate_nets.tcl``, ``clock_rules.tcl``).
-     - open: the isolating buffer still stands by the driver; from release 1.4.2 it is moved up the tree in its turn once placed and its delay is timed (top run P26), but its wire to the gate is not bounded
+     - open: the isolating buffer still stands by the driver; from release 1.4.2 it is moved up the tree in its turn once placed and its delay is timed (top runs P26 and P35), but its wire to the gate is not bounded
      - review cases
    * - R4
      - weakness

@@ -18,6 +18,60 @@ release bars.
    git checkout <commit>
    make SIGNOFF_ARGS=--release
 
+Release 1.4.3
+=============
+
+1 Delivered
+-----------
+
+Release 1.4.3 lays the top out again with a tree stage in which a late
+clock gate that reaches its registers through one buffer of its own loses
+that buffer and drives them itself, one size larger where the buffer was
+stronger (specification, section 16.1). Its registers gain the buffer's
+delay while the gate's clock pin and enable keep their timing. In release
+1.4.2 the configuration copy's status registers came 7.4 ps after the end
+of their window at FF, more than release 1.4's worst group (5.9 ps); they
+now come 0.9 ps after it, and no top group leaves its window by more than
+4.2 ps. The top's hold buffers fell from 3,510 to 3,176 and the write
+stage's from 377 on 211 inputs to 214 on 150, and the worst clock pin at TT
+from 57.4 to 51.4 ps.
+
+The RTL, ports, pins, outlines, abstract, clock and lane are those of
+release 1.4.1. The top's release layout is run P35, and the lane's layout
+is run L6, built again with the same DEF. The record is
+``runs/clock_gates_1_4_3.rst``.
+
+2 Verdicts
+----------
+
+The release layout is lane run L6 and top run P35 (run record, sections 3
+and 4). Both levels were signed off in the main checkout after ``make``,
+and ``signoff run --record`` of the top renewed ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
+
+Top by corner, functional mode: setup +61.9, +174.9 and +228.8 ps at SS,
+TT and FF, hold +16.2, +16.3 and +10.3 ps, scan shift +4.65 ns; lane as in
+release 1.4. IR drop 1.33% at the top; full-load power by sign-off
+179.2 mW. Release 1.4.2 stays buildable from commit ``133c4f7`` (tag
+``v1.4.2``).
+
+3 Not met
+---------
+
+The top's hold buffers (3,176 against 2,800) and the write stage's (214 on
+150 of its inputs) stay missed, the lowest of any release since 1.3; the
+cluster's aim of 4,600 is met (4,232). The tensor banks' SRAM pins lead
+the write stage by 9.3 ps against a plan of 30 ps, and four top groups
+leave their planned windows by 4.2 ps or less: the tensor banks' SRAM pins
+at FF, the ring node at SS, the row writer's two registers and the
+configuration copy at FF. ``make clock-arrivals`` fails on both levels
+(``signoff/pending``).
+
 Release 1.4.2
 =============
 

@@ -761,9 +761,10 @@ Release 1.4 keeps the function, ports, pins, outlines and 888 ps clock of
 release 1.3. The top's clock tree and core grid are built once, as planned
 here, and no stage after the tree changes a clock cell. The arrivals that
 release 1.3 reached by group, and the runs behind the plan, are recorded in
-``runs/clock_plan_1_4.rst``. The figures below are those of release 1.4.2
-(lane run L6, top run P26, ``runs/clock_slew_1_4_2.rst``), whose tree stage
-repairs the slew of every clock net.
+``runs/clock_plan_1_4.rst``. The figures below are those of release 1.4.3
+(lane run L6, top run P35, ``runs/clock_gates_1_4_3.rst``), whose tree stage
+repairs the slew of every clock net and lets a late clock gate drive its
+registers without the buffer below it.
 
 16.1 Tree structure
 -------------------
@@ -819,9 +820,14 @@ get a BUFx12f of their own beside the trunk buffer, on its input net. At
 the top, 15 long nets at the largest driver take a repeater. After the
 slew repair, a top clock gate whose registers arrive more than 20 ps after
 the core registers' mean at SS is moved up the tree as far as its enable
-keeps 10 ps of setup slack, and a gate whose registers come more than 30 ps
-before it gets a delay buffer. The top's tree of release 1.4.2 holds 2,962
-buffers.
+keeps 10 ps of setup slack. A gate whose registers then still arrive more
+than 10 ps after the mean, and that reaches them through one buffer of its
+own, loses that buffer and drives them itself, sized up to the buffer's
+strength (ICGx2 to ICGx5): the registers gain the buffer's delay, 15 to
+20 ps at FF, and the gate's clock pin and enable keep their timing. A gate
+whose registers come more than 30 ps before the mean gets a delay buffer.
+The top's tree of release 1.4.3 holds 2,824 buffers, and 138 gates drive
+their registers without their buffer.
 
 The south band under each of the three back-to-back pairs of tensor banks
 is held to 35% at global placement by partial blockages, which detailed
@@ -863,7 +869,7 @@ limit stops the stage. The lane repairs from 60 ps for both. The top makes
 drivers larger from 50 ps and adds repeaters from 58 ps, since the estimate
 is optimistic on the channels along the lanes, where a leaf that it read
 at 56 ps came at 65 ps at TT on the routed wires. The worst clock pin of
-release 1.4.2 comes at 57.4 ps at TT at the top and 53.6 ps in the lane.
+release 1.4.3 comes at 51.4 ps at TT at the top and 53.6 ps in the lane.
 SRAM and lane clock pins are left to the routed check (``make
 clock-pin-slew``), since the estimate reads the SRAM pins about 1.5 times
 their routed slew. No stage after the tree changes a clock cell: each buffer,
@@ -902,31 +908,30 @@ the mean of the lane's registers. The plan files give these as ``lead``
 lines, which ``make clock-arrivals`` judges beside the windows, since a
 window judges each group alone and cannot see a lead. The windows above
 were set on release 1.4's first candidate and were kept. The table gives
-what release 1.4.2 reaches where it misses the plan.
+what release 1.4.3 reaches where it misses the plan.
 
 ==========================================  ============================  =========
-Group or lead                               Release 1.4.2                 Plan
+Group or lead                               Release 1.4.3                 Plan
 ==========================================  ============================  =========
-Latest tensor-bank SRAM pin, SS             12.4 ps before the write      30 ps
+Latest tensor-bank SRAM pin, SS             9.3 ps before the write       30 ps
                                             stage's mean                  before
-Latest queue SRAM pin, SS                   42.8 ps before the queue's    30 ps
+Latest queue SRAM pin, SS                   41.2 ps before the queue's    30 ps
                                             mean                          before
 Latest lane SRAM pin, SS                    17.7 ps before the lane's     20 ps
                                             mean                          before
-Configuration copy, FF                      up to 302.4 ps                295 ps
-Write stage, SS and FF                      up to 464.0 and 296.5 ps      460, 295
-Row writer, SS                              378.9 ps                      380 ps
-Ring node, SS                               from 257.1 ps                 260 ps
-Tensor bank SRAM pins, FF                   from 237.2 ps                 240 ps
+Tensor bank SRAM pins, FF                   from 235.8 ps                 240 ps
+Ring node, SS                               from 256.1 ps                 260 ps
+Row writer, SS and FF                       377.7 and 239.3 ps            380, 240
+Configuration copy, FF                      up to 295.9 ps                295 ps
 Lane list sequencer, boundary finder and    up to 168.5 ps                165 ps
 bank writer, FF
 ==========================================  ============================  =========
 
-The configuration copy's status registers lie 160 um from the root along
-the top channel, behind a repeater, and their wires gain less than the
-cells from SS to FF. The tensor banks' SRAM pins cannot come 30 ps ahead
-of the write stage without leaving their window at FF, where the earliest
-already comes 2.8 ps before it.
+The tensor banks' SRAM pins cannot come 30 ps ahead of the write stage
+without leaving their window at FF, where the earliest already comes
+4.2 ps before it. The configuration copy's status registers lie up to
+160 um from the root along the top channel, behind repeaters, and their
+wires gain less than the cells from SS to FF.
 
 The clock gates are not held
 to a window, since each comes one gate's delay or more ahead of its own

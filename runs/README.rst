@@ -493,3 +493,25 @@ the windows that ``signoff/pending`` names; every other own check, every
 case and both mutant proofs passed. A second clone of the same commit with
 an empty ``HOME`` passed ``.ci/run``, 14 of 14 steps in 22.2 minutes on a
 loaded machine.
+
+11 Release 1.4.3 runs
+=====================
+
+``clock_gates_1_4_3.rst`` records release 1.4.3: the configuration copy's
+registers 7.4 ps outside their clock window at FF in release 1.4.2, the
+tree stage's step that lets a late clock gate drive its registers without
+the buffer below it, top runs P34 to P36 from run P26's placement at three
+thresholds (P35 the release layout, made again in the main checkout from
+the committed files with the same DEF), the sign-off and what was not met.
+Lane run L6 is built again with the same DEF. The pictures are
+``cluster_routed_1_4_3.png`` (the routed top of run P35) and
+``cluster_clock_1_4_3.png`` (its clock nets and cells over the outline).
+
+Both levels were signed off in the main checkout after ``make``, and
+``signoff run --record`` of top run P35 renewed ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record

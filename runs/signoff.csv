@@ -13,19 +13,19 @@ vdec_cluster,bench_unequal_bound_bytes_per_cycle,32
 vdec_cluster,bench_unequal_input_bytes_per_cycle,35.078
 vdec_cluster,bench_window_end_ns,1020.31
 vdec_cluster,bench_window_start_ns,224.664
-vdec_cluster,cell_area_um2,9679.68
+vdec_cluster,cell_area_um2,9563.58
 vdec_cluster,core_area_um2,119530
 vdec_cluster,die_area_um2,121510
 vdec_cluster,excepted_endpoints,948
 vdec_cluster,exceptions,18
-vdec_cluster,hold_slack_ns,0.01013
+vdec_cluster,hold_slack_ns,0.010346
 vdec_cluster,max_delays_ns,14.888
 vdec_cluster,period_ns,0.888
-vdec_cluster,power_mw,179.789
-vdec_cluster,setup_slack_ns,0.056641
+vdec_cluster,power_mw,179.245
+vdec_cluster,setup_slack_ns,0.061889
 vdec_cluster,synth_cells,30788
 vdec_cluster,timed_endpoints,68436
-vdec_cluster,wire_length_um,827009
+vdec_cluster,wire_length_um,823556
 vdec_lane,bench_cycles,1825
 vdec_lane,bench_idle_end_ns,3967.58
 vdec_lane,bench_idle_start_ns,416
