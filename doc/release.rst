@@ -54,17 +54,42 @@ and ``signoff run --record`` of the top renewed ``runs/signoff.csv``:
     SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
     SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
 
+Under the release bars, in the main checkout with the lock beside it and
+in folders of their own, both records held (28 and 29 figures):
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
+
 Top by corner, functional mode: setup +61.9, +174.9 and +228.8 ps at SS,
 TT and FF, hold +16.2, +16.3 and +10.3 ps, scan shift +4.65 ns; lane as in
 release 1.4. IR drop 1.33% at the top; full-load power by sign-off
 179.2 mW. Release 1.4.2 stays buildable from commit ``133c4f7`` (tag
 ``v1.4.2``).
 
+A fresh clone of commit ``fafd4b1`` with an empty build folder ran ``make
+SIGNOFF_ARGS=--release`` in 54 minutes. Both routed DEFs came out byte for
+byte those of the main checkout, both records were held (28 and 29
+figures), and both sign-off runs passed:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: lock, antenna, rebuilt
+
+``lock`` has no locked copy beside a clone. The ``make`` ended with a
+failure in ``checks`` alone, at ``clock-arrivals``, on the SRAM leads and
+the windows that ``signoff/pending`` names; every other own check, every
+case and both mutant proofs passed. A second clone of the same commit with
+an empty ``HOME`` passed ``.ci/run``, 14 of 14 steps in 15.1 minutes.
+
 3 Not met
 ---------
 
 The top's hold buffers (3,176 against 2,800) and the write stage's (214 on
-150 of its inputs) stay missed, the lowest of any release since 1.3; the
+150 of its inputs) stay missed, though the top's is the lowest of any
+release from 1.3 on and the write stage's the lowest since release 1.4; the
 cluster's aim of 4,600 is met (4,232). The tensor banks' SRAM pins lead
 the write stage by 9.3 ps against a plan of 30 ps, and four top groups
 leave their planned windows by 4.2 ps or less: the tensor banks' SRAM pins

@@ -515,3 +515,27 @@ Both levels were signed off in the main checkout after ``make``, and
     SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
     SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
+
+Under the release bars, in the main checkout with the lock beside it and
+in folders of their own:
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
+
+A fresh clone of commit ``fafd4b1`` with an empty build folder ran ``make
+SIGNOFF_ARGS=--release`` in 54 minutes. Both routed DEFs came out byte for
+byte those of the main checkout, both records were held (28 and 29
+figures), and both sign-off runs passed:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: lock, antenna, rebuilt
+
+``lock`` has no locked copy beside a clone. The ``make`` ended with a
+failure in ``checks`` alone, at ``clock-arrivals``, on the SRAM leads and
+the windows that ``signoff/pending`` names; every other own check, every
+case and both mutant proofs passed. A second clone of the same commit with
+an empty ``HOME`` passed ``.ci/run``, 14 of 14 steps in 15.1 minutes.

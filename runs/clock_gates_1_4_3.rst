@@ -106,6 +106,14 @@ lane's figures did not change):
     SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
     SIGNOFF PASS vdec_cluster: 31 passed; not applicable: antenna, rebuilt, record
 
+Under the release bars, in the main checkout with the lock beside it and
+in folders of their own, both records held (28 and 29 figures):
+
+::
+
+    SIGNOFF PASS vdec_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 32 passed; not applicable: antenna, rebuilt
+
 The worst paths of the top's sign-off timing, functional mode:
 
 ::
@@ -159,13 +167,30 @@ lane 27.1%; no stray SRAM enable; 99.55% of the cluster's flops gated,
 the tree stage at either level; the own power table 171.1 mW at full load,
 with clock trees of 12.6 mW at the top and 5.9 mW in each lane.
 
+A fresh clone of commit ``fafd4b1`` with an empty build folder ran ``make
+SIGNOFF_ARGS=--release`` in 54 minutes. Both routed DEFs came out byte for
+byte those of the main checkout, both records were held (28 and 29
+figures), and both sign-off runs passed:
+
+::
+
+    SIGNOFF PASS vdec_lane: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vdec_cluster: 31 passed; not applicable: lock, antenna, rebuilt
+
+``lock`` has no locked copy beside a clone. The ``make`` ended with a
+failure in ``checks`` alone, at ``clock-arrivals``, on the SRAM leads and
+the windows that ``signoff/pending`` names; every other own check, every
+case and both mutant proofs passed. A second clone of the same commit with
+an empty ``HOME`` passed ``.ci/run``, 14 of 14 steps in 15.1 minutes.
+
 5 Not met and not run
 =====================
 
 The pending list (``signoff/pending``) and the README name what release
 1.4.3 misses. The top's hold buffers (3,176 against 2,800) and the write
-stage's (214 on 150 of its inputs) stay missed, both the lowest of any
-release since 1.3. The tensor banks' SRAM pins lead the write stage by
+stage's (214 on 150 of its inputs) stay missed, though the top's is the
+lowest of any release from 1.3 on and the write stage's the lowest since
+release 1.4. The tensor banks' SRAM pins lead the write stage by
 9.3 ps against a plan of 30 ps, and four top groups leave their windows by
 4.2 ps or less. ``make clock-arrivals`` therefore still fails at both
 levels. The figures of the trial runs come from the flow's reports and the
