@@ -372,21 +372,31 @@ accepts it. The record reader must then send every list that was cut by the
 reset again from its start. A ring write made during a core reset is kept and
 reaches the core with the post-reset copy.
 
-The times of the post-reset copy are listed below, counted from the third
-``clk`` edge that samples ``rst_n`` high. The first column is that of RTL
-simulation with ideal clocks (``clk`` 0.888 ns, ``ring_clk`` 3.84 to 4.16 ns,
-resets of 8 to 40 cycles released at 37 phases 0.111 ns apart). The second is that of the
-same simulation with a third flop in each handshake synchronizer, the
-synchronizers of the configuration and status words left as they are.
+The times of the post-reset copy lie within the bounds listed below, counted
+from the third ``clk`` edge that samples ``rst_n`` high. They are bounds of
+the design with ideal clocks, ``clk`` at 0.888 ns and ``ring_clk`` at any
+period from 3.84 to 4.16 ns and at any phase, after a reset of eight cycles
+or more. The first column is that of the RTL. The second is that of the RTL
+with a third flop in each handshake synchronizer, the synchronizers of the
+configuration and status words left as they are.
 
 ===============================  ===========================  ===========================
 Event                            Ideal clocks                 Synchronizers a cycle late
 ===============================  ===========================  ===========================
 Status lands in the registers    7th to 10th ``ring_clk``     10th to 13th ``ring_clk``
                                  edge                         edge
-Core's copy lands                12.0 to 14.7 ``ring_clk``    16.4 to 19.0 ``ring_clk``
-                                 cycles                       cycles
+Core's copy lands                11.8 to 15.0 ``ring_clk``    16.2 to 19.2 ``ring_clk``
+                                 cycles, at the 52nd to       cycles, at the 71st to
+                                 69th ``clk`` edge            89th ``clk`` edge
 ===============================  ===========================  ===========================
+
+The table holds whatever the gap between two resets, but for one case. A
+reset that begins after only 3 to 12 ``clk`` edges have sampled ``rst_n``
+high since the previous one (4 to 21 with the third flops) can take the ring
+side's echo of the previous reset's ``copy_abandon`` for its own, and its
+copy is then shorter. Its status can land from the 5th ``ring_clk`` edge and
+its copy from 9.5 ``ring_clk`` cycles (the 6th edge and 12.6 cycles with the
+third flops), still after the status. The table's upper bounds hold for it.
 
 6.2 Ring reset alone
 --------------------
